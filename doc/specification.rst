@@ -49,12 +49,12 @@ The block has two clocks. They are asynchronous to each other, and every
 signal that crosses between them passes through a two-flop synchronizer
 (``xeng_sync``).
 
-=============  =============  ==============  ================  ===============
-Clock          Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
-=============  =============  ==============  ================  ===============
-``clk``        1.000 ns       10 ns           30 ps             8 ps
-``ring_clk``   8.000 ns       10 ns           200 ps            8 ps
-=============  =============  ==============  ================  ===============
+============  =============  ==============  =================  ================
+Clock         Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
+============  =============  ==============  =================  ================
+``clk``       1.000 ns       10 ns           30 ps              8 ps
+``ring_clk``  8.000 ns       10 ns           200 ps             8 ps
+============  =============  ==============  =================  ================
 
 2.2 Resets
 ----------
@@ -83,19 +83,28 @@ also cover the reset synchronizer (three cycles), the clock-gate latch (one
 cycle) and the longest pipeline that must hold no stale valid bit, which is
 cleared by the reset in one cycle.
 
-A reset of one domain alone leaves the other domain working. Table 2.2
-gives what each reset does.
+A reset of one domain alone leaves the other domain working. The table
+below gives what each reset does.
 
-=================  ====================================================  ==================================================
-Event              Core domain                                           Ring domain
-=================  ====================================================  ==================================================
-``rst_n`` alone    every core register cleared; no configuration is      node keeps forwarding frames; when it sees the
-                   active; every ``stN_ready`` low until a set is        core reset end it re-sends its staged set if the
-                   taken; ``dump_valid`` low; integration count 0        applied flag is set (section 5.4)
-``ring_rst_n``     keeps running with its active and pending sets; a     staged set, applied flag and status cleared;
-alone              copy that overlaps the ring reset is discarded and    ``ring_out_frame`` low and ``ring_out_data`` zero
-                   counted in ``STATUS.discarded``                       until the reset ends
-=================  ====================================================  ==================================================
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Event
+     - Core domain
+     - Ring domain
+   * - ``rst_n`` alone
+     - Every core register is cleared and no configuration is active. Every
+       ``stN_ready`` is low until a set is taken, ``dump_valid`` is low and
+       the integration count restarts at 0.
+     - The node keeps forwarding frames. When it sees the core reset end,
+       it re-sends its staged set if the applied flag is set (section 3.3).
+   * - ``ring_rst_n`` alone
+     - The core keeps running with its active and pending sets. A copy that
+       overlaps the ring reset is discarded and counted in DISCARDED.
+     - The staged set, the applied flag and the status are cleared.
+       ``ring_out_frame`` is low and ``ring_out_data`` is zero until the
+       reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 ``stN_ready`` is a flop that is cleared by the core reset, so it is low from

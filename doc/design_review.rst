@@ -1,0 +1,176 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their fixes
+.. ===========================================================================
+
+=============
+Design review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. A
+second round of cases was worked through the plan afterwards. Every finding
+below showed a failing case. Table 1 gives each one, its severity, the fix
+taken and the test or run that covers it. Bench runs are named by their
+plusarg (``+test=NAME``), and unit tests by their folder under
+``tests/unit``.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Widths 16, 16, 16, 16, 16, 64 on three lanes: the array started a
+       bank only when all of it was written, so the interval rose to 48.5
+       cycles against a bound of 48.
+     - serious
+     - Ownership per spectrum group in both directions (specification
+       section 4.6): the array reads a word once its group is full, and a
+       block is released into a group once the array has read the group's
+       previous round.
+     - ``widest_last``, ``all_1x``
+   * - DR-2
+     - Two lanes at 1x after a 300-cycle station pause: five blocks per lane
+       passed the release check before their bins arrived, and a 16-entry
+       write queue reached 32 bytes.
+     - serious
+     - Superseded by R2-5: there is no write queue. No lane receives a block
+       of a station while another lane still receives an earlier block of
+       it, so each transpose port gets at most one byte a cycle
+       (specification section 4.3).
+     - ``gaps``; assertions in the corner turn and transpose
+   * - DR-3
+     - A registered ``dump_ready`` shows the previous cycle, so a beat was
+       sent twice or lost when ready fell.
+     - serious
+     - The dump output flops load when ``dump_ready`` is high or
+       ``dump_valid`` is low, with ``dump_ready`` from the pin.
+     - ``gaps`` (random ``dump_ready`` with single-cycle pulses)
+   * - DR-4
+     - From an all-ones start a gated packer flag was never clocked during
+       reset, and ``st0_ready`` stayed unknown in the four-state run.
+     - serious
+     - The clock-gate wrapper holds the gate open while its domain's reset
+       is asserted, and the reset length counts the gate's latch.
+     - gate-level runs from random and all-ones starts, and the four-state
+       run (not built yet)
+   * - DR-5
+     - Widths 4x, 1x, 1x, 1x, 1x, 1x and a core reset in mid-traffic: station
+       0 ran at the reset width for 32 sets and five pairs correlated data 24
+       sets apart.
+     - serious
+     - After a core reset no set is active and every ready stays low. The
+       ring re-sends its applied set when it sees the core reset end, and a
+       set taken with none active since the reset is active at once.
+     - ``core_reset``
+   * - DR-6
+     - A ring write 50 ring cycles after an apply changed the set the core
+       copied later, and a ring reset during the copy applied a mix.
+     - serious
+     - A pending set in the core, loaded on the synchronized request, with
+       staged writes refused while the request or acknowledge is high, and a
+       copy that overlaps a ring reset discarded and counted.
+     - ``ring_reset``, ``ring``; ``tests/unit/ring``
+   * - DR-7
+     - A station three sets ahead of the lanes: about 9% of width changes
+       cut two blocks of the new bank at the old width.
+     - serious
+     - A set targets the first bank boundary that no station has written
+       past. Records are chosen by set number, and a width change holds every
+       station at the boundary.
+     - ``config_steps``
+   * - DR-8
+     - The first lanes region held two 11,000-cell lanes at 94% density.
+     - serious
+     - Regions sized from each unit's synthesized area at no more than 65%.
+     - floorplan check at placement
+   * - DR-9
+     - All pins of the 128x64 register file lie on its west edge, so a row
+       facing south is 201.6 um long.
+     - serious
+     - Three mirrored pairs (MY and R0) whose pin edges face shared 11 um
+       channels.
+     - floorplan check of orientation and channel width
+   * - DR-10
+     - A lane free only after its block ended left a three-cycle gap, and the
+       all-1x set took 57 cycles.
+     - moderate
+     - A lane is free once it has issued the read of its block's last word.
+     - ``all_1x``
+   * - DR-11
+     - Without wraparound a 1x station's bin b lay 8 fine channels from a 4x
+       station's bin b.
+     - moderate
+     - Bins (k0 + b) mod L, with k0 = 8 for a 1x station.
+     - ``tones``
+   * - DR-12
+     - Feeding the grid at every M7 and M8 crossing measures only the
+       block's share of the 3% drop.
+     - moderate
+     - The block's grid is designed to at most half of the 3%, and the
+       integration notes state the measured share.
+     - sign-off IR figure (not run yet)
+   * - DR-13
+     - Widths 16, 16, 32, 32, 32, 32 on three lanes: bank-by-bank intervals
+       alternate 53.25, 53.5 and 53.25 against a bound of 53.33.
+     - minor
+     - The interval is averaged over a whole number of LANES-bank windows
+       after two banks of warm-up.
+     - ``workload``
+   * - R2-1
+     - Old widths 1x except station 5 at 4x, new widths 4x for station 0:
+       station 5 resumed writing words 128 to 143 before the lane had read
+       its old block there.
+     - serious
+     - Writing in a new layout waits until the read of the last word of every
+       old-bank block has been issued (specification section 3.4).
+     - ``config_steps``; ``tests/unit/ct``
+   * - R2-2
+     - A core reset after new widths were staged but not applied: the ring
+       re-sent a half-new set, which became active at once.
+     - serious
+     - The ring keeps an applied flag, cleared by a staged write and by a ring
+       reset, and re-sends only while it is set.
+     - ``ring``, ``core_reset``; ``tests/unit/ring``
+   * - R2-3
+     - A second apply while a set was pending for bank 5 overwrote it, and
+       station 5 used other gains in bank 5 than station 0.
+     - serious
+     - An apply is refused while a set is pending; STATUS shows the refusal.
+     - ``ring``; ``tests/unit/ring``
+   * - R2-4
+     - An apply during a traffic pause after set 10 became active at once,
+       and sets 11 to 31 of the bank used the new gains.
+     - serious
+     - Immediate activation only when no set has been active since the core
+       reset; otherwise the set waits for its target bank.
+     - ``config_steps``
+   * - R2-5
+     - Credits held from release to write need about 48 entries per lane and
+       station queue for a 97-cycle latency, some 4,600 flops beyond the
+       budget.
+     - serious
+     - No write queues. A block of a station goes to a lane only when no
+       other lane still receives an earlier block of that station. With
+       every lane at the same fixed latency, the bins of one station never
+       meet at its write port. With LANES at most 2 the longest block is
+       never longer than the set interval, so the rule costs no throughput.
+       With three lanes a mix such as 1x on five stations and 4x on one is
+       held to 64 cycles against a bound of 48.
+     - ``workload``, ``widest_last``; assertions in the corner turn
+   * - R2-6
+     - Clocking the SRAMs 40 ps late needs their inputs held 90 ps instead
+       of 50 ps and takes 40 ps from the registered read.
+     - moderate
+     - The SRAM clock pins are clocked earlier than the registers around
+       them, by no more than the SRAM input setup allows at SS, and the hold
+       buffers are sized from that skew.
+     - clock tree and hold repair (not built yet)

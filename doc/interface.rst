@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and contention outcomes of xeng
+.. ===========================================================================
+
+=========================
+xeng interface definition
+=========================
+
+1 Ports
+=======
+
+Every data port is registered at the pin, in and out, except
+``dump_ready``, which drives the dump output flops' load enable directly.
+The table below lists every port of the top module ``xeng``.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 26 6 6 8 12 42
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Clock
+     - Function
+   * - ``st0_data`` .. ``st5_data``
+     - in
+     - 32
+     - south
+     - ``clk``
+     - two samples a beat, sample 0 in bits 15:0 as ``{Q, I}``
+   * - ``st0_valid`` .. ``st5_valid``
+     - in
+     - 1
+     - south
+     - ``clk``
+     - the source offers a beat
+   * - ``st0_ready`` .. ``st5_ready``
+     - out
+     - 1
+     - south
+     - ``clk``
+     - the port takes a beat in this cycle if valid is high
+   * - ``dump_data``
+     - out
+     - 64
+     - south
+     - ``clk``
+     - dump beat; zero while ``dump_valid`` is low
+   * - ``dump_valid``
+     - out
+     - 1
+     - south
+     - ``clk``
+     - a dump beat is offered
+   * - ``dump_ready``
+     - in
+     - 1
+     - south
+     - ``clk``
+     - the receiver takes the beat in this cycle
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - west
+     - ``ring_clk``
+     - ring byte stream from the previous instance
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - east
+     - ``ring_clk``
+     - ring byte stream to the next instance, one cycle later
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - south
+     -
+     - core clock and core reset (active low, asynchronous pin)
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - west
+     -
+     - ring clock and ring reset (active low, asynchronous pin)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - south
+     - both
+     - shift mode only; ``scan_en`` low in the functional mode
+
+The handshakes, beat formats, register map, ring frames, apply transfer,
+activation rules and dump format are defined in the block specification,
+sections 3 and 4. Resets and their minimum length are defined in its section
+2.2.
+
+2 Requests that meet on one resource
+====================================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+.. list-table:: Contention outcomes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Station writes against lane reads on one corner-turn SRAM
+     - The read wins. The write waits, and the station is held by its skid
+       buffer and ``stN_ready``. No sample is lost.
+   * - Two stations' writes to one corner-turn SRAM in one cycle
+     - One write is granted, to the station after the last one granted on
+       that SRAM in the order 0 to 5. The other waits.
+   * - Two lanes' reads of one corner-turn SRAM in one cycle
+     - One read is granted and the other follows in a later cycle. The order
+       is free: the prefetch keeps every lane's sample stream gap-free.
+   * - A station writing a block slot that a lane still reads
+     - Cannot happen. A slot is written only after the read of its last word
+       was issued.
+   * - Two lanes on one transpose write port
+     - Cannot happen. No lane receives a block of a station while another
+       lane still receives an earlier block of that station, and every lane
+       has the same latency.
+   * - The array against the lanes on one transpose word
+     - Cannot happen. The array reads only full groups, and a block is
+       released only into a group that accepts its round.
+   * - The array and the dump shadow
+     - The array waits before a bin while the shadow still holds the previous
+       bin.
+   * - A ring write during an apply transfer
+     - Refused: the acting node sets command bit 6 and the staged register
+       keeps its value.
+   * - An apply while the core holds a pending set
+     - Refused by the core: ``STATUS.refused`` is set, and the pending set is
+       unchanged.
+   * - An apply during an apply transfer
+     - Refused by the ring node (command bit 6).
+   * - A ring access while the core is in reset
+     - Reads and writes of staged registers proceed. An apply holds its
+       request until the core leaves reset and then completes.
+       ``STATUS.core_reset`` reads 1.
+   * - A ring reset during an apply transfer
+     - The core discards the set and counts it in DISCARDED, or it had
+       already committed it before the ring reset pin fell. A set is never
+       committed twice or in part.
+   * - A core reset during an apply transfer
+     - The set is lost. The ring ends the transfer and re-sends the set when
+       it sees the core reset end.
