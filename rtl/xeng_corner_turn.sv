@@ -1,0 +1,168 @@
+// ===========================================================================
+// xeng_corner_turn.sv : corner-turn store, write arbiter and lane readers
+// ===========================================================================
+
+module xeng_corner_turn #(
+  parameter int LANES = 2
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  logic [5:0]           word_valid,
+  input  logic [383:0]         word_data,
+  output logic [5:0]           word_ready,
+
+  input  logic [53:0]          write_address,
+  input  logic [5:0]           write_allowed,
+
+  input  logic                 release_valid,
+  input  logic [LANES-1:0]     release_lane,
+  input  logic [8:0]           release_address,
+  input  logic [58:0]          release_desc,
+
+  output logic [LANES-1:0]     lane_free,
+  output logic [6*LANES-1:0]   lane_holds,
+  output logic [5:0]           read_last,
+
+  output logic [LANES-1:0]     lane_valid,
+  output logic [16*LANES-1:0]  lane_sample,
+  output logic [LANES-1:0]     lane_first,
+  output logic [59*LANES-1:0]  lane_desc
+);
+
+  localparam int STATIONS = 6;
+
+  // -------------------------------------------------------------------------
+  // Lane readers
+  // -------------------------------------------------------------------------
+
+  logic [LANES-1:0] read_request;
+  logic [LANES-1:0] read_grant;
+  logic [LANES-1:0] lane_read_last;
+  logic [8:0]       read_address [LANES];
+  logic [2:0]       read_station [LANES];
+  logic [63:0]      read_data    [2];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    xeng_ct_reader u_reader (
+      .clk          (clk),
+      .reset        (reset),
+      .load         (release_valid & release_lane[l]),
+      .load_address (release_address),
+      .load_desc    (release_desc),
+      .read_request (read_request[l]),
+      .read_address (read_address[l]),
+      .read_grant   (read_grant[l]),
+      .read_last    (lane_read_last[l]),
+      .read_station (read_station[l]),
+      .read_data0   (read_data[0]),
+      .read_data1   (read_data[1]),
+      .free         (lane_free[l]),
+      .holds        (lane_holds[6*l +: 6]),
+      .lane_valid   (lane_valid[l]),
+      .lane_sample  (lane_sample[16*l +: 16]),
+      .lane_first   (lane_first[l]),
+      .lane_desc    (lane_desc[59*l +: 59])
+    );
+  end
+
+  always_comb begin
+    read_last = 6'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_read_last[l]) begin
+        read_last = read_last | (6'd1 << read_station[l]);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // SRAM ports
+  // -------------------------------------------------------------------------
+
+  // Address bit 0 selects the SRAM. Reads win over writes, and each kind is
+  // granted round robin on its own SRAM.
+  logic [LANES-1:0] bank_read_request  [2];
+  logic [LANES-1:0] bank_read_grant    [2];
+  logic [5:0]       bank_write_request [2];
+  logic [5:0]       bank_write_grant   [2];
+  logic [1:0]       bank_read;
+  logic [1:0]       bank_write;
+  logic [7:0]       bank_address       [2];
+  logic [63:0]      bank_write_data    [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        bank_read_request[b][l] = read_request[l] & (read_address[l][0] == b);
+      end
+    end
+
+    assign bank_read[b] = |bank_read_request[b];
+
+    always_comb begin
+      for (int n = 0; n < STATIONS; n++) begin
+        bank_write_request[b][n] = word_valid[n] & write_allowed[n] & (write_address[9*n] == b) & ~bank_read[b];
+      end
+    end
+
+    assign bank_write[b] = |bank_write_request[b];
+
+    xeng_ct_arbiter #(
+      .WIDTH (LANES)
+    ) u_read_arbiter (
+      .clk     (clk),
+      .reset   (reset),
+      .request (bank_read_request[b]),
+      .grant   (bank_read_grant[b])
+    );
+
+    xeng_ct_arbiter #(
+      .WIDTH (STATIONS)
+    ) u_write_arbiter (
+      .clk     (clk),
+      .reset   (reset),
+      .request (bank_write_request[b]),
+      .grant   (bank_write_grant[b])
+    );
+
+    always_comb begin
+      bank_address[b]    = 8'd0;
+      bank_write_data[b] = 64'd0;
+      for (int l = 0; l < LANES; l++) begin
+        if (bank_read_grant[b][l]) begin
+          bank_address[b] = bank_address[b] | read_address[l][8:1];
+        end
+      end
+      for (int n = 0; n < STATIONS; n++) begin
+        if (bank_write_grant[b][n]) begin
+          bank_address[b]    = bank_address[b] | write_address[9*n+1 +: 8];
+          bank_write_data[b] = bank_write_data[b] | word_data[64*n +: 64];
+        end
+      end
+    end
+
+    xeng_ct_ram u_ram (
+      .clk          (clk),
+      .chip_enable  (bank_read[b] | bank_write[b]),
+      .write_enable (~bank_read[b]),
+      .address      (bank_address[b]),
+      .write_data   (bank_write_data[b]),
+      .read_data    (read_data[b])
+    );
+  end
+
+  assign read_grant = bank_read_grant[0] | bank_read_grant[1];
+  assign word_ready = bank_write_grant[0] | bank_write_grant[1];
+
+  // -------------------------------------------------------------------------
+  // Assertions
+  // -------------------------------------------------------------------------
+
+  for (genvar a = 0; a < LANES; a++) begin : g_lane_pairs
+    for (genvar c = a + 1; c < LANES; c++) begin : g_other
+      one_lane_per_station : assert property (@(posedge clk) disable iff (reset)
+        (lane_holds[6*a +: 6] & lane_holds[6*c +: 6]) == 6'd0);
+    end
+  end
+
+endmodule
