@@ -1,0 +1,62 @@
+# ============================================================================
+# layout.mk : layout flow of xeng from floorplan to placement
+# ============================================================================
+
+include tools/layout.mk
+
+PNR_DIR     ?= build/pnr
+PNR_NETLIST ?= build/syn/xeng.v
+PNR_SDC     ?= constraints/func.sdc
+PNR_SETTINGS ?=
+PNR_ENV      = TMPDIR=/tmp PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
+               PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_SETTINGS=$(PNR_SETTINGS)
+PNR_COMMON   = flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(PNR_SDC) $(PNR_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own .odb
+# and .def, so an edit reruns only the stages from the one that changed.
+define layout_stage
+$(PNR_DIR)/$(1).odb: flow/$(2).tcl $(3) $(PNR_COMMON)
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_ENV) $(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || \
+	  { tail -n 40 $(PNR_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(PNR_NETLIST)))
+$(eval $(call layout_stage,2_2_scan_swap,scan_swap,$(PNR_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_regions,regions,$(PNR_DIR)/2_2_scan_swap.odb))
+$(eval $(call layout_stage,2_4_pins,pins,$(PNR_DIR)/2_3_regions.odb))
+$(eval $(call layout_stage,2_5_taps,taps,$(PNR_DIR)/2_4_pins.odb))
+$(eval $(call layout_stage,2_6_pdn,pdn,$(PNR_DIR)/2_5_taps.odb))
+$(eval $(call layout_stage,3_1_slicing,slicing,$(PNR_DIR)/2_6_pdn.odb))
+$(eval $(call layout_stage,3_2_global_place,global_place,$(PNR_DIR)/3_1_slicing.odb))
+$(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,$(PNR_DIR)/3_2_global_place.odb))
+$(eval $(call layout_stage,3_4_detail_place,detail_place,$(PNR_DIR)/3_3_scan_stitch.odb))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan place picture layout_check layout_clean
+
+floorplan: $(PNR_DIR)/2_6_pdn.odb
+
+place: $(PNR_DIR)/3_4_detail_place.odb
+
+picture: $(PNR_DIR)/xeng_placed.png
+
+# The layout view draws no picture of its own, so the open viewer reads the
+# DEF. Its true-colour image is rewritten with a palette to stay small.
+$(PNR_DIR)/xeng_placed.png: flow/picture.tcl flow/png_palette.py $(PNR_DIR)/3_4_detail_place.odb
+	PNR_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+	python3 flow/png_palette.py $(PNR_DIR)/xeng_placed_full.png $@
+
+layout_check: $(PNR_DIR)/3_4_detail_place.odb
+	PNR_BUILD=$(PNR_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
+
+layout_clean:
+	rm -f $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/xeng_pins.tcl $(PNR_DIR)/slicing_sites.tsv

@@ -1,0 +1,25 @@
+# ============================================================================
+# picture.tcl : small picture of the placed layout
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir    [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
+  read_lef $lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_def $build_dir/3_4_detail_place.def
+
+# Wiring and logic cells hide the floorplan at this size, so the picture
+# shows macros, regions and registers, the sliced columns among them.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  lappend options -display_option [list Layers/$layer false]
+}
+foreach kind {Instances/StdCells/Combinational} {
+  lappend options -display_option [list $kind false]
+}
+save_image -width 800 {*}$options $build_dir/xeng_placed_full.png

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# ============================================================================
+# png_palette.py : rewrite a layout picture as a palette PNG
+# ============================================================================
+
+import struct
+import sys
+import zlib
+
+
+def read_png(path):
+    with open(path, "rb") as source:
+        data = source.read()
+    if data[:8] != b"\x89PNG\r\n\x1a\n":
+        sys.exit(f"{path}: not a PNG file")
+    position = 8
+    chunks = []
+    header = None
+    while position < len(data):
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        body = data[position + 8:position + 8 + length]
+        if kind == b"IHDR":
+            header = struct.unpack(">IIBBBBB", body)
+        elif kind == b"IDAT":
+            chunks.append(body)
+        position += 12 + length
+    width, height, depth, color, _, _, interlace = header
+    if depth != 8 or color not in (2, 6) or interlace:
+        sys.exit(f"{path}: only 8-bit RGB or RGBA without interlace is read")
+    channels = 3 if color == 2 else 4
+    raw = zlib.decompress(b"".join(chunks))
+    stride = width * channels
+    rows = []
+    previous = bytearray(stride)
+    position = 0
+    for _ in range(height):
+        kind = raw[position]
+        line = bytearray(raw[position + 1:position + 1 + stride])
+        position += 1 + stride
+        for index in range(stride):
+            left = line[index - channels] if index >= channels else 0
+            up = previous[index]
+            corner = previous[index - channels] if index >= channels else 0
+            if kind == 1:
+                line[index] = (line[index] + left) & 0xFF
+            elif kind == 2:
+                line[index] = (line[index] + up) & 0xFF
+            elif kind == 3:
+                line[index] = (line[index] + (left + up) // 2) & 0xFF
+            elif kind == 4:
+                estimate = left + up - corner
+                distances = (abs(estimate - left), abs(estimate - up), abs(estimate - corner))
+                best = (left, up, corner)[distances.index(min(distances))]
+                line[index] = (line[index] + best) & 0xFF
+        rows.append(bytes(line))
+        previous = line
+    return width, height, channels, rows
+
+
+def chunk(kind, body):
+    crc = zlib.crc32(kind + body) & 0xFFFFFFFF
+    return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", crc)
+
+
+# Colours are cut to 4 bits a channel, which leaves the few that the layout
+# view uses and fits a palette of 256.
+def write_palette_png(path, width, height, channels, rows):
+    palette = {}
+    lines = []
+    for row in rows:
+        line = bytearray([0])
+        for x in range(width):
+            pixel = row[x * channels:x * channels + 3]
+            key = bytes(value & 0xF0 for value in pixel)
+            if key not in palette:
+                if len(palette) == 256:
+                    sys.exit("more than 256 colours")
+                palette[key] = len(palette)
+            line.append(palette[key])
+        lines.append(bytes(line))
+    colours = b"".join(sorted(palette, key=palette.get))
+    with open(path, "wb") as target:
+        target.write(b"\x89PNG\r\n\x1a\n")
+        target.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
+        target.write(chunk(b"PLTE", colours))
+        target.write(chunk(b"IDAT", zlib.compress(b"".join(lines), 9)))
+        target.write(chunk(b"IEND", b""))
+
+
+if __name__ == "__main__":
+    write_palette_png(sys.argv[2], *read_png(sys.argv[1]))

@@ -1,0 +1,185 @@
+# ============================================================================
+# settings.tcl : layout settings of xeng by flow stage
+# ============================================================================
+
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set build_dir      [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+set design_top     xeng
+set thread_count   8
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list \
+                     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs     [list \
+                     $platform_dir/lef/fakeram_256x64.lef \
+                     $platform_dir/lef/fakeregfile_128x64.lef]
+
+set liberty_corner SS
+set liberty_vts    {LVT SLVT RVT}
+set macro_libs     [list \
+                     $platform_dir/lib/NLDM/fakeram_256x64.lib \
+                     $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+set rc_script      $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows the synthesized area until RTL freeze. Set
+# floorplan_core_size to {width height} in um then, and it stays fixed.
+set floorplan_utilization  0.52
+set floorplan_aspect       1.6
+set floorplan_core_size    {}
+set floorplan_core_margin  1.08
+set floorplan_site         asap7sc7p5t
+set floorplan_tracks       $platform_dir/openRoad/make_tracks.tcl
+
+# The SRAM pins sit on the M4 track pitch from their own origin, so every
+# macro origin is kept on a multiple of that pitch from the die origin.
+set macro_origin_pitch     0.048
+set macro_halo_x           1.08
+set macro_halo_y           0.54
+
+# Corner-turn SRAMs: the pair centre and bottom edge as fractions of the core
+set corner_turn_master     fakeram_256x64
+set corner_turn_channel    20.0
+set corner_turn_center_x   0.37
+set corner_turn_bottom_y   0.12
+
+# Transpose register files: three mirrored pairs flush with the north-east
+# corner. The pairs stand back to back with a gap that takes no rows.
+set transpose_master       fakeregfile_128x64
+set transpose_channel      11.0
+set transpose_back_gap     1.08
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Each unit is found by a regular expression on its cells' full names. Boxes
+# are fractions of the core {x0 y0 x1 y1}. A box named by a macro pair takes
+# the channel between the two macros of that pair.
+set region_density_limit   0.65
+set region_scan_master     SDFHx1_ASAP7_75t_L
+
+set regions {
+  ring        {^(u_ring_node|u_ring_reset_sync)[.]}
+              {{0.00 0.00 0.12 0.12}}
+  stations    {^(g_station|u_station_port)[^.]*[.]}
+              {{0.12 0.00 0.66 0.12}}
+  corner_turn {^(g_ct_ram|u_corner_turn|u_scheduler|u_config)[^.]*[.]}
+              {corner_turn}
+  lanes       {^(g_lane|u_rechan_lane|g_rechan)[^.]*[.]}
+              {{0.02 0.12 0.24 0.52} {0.02 0.52 0.50 0.99}}
+  transpose01 {^(g_transpose|u_transpose)[^0-9.]*[01][^0-9.]*[.]}
+              {transpose_pair_0}
+  transpose23 {^(g_transpose|u_transpose)[^0-9.]*[23][^0-9.]*[.]}
+              {transpose_pair_1}
+  transpose45 {^(g_transpose|u_transpose)[^0-9.]*[45][^0-9.]*[.]}
+              {transpose_pair_2}
+  xmac        {^(g_xmac|u_xmac_array)[^.]*[.]}
+              {{0.50 0.36 0.98 0.66}}
+  dump        {^(u_dump_packer)[.]}
+              {{0.66 0.00 0.96 0.20}}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_south_layer        M5
+set pin_side_layer         M4
+set pin_length             0.24
+set pin_station_span       {0.03 0.66}
+set pin_dump_span          {0.66 0.96}
+set pin_misc_span          {0.96 0.995}
+set pin_ring_span          {0.01 0.11}
+set pin_file               $build_dir/xeng_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master             TAPCELL_ASAP7_75t_L
+set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port       scan_en
+set scan_clocks(core)      clk
+set scan_clocks(ring)      ring_clk
+set scan_core_chains       7
+set scan_band_height       5.4
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_rail_width         0.018
+set pdn_rail_pitch         0.54
+set pdn_m5_width           0.12
+set pdn_m5_spacing         0.072
+set pdn_m5_pitch           5.4
+set pdn_m5_offset          0.300
+set pdn_m6_width           0.288
+set pdn_m6_spacing         0.096
+set pdn_m6_pitch           5.4
+set pdn_m6_offset          0.513
+set pdn_m7_width           0.544
+set pdn_m7_spacing         0.544
+set pdn_m7_pitch           10.8
+set pdn_m7_offset          2.0
+set pdn_macro_m5_width     0.12
+set pdn_macro_m5_spacing   0.072
+set pdn_macro_m5_pitch     2.976
+set pdn_macro_halo         0.5
+
+# V6 cuts of pdngen's default arrays stand closer than the deck allows, so
+# every M6 to M7 connection gets this cut pitch.
+set pdn_m6_m7_cut_pitch    0.078
+
+# ----------------------------------------------------------------------------
+# Slicing
+# ----------------------------------------------------------------------------
+
+# Sliced words stand as columns, bit 0 at the bottom. Column pitch and band
+# gap leave room between the columns for the logic that the words feed.
+set slice_column_pitch     1.62
+set slice_band_gap         0.54
+set slice_margin           0.54
+
+# One box per rechannelizer lane, fractions of the core. Three lanes need a
+# new outline and new boxes.
+set slice_lane_boxes {
+  {0.02 0.12 0.20 0.52}
+  {0.02 0.55 0.46 0.97}
+}
+set slice_xmac_box         {0.50 0.38 0.98 0.64}
+set slice_site_file        $build_dir/slicing_sites.tsv
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density          0.62
+set place_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set place_min_layer        M2
+set place_max_layer        M7
+set place_pad_left         1
+set place_pad_right        1
