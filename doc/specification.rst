@@ -45,9 +45,11 @@ Transpose store                128 words of 64 bits per station
 2.1 Clocks
 ----------
 
-The block has two clocks. They are asynchronous to each other, and every
-signal that crosses between them passes through a two-flop synchronizer
-(``xeng_sync``).
+The block has two clocks. They are asynchronous to each other. Every
+control signal that crosses between them passes through a two-flop
+synchronizer (``xeng_sync``). Held data, such as the staged set and the
+status fields, are taken only under a synchronized control that shows them
+still.
 
 ============  =============  ==============  =================  ================
 Clock         Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
@@ -515,3 +517,611 @@ lanes take in sum(L) / LANES cycles. The set interval is therefore
 which is 48 with every station at 1x and two lanes. The testbench measures
 the mean interval over a whole number of windows of LANES banks after two
 banks of warm-up, and prints it with the bound for the run's widths.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is a rectangle with its long edge south, at an aspect ratio of 1.6
+and a starting utilization of 52%. Its area is the synthesized cell area
+plus the macro area, divided by 0.52. Its width and height are rounded up to
+whole sites (0.054 um) and rows (0.27 um), and the die adds 1.08 um on every
+side. The outline follows the synthesized area until RTL freeze. It is then
+fixed in the layout settings and no longer follows the netlist.
+
+The eight macros cover 3,090 um2 (2 x 16.72 x 42.0 um and 6 x 8.36 x
+33.6 um). With the 6,000 um2 of standard cells that the architecture plan
+estimates for ``LANES`` = 2, the core needs (6,000 + 3,090) / 0.52 = 17,480
+um2, which is 167.2 x 104.5 um at 1.6:1. The first outline is therefore 168
+x 105 um. Three lanes need about 181 x 113 um (plan estimate) and new region
+and slicing boxes. Every position and area in sections 6 and 9 is given for
+the 168 x 105 um outline, and every box given as a fraction of the core
+scales with the frozen outline. Figures marked "plan estimate" come from the
+architecture plan and are replaced by synthesized figures once the full
+block has been synthesized, which has not been done yet.
+
+6.2 Macros
+----------
+
+The two corner-turn SRAMs (``fakeram_256x64``) stand face to face with a
+20 um channel between them, which holds the corner-turn logic. The SRAM of
+even words is on the west side and is mirrored (MY), so both pin edges face
+the channel. The pair is centred at 0.45 of the core width, with its lower
+edge at 0.12 of the core height, just above the station band.
+
+The six transpose register files (``fakeregfile_128x64``) stand upright
+along the north edge as three mirrored pairs. Pair k holds station 2k on
+the west (MY) and station 2k + 1 on the east (R0), whose pin edges face an
+11 um channel between them. That channel holds the pair's write ports,
+group counters, read registers and hold buffers, and the operand bus leaves
+it at its south end. The pairs stand back to back 1.08 um apart, with a
+placement blockage in each gap. The row is flush with the north and east
+core edges, so no narrow strip of rows is left beside it, where rows under
+14 um wide would get no well taps.
+
+Each macro's lower edge lies on the 0.048 um M4 pitch, because the macro
+pins are M4 stubs on that pitch. Every macro has a halo of 1.08 um east and
+west and 0.54 um north and south, in which the rows are cut.
+
+The table below gives the macro positions at the first outline, in um from
+the lower left corner of the core, before the flow snaps them to the site
+and track grids.
+
+========================  ===========  ======  ======  ======
+Macro                     Use          Orient  x       y
+========================  ===========  ======  ======  ======
+``fakeram_256x64``        even words   MY      48.9    12.6
+``fakeram_256x64``        odd words    R0      85.6    12.6
+``fakeregfile_128x64``    station 0    MY      82.7    71.4
+``fakeregfile_128x64``    station 1    R0      102.0   71.4
+``fakeregfile_128x64``    station 2    MY      111.5   71.4
+``fakeregfile_128x64``    station 3    R0      130.8   71.4
+``fakeregfile_128x64``    station 4    MY      140.3   71.4
+``fakeregfile_128x64``    station 5    R0      159.6   71.4
+========================  ===========  ======  ======  ======
+
+The corner-turn pair thus spans x 0.29 to 0.61 and y 0.12 to 0.52 of the
+core, and the transpose row spans x 0.49 to 1.00 and y 0.68 to 1.00.
+
+6.3 Regions
+-----------
+
+Every unit is placed in a region of its own, found by the names of its
+cells. The regions follow the data flow in a loop that never crosses itself.
+The stations lie along the south edge, the corner turn above them, the lanes
+west and north-west, the transposes north-east, the cross-multiply array
+under the transposes, the scheduler and configuration east of the corner
+turn, and the dump packer south-east above its pins. A cell that matches no
+unit joins the unit of the registers that it feeds, and a cell that feeds
+registers of more than one unit stays free.
+
+Each region is sized from its unit's synthesized area at no more than 65%
+local density, which leaves room for scan, the clock tree and hold buffers.
+The layout flow measures the density at the regions step and stops when a
+region is above 65%. Cells of no region, the clock tree and repair buffers
+may be placed anywhere.
+
+The table below gives each region at the first outline. Boxes are fractions
+of the core (x0 y0 x1 y1), and the free area excludes the macro halos. The
+estimated area is the plan estimate of the unit's cells at the plan's mean
+of 0.128 um2 a cell (6,000 um2 for 47,000 cells), which understates units
+that are mostly registers.
+
+===============  ============================  =========  =========  ===========  ==========
+Region           Box                           Free       At 65%     Plan         Density
+                                               (um2)      (um2)      estimate     (plan
+                                                                     (um2)        estimate)
+===============  ============================  =========  =========  ===========  ==========
+ring             0.00 0.00 0.12 0.12           254        165        not split    not split
+stations         0.12 0.00 0.66 0.12           1,123      730        255          0.23
+corner turn      channel of the SRAM pair      749        487        383          0.51
+control          0.61 0.20 0.98 0.36           1,029      669        128          0.12
+lanes            0.00 0.12 0.29 0.51 and       6,208      4,035      2,809        0.45
+                 0.00 0.51 0.515 1.00
+transpose pair   channel of the pair           297        193        149          0.50
+cross-multiply   0.61 0.36 0.98 0.66           1,942      1,262      638          0.33
+dump             0.66 0.00 0.96 0.20           1,058      688        319          0.30
+===============  ============================  =========  =========  ===========  ==========
+
+The control region holds the scheduler, the configuration and the core reset
+synchronizer. The ring node and the configuration are estimated together at
+2,000 cells, which the ring and control boxes share, so the control estimate
+counts the scheduler alone. The transpose channels are the closest to the
+limit. The plan's 2,500 hold buffers come to about 52 um2 in each channel
+(711 buffers of 0.073 um2), which would take a channel from 50% to 68%. The
+early SRAM clock of section 7.4 is there to keep that count down.
+
+6.4 Sliced registers
+--------------------
+
+The FFT delay-line and stage output registers (``delay_re``, ``delay_im``,
+``out_re``, ``out_im``) and the cross-multiply operand and accumulator
+registers (``operand_a``, ``operand_b``, ``acc_i``, ``acc_q``) are placed by
+the slicing script in bit-ordered columns, bit 0 at the bottom and the real
+part under the imaginary part. They are fixed before global placement, and
+the logic is placed around them. Columns stand at a pitch of 1.62 um, with
+0.54 um between bands.
+
+The following table gives the boxes of the sliced registers, as fractions of
+the core.
+
+=====================  ======================  ==========================================
+Registers              Box                     Columns
+=====================  ======================  ==========================================
+FFT of lane 0          0.01 0.13 0.28 0.50     69 of 24 bits (63 delay entries, 6 outputs)
+FFT of lane 1          0.01 0.53 0.50 0.98     69 of 24 bits
+cross-multiply lanes   0.62 0.38 0.97 0.64     per lane, one of 16 bits and three of 32
+=====================  ======================  ==========================================
+
+An FFT column is 24 rows (6.48 um) high, and bands repeat every 7.02 um. The
+box of lane 0 is the smaller FFT box. It is 44.3 um wide and 37.8 um high
+inside its margins, which holds up to 27 columns a band and five bands, so
+up to 135 columns for the 69 needed. A column steps east past the tap
+columns, which can cost a column in a band. Each of the seven cross-multiply
+lanes gets one seventh of its box, 7.3 um wide inside its margins, which
+holds exactly its four columns in one band, so a tap column in the way moves
+a column into a second band. Every sliced register must lie within 1.5 um of
+its scripted site in the routed database, ECOs included.
+
+6.5 Pins
+--------
+
+The south pins run west to east in the order that the chip's station
+crossbar fixes, and the ring pins sit at the south end of the west and east
+edges. Pins are 0.24 um long and are spread evenly over their span, each on
+the nearest track that leaves one free track after the pin before it, so
+the order is kept exactly.
+
+The table below gives the pin groups in order. Spans are fractions of the
+core edge, from west to east on the south edge and from south to north on
+the west and east edges.
+
+=========================  =====  =====  =============  =========================================
+Group                      Edge   Layer  Span           Order
+=========================  =====  =====  =============  =========================================
+stations 0 to 5            south  M5     0.03 to 0.66   per station: data LSB first, valid, ready
+dump port                  south  M5     0.66 to 0.96   ``dump_data`` LSB first, ``dump_valid``,
+                                                        ``dump_ready``
+clock, reset and scan      south  M5     0.96 to 0.995  ``clk``, ``rst_n``, ``scan_en``,
+                                                        ``scan_in`` LSB first, ``scan_out`` LSB
+                                                        first
+ring input                 west   M4     0.01 to 0.11   ``ring_clk``, ``ring_rst_n``,
+                                                        ``ring_in_data`` LSB first,
+                                                        ``ring_in_frame``
+ring output                east   M4     0.01 to 0.11   ``ring_out_data`` LSB first,
+                                                        ``ring_out_frame``
+=========================  =====  =====  =============  =========================================
+
+6.6 Routing layers
+------------------
+
+Signal routing may use M1 to M7. The router is given M2 to M7 for signal
+nets, and M1 is left to the cell pins and rails. Pins are on M4 (west and
+east) and M5 (south). M8 and M9 belong to the chip's power grid and carry
+nothing of the block. Clock nets keep to M5 to M7 (section 7.5).
+
+6.7 Power grid
+--------------
+
+The block has one supply domain (``VDD`` and ``VSS``). Rails on M1 and M2
+follow the rows, straps on M5 and M6 form the core mesh, and straps on M7
+run the full height of the core as the block's supply pins. Over each SRAM,
+M5 straps cross the macro's M4 supply bars and join the core grid's M6. The
+M6 to M7 vias are placed at a cut pitch of 0.078 um, because the default
+via arrays break the V6 spacing rule.
+
+The table below gives the grid. Pitches are for one pair of a VDD and a VSS
+strap, and offsets count from the lower left corner of the core.
+
+==========  ===========  ==========  ===========  =========  ========  ==========
+Layer       Direction    Width (um)  Spacing      Pitch      Offset    Use
+                                     (um)         (um)       (um)
+==========  ===========  ==========  ===========  =========  ========  ==========
+M1, M2      horizontal   0.018                    0.54                 rails
+M5          vertical     0.120       0.072        5.4        0.300     core mesh
+M5          vertical     0.120       0.072        2.976      1.488     over SRAMs (offset from the macro)
+M6          horizontal   0.288       0.096        5.4        0.513     core mesh
+M7          vertical     0.544       0.544        10.8       2.0       block pins
+==========  ===========  ==========  ===========  =========  ========  ==========
+
+Static IR drop is limited to 3% per rail at SS, with the SRAMs counted at
+2.0 mW for each 256x64 and 1.0 mW for each 128x64 (10 mW in all). The
+chip's M8, M9 and bumps add their own drop to the block's, so the block's
+grid is designed to at most half of the limit, which is 1.5% of 0.63 V, or
+9.45 mV on each rail. A block drop above 9.45 mV is a miss of this
+specification even where the 3% limit passes. The drop is judged with the
+feed points that the integration notes give in their section 4, and it has
+not been measured yet.
+
+7 Clocking
+==========
+
+7.1 Core clock tree
+-------------------
+
+The ``clk`` tree is rooted at the centre of the core (84, 52.5 um at the
+first outline), which falls at the north end of the corner-turn channel. A
+trunk runs from the ``clk`` pin at the east end of the
+south edge to the root, and the tree is balanced from the root to every
+register of the domain, the clock gates and the SRAM clock pins (section
+7.4). Port budgets count from the mean clock arrival at the registers
+(section 8.2), so the trunk's delay costs no port budget. What does cost
+budget is the spread of the port registers around the mean, and the tree
+therefore holds every port register of the domain within 30 ps of the mean
+arrival at every corner. These are the station pin registers and ready
+flops, the dump output flops, the first and last registers of the scan
+chains, and every register that ``dump_ready`` enables. The slew at every
+clock pin is at most 60 ps at the typical corner. The insertion delay and
+skew have not been measured yet.
+
+7.2 Ring clock tree
+-------------------
+
+The ``ring_clk`` tree is rooted at the centre of the ring region in the
+south-west corner, next to the ``ring_clk`` pin on the west edge. It reaches
+only the ring node and its reset synchronizer, including the ring side of
+every crossing. Most ring registers sit on a port path, so the whole tree
+is held to the same 30 ps around its mean arrival and the same 60 ps slew.
+
+7.3 Clock gates
+---------------
+
+Every clock gate is the kit's integrated clock gate behind
+``xeng_clock_gate``. Its enable is ORed with its domain's synchronous reset,
+so the gate is open while the reset is asserted and every gated register is
+reset from any start state. Its test enable is ``scan_en``, so every gate is
+open in the shift mode.
+
+The table below lists the gated register groups as built.
+
+===============================  ==========  ========  ==================================================
+Register group                   Gates       Clock     Open while
+===============================  ==========  ========  ==================================================
+station packer, first half       6           clk       the first beat of a word is taken
+station packer, word             6           clk       the second beat of a word is taken
+rechannelizer lane (whole lane)  ``LANES``   clk       a sample is valid, and for 83 cycles after the last
+cross-multiply lane              7           clk       the operand bus or any stage of the lane is valid
+dump shadow, bin and count       1           clk       the shadow is loaded
+pending configuration set        1           clk       the core loads a set from the ring
+active configuration set         1           clk       a set becomes active
+staged ring registers            30          ring_clk  a ring write addresses that register
+===============================  ==========  ========  ==================================================
+
+The core domain thus has 24 gates with two lanes and the ring domain 30. A
+gate drives a whole branch of the tree, so its clock arrives earlier than
+its registers by that branch's delay, and its enable path has that much less
+time. The enables of the lanes, the cross-multiply lanes and the shadow come
+from flops. The enable of each station's word gate follows the corner turn's
+write grant in the same cycle and is the longest (section 8.1). Each staged
+ring register has only 2 to 8 flops behind its gate, and every such small
+gated net is still buffered and balanced as a branch of the tree.
+
+7.4 SRAM clock pins
+-------------------
+
+The 14 SRAM clock pins (``clk`` of the two corner-turn SRAMs, ``wclk`` and
+``rclk`` of the six register files) are not balanced on a tree of their own.
+They are hung on the register tree, on the branch of the registers of their
+own unit, which launch the SRAM inputs and capture its outputs.
+
+Each SRAM clock pin is clocked earlier than those registers. With s the
+mean arrival at the registers less the arrival at the SRAM clock pin, at
+SS:
+
+    0 <= s <= min(50 ps, setup slack at SS of the paths into the SRAM's
+                          input pins, with the SRAM clocked at s = 0)
+
+The early clock gives the registered read s more time and takes s from the
+paths into the SRAM. The SRAM inputs need 50 ps of hold, so beyond 50 ps of
+skew every input meets its hold with its launching flop alone, and more
+skew would only cost setup. The register files' inputs are all driven by
+flops, so their limit is the 50 ps cap. The corner-turn SRAM inputs pass
+through the scheduler's write address, the read priority, the round-robin
+grants and the address and data multiplexers (section 8.1), so their setup
+slack sets their limit.
+
+The hold buffers of each SRAM input are sized from the skew that the built
+tree shows at FF, where hold is hardest. An input needs 50 ps of hold and
+8 ps of hold uncertainty, less s at FF, less the early-derated
+clock-to-output and wire delay of its launching flop, and takes as many
+buffers as cover the rest. There are 1,012 SRAM input pins (74 on each
+corner-turn SRAM and 144 on each register file). The plan estimate of 2,500
+hold buffers, two or three an input at zero skew, is the ceiling that the
+channels are sized for (section 6.3). The skew and the buffer count have not
+been measured yet.
+
+7.5 Clock routing
+-----------------
+
+Every clock net of both trees, from the trunk to the leaves, is routed on
+M5 to M7 at double spacing, and reaches the clock pins through vias. This
+keeps the clock off the crowded lower layers and lowers its coupling to
+neighbouring signals.
+
+7.6 Shift mode
+--------------
+
+In the shift mode both clocks run at 100 MHz from their own pins through
+the same trees, and ``scan_en`` opens every clock gate and selects the chain
+input of every scan flop. Section 2.3 assigns chains 0 to 6 to ``clk`` and
+chain 7 to ``ring_clk``. The chains are stitched by location after the
+first global placement. The core registers are taken in bands across the
+core, west to east and back, and cut into seven chains whose lengths differ
+by at most one. Chain 7 holds every ring register.
+
+No chain mixes the two clocks, so the chains need no lock-up latches. No
+chain ends on the first stage of a synchronizer, so no ``scan_out`` pin is
+driven by a flop that can go metastable. The kit's scan flop has only an
+inverted output, so each flop passes its value to the next one inverted.
+The chain lengths are not measured yet.
+
+8 Timing plan
+=============
+
+8.1 Pipeline
+------------
+
+Every long path is cut by registers in the RTL, and no path is a
+multicycle path. The table below gives each long path and its stages as
+built.
+
+.. list-table:: Long paths and their stages
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Stages as built
+   * - Station pins to corner turn
+     - A pin register for data and valid, then the two-entry skid buffer
+       and the packer words under their clock gates. ``stN_ready`` is a
+       flop.
+   * - Corner-turn requests to SRAM pins
+     - One cycle from registered requests. The scheduler's write address
+       (region base plus offset) and write permission, the read priority,
+       the round-robin grants and the address and data multiplexers all
+       lie in front of the SRAM's edge. The write grant also drives the
+       stations' word acceptance and word gate enables in that cycle.
+   * - Corner-turn SRAM read
+     - Registered in the cycle it returns, in the reading lane's two-word
+       prefetch, then a 16-bit sample register to the lane.
+   * - Scheduler phase register
+     - Advances by L times the increment (a shift and a 16-bit add) in one
+       cycle at release.
+   * - Lane phase accumulator
+     - A 16-bit add in one cycle.
+   * - Phase rotator (8 x 10 complex multiply)
+     - Four cycles: phasor index, quarter-wave lookup with the quadrant,
+       partial products with carry-save compression, final add and shift.
+   * - FFT butterfly stage of delay M
+     - M + 1 cycles: M delay-line registers and the stage output register.
+       The add or subtract with halving takes one cycle. The six stages
+       take 69 cycles.
+   * - FFT twiddle (12 x 12 complex multiply)
+     - Four cycles: table lookup, partial products with compression, final
+       add, round. The two twiddles take 8 cycles, so the FFT takes 77.
+   * - Bin selection
+     - Combinational on the FFT output, against a registered head of the
+       descriptor queue, into the requantizer's first register.
+   * - Requantizer (12 x 8, round, saturate)
+     - Two cycles: product with the rounding offset and shift, then
+       saturation.
+   * - Lane latency ``D_LANE``
+     - 83 cycles: 4 in the rotator, 77 in the FFT and 2 in the requantizer.
+   * - Transpose write
+     - The lane select feeds a write register, whose flops drive every
+       write pin of the register file.
+   * - Transpose read
+     - Registered in the cycle it returns, valid two cycles after
+       ``read_enable``.
+   * - Operand bus
+     - One cycle from the six read registers, through the spectrum select
+       and each lane's pair select, to the operand registers of all seven
+       lanes. It runs from the transpose channels on the north edge down
+       into the array, over at most about 110 um.
+   * - Cross-multiply lane
+     - One cycle each for the 4 x 4 products, the pair sum and the 16-bit
+       accumulate.
+   * - Dump
+     - The shadow register loads under its gate, and the beat select feeds
+       the output flops.
+   * - ``dump_ready``
+     - Straight from the pin into the load enable of 70 registers:
+       ``dump_data``, ``dump_valid``, the four-bit beat counter and the
+       shadow-full flag.
+   * - Ring ports
+     - ``ring_in_data`` and ``ring_in_frame`` reach the frame decode, the
+       staged registers and the ring output flops within one ``ring_clk``
+       cycle, without a pin register. ``ring_out_data`` and
+       ``ring_out_frame`` are flops.
+   * - Clock crossings
+     - Two-flop synchronizers. Each crossing is bounded as section 8.3
+       gives.
+
+8.2 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the registers of
+its clock. The time left inside the block is the period less the outside
+delay and the setup uncertainty of section 2.1, and the path inside is
+timed against it at SS with the late derate of section 8.3. Inputs are
+driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF. The minimum
+outside delay is 0 ps on every port, so every port register holds against
+a source that changes at the clock edge.
+
+The table below gives the budgets. Scan pins of chains 0 to 6 have the
+station budgets in the functional mode, and those of chain 7 the ring
+budgets.
+
+=======================================  =======  =========  =========  ===========================================
+Ports                                    Mode     Outside    Inside     Path inside
+=======================================  =======  =========  =========  ===========================================
+``stN_data``, ``stN_valid``              func     450 ps     520 ps     input buffer, wire, pin register setup
+``stN_ready``                            func     400 ps     570 ps     ready flop, wire, output buffer
+``dump_data``, ``dump_valid``            func     400 ps     570 ps     output flop, wire, output buffer
+``dump_ready``                           func     450 ps     520 ps     input buffer, fanout to 70 enables, setup
+``ring_in_data``, ``ring_in_frame``      func     4.0 ns     3.8 ns     frame decode to ring registers
+``ring_out_data``, ``ring_out_frame``    func     4.0 ns     3.8 ns     ring output flop, wire, output buffer
+every port on ``clk``                    shift    4.0 ns     5.97 ns    pin to or from its register
+every port on ``ring_clk``               shift    4.0 ns     5.8 ns     pin to or from its register
+=======================================  =======  =========  =========  ===========================================
+
+With every port register within 30 ps of the mean (section 7.1), a station
+or dump input keeps at least 490 ps and an output at least 540 ps. The
+tightest is ``dump_ready``, whose 490 ps must cover the buffer tree to 70
+load enables. The slack of each port has not been measured yet.
+
+8.3 Variation, uncertainty and exceptions
+-----------------------------------------
+
+Setup and hold are checked in both modes at SS (0.63 V, 100 C) and at FF,
+with extracted parasitics. On-chip variation is a derate of 5% on every
+cell and net delay, 0.95 early and 1.05 late. The SRAM views carry one
+typical characterization for every corner, so their arcs are derated by
+10% (0.90 and 1.10), and every figure that rests on an SRAM arc is an
+estimate. The clock uncertainties are those of section 2.1 in both modes.
+Synthesis maps to LVT and SLVT cells, with SLVT at most 35% of the cells
+after routing.
+
+The timing exceptions are few, and each has its reason written beside it
+in the constraints:
+
+- ``scan_en`` is held at 0 in the functional mode and at 1 in the shift
+  mode.
+- Paths between ``clk`` and ``ring_clk`` are bounded to 1 ns, with clock
+  latency ignored, and have no hold check. Each crossing ends in a
+  synchronizer or in a register that loads only after a synchronized
+  handshake.
+- Paths from ``rst_n`` and ``ring_rst_n`` are bounded to 1 ns and have no
+  hold check, because each pin reaches only the first stages of
+  synchronizers.
+
+9 Sizes and margins
+===================
+
+9.1 Corner-turn capacity
+------------------------
+
+Each station owns four blocks of L / 4 words, so its region is L words and
+the regions together take the sum of L over the six stations. That is at
+most 6 x 64 = 384 of the 512 words, with every station at 4x, and 96 words
+with every station at 1x. The top 128 words are never used. Four slots let
+a station write up to three blocks ahead of its oldest block that still
+waits for its last read.
+
+9.2 Corner-turn port use
+------------------------
+
+A set writes sum(L) / 4 words and reads them once, so it needs sum(L) / 2
+accesses of the two SRAMs, which the word interleaving spreads evenly over
+both. The set interval is at least sum(L) / ``LANES`` cycles, so the ports
+are busy at most
+
+    sum(L) / (4 x interval) <= LANES / 4
+
+of the cycles, which is 25%, 50% and 75% for one, two and three lanes. Reads
+have priority, and a write that waits is held in the station's packer and
+skid buffer, so no sample is lost.
+
+9.3 Transpose capacity and write ports
+--------------------------------------
+
+A transpose holds 2 banks x 16 bins x 4 spectrum groups = 128 words, each of
+eight spectra, so it fills the 128-word register file exactly and a bank
+holds the 32 spectra of one integration.
+
+No write queue is needed. Every lane has the same latency of 83 cycles, and
+the scheduler never starts a block of a station while another lane still
+receives samples of that station (section 4.3), so the kept bins of one
+station leave the lanes in disjoint windows and reach its write port at most
+one byte a cycle. The register file takes a write every cycle. A station
+writes 16 bytes a set, which is at most 16 / 48 = 33% of the write port's
+cycles. The array reads each transpose once every 24 cycles.
+
+9.4 Accumulator range
+---------------------
+
+The requantizer saturates both parts to -7 to +7. Each part of
+X_a conj(X_b) is therefore at most 7 x 7 + 7 x 7 = 98 in magnitude, and 32
+spectra sum to at most 32 x 98 = 3,136. That is within the 16-bit range of
+32,767 by a factor of 10, so no accumulator overflows.
+
+9.5 Dump rate
+-------------
+
+A bin needs 21 pairs x 32 spectra / 7 lanes = 96 cycles of the array at the
+fastest set interval of 48 cycles, and leaves the block as 11 beats. The
+dump port is therefore busy 11 of every 96 cycles (11.5%), or 176 beats in
+the 1,536 cycles of an integration. The array waits before a bin only while
+the shadow is still full (section 4.7), so the receiver may hold
+``dump_ready`` low for long stretches, as long as it takes each bin's 11
+beats within about the 96 cycles of the next bin.
+
+9.6 Set interval and lane use
+-----------------------------
+
+The seven cross-multiply lanes complete the 336 pair products of a set in
+48 cycles, and the rechannelizer lanes take sum(L) / ``LANES`` cycles, so
+the interval is max(48, sum(L) / ``LANES``) (section 5). The lanes are busy
+sum(L) / (``LANES`` x interval) of the time, the cross-multiply array 48 /
+interval and the corner-turn ports sum(L) / (4 x interval).
+
+The table below gives the figures for ``LANES`` = 2.
+
+==========================  ======  ========  ==========  ==========  ===========
+Widths                      sum(L)  Interval  Lanes       Array       Corner-turn
+                                    (cycles)  busy        busy        ports busy
+==========================  ======  ========  ==========  ==========  ===========
+all 1x                      96      48        100%        100%        50%
+five 1x, one 4x             144     72        100%        67%         50%
+all 2x                      192     96        100%        50%         50%
+all 4x                      384     192       100%        25%         50%
+==========================  ======  ========  ==========  ==========  ===========
+
+With every station at 1x and two lanes, both the lanes and the array are
+busy in every cycle, so the design has no spare cycle at that point and any
+bubble shows in the measured interval. The rule that keeps two lanes off one
+station costs no throughput with two lanes (section 4.3). With three lanes
+the all-1x interval stays at 48 cycles with the lanes 67% busy, but a mix
+such as five stations at 1x and one at 4x is held to 64 cycles against a
+bound of 48.
+
+9.7 Lane descriptor queue
+-------------------------
+
+A lane keeps the fields of each block that only its output needs in a
+queue of eight entries. An entry is written when the block's first sample
+enters and freed when its last output leaves, 83 + 16 = 99 cycles later for
+a 16-point block. Blocks enter at most one every 16 cycles, so at most
+ceil(99 / 16) = 7 entries are in use at once.
+
+9.8 Pins
+--------
+
+The south edge carries 289 pins: 6 x (32 + 2) = 204 for the stations, 64 + 2
+= 66 for the dump port and 19 for the clock, reset and scan. At the M5 pitch
+of 0.048 um, with one free track between pins, each pin takes 0.096 um and
+the 289 take 27.7 um of the 168 um edge (16.5%). The spans of section 6.5
+space them at 0.52 um for the stations (105.8 um for 204 pins), 0.76 um for
+the dump port (50.4 um for 66) and 0.31 um for the clock, reset and scan
+pins (5.9 um for 19). The 11 west and 9 east pins share 10.5 um of their
+edge each, at about 1 um apart on M4.
+
+9.9 Reset length
+----------------
+
+Section 2.2 requires each reset pin to be held low for at least 40 ns. The
+figure comes from the synchronizers and the slower clock. A reset
+synchronizer asserts its domain's reset two or three cycles after the pin
+falls, and one cycle of internal reset then clears every register, gated
+ones included, because the gate's latch has already taken the open enable.
+The other domain samples each reset pin through a two-flop synchronizer
+too. For the ring to see a core reset and end any handshake, the pin must
+stay low for three ``ring_clk`` cycles until the ring's copy is seen, one
+cycle while the ring's handshake state clears, and one cycle of margin.
+Five cycles of the 8 ns ``ring_clk`` are 40 ns. In the core the same 40 ns
+are 40 cycles, far more than its synchronizer, the gate latch and the one
+cycle that clears every valid bit need. The figure holds at the functional
+clock rates, with both clocks running. In the shift mode a reset has no
+effect, because every register then takes its chain input.

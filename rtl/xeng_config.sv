@@ -32,7 +32,6 @@ module xeng_config (
 
   logic         request_seen;
   logic         ring_rst_n_seen;
-  logic [191:0] staged_seen;
 
   xeng_sync u_request_sync (
     .clk   (clk),
@@ -47,17 +46,6 @@ module xeng_config (
     .d     (ring_rst_n),
     .q     (ring_rst_n_seen)
   );
-
-  // The staged set is held still from before the request rises until the
-  // acknowledge is seen low, so its copy has settled when it is loaded.
-  for (genvar bit_index = 0; bit_index < 192; bit_index++) begin : g_staged_sync
-    xeng_sync u_sync (
-      .clk   (clk),
-      .reset (reset),
-      .d     (staged_set[bit_index]),
-      .q     (staged_seen[bit_index])
-    );
-  end
 
   // -------------------------------------------------------------------------
   // Handshake
@@ -180,11 +168,14 @@ module xeng_config (
     .gated_clk   (active_gated_clk)
   );
 
+  // The staged set is held still from before the request rises until the
+  // acknowledge is seen low, so it is taken straight from the ring domain
+  // under the synchronized request.
   always_ff @(posedge pending_gated_clk) begin
     if (reset) begin
       pending_set <= 192'd0;
     end else begin
-      pending_set <= staged_seen;
+      pending_set <= staged_set;
     end
   end
 

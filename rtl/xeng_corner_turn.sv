@@ -79,15 +79,18 @@ module xeng_corner_turn #(
   // SRAM ports
   // -------------------------------------------------------------------------
 
-  // Address bit 0 selects the SRAM. Reads win over writes, and each kind is
-  // granted round robin on its own SRAM.
+  // The write choice is made beside the read requests and dropped when a
+  // read takes the SRAM, to keep the reads out of the arbitration path.
   logic [LANES-1:0] bank_read_request  [2];
   logic [LANES-1:0] bank_read_grant    [2];
   logic [5:0]       bank_write_request [2];
+  logic [5:0]       bank_write_choice  [2];
   logic [5:0]       bank_write_grant   [2];
   logic [1:0]       bank_read;
   logic [1:0]       bank_write;
   logic [7:0]       bank_address       [2];
+  logic [7:0]       bank_read_address  [2];
+  logic [7:0]       bank_write_address [2];
   logic [63:0]      bank_write_data    [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -101,11 +104,12 @@ module xeng_corner_turn #(
 
     always_comb begin
       for (int n = 0; n < STATIONS; n++) begin
-        bank_write_request[b][n] = word_valid[n] & write_allowed[n] & (write_address[9*n] == b) & ~bank_read[b];
+        bank_write_request[b][n] = word_valid[n] & write_allowed[n] & (write_address[9*n] == b);
       end
     end
 
-    assign bank_write[b] = |bank_write_request[b];
+    assign bank_write_grant[b] = bank_read[b] ? 6'd0 : bank_write_choice[b];
+    assign bank_write[b]       = |bank_write_grant[b];
 
     xeng_ct_arbiter #(
       .WIDTH (LANES)
@@ -113,6 +117,7 @@ module xeng_corner_turn #(
       .clk     (clk),
       .reset   (reset),
       .request (bank_read_request[b]),
+      .advance (1'b1),
       .grant   (bank_read_grant[b])
     );
 
@@ -122,24 +127,28 @@ module xeng_corner_turn #(
       .clk     (clk),
       .reset   (reset),
       .request (bank_write_request[b]),
-      .grant   (bank_write_grant[b])
+      .advance (~bank_read[b]),
+      .grant   (bank_write_choice[b])
     );
 
     always_comb begin
-      bank_address[b]    = 8'd0;
-      bank_write_data[b] = 64'd0;
+      bank_read_address[b]  = 8'd0;
+      bank_write_address[b] = 8'd0;
+      bank_write_data[b]    = 64'd0;
       for (int l = 0; l < LANES; l++) begin
         if (bank_read_grant[b][l]) begin
-          bank_address[b] = bank_address[b] | read_address[l][8:1];
+          bank_read_address[b] = bank_read_address[b] | read_address[l][8:1];
         end
       end
       for (int n = 0; n < STATIONS; n++) begin
-        if (bank_write_grant[b][n]) begin
-          bank_address[b]    = bank_address[b] | write_address[9*n+1 +: 8];
-          bank_write_data[b] = bank_write_data[b] | word_data[64*n +: 64];
+        if (bank_write_choice[b][n]) begin
+          bank_write_address[b] = bank_write_address[b] | write_address[9*n+1 +: 8];
+          bank_write_data[b]    = bank_write_data[b] | word_data[64*n +: 64];
         end
       end
     end
+
+    assign bank_address[b] = bank_read[b] ? bank_read_address[b] : bank_write_address[b];
 
     xeng_ct_ram u_ram (
       .clk          (clk),

@@ -8,6 +8,7 @@ module xeng_ct_arbiter #(
   input  logic             clk,
   input  logic             reset,
   input  logic [WIDTH-1:0] request,
+  input  logic             advance,
   output logic [WIDTH-1:0] grant
 );
 
@@ -27,7 +28,7 @@ module xeng_ct_arbiter #(
   always_ff @(posedge clk) begin
     if (reset) begin
       last_grant <= {1'b1, {(WIDTH-1){1'b0}}};
-    end else if (request != '0) begin
+    end else if (advance & (request != '0)) begin
       last_grant <= grant;
     end
   end

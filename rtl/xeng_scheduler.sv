@@ -329,37 +329,28 @@ module xeng_scheduler #(
 
   logic [15:0] phase        [STATIONS];
   logic [31:0] record       [STATIONS];
-  logic [1:0]  record_size  [STATIONS];
-  logic [15:0] phase_step   [STATIONS];
   logic [8:0]  block_start  [STATIONS];
   logic [5:0]  slot_offset  [STATIONS];
   logic [2:0]  winner_index;
+  logic [15:0] phase_step;
+  logic [15:0] phase_next;
 
   always_comb begin
     for (int n = 0; n < STATIONS; n++) begin
       record[n]      = (use_pending_q[n] & pending_valid) ? pending_record[n] : active_record[n];
-      record_size[n] = size_of(record[n][1:0]);
-      phase_step[n]  = record[n][31:16] << (3'd4 + {1'b0, record_size[n]});
       slot_offset[n] = {4'd0, read_set[n][1:0]} << (3'd2 + {1'b0, layout_size[n]});
       block_start[n] = {base16[n], 4'd0} + {3'd0, slot_offset[n]};
     end
   end
 
   always_comb begin
-    winner_index = 3'd0;
-    for (int n = 0; n < STATIONS; n++) begin
-      if (winner[n]) begin
-        winner_index = winner_index | n[2:0];
-      end
-    end
-  end
-
-  always_comb begin
+    winner_index    = 3'd0;
     release_lane    = '0;
     release_address = 9'd0;
     release_desc    = 59'd0;
     for (int n = 0; n < STATIONS; n++) begin
       if (winner[n]) begin
+        winner_index    = winner_index | n[2:0];
         release_lane    = release_lane | first_lane[n];
         release_address = release_address | block_start[n];
         release_desc    = release_desc | {record[n][31:16], phase[n], record[n][15:8], record[n][7:2], record[n][1:0], read_set[n], 3'd0};
@@ -369,6 +360,10 @@ module xeng_scheduler #(
   end
 
   assign release_valid = |winner;
+
+  // The released station's phase advances by L times its increment.
+  assign phase_step = release_desc[58:43] << (3'd4 + {1'b0, size_of(release_desc[12:11])});
+  assign phase_next = release_desc[42:27] + phase_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -384,7 +379,7 @@ module xeng_scheduler #(
       for (int n = 0; n < STATIONS; n++) begin
         if (winner[n]) begin
           read_set[n] <= read_set[n] + 8'd1;
-          phase[n]    <= phase[n] + phase_step[n];
+          phase[n]    <= phase_next;
         end
       end
     end
