@@ -9,8 +9,11 @@ xeng interface definition
 1 Ports
 =======
 
-Every data port is registered at the pin, in and out, except
-``dump_ready``, which drives the dump output flops' load enable directly.
+Every data port is registered at the pin, in and out, with two
+exceptions. ``dump_ready`` drives the dump output flops' load enable
+directly. ``ring_in_data`` and ``ring_in_frame`` feed the ring node's decode
+and its output register directly, so that a byte leaves one ``ring_clk``
+cycle after it arrives; the 4 ns input budget covers the decode.
 The table below lists every port of the top module ``xeng``.
 
 .. list-table:: Ports
