@@ -30,28 +30,61 @@ proc microns {value} {
 # Libraries and design
 # ----------------------------------------------------------------------------
 
+# Setup is timed at the first corner and hold at every corner. The SRAM
+# views have one characterization, so each corner reads the same file.
 proc read_libraries {} {
-  global tech_lef cell_lefs macro_lefs platform_dir liberty_vts liberty_corner macro_libs
+  global tech_lef cell_lefs macro_lefs platform_dir liberty_vts liberty_corners macro_libs
 
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
 
-  foreach vt $liberty_vts {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${liberty_corner}_nldm_*.lib*
-      read_liberty [lindex [lsort [glob $pattern]] 0]
+  define_corners {*}$liberty_corners
+  foreach corner $liberty_corners {
+    foreach vt $liberty_vts {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*
+        read_liberty -corner $corner [lindex [lsort [glob $pattern]] 0]
+      }
     }
-  }
-  foreach lib $macro_libs {
-    read_liberty $lib
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-# Every object query of the SDC must match something. The queries are
-# wrapped while the file is read, so that a stale name stops the flow here
-# instead of leaving a path untimed.
+# Every pattern of every object query in the SDC must match something. The
+# queries are wrapped while the file is read, so that a stale name stops
+# the flow here instead of leaving a path untimed. A list of patterns is
+# tried one pattern at a time, because the others would hide a stale one.
+proc check_query {query arguments} {
+  set options {}
+  set patterns {}
+  set of_objects 0
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    if {$argument in {-filter -of_objects -hsc}} {
+      lappend options $argument [lindex $arguments [incr index]]
+      if {$argument eq "-of_objects"} {
+        set of_objects 1
+      }
+    } elseif {[string match -* $argument]} {
+      lappend options $argument
+    } else {
+      lappend patterns {*}$argument
+    }
+  }
+  if {$of_objects || [llength $patterns] == 0} {
+    return
+  }
+  foreach pattern $patterns {
+    if {[llength [::unchecked_$query {*}$options $pattern]] == 0} {
+      lappend ::unmatched_queries "$query $pattern"
+    }
+  }
+}
+
 proc read_constraints {} {
   global unmatched_queries
   set unmatched_queries {}
@@ -61,8 +94,12 @@ proc read_constraints {} {
     rename ::$query ::unchecked_$query
     proc ::$query {args} [string map [list QUERY $query] {
       set found [uplevel 1 [list ::unchecked_QUERY {*}$args]]
-      if {[llength $found] == 0 && "-quiet" ni $args} {
-        lappend ::unmatched_queries "QUERY $args"
+      if {"-quiet" ni $args} {
+        if {[llength $found] == 0} {
+          lappend ::unmatched_queries "QUERY $args"
+        } else {
+          check_query QUERY $args
+        }
       }
       return $found
     }]
@@ -103,6 +140,41 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
+# Regions are fences. A free cell that placement or repair puts inside a
+# region would be legalized into the nearest space outside every region,
+# up to 150 um away, so such a cell joins the group of that region instead.
+proc adopt_free_cells {} {
+  set fences {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set adopted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "free cells joined to the region that they stand in: $adopted"
+}
+
 # Tool-specific steps live outside the flow. PNR_HOOKS names a file of
 # procs called hook_NAME, and a stage runs the one of its name if present.
 proc run_hook {name} {
@@ -131,8 +203,32 @@ proc check_constraints {stage} {
   puts $channel $report
   close $channel
 
-  if {[string trim $report] ne ""} {
-    error "timing setup is incomplete, see $report_file:\n[string range $report 0 2000]"
+  # The setup check also lists an endpoint whose only path starts at an
+  # unclocked input under a set_max_delay, as on the reset pins. Such an
+  # endpoint is bounded, so it is dropped when a path to it is timed.
+  set faults {}
+  set endpoints 0
+  foreach line [split $report "\n"] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set endpoints 1
+      continue
+    }
+    if {$endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+      if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]] == 1} {
+        continue
+      }
+      lappend faults "unconstrained endpoint $name"
+      continue
+    }
+    set endpoints 0
+    if {[string trim $line] ne ""} {
+      lappend faults [string trim $line]
+    }
+  }
+
+  if {[llength $faults]} {
+    error "timing setup is incomplete, see $report_file:\n  [join [lrange $faults 0 20] "\n  "]"
   }
 }
 

@@ -14,6 +14,7 @@ run_hook detail_place
 estimate_parasitics -placement
 repair_design
 global_connect
+adopt_free_cells
 
 detailed_placement
 optimize_mirroring
@@ -27,16 +28,26 @@ check_supplies 3_4_detail_place
 
 estimate_parasitics -placement
 
-set report_file $build_dir/reports/3_4_timing.rpt
-report_design_area
-report_worst_slack -max -digits 1 > $report_file
-report_tns -digits 1 >> $report_file
-report_worst_slack -min -digits 1 >> $report_file
-report_checks -path_delay max -group_path_count 20 -format end >> $report_file
-report_checks -path_delay max -group_path_count 3 -fields {slew fanout} >> $report_file
-report_checks -path_delay min -group_path_count 5 -format end >> $report_file
+# Setup is read at the slow corner and hold at the fast one.
+lassign $liberty_corners setup_corner hold_corner
+set setup_scene [sta::find_scene $setup_corner]
+set hold_scene  [sta::find_scene $hold_corner]
+set setup_wns [expr {1e12 * [sta::worst_slack_scene $setup_scene max]}]
+set setup_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $setup_scene max]}]
+set hold_wns  [expr {1e12 * [sta::worst_slack_scene $hold_scene min]}]
+set hold_tns  [expr {1e12 * [sta::total_negative_slack_scene_cmd $hold_scene min]}]
+set summary [format "setup %s wns %.1f tns %.1f, hold %s wns %.1f tns %.1f" \
+               $setup_corner $setup_wns $setup_tns $hold_corner $hold_wns $hold_tns]
 
-puts [format "timing at placement: setup wns %.1f tns %.1f hold wns %.1f" \
-        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+set report_file $build_dir/reports/3_4_timing.rpt
+set channel [open $report_file w]
+puts $channel $summary
+close $channel
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end >> $report_file
+report_checks -path_delay max -scenes $setup_corner -group_path_count 3 -fields {slew fanout} >> $report_file
+report_checks -path_delay min -scenes $hold_corner -group_path_count 10 -format end >> $report_file
+report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -fields {slew fanout} >> $report_file
+report_design_area
+puts "timing at placement: $summary"
 
 save_stage 3_4_detail_place

@@ -17,6 +17,7 @@ global_placement -timing_driven \
 # Placement repair adds buffers, which need their supply pins joined. The
 # constraints are checked once the scan inputs are stitched.
 global_connect
+adopt_free_cells
 check_supplies 3_2_global_place 0
 
 save_stage 3_2_global_place

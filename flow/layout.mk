@@ -8,7 +8,7 @@ PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/syn/xeng.v
 PNR_SDC     ?= constraints/func.sdc
 PNR_SETTINGS ?=
-PNR_ENV      = TMPDIR=/tmp PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
+PNR_ENV      = TMPDIR=/tmp LAYOUT_THREADS=$(LAYOUT_THREADS) PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
                PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_SETTINGS=$(PNR_SETTINGS)
 PNR_COMMON   = flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(PNR_SDC) $(PNR_SETTINGS)
 

@@ -34,14 +34,21 @@ proc channel_between {west east} {
 set ram_boxes  [macro_boxes $corner_turn_master]
 set file_boxes [macro_boxes $transpose_master]
 
-set named_boxes [dict create corner_turn [channel_between {*}$ram_boxes]]
-for {set pair 0} {$pair < 3} {incr pair} {
-  dict set named_boxes transpose_pair_$pair \
-    [channel_between [lindex $file_boxes [expr {2 * $pair}]] [lindex $file_boxes [expr {2 * $pair + 1}]]]
-}
-
 set core_width  [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
+
+# The foot of a transpose pair is the strip under both macros, above the
+# cross-multiply array. It holds the read registers where the operand bus
+# leaves the channel, and room for the hold buffers of the SRAM inputs.
+set named_boxes [dict create corner_turn [channel_between {*}$ram_boxes]]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set west [lindex $file_boxes [expr {2 * $pair}]]
+  set east [lindex $file_boxes [expr {2 * $pair + 1}]]
+  dict set named_boxes transpose_pair_$pair [channel_between $west $east]
+  dict set named_boxes transpose_foot_$pair \
+    [list [lindex $west 0] [expr {round([$core yMin] + $transpose_foot_y * $core_height)}] \
+          [lindex $east 2] [expr {[lindex $west 1] - [dbu $macro_halo_y]}]]
+}
 
 proc fraction_box {fractions} {
   lassign $fractions x0 y0 x1 y1
@@ -191,8 +198,7 @@ for {set unit 0} {$unit < [llength $unit_names]} {incr unit} {
   }
 
   if {[llength $members($unit)] == 0} {
-    puts "warning: region $name matches no cells and is left out"
-    lappend lines [format "%-12s %7d %10s %10.1f %8s" $name 0 - $free_area -]
+    lappend faults "$name matches no cells"
     continue
   }
 
@@ -220,7 +226,7 @@ puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
 if {[llength $faults]} {
-  error "regions above the density limit:\n  [join $faults "\n  "]"
+  error "regions that do not fit their units:\n  [join $faults "\n  "]"
 }
 
 run_hook regions

@@ -5,7 +5,7 @@
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set build_dir      [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
 set design_top     xeng
-set thread_count   8
+set thread_count   [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -20,8 +20,10 @@ set macro_lefs     [list \
                      $platform_dir/lef/fakeram_256x64.lef \
                      $platform_dir/lef/fakeregfile_128x64.lef]
 
-set liberty_corner SS
-set liberty_vts    {LVT SLVT RVT}
+# RVT is left out because its FF views lack some arcs (XOR2 and XNOR2 from A
+# to Y), which would leave hold through those cells untimed.
+set liberty_corners {SS FF}
+set liberty_vts    {LVT SLVT}
 set macro_libs     [list \
                      $platform_dir/lib/NLDM/fakeram_256x64.lib \
                      $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
@@ -46,10 +48,12 @@ set macro_origin_pitch     0.048
 set macro_halo_x           1.08
 set macro_halo_y           0.54
 
-# Corner-turn SRAMs: the pair centre and bottom edge as fractions of the core
+# Corner-turn SRAMs: the pair centre and bottom edge as fractions of the core.
+# The pair stands east of the middle, because the lanes need the room west
+# of it to stay under the region density limit.
 set corner_turn_master     fakeram_256x64
 set corner_turn_channel    20.0
-set corner_turn_center_x   0.37
+set corner_turn_center_x   0.45
 set corner_turn_bottom_y   0.12
 
 # Transpose register files: three mirrored pairs flush with the north-east
@@ -62,30 +66,34 @@ set transpose_back_gap     1.08
 # Regions
 # ----------------------------------------------------------------------------
 
-# Each unit is found by a regular expression on its cells' full names. Boxes
-# are fractions of the core {x0 y0 x1 y1}. A box named by a macro pair takes
-# the channel between the two macros of that pair.
+# Each unit is found by a regular expression on its cells' full names, in
+# which the database escapes the brackets (g_lane\[0\].u_lane). Boxes are
+# fractions of the core {x0 y0 x1 y1}. A box named by a macro pair takes the
+# channel between its two macros, and a foot box the strip under the pair
+# down to transpose_foot_y.
 set region_density_limit   0.65
-set region_scan_master     SDFHx1_ASAP7_75t_L
+set transpose_foot_y       0.60
 
 set regions {
   ring        {^(u_ring_node|u_ring_reset_sync)[.]}
               {{0.00 0.00 0.12 0.12}}
-  stations    {^(g_station|u_station_port)[^.]*[.]}
+  stations    {^g_station\\?\[[0-5]\\?\][.]u_port[.]}
               {{0.12 0.00 0.66 0.12}}
-  corner_turn {^(g_ct_ram|u_corner_turn|u_scheduler|u_config)[^.]*[.]}
+  corner_turn {^u_corner_turn[.]}
               {corner_turn}
-  lanes       {^(g_lane|u_rechan_lane|g_rechan)[^.]*[.]}
-              {{0.02 0.12 0.24 0.52} {0.02 0.52 0.50 0.99}}
-  transpose01 {^(g_transpose|u_transpose)[^0-9.]*[01][^0-9.]*[.]}
-              {transpose_pair_0}
-  transpose23 {^(g_transpose|u_transpose)[^0-9.]*[23][^0-9.]*[.]}
-              {transpose_pair_1}
-  transpose45 {^(g_transpose|u_transpose)[^0-9.]*[45][^0-9.]*[.]}
-              {transpose_pair_2}
-  xmac        {^(g_xmac|u_xmac_array)[^.]*[.]}
-              {{0.50 0.36 0.98 0.66}}
-  dump        {^(u_dump_packer)[.]}
+  control     {^(u_scheduler|u_config|u_core_reset_sync)[.]}
+              {{0.61 0.20 0.98 0.36}}
+  lanes       {^g_lane\\?\[[0-2]\\?\][.]u_lane[.]}
+              {{0.00 0.12 0.29 0.51} {0.00 0.51 0.515 1.00}}
+  transpose01 {^g_transpose\\?\[[01]\\?\][.]u_transpose[.]}
+              {transpose_pair_0 transpose_foot_0}
+  transpose23 {^g_transpose\\?\[[23]\\?\][.]u_transpose[.]}
+              {transpose_pair_1 transpose_foot_1}
+  transpose45 {^g_transpose\\?\[[45]\\?\][.]u_transpose[.]}
+              {transpose_pair_2 transpose_foot_2}
+  xmac        {^u_xmac_array[.]}
+              {{0.61 0.36 0.98 0.60}}
+  dump        {^u_dump_packer[.]}
               {{0.66 0.00 0.96 0.20}}
 }
 
@@ -167,10 +175,10 @@ set slice_margin           0.54
 # One box per rechannelizer lane, fractions of the core. Three lanes need a
 # new outline and new boxes.
 set slice_lane_boxes {
-  {0.02 0.12 0.20 0.52}
-  {0.02 0.55 0.46 0.97}
+  {0.01 0.13 0.28 0.50}
+  {0.01 0.53 0.50 0.98}
 }
-set slice_xmac_box         {0.50 0.38 0.98 0.64}
+set slice_xmac_box         {0.62 0.37 0.97 0.59}
 set slice_site_file        $build_dir/slicing_sites.tsv
 
 # ----------------------------------------------------------------------------

@@ -174,7 +174,7 @@ proc fraction_box {fractions} {
 # ----------------------------------------------------------------------------
 
 # Register names are read without the escapes of the netlist, so that
-# g_lane[0].u_lane.u_fft.g_stage[2].u_stage.delay_re[5][11] gives the
+# g_lane[0].u_lane.u_fft.u_stage_2.delay_re[5][11]$_SDFF_PP0_ gives the
 # stage path, the word, the entry and the bit.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -276,8 +276,8 @@ foreach site $sites {
 close $channel
 puts "slicing: [llength $sites] registers fixed"
 
-if {[llength $sites] == 0} {
-  puts "warning: the netlist holds no sliced registers yet"
+if {[llength $lane_names] == 0 || [llength $owners] == 0} {
+  error "slicing: found [llength $lane_names] FFT lanes and [llength $owners] cross-multiply lanes"
 }
 
 run_hook slicing

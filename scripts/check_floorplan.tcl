@@ -22,7 +22,7 @@ set supply_pin_layer       M7
 set region_density_max     0.65
 set slice_distance_max     1.5
 set core_chains            7
-set expected_regions       {ring stations corner_turn lanes transpose01 transpose23 transpose45 xmac dump}
+set expected_regions       {ring stations corner_turn control lanes transpose01 transpose23 transpose45 xmac dump}
 
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/3_4_detail_place.def"}]
 
