@@ -21,7 +21,7 @@ sources=(
   "$rtl/xeng_corner_turn.sv"
   "$rtl/xeng_scheduler.sv"
   "$root/tb/models/fakeram_256x64.sv"
-  "$root/tests/unit/ct/ICGx1_ASAP7_75t_L.sv"
+  "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
   "$root/tests/unit/ct/tb_ct.sv"
 )
 

@@ -21,7 +21,7 @@ verilator --binary --timing -j 4 \
   -Mdir "$output/verilator" \
   -o lane_tb \
   tests/unit/lane/lane_tb.sv \
-  tests/unit/lane/clock_gate_cell.sv \
+  tb/models/ICGx1_ASAP7_75t_L.sv \
   rtl/xeng_clock_gate.sv \
   rtl/xeng_csa_tree.sv \
   rtl/xeng_phase_rotator.sv \

@@ -1,4 +1,4 @@
-tests/unit/ring/icg_model.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
 tests/unit/ring/sync_metastable_model.sv
 rtl/xeng_reset_sync.sv
 rtl/xeng_clock_gate.sv

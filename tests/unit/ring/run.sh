@@ -52,7 +52,7 @@ simulator() {
 for unit in xeng_ring_node xeng_config; do
   record "lint $unit" "$output/lint_$unit.log" \
     verilator --lint-only -Wall -Wno-DECLFILENAME --top-module "$unit" \
-      tests/unit/ring/icg_model.sv rtl/xeng_sync.sv rtl/xeng_clock_gate.sv "rtl/$unit.sv"
+      tb/models/ICGx1_ASAP7_75t_L.sv rtl/xeng_sync.sv rtl/xeng_clock_gate.sv "rtl/$unit.sv"
 done
 
 # ---------------------------------------------------------------------------

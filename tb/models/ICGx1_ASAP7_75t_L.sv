@@ -1,5 +1,5 @@
 // ===========================================================================
-// clock_gate_cell.sv : simulation model of the kit clock-gate cell
+// ICGx1_ASAP7_75t_L.sv : model of the kit clock-gate cell for unit tests
 // ===========================================================================
 
 module ICGx1_ASAP7_75t_L (
