@@ -1,22 +1,65 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# eqcheck.sh : eqcheck proof of the xeng netlist against the RTL
+# eqcheck.sh : eqcheck proof of an xeng netlist against the RTL
 # ===========================================================================
 
 set -euo pipefail
 
-syn_dir=$1
-threads=$2
-wall_s=$3
+work_dir=$1
+netlist=$2
+reference=$3
+stages=$4
+threads=$5
+wall_s=$6
+removed_ports=("${@:7}")
 eqcheck=${EQCHECK:-eqcheck}
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one level below.
-work=$(realpath -m "$syn_dir")/eqcheck
+work=$(realpath -m "$work_dir")
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$syn_dir/xeng.v" "$syn_dir/xeng.ref.v" "$syn_dir/xeng.ref.v.boxes" "$syn_dir/xeng.ref.found" "$work/in/"
-cp -r "$syn_dir/stages" "$work/in/stages"
+cp "$reference" "$work/in/xeng.ref.v"
+cp "$reference.boxes" "$work/in/xeng.ref.v.boxes"
+cp "${reference%.v}.found" "$work/in/xeng.ref.found"
+cp -r "$stages" "$work/in/stages"
+
+# ---------------------------------------------------------------------------
+# Netlist copy
+# ---------------------------------------------------------------------------
+
+# Ports that the reference lacks are taken off the copy with their assigns.
+# Cells without a single pin (well taps) carry no logic and are dropped,
+# because the Liberty files have no model of them.
+python3 - "$netlist" "$work/in/xeng.v" "${removed_ports[@]}" <<'PYTHON'
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+
+header_end = text.index(");") + 2
+header = text[:header_end]
+body = text[header_end:]
+
+for port in ports:
+    name = re.escape(port)
+    header, count = re.subn(r"\s*\b" + name + r"\b\s*,", "", header)
+    if count == 0:
+        header, count = re.subn(r",\s*\b" + name + r"\b(?=\s*\))", "", header)
+    if count != 1:
+        sys.exit(f"port {port} is not in the module header of {source}")
+    body, count = re.subn(r"^\s*output\s+(\[[^\]]*\]\s*)?" + name + r"\s*;\n", "", body, flags=re.M)
+    if count != 1:
+        sys.exit(f"port {port} has no single output declaration in {source}")
+    body = re.sub(r"^\s*assign\s+" + name + r"\b(\s*\[\d+\])?\s*=[^;]*;\n", "", body, flags=re.M)
+    if re.search(r"(?<![\\\w.$])" + name + r"\b(?!\.)", body):
+        sys.exit(f"port {port} still drives or loads a cell in {source}")
+
+body, taps = re.subn(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
+open(target, "w").write(header + body)
+print(f"netlist copy: {len(ports)} ports removed, {taps} cells without pins dropped")
+PYTHON
 
 # ---------------------------------------------------------------------------
 # Job

@@ -24,8 +24,23 @@ EQCHECK       ?= eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 3600
 
-# $(call equiv_run,SYN_DIR)
-equiv_run = EQCHECK=$(EQCHECK) tools/eqcheck.sh $(1) $(EQUIV_THREADS) $(EQUIV_WALL_S)
+# The placed proof passes in about 15 s and runs on every landing, so its
+# budget is cut to keep a proof without an answer inside the CI time.
+EQUIV_PLACED_WALL_S ?= 600
+
+# $(call equiv_run,WORK_DIR,NETLIST,REFERENCE,STAGES,WALL_S[,REMOVED_PORTS])
+equiv_run = EQCHECK=$(EQCHECK) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(EQUIV_THREADS) $(5) $(6)
+
+# The reference of the RTL is written with the same libraries as synthesis.
+# Outputs that the netlist lacks are left out of it.
+REF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REF_LIBS    = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                $(firstword $(wildcard $(REF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+              $(REF_LIB_DIR)/fakeram_256x64.lib $(REF_LIB_DIR)/fakeregfile_128x64.lib
+
+# $(call reference_run,OUT_FILE,LANES,REMOVED_PORTS,SOURCES)
+reference_run = $(GATESYN) ref --top xeng -G LANES=$(2) $(addprefix --lib ,$(REF_LIBS)) \
+                $(addprefix --remove-port ,$(3)) --findings $(basename $(1)).found -o $(1) $(4)
 
 # ---------------------------------------------------------------------------
 # Place and route (laypnr)
