@@ -50,4 +50,7 @@ report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -fields {
 report_design_area
 puts "timing at placement: $summary"
 
+# Netlist for the equivalence proof
+write_verilog $build_dir/3_4_detail_place.v
+
 save_stage 3_4_detail_place

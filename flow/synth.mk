@@ -11,7 +11,7 @@ FUNC_SDC    := constraints/func.sdc
 RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) design.json tools/synth.tcl
 
-.PHONY: synth synth-lanes eqcheck
+.PHONY: synth synth-lanes eqcheck eqcheck-placed
 
 # ---------------------------------------------------------------------------
 # Netlist for the layout
@@ -48,4 +48,24 @@ $(SYN_DIR)/lanes%/cells.rpt: $(SYNTH_INPUTS)
 # ---------------------------------------------------------------------------
 
 eqcheck: $(SYN_DIR)/xeng.v
-	$(call equiv_run,$(SYN_DIR))
+	$(call equiv_run,$(SYN_DIR)/eqcheck,$(SYN_DIR)/xeng.v,$(SYN_DIR)/xeng.ref.v,$(SYN_DIR)/stages,$(EQUIV_WALL_S))
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ---------------------------------------------------------------------------
+
+# The placed netlist holds the stitched scan chains, so scan_out is driven by
+# the chain ends there and tied low in the RTL. The port is left out of both
+# sides, and the proof holds scan_en at 0.
+EQP_DIR        := build/eqp
+PNR_DIR        ?= build/pnr
+PLACED_NETLIST := $(PNR_DIR)/3_4_detail_place.v
+SCAN_OUTPUTS   := scan_out
+
+eqcheck-placed: $(EQP_DIR)/xeng.ref.v $(PNR_DIR)/3_4_detail_place.odb
+	$(call equiv_run,$(EQP_DIR)/eqcheck,$(PLACED_NETLIST),$(EQP_DIR)/xeng.ref.v,$(SYN_DIR)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
+
+$(EQP_DIR)/xeng.ref.v: $(RTL_FILES) design.json
+	mkdir -p $(@D)
+	$(call reference_run,$@,$(LANES),$(SCAN_OUTPUTS),$(RTL_FILES)) > $(EQP_DIR)/reference.log 2>&1 \
+	  || { tail -30 $(EQP_DIR)/reference.log; exit 1; }
