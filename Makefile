@@ -1,0 +1,54 @@
+# ============================================================================
+# Makefile : Bakuriani-XENG build, checks and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/synth.mk
+include flow/layout.mk
+
+SIGNOFF_CONFIG := signoff/xeng.toml
+PLACED_DEF     := $(PNR_DIR)/3_4_detail_place.def
+UNIT_TESTS     := model lane ct tx ring
+
+.PHONY: help ci ci-signoff ci-early unit cases signoff
+
+help:
+	@echo "make ci        checks that run on every landing"
+	@echo "make unit      unit tests of the model and the RTL units"
+	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make synth     synthesis; make place: layout to detailed placement"
+	@echo "make signoff   the whole sign-off (outside CI)"
+
+# ----------------------------------------------------------------------------
+# Checks on every landing
+# ----------------------------------------------------------------------------
+
+ci: ci-signoff unit place layout_check eqcheck-placed ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+unit:
+	@for unit in $(UNIT_TESTS); do \
+	  echo "unit test: $$unit"; \
+	  tests/unit/$$unit/run.sh || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Generated vectors
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,1 @@
+tb/xeng_tb.sv

@@ -1,0 +1,1815 @@
+// ===========================================================================
+// xeng_tb.sv : self-checking top-level testbench of xeng
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module xeng_tb;
+
+  // =========================================================================
+  // Sizes and constants
+  // =========================================================================
+
+  // Must equal the LANES parameter of the design.
+  localparam int LANES = 2;
+
+  localparam int STATIONS       = 6;
+  localparam int BINS           = 16;
+  localparam int BEATS_PER_BIN  = 11;
+  localparam int BEATS_PER_DUMP = BINS * BEATS_PER_BIN;
+  localparam int SETS_PER_BANK  = 32;
+
+  localparam int BEAT_DEPTH     = 32768;
+  localparam int DUMP_DEPTH     = 8192;
+  localparam int CONFIG_DEPTH   = 1024;
+  localparam int META_DEPTH     = 64;
+  localparam int STEP_DEPTH     = 64;
+  localparam int STEP_WORDS     = 13;
+  localparam int INTEGRATION_DEPTH = 64;
+
+  localparam int TX_DEPTH       = 4096;
+  localparam int LOG_DEPTH      = 1024;
+
+  localparam real RING_PERIOD_NS = 8.0;
+  localparam real RING_PHASE_NS  = 2.337;
+  localparam real RESET_MIN_NS   = 40.0;
+
+  localparam int ERRORS_SHOWN   = 40;
+  localparam int ERRORS_FATAL   = 400;
+
+  // Register map
+  localparam logic [7:0] ADDRESS_STATUS      = 8'h30;
+  localparam logic [7:0] ADDRESS_TARGET      = 8'h31;
+  localparam logic [7:0] ADDRESS_ACTIVATIONS = 8'h32;
+  localparam logic [7:0] ADDRESS_DISCARDED   = 8'h33;
+
+  localparam int STATUS_ACTIVE     = 0;
+  localparam int STATUS_PENDING    = 1;
+  localparam int STATUS_BUSY       = 2;
+  localparam int STATUS_APPLIED    = 3;
+  localparam int STATUS_REFUSED    = 4;
+  localparam int STATUS_CORE_RESET = 5;
+
+  localparam logic [1:0] OP_READ  = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_APPLY = 2'd2;
+  localparam logic [1:0] OP_NONE  = 2'd3;
+
+  localparam int COMMAND_DONE    = 7;
+  localparam int COMMAND_REFUSED = 6;
+
+  localparam int TRAFFIC_IDLE = 0;
+  localparam int TRAFFIC_RUN  = 1;
+  localparam int TRAFFIC_JAM  = 2;
+
+  localparam int OUTCOME_NOT_STARTED = 0;
+  localparam int OUTCOME_DISCARDED   = 1;
+  localparam int OUTCOME_COMMITTED   = 2;
+
+  // =========================================================================
+  // Clocks, resets and the design
+  // =========================================================================
+
+  real  clk_period_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  initial begin : core_clock
+    real period_ns;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd offset so that its edges never meet
+  // those of clk.
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  logic [31:0] st_data  [STATIONS];
+  logic        st_valid [STATIONS];
+  wire         st_ready [STATIONS];
+  wire  [63:0] dump_data;
+  wire         dump_valid;
+  logic        dump_ready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_frame;
+  wire  [7:0]  scan_out;
+
+  xeng dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .st0_data       (st_data[0]),
+    .st0_valid      (st_valid[0]),
+    .st0_ready      (st_ready[0]),
+    .st1_data       (st_data[1]),
+    .st1_valid      (st_valid[1]),
+    .st1_ready      (st_ready[1]),
+    .st2_data       (st_data[2]),
+    .st2_valid      (st_valid[2]),
+    .st2_ready      (st_ready[2]),
+    .st3_data       (st_data[3]),
+    .st3_valid      (st_valid[3]),
+    .st3_ready      (st_ready[3]),
+    .st4_data       (st_data[4]),
+    .st4_valid      (st_valid[4]),
+    .st4_ready      (st_ready[4]),
+    .st5_data       (st_data[5]),
+    .st5_valid      (st_valid[5]),
+    .st5_ready      (st_ready[5]),
+    .dump_data      (dump_data),
+    .dump_valid     (dump_valid),
+    .dump_ready     (dump_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // =========================================================================
+  // Errors and verdict
+  // =========================================================================
+
+  string test_name;
+  int    error_count;
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= ERRORS_SHOWN) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+  endtask
+
+  task automatic abort_run(string message);
+    report_error(message);
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // Case vectors
+  // =========================================================================
+
+  logic [31:0] beat_memory   [STATIONS * BEAT_DEPTH];
+  logic [63:0] dump_memory   [DUMP_DEPTH];
+  logic [31:0] config_memory [CONFIG_DEPTH];
+  logic [31:0] meta_memory   [META_DEPTH];
+
+  string       case_name;
+  int          beat_total [STATIONS];
+  int          dump_total;
+  int          integration_total;
+  int          case_flags;
+  int          step_total;
+  int          step_target [STEP_DEPTH];
+  int          step_pause  [STEP_DEPTH][STATIONS];
+  logic [31:0] step_record [STEP_DEPTH][STATIONS];
+
+  function automatic int block_length(logic [1:0] width);
+    return (width == 2'd0) ? 16 : (width == 2'd1) ? 32 : 64;
+  endfunction
+
+  function automatic int step_length_sum(int step);
+    int sum = 0;
+    for (int s = 0; s < STATIONS; s++) begin
+      sum += block_length(step_record[step][s][1:0]);
+    end
+    return sum;
+  endfunction
+
+  function automatic real interval_bound(int length_sum);
+    real lanes_time = real'(length_sum) / real'(LANES);
+    return (lanes_time > 48.0) ? lanes_time : 48.0;
+  endfunction
+
+  // Counts the values of a hex file, or returns -1 when it cannot be opened.
+  function automatic int count_values(string path);
+    int          fd;
+    int          count;
+    logic [63:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    count = 0;
+    while ($fscanf(fd, "%h", value) == 1) begin
+      count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  function automatic int checked_count(string path, int depth);
+    int count = count_values(path);
+    if (count < 0) begin
+      report_error($sformatf("cannot open %s", path));
+    end else if (count > depth) begin
+      report_error($sformatf("%s holds %0d values, more than the bench's %0d", path, count, depth));
+      count = -1;
+    end
+    return count;
+  endfunction
+
+  // Loads tests/cases/<name>/ and checks the files against each other.
+  function automatic bit load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    int    count;
+    int    most_beats;
+    int    errors_before = error_count;
+
+    case_name = name;
+
+    count = checked_count({folder, "meta.hex"}, META_DEPTH);
+    if (count < 4) begin
+      report_error($sformatf("case %s: meta.hex is missing or short", name));
+      return 0;
+    end
+    $readmemh({folder, "meta.hex"}, meta_memory);
+    integration_total = int'(meta_memory[0]);
+    case_flags        = int'(meta_memory[3]);
+
+    count = checked_count({folder, "config.hex"}, CONFIG_DEPTH);
+    if (count < 1 + STEP_WORDS) begin
+      report_error($sformatf("case %s: config.hex is missing or short", name));
+      return 0;
+    end
+    $readmemh({folder, "config.hex"}, config_memory);
+    step_total = int'(config_memory[0]);
+    if (step_total < 1 || step_total > STEP_DEPTH || count != 1 + STEP_WORDS * step_total) begin
+      report_error($sformatf("case %s: config.hex has %0d words for %0d steps", name, count, step_total));
+      return 0;
+    end
+    for (int k = 0; k < step_total; k++) begin
+      step_target[k] = int'(config_memory[1 + STEP_WORDS * k]);
+      for (int s = 0; s < STATIONS; s++) begin
+        step_pause[k][s]  = int'(config_memory[2 + STEP_WORDS * k + s]);
+        step_record[k][s] = config_memory[8 + STEP_WORDS * k + s];
+      end
+    end
+
+    most_beats = 0;
+    for (int s = 0; s < STATIONS; s++) begin
+      string path = $sformatf("%sst%0d.hex", folder, s);
+      count = checked_count(path, BEAT_DEPTH);
+      beat_total[s] = (count > 0) ? count : 0;
+      if (count > 0) begin
+        $readmemh(path, beat_memory, s * BEAT_DEPTH);
+      end
+      most_beats = (beat_total[s] > most_beats) ? beat_total[s] : most_beats;
+    end
+
+    count = checked_count({folder, "dump.hex"}, DUMP_DEPTH);
+    dump_total = (count > 0) ? count : 0;
+    if (count > 0) begin
+      $readmemh({folder, "dump.hex"}, dump_memory);
+    end
+
+    // Consistency of the case files
+    if (dump_total != integration_total * BEATS_PER_DUMP) begin
+      report_error($sformatf("case %s: dump.hex has %0d beats for %0d integrations", name, dump_total, integration_total));
+    end
+    if (most_beats != int'(meta_memory[1])) begin
+      report_error($sformatf("case %s: longest stream is %0d beats, meta.hex says %0d", name, most_beats, meta_memory[1]));
+    end
+    if (step_length_sum(0) != int'(meta_memory[2])) begin
+      report_error($sformatf("case %s: step 0 widths sum to %0d, meta.hex says %0d", name, step_length_sum(0), meta_memory[2]));
+    end
+    if (step_target[0] != 0) begin
+      report_error($sformatf("case %s: step 0 targets bank %0d", name, step_target[0]));
+    end
+    for (int k = 0; k < step_total; k++) begin
+      for (int s = 0; s < STATIONS; s++) begin
+        if ((k == 0 && step_pause[k][s] != 0) || step_pause[k][s] > beat_total[s] ||
+            (k > 0 && step_pause[k][s] < step_pause[k - 1][s])) begin
+          report_error($sformatf("case %s: step %0d pause point %0d of station %0d is out of order", name, k, step_pause[k][s], s));
+        end
+      end
+    end
+
+    $display("case %s: %0d integrations, %0d steps, streams %0d %0d %0d %0d %0d %0d beats",
+             name, integration_total, step_total, beat_total[0], beat_total[1], beat_total[2],
+             beat_total[3], beat_total[4], beat_total[5]);
+    return error_count == errors_before;
+  endfunction
+
+  // =========================================================================
+  // Station drivers
+  // =========================================================================
+
+  int traffic_state;
+  int traffic_epoch;
+  bit traffic_gaps;
+  int station_limit [STATIONS];
+  int station_sent  [STATIONS];
+  int station_gap   [STATIONS];
+  int station_burst [STATIONS];
+  int station_epoch;
+
+  function automatic int random_gap();
+    return ($urandom_range(3) == 0) ? int'($urandom_range(1500, 200)) : int'($urandom_range(20));
+  endfunction
+
+  function automatic int random_burst();
+    return int'($urandom_range(160, 1));
+  endfunction
+
+  always @(posedge clk) begin : station_drive
+    for (int s = 0; s < STATIONS; s++) begin
+      int sent;
+      int gap;
+      int burst;
+      bit taken;
+      bit offer;
+
+      sent  = station_sent[s];
+      gap   = station_gap[s];
+      burst = station_burst[s];
+      taken = (traffic_state == TRAFFIC_RUN) && (st_valid[s] === 1'b1) && (st_ready[s] === 1'b1);
+
+      if (station_epoch != traffic_epoch) begin
+        sent  = 0;
+        gap   = 0;
+        burst = random_burst();
+        taken = 1'b0;
+      end
+
+      if (taken) begin
+        sent++;
+        burst--;
+        if (burst <= 0) begin
+          gap   = random_gap();
+          burst = random_burst();
+        end
+      end
+
+      // A beat stays offered until it is taken.
+      offer = (traffic_state == TRAFFIC_RUN) && (sent < station_limit[s]) &&
+              ((st_valid[s] === 1'b1 && !taken) || !traffic_gaps || gap == 0);
+      if (traffic_gaps && gap > 0 && !offer) begin
+        gap--;
+      end
+
+      if (traffic_state == TRAFFIC_JAM) begin
+        st_valid[s] <= 1'b1;
+        st_data[s]  <= $urandom;
+      end else if (offer) begin
+        st_valid[s] <= 1'b1;
+        st_data[s]  <= beat_memory[s * BEAT_DEPTH + sent];
+      end else begin
+        st_valid[s] <= 1'b0;
+        st_data[s]  <= $urandom;
+      end
+
+      station_sent[s]  <= sent;
+      station_gap[s]   <= gap;
+      station_burst[s] <= burst;
+    end
+    station_epoch <= traffic_epoch;
+  end
+
+  function automatic bit stations_at_limit();
+    for (int s = 0; s < STATIONS; s++) begin
+      if (station_sent[s] != station_limit[s]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // =========================================================================
+  // Core monitor: resets, readies and dump beats
+  // =========================================================================
+
+  longint core_cycle;
+  longint watchdog_cycle;
+  int     core_low_edges;
+  int     core_high_edges;
+  int     core_last_low;
+  bit     core_checks_on;
+  bit     no_set_active;
+
+  bit     dump_ready_random;
+  int     dump_ready_mode;
+  int     dump_ready_left;
+  bit     dump_expect_on;
+  int     dump_epoch;
+  int     dump_epoch_seen;
+  int     dump_index;
+  bit     dump_hold;
+  logic [63:0] dump_held;
+  longint integration_start [INTEGRATION_DEPTH];
+  int     auto_power [STATIONS][BINS];
+
+  // Auto pairs (s, s) in row-major upper-triangle order
+  function automatic int auto_pair(int station);
+    return station * STATIONS - (station * (station - 1)) / 2;
+  endfunction
+
+  function automatic void check_dump_beat(int index, logic [63:0] beat);
+    int          integration = index / BEATS_PER_DUMP;
+    int          bin         = (index % BEATS_PER_DUMP) / BEATS_PER_BIN;
+    int          position    = index % BEATS_PER_BIN;
+    logic [31:0] header;
+
+    if (position == BEATS_PER_BIN - 1) begin
+      header = {integration[15:0], 12'h000, bin[3:0]};
+      if (beat[63:32] !== header) begin
+        report_error($sformatf("alignment: integration %0d bin %0d carries header count %0d bin %0d (%h)",
+                               integration, bin, beat[63:48], beat[35:32], beat[63:32]));
+      end
+    end
+
+    if (beat !== dump_memory[index]) begin
+      report_error($sformatf("dump beat %0d (integration %0d bin %0d beat %0d) is %h, expected %h",
+                             index, integration, bin, position, beat, dump_memory[index]));
+    end
+
+    if (index % BEATS_PER_DUMP == 0 && integration < INTEGRATION_DEPTH) begin
+      integration_start[integration] = core_cycle;
+    end
+
+    for (int s = 0; s < STATIONS; s++) begin
+      int pair = auto_pair(s);
+      if (pair / 2 == position && (position < BEATS_PER_BIN - 1 || pair % 2 == 0)) begin
+        logic [15:0] power = (pair % 2 == 0) ? beat[15:0] : beat[47:32];
+        auto_power[s][bin] += int'($signed(power));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin : core_monitor
+    int  low;
+    int  high;
+    int  last_low;
+    bit  quiet;
+    bit  ready_low;
+    int  ready_bound;
+    bit  next_ready;
+
+    low      = core_low_edges;
+    high     = core_high_edges;
+    last_low = core_last_low;
+    if (rst_n === 1'b0) begin
+      low++;
+      high = 0;
+    end else begin
+      if (low > 0) begin
+        last_low = low;
+      end
+      low = 0;
+      high++;
+    end
+
+    // Windows in which the core reset must have acted
+    quiet       = (low >= 5) || (last_low >= 5 && high >= 1 && high <= 3);
+    ready_bound = int'(RING_PERIOD_NS / clk_period_ns) + 2;
+    ready_low   = quiet || (last_low >= 5 && high >= 1 && high <= ready_bound) || no_set_active;
+
+    if (!core_checks_on && low >= 5) begin
+      core_checks_on <= 1'b1;
+    end
+
+    if (dump_epoch != dump_epoch_seen) begin
+      dump_index      <= 0;
+      dump_epoch_seen <= dump_epoch;
+      dump_hold       <= 1'b0;
+    end else if (core_checks_on) begin
+      // Station readies
+      for (int s = 0; s < STATIONS; s++) begin
+        if (low == 0 && $isunknown(st_ready[s])) begin
+          report_error($sformatf("st%0d_ready is unknown", s));
+        end
+        if (ready_low && st_ready[s] !== 1'b0) begin
+          report_error($sformatf("st%0d_ready is high while the core is in reset or has no set", s));
+        end
+      end
+
+      // Dump port
+      if (low == 0 && $isunknown(dump_valid)) begin
+        report_error("dump_valid is unknown");
+      end
+      if (quiet && dump_valid !== 1'b0) begin
+        report_error("dump_valid is high while the core is in reset");
+      end
+      if (dump_valid === 1'b0 && dump_data !== 64'h0) begin
+        report_error($sformatf("dump_data is %h while dump_valid is low", dump_data));
+      end
+      if (dump_hold && low == 0 && (dump_valid !== 1'b1 || dump_data !== dump_held)) begin
+        report_error("dump beat changed while dump_ready was low");
+      end
+      if (dump_valid === 1'b1 && dump_ready === 1'b1) begin
+        if (!dump_expect_on) begin
+          report_error($sformatf("dump beat %h while none is expected", dump_data));
+        end else if (dump_index >= dump_total) begin
+          report_error($sformatf("extra dump beat %0d: %h", dump_index, dump_data));
+        end else begin
+          check_dump_beat(dump_index, dump_data);
+        end
+        dump_index <= dump_index + 1;
+      end
+      dump_hold <= (dump_valid === 1'b1) && (dump_ready !== 1'b1);
+      dump_held <= dump_data;
+    end
+
+    // dump_ready: long stalls, single-cycle pulses, random and steady phases
+    next_ready = 1'b1;
+    if (dump_ready_random) begin
+      if (dump_ready_left <= 0) begin
+        dump_ready_mode <= int'($urandom_range(3));
+        dump_ready_left <= int'($urandom_range(400, 20));
+      end else begin
+        dump_ready_left <= dump_ready_left - 1;
+      end
+      case (dump_ready_mode)
+        0:       next_ready = 1'b1;
+        1:       next_ready = ($urandom_range(1) == 0);
+        2:       next_ready = ($urandom_range(5) == 0);
+        default: next_ready = 1'b0;
+      endcase
+    end
+    dump_ready <= next_ready;
+
+    if (error_count >= ERRORS_FATAL) begin
+      abort_run("too many errors");
+    end
+    if (watchdog_cycle > 0 && core_cycle >= watchdog_cycle) begin
+      abort_run($sformatf("watchdog: test %s still running after %0d cycles, %0d of %0d dump beats, station beats %0d %0d %0d %0d %0d %0d",
+                          test_name, core_cycle, dump_index, dump_total, station_sent[0], station_sent[1],
+                          station_sent[2], station_sent[3], station_sent[4], station_sent[5]));
+    end
+
+    core_low_edges  <= low;
+    core_high_edges <= high;
+    core_last_low   <= last_low;
+    core_cycle      <= core_cycle + 1;
+  end
+
+  // =========================================================================
+  // Ring driver
+  // =========================================================================
+
+  logic       tx_frame [TX_DEPTH];
+  logic [7:0] tx_byte  [TX_DEPTH];
+  int         tx_head;
+  int         tx_tail;
+
+  always @(posedge ring_clk) begin : ring_drive
+    if (tx_head != tx_tail) begin
+      ring_in_frame <= tx_frame[tx_head % TX_DEPTH];
+      ring_in_data  <= tx_byte[tx_head % TX_DEPTH];
+      tx_head       <= tx_head + 1;
+    end else begin
+      ring_in_frame <= 1'b0;
+      ring_in_data  <= 8'($urandom);
+    end
+  end
+
+  // =========================================================================
+  // Ring monitor: repeat check and replies
+  // =========================================================================
+
+  // Sent frames, matched in order against the frames that leave the node
+  logic [7:0] log_hop     [LOG_DEPTH];
+  logic [7:0] log_command [LOG_DEPTH];
+  logic [7:0] log_address [LOG_DEPTH];
+  logic [7:0] log_data    [LOG_DEPTH];
+  int         log_length  [LOG_DEPTH];
+  bit         log_done    [LOG_DEPTH];
+  bit         log_lost    [LOG_DEPTH];
+  logic [7:0] log_reply_command [LOG_DEPTH];
+  logic [7:0] log_reply_data    [LOG_DEPTH];
+  int         log_count;
+
+  longint     ring_edge;
+  int         ring_low_edges;
+  int         ring_high_edges;
+  int         ring_last_low;
+  bit         ring_checks_on;
+  bit         ring_suspend;
+  int         ring_flush;
+  int         ring_flush_seen;
+  int         ring_latency;
+  longint     ring_first_in;
+  int         reply_index;
+  int         out_count;
+  logic [7:0] out_bytes [4];
+  logic [7:0] in_history_data  [8];
+  logic       in_history_frame [8];
+
+  function automatic void match_reply(int length);
+    int slot;
+    if (reply_index >= log_count) begin
+      report_error($sformatf("ring frame of %0d bytes leaves the node with none sent", length));
+      return;
+    end
+    slot = reply_index % LOG_DEPTH;
+    reply_index++;
+
+    if (length != log_length[slot]) begin
+      report_error($sformatf("ring frame %0d left the node with %0d bytes, sent with %0d",
+                             reply_index - 1, length, log_length[slot]));
+    end else if (length == 4) begin
+      if (out_bytes[0] !== log_hop[slot] - 8'd1) begin
+        report_error($sformatf("ring frame %0d: hop %h came back as %h", reply_index - 1, log_hop[slot], out_bytes[0]));
+      end
+      if (out_bytes[2] !== log_address[slot]) begin
+        report_error($sformatf("ring frame %0d: address %h came back as %h", reply_index - 1, log_address[slot], out_bytes[2]));
+      end
+      if (log_hop[slot] != 8'd0) begin
+        if (out_bytes[1] !== log_command[slot] || out_bytes[3] !== log_data[slot]) begin
+          report_error($sformatf("ring frame %0d for hop %0d changed: %h %h became %h %h", reply_index - 1,
+                                 log_hop[slot], log_command[slot], log_data[slot], out_bytes[1], out_bytes[3]));
+        end
+      end else begin
+        if (out_bytes[1][5:0] !== log_command[slot][5:0] || out_bytes[1][COMMAND_DONE] !== 1'b1) begin
+          report_error($sformatf("ring frame %0d: command %h came back as %h", reply_index - 1, log_command[slot], out_bytes[1]));
+        end
+        if (log_command[slot][1:0] == OP_WRITE && out_bytes[3] !== log_data[slot]) begin
+          report_error($sformatf("ring frame %0d: write data %h came back as %h", reply_index - 1, log_data[slot], out_bytes[3]));
+        end
+      end
+    end
+    log_reply_command[slot] = out_bytes[1];
+    log_reply_data[slot]    = out_bytes[3];
+    log_done[slot]          = 1'b1;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_monitor
+    int   low;
+    int   high;
+    int   last_low;
+    bit   quiet;
+    logic expect_frame;
+    logic [7:0] expect_data;
+
+    low      = ring_low_edges;
+    high     = ring_high_edges;
+    last_low = ring_last_low;
+    if (ring_rst_n === 1'b0) begin
+      low++;
+      high = 0;
+    end else begin
+      if (low > 0) begin
+        last_low = low;
+      end
+      low = 0;
+      high++;
+    end
+    quiet = (low >= 5) || (last_low >= 5 && high >= 1 && high <= 3);
+
+    if (!ring_checks_on && low >= 5) begin
+      ring_checks_on <= 1'b1;
+    end
+
+    if (ring_flush != ring_flush_seen) begin
+      // Frames in flight across a ring reset are not followed.
+      for (int index = reply_index; index < log_count; index++) begin
+        log_lost[index % LOG_DEPTH] = 1'b1;
+      end
+      reply_index     = log_count;
+      out_count       = 0;
+      ring_flush_seen <= ring_flush;
+    end
+
+    if (ring_checks_on) begin
+      if (quiet && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)) begin
+        report_error($sformatf("ring output is %b %h during the ring reset", ring_out_frame, ring_out_data));
+      end
+      if (low == 0 && !ring_suspend && $isunknown(ring_out_frame)) begin
+        report_error("ring_out_frame is unknown");
+      end
+
+      // The node repeats its input only a few cycles after a reset ends.
+      if (!ring_suspend && low == 0 && (last_low == 0 || high > 10)) begin
+        // Node latency, from the first frame
+        if (ring_latency < 0) begin
+          if (ring_first_in < 0 && ring_in_frame === 1'b1) begin
+            ring_first_in = ring_edge;
+          end
+          if (ring_first_in >= 0 && ring_out_frame === 1'b1) begin
+            ring_latency = int'(ring_edge - ring_first_in);
+            if (ring_latency < 1 || ring_latency > 4) begin
+              report_error($sformatf("ring node latency is %0d cycles", ring_latency));
+            end
+          end
+        end
+
+        // Frame bit and idle bytes repeated
+        if (ring_latency >= 1 && ring_latency <= 8) begin
+          expect_frame = in_history_frame[ring_latency - 1];
+          expect_data  = in_history_data[ring_latency - 1];
+          if (ring_out_frame !== expect_frame) begin
+            report_error($sformatf("ring_out_frame is %b, the input %0d cycles ago was %b", ring_out_frame, ring_latency, expect_frame));
+          end else if (expect_frame === 1'b0 && ring_out_data !== expect_data) begin
+            report_error($sformatf("idle ring byte %h came back as %h", expect_data, ring_out_data));
+          end
+        end
+
+        // Frames leaving the node
+        if (ring_out_frame === 1'b1) begin
+          if (out_count < 4) begin
+            out_bytes[out_count] = ring_out_data;
+          end
+          out_count++;
+        end else if (out_count > 0) begin
+          match_reply(out_count);
+          out_count = 0;
+        end
+      end else begin
+        out_count = 0;
+      end
+    end
+
+    for (int k = 7; k > 0; k--) begin
+      in_history_data[k]  = in_history_data[k - 1];
+      in_history_frame[k] = in_history_frame[k - 1];
+    end
+    in_history_data[0]  = ring_in_data;
+    in_history_frame[0] = ring_in_frame;
+
+    ring_low_edges  <= low;
+    ring_high_edges <= high;
+    ring_last_low   <= last_low;
+    ring_edge       <= ring_edge + 1;
+  end
+
+  // =========================================================================
+  // Ring frames
+  // =========================================================================
+
+  logic [7:0] staged_shadow [48];
+  bit         staged_known  [48];
+
+  function automatic logic [7:0] register_mask(int address);
+    case (address % 8)
+      0:       return 8'h03;
+      1:       return 8'h3f;
+      2, 4, 5: return 8'hff;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] random_command(logic [1:0] operation);
+    return {2'b00, 4'($urandom), operation};
+  endfunction
+
+  // Queues a frame of length bytes followed by gap idle bytes.
+  function automatic int ring_send(logic [7:0] hop, logic [7:0] command, logic [7:0] address,
+                                   logic [7:0] data, int length, int gap);
+    int         index = log_count;
+    int         slot  = log_count % LOG_DEPTH;
+    logic [7:0] frame_bytes [4];
+
+    frame_bytes[0] = hop;
+    frame_bytes[1] = command;
+    frame_bytes[2] = address;
+    frame_bytes[3] = data;
+    log_hop[slot]     = hop;
+    log_command[slot] = command;
+    log_address[slot] = address;
+    log_data[slot]    = data;
+    log_length[slot]  = length;
+    log_done[slot]    = 1'b0;
+    log_lost[slot]    = 1'b0;
+    log_count++;
+
+    if (hop == 8'd0 && length == 4 && command[1:0] == OP_APPLY) begin
+      no_set_active = 1'b0;
+    end
+    for (int b = 0; b < length; b++) begin
+      tx_frame[tx_tail % TX_DEPTH] = 1'b1;
+      tx_byte[tx_tail % TX_DEPTH]  = frame_bytes[b];
+      tx_tail++;
+    end
+    for (int g = 0; g < gap; g++) begin
+      tx_frame[tx_tail % TX_DEPTH] = 1'b0;
+      tx_byte[tx_tail % TX_DEPTH]  = 8'($urandom);
+      tx_tail++;
+    end
+    return index;
+  endfunction
+
+  task automatic ring_wait(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // Waits for the frame's reply; lost is set when a ring reset took it.
+  task automatic ring_reply(int index, output logic [7:0] command, output logic [7:0] data, output bit lost);
+    int slot = index % LOG_DEPTH;
+    int waited = 0;
+    while (!log_done[slot] && !log_lost[slot]) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 200) begin
+        abort_run($sformatf("no reply to ring frame %0d (hop %h command %h address %h)",
+                            index, log_hop[slot], log_command[slot], log_address[slot]));
+      end
+    end
+    command = log_reply_command[slot];
+    data    = log_reply_data[slot];
+    lost    = log_lost[slot];
+  endtask
+
+  task automatic ring_settle();
+    while (tx_head != tx_tail || reply_index < log_count) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [7:0] value);
+    int         index;
+    logic [7:0] command;
+    bit         lost;
+    index = ring_send(8'd0, random_command(OP_READ), address, 8'($urandom), 4, 1);
+    ring_reply(index, command, value, lost);
+    if (command[COMMAND_REFUSED] !== 1'b0) begin
+      report_error($sformatf("read of %h refused", address));
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [7:0] value, output bit refused);
+    int         index;
+    logic [7:0] command;
+    logic [7:0] data;
+    bit         lost;
+    index = ring_send(8'd0, random_command(OP_WRITE), address, value, 4, 1);
+    ring_reply(index, command, data, lost);
+    refused = command[COMMAND_REFUSED];
+    if (!refused && address < 48) begin
+      staged_shadow[address] = value & register_mask(address);
+      staged_known[address]  = 1'b1;
+    end
+  endtask
+
+  task automatic ring_apply(output logic [7:0] status, output bit refused);
+    int         index;
+    logic [7:0] command;
+    bit         lost;
+    index = ring_send(8'd0, random_command(OP_APPLY), 8'($urandom), 8'($urandom), 4, 1);
+    ring_reply(index, command, status, lost);
+    refused = command[COMMAND_REFUSED];
+  endtask
+
+  task automatic read_status(output logic [7:0] status);
+    ring_read(ADDRESS_STATUS, status);
+    if (status[7:6] !== 2'b00) begin
+      report_error($sformatf("STATUS bits 7:6 are %b", status[7:6]));
+    end
+  endtask
+
+  // Polls STATUS until (STATUS & mask) == value.
+  task automatic wait_status(logic [7:0] mask, logic [7:0] value, string what, output logic [7:0] status);
+    int tries = 0;
+    read_status(status);
+    while ((status & mask) !== value) begin
+      tries++;
+      if (tries > 150) begin
+        abort_run($sformatf("timed out waiting for %s: STATUS is %h", what, status));
+      end
+      read_status(status);
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [7:0] expected, string what);
+    logic [7:0] value;
+    ring_read(address, value);
+    if (value !== expected) begin
+      report_error($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic expect_status(logic [7:0] mask, logic [7:0] expected, string what);
+    logic [7:0] status;
+    read_status(status);
+    if ((status & mask) !== (expected & mask)) begin
+      report_error($sformatf("%s: STATUS is %h, expected %h under mask %h", what, status, expected, mask));
+    end
+  endtask
+
+  function automatic void forget_staged(bit known_zero);
+    for (int address = 0; address < 48; address++) begin
+      staged_shadow[address] = 8'h00;
+      staged_known[address]  = known_zero;
+    end
+  endfunction
+
+  // =========================================================================
+  // Configuration steps
+  // =========================================================================
+
+  int activations;
+
+  function automatic logic [7:0] record_register(logic [31:0] record, int field);
+    case (field)
+      0:       return {6'd0, record[1:0]};
+      1:       return {2'd0, record[7:2]};
+      2:       return record[15:8];
+      4:       return record[23:16];
+      5:       return record[31:24];
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // Writes every staged register that differs from the step's records.
+  task automatic stage_step(int step);
+    int         indexes [48];
+    int         count = 0;
+    logic [7:0] command;
+    logic [7:0] data;
+    bit         lost;
+
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int field = 0; field < 8; field++) begin
+        int         address = 8 * s + field;
+        logic [7:0] value   = record_register(step_record[step][s], field);
+        if (register_mask(address) != 8'h00 && (!staged_known[address] || staged_shadow[address] != value)) begin
+          indexes[count] = ring_send(8'd0, random_command(OP_WRITE), 8'(address), value, 4, 1);
+          staged_shadow[address] = value;
+          staged_known[address]  = 1'b1;
+          count++;
+        end
+      end
+    end
+    for (int n = 0; n < count; n++) begin
+      ring_reply(indexes[n], command, data, lost);
+      if (command[COMMAND_REFUSED] !== 1'b0) begin
+        report_error($sformatf("step %0d: write of register %h refused", step, log_address[indexes[n] % LOG_DEPTH]));
+      end
+    end
+  endtask
+
+  // A committed set shows as pending with the step's target bank, or as
+  // already active when its boundary has passed.
+  task automatic wait_pending_or_active(int step);
+    logic [7:0] status;
+    logic [7:0] value;
+    for (int tries = 0; tries < 20; tries++) begin
+      read_status(status);
+      if (status[STATUS_PENDING] === 1'b1) begin
+        expect_register(ADDRESS_TARGET, 8'(step_target[step] % 8), $sformatf("step %0d target bank", step));
+        return;
+      end
+      ring_read(ADDRESS_ACTIVATIONS, value);
+      if (value === 8'(activations)) begin
+        $display("step %0d became active before its target could be read", step);
+        return;
+      end
+    end
+    abort_run($sformatf("step %0d: the set is neither pending nor active", step));
+  endtask
+
+  // Applies a step and waits for the ring to finish the transfer.
+  task automatic apply_step(int step);
+    logic [7:0] status;
+    logic [7:0] value;
+    bit         refused;
+
+    stage_step(step);
+    ring_apply(status, refused);
+    if (refused) begin
+      report_error($sformatf("step %0d: apply refused, STATUS %h", step, status));
+    end
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+    if (status[STATUS_REFUSED] !== 1'b0 || status[STATUS_APPLIED] !== 1'b1) begin
+      report_error($sformatf("step %0d: STATUS after the transfer is %h", step, status));
+    end
+    activations++;
+
+    if (step == 0) begin
+      wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the first set to become active", status);
+      expect_register(ADDRESS_ACTIVATIONS, 8'(activations), "first activation");
+    end else begin
+      wait_pending_or_active(step);
+    end
+  endtask
+
+  // Waits until the core has made the expected number of sets active.
+  task automatic wait_activations(string what);
+    logic [7:0] value;
+    int         tries = 0;
+    ring_read(ADDRESS_ACTIVATIONS, value);
+    while (value !== 8'(activations)) begin
+      tries++;
+      if (tries > 3000) begin
+        abort_run($sformatf("timed out waiting for %s: ACTIVATIONS is %0d, expected %0d", what, value, activations));
+      end
+      ring_read(ADDRESS_ACTIVATIONS, value);
+    end
+  endtask
+
+  // =========================================================================
+  // Sequencing helpers
+  // =========================================================================
+
+  // Moves off the clk edges, so that controls change between them.
+  task automatic core_align();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic real reset_length_ns();
+    real length = RESET_MIN_NS;
+    if (40.0 * clk_period_ns > length) begin
+      length = 40.0 * clk_period_ns;
+    end
+    return length;
+  endfunction
+
+  function automatic void set_limits(int step);
+    for (int s = 0; s < STATIONS; s++) begin
+      station_limit[s] = (step < step_total) ? step_pause[step][s] : beat_total[s];
+    end
+  endfunction
+
+  function automatic void expect_dumps(bit on);
+    dump_expect_on = on;
+    dump_epoch++;
+    for (int i = 0; i < INTEGRATION_DEPTH; i++) begin
+      integration_start[i] = -1;
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int b = 0; b < BINS; b++) begin
+        auto_power[s][b] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void rewind_traffic();
+    traffic_epoch++;
+  endfunction
+
+  function automatic longint case_cycles();
+    return longint'(integration_total + 2) * SETS_PER_BANK * longint'(interval_bound(step_length_sum(0)) + 1.0);
+  endfunction
+
+  task automatic wait_dumps(int beats, string what);
+    while (dump_index < beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_stations(string what);
+    while (!stations_at_limit()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Lets the pipeline drain and checks that nothing more leaves it.
+  task automatic finish_traffic();
+    core_wait(600);
+    if (dump_index != dump_total) begin
+      report_error($sformatf("%0d dump beats seen, %0d expected", dump_index, dump_total));
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      if (station_sent[s] != beat_total[s]) begin
+        report_error($sformatf("station %0d: %0d of %0d beats taken", s, station_sent[s], beat_total[s]));
+      end
+    end
+  endtask
+
+  // Mean set interval over whole windows of LANES banks after two banks of
+  // warm-up, taken from the first beat of each integration.
+  function automatic real measured_interval();
+    int windows = (integration_total - 3) / LANES;
+    int last;
+    if (windows < 1) begin
+      report_error($sformatf("case %s has too few integrations to measure the set interval", case_name));
+      return 0.0;
+    end
+    last = 2 + windows * LANES;
+    if (integration_start[2] < 0 || integration_start[last] < 0) begin
+      report_error("set interval: integrations were not all seen");
+      return 0.0;
+    end
+    return real'(integration_start[last] - integration_start[2]) / real'(windows * LANES * SETS_PER_BANK);
+  endfunction
+
+  // =========================================================================
+  // Stream runs
+  // =========================================================================
+
+  // Applies step 0, streams the case with its later steps applied at their
+  // pause points, and checks every dump beat.
+  task automatic stream_case(string name);
+    longint deadline;
+
+    if (!load_case(name)) begin
+      finish_run();
+    end
+    watchdog_cycle = core_cycle + 4 * case_cycles() + 40000 * step_total + 20000;
+
+    apply_step(0);
+    expect_dumps(1'b1);
+    rewind_traffic();
+    set_limits(1);
+    traffic_state = TRAFFIC_RUN;
+
+    for (int k = 1; k < step_total; k++) begin
+      wait_stations($sformatf("the pause points of step %0d", k));
+      deadline = core_cycle + 1000;
+      wait_activations($sformatf("the set of step %0d to become active", k - 1));
+      while (core_cycle < deadline) begin
+        @(posedge ring_clk);
+      end
+      apply_step(k);
+      set_limits(k + 1);
+    end
+
+    wait_dumps(dump_total, "the case's dumps");
+    finish_traffic();
+  endtask
+
+  task automatic check_interval(bit must_meet);
+    real interval = measured_interval();
+    real bound    = interval_bound(step_length_sum(0));
+    if (must_meet) begin
+      $display("set interval %0.3f cycles, bound %0.3f cycles", interval, bound);
+      if (interval > bound) begin
+        report_error($sformatf("set interval %0.3f cycles exceeds the bound of %0.3f", interval, bound));
+      end
+    end else begin
+      $display("FIGURE set_interval_cycles %0.3f", interval);
+      $display("FIGURE set_interval_bound_cycles %0.3f", bound);
+    end
+  endtask
+
+  // =========================================================================
+  // Reset runs
+  // =========================================================================
+
+  // The flag no_set says that the ring will not re-send a set afterwards.
+  task automatic pulse_core_reset(real length_ns, bit no_set);
+    realtime start;
+    core_align();
+    start = $realtime;
+    rst_n = 1'b0;
+    core_wait(5);
+    #(clk_period_ns * 0.3);
+    no_set_active = no_set_active | no_set;
+    #(start + length_ns - $realtime);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] first_records [STATIONS];
+    logic [7:0]  status;
+    int          seen_before;
+    bit          running;
+    realtime     start;
+
+    if (!load_case("reset_a")) begin
+      finish_run();
+    end
+    if (case_flags[1] !== 1'b1 || step_total != 1) begin
+      report_error("case reset_a is not marked as the first half of a reset case");
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      first_records[s] = step_record[0][s];
+    end
+    watchdog_cycle = core_cycle + 8 * case_cycles() + 40000;
+
+    apply_step(0);
+    expect_dumps(1'b1);
+    rewind_traffic();
+    set_limits(1);
+    traffic_state = TRAFFIC_RUN;
+
+    // Mid-traffic, in the middle of a dump
+    wait_dumps(BEATS_PER_DUMP + 40, "the second integration of reset_a");
+    running = 1'b0;
+    for (int s = 0; s < STATIONS; s++) begin
+      running |= (station_sent[s] < beat_total[s]);
+    end
+    if (!running) begin
+      report_error("the core reset came after the traffic of reset_a had ended");
+    end
+
+    core_align();
+    start = $realtime;
+    rst_n = 1'b0;
+    core_wait(5);
+    #(clk_period_ns * 0.3);
+    seen_before = dump_index;
+    traffic_state = TRAFFIC_JAM;
+    $display("core reset after %0d dump beats of reset_a", seen_before);
+
+    // The second half is loaded while the core is held in reset.
+    if (!load_case("reset_b")) begin
+      finish_run();
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      if (step_record[0][s] != first_records[s]) begin
+        report_error($sformatf("station %0d: reset_b has other records than reset_a", s));
+      end
+    end
+    expect_dumps(1'b1);
+    rewind_traffic();
+    set_limits(1);
+    #(start + reset_length_ns() - $realtime);
+    rst_n = 1'b1;
+    traffic_state = TRAFFIC_RUN;
+
+    // The ring re-sends its applied set.
+    activations = 1;
+    wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the re-sent set to become active", status);
+    if (status[STATUS_APPLIED] !== 1'b1 || status[STATUS_CORE_RESET] !== 1'b0) begin
+      report_error($sformatf("STATUS after the re-sent set is %h", status));
+    end
+    expect_register(ADDRESS_ACTIVATIONS, 8'd1, "activations after the core reset");
+    expect_register(ADDRESS_DISCARDED, 8'd0, "discarded copies after the core reset");
+
+    wait_dumps(dump_total, "the dumps of reset_b");
+    finish_traffic();
+  endtask
+
+  task automatic test_both_resets();
+    logic [7:0] status;
+    logic [7:0] value;
+    int         index;
+    realtime    start;
+
+    if (!load_case("short")) begin
+      finish_run();
+    end
+    watchdog_cycle = core_cycle + 8 * case_cycles() + 60000;
+
+    // An arbitrary state: traffic, dumps with random ready and an apply in flight
+    apply_step(0);
+    expect_dumps(1'b1);
+    rewind_traffic();
+    set_limits(1);
+    dump_ready_random = 1'b1;
+    traffic_gaps      = 1'b1;
+    traffic_state     = TRAFFIC_RUN;
+    core_wait(1500 + int'($urandom_range(400)));
+    index = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 4, 1);
+    ring_wait(int'($urandom_range(8, 2)));
+    #(RING_PERIOD_NS * 0.3);
+
+    start      = $realtime;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_suspend = 1'b1;
+    core_wait(5);
+    #(clk_period_ns * 0.3);
+    traffic_state = TRAFFIC_JAM;
+    expect_dumps(1'b1);
+    rewind_traffic();
+    traffic_gaps      = 1'b0;
+    dump_ready_random = 1'b0;
+    no_set_active     = 1'b1;
+    #(start + reset_length_ns() - $realtime);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    traffic_state = TRAFFIC_RUN;
+    forget_staged(1'b1);
+
+    // A write in the first ring cycle after the reset: done in full or not at all
+    @(posedge ring_clk);
+    index = ring_send(8'd0, random_command(OP_WRITE), 8'h02, 8'h77, 4, 12);
+    staged_known[2] = 1'b0;
+    ring_wait(18);
+    #(RING_PERIOD_NS * 0.3);
+    ring_flush++;
+    ring_suspend = 1'b0;
+    ring_wait(2);
+    ring_read(8'h02, value);
+    if (value !== 8'h00 && value !== 8'h77) begin
+      report_error($sformatf("the write in the first ring cycle after the reset left %h", value));
+    end
+
+    // Nothing survives both resets.
+    expect_status(8'h3f, 8'h00, "after both resets");
+    expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after both resets");
+    core_wait(200);
+
+    activations = 0;
+    apply_step(0);
+    wait_dumps(dump_total, "the dumps of short after both resets");
+    finish_traffic();
+  endtask
+
+  // A ring reset at each ring cycle of an apply transfer, a ring write
+  // during one, and a ring reset in mid-traffic.
+  task automatic test_ring_reset();
+    int         outcome [20];
+    int         index;
+    int         write_index;
+    int         start;
+    logic [7:0] command;
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] value;
+    logic [7:0] activations_before;
+    logic [7:0] discarded;
+    logic [7:0] gain;
+    bit         lost;
+    bit         refused [7];
+    bit         seen_refused;
+    bit         seen_taken;
+    int         discards;
+
+    if (!load_case("short")) begin
+      finish_run();
+    end
+    watchdog_cycle = core_cycle + 8 * case_cycles() + 200000;
+    apply_step(0);
+    gain = staged_shadow[2];
+
+    // A write after each gap behind an apply: refused while the transfer runs
+    for (int gap = 1; gap <= 6; gap++) begin
+      index       = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 4, gap);
+      write_index = ring_send(8'd0, random_command(OP_WRITE), 8'h02, gain ^ 8'h5a, 4, 1);
+      ring_reply(index, command, data, lost);
+      if (command[COMMAND_REFUSED] !== 1'b0 || data[STATUS_BUSY] !== 1'b1) begin
+        report_error($sformatf("apply before a write: reply %h with STATUS %h", command, data));
+      end
+      ring_reply(write_index, command, data, lost);
+      refused[gap] = command[COMMAND_REFUSED];
+      activations++;
+      wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+      wait_activations("the applied set to become active");
+      ring_read(8'h02, value);
+      if (refused[gap]) begin
+        if (value !== gain || status[STATUS_APPLIED] !== 1'b1) begin
+          report_error($sformatf("write refused %0d bytes behind an apply, yet GAIN_0 is %h and STATUS %h", gap, value, status));
+        end
+      end else begin
+        if (value !== (gain ^ 8'h5a) || status[STATUS_APPLIED] !== 1'b0) begin
+          report_error($sformatf("write taken %0d bytes behind an apply, yet GAIN_0 is %h and STATUS %h", gap, value, status));
+        end
+        ring_write(8'h02, gain, lost);
+      end
+    end
+    seen_refused = 1'b0;
+    seen_taken   = 1'b0;
+    for (int gap = 1; gap <= 6; gap++) begin
+      if (refused[gap] && seen_taken) begin
+        report_error($sformatf("write %0d bytes behind an apply refused after a closer one was taken", gap));
+      end
+      seen_refused |= refused[gap];
+      seen_taken   |= !refused[gap];
+    end
+    if (!seen_refused) begin
+      report_error("no ring write during an apply transfer was refused");
+    end
+    $display("writes behind an apply, gaps 1 to 6 refused: %b %b %b %b %b %b",
+             refused[1], refused[2], refused[3], refused[4], refused[5], refused[6]);
+
+    // Ring reset at offset o cycles after the apply frame's first byte, from
+    // the last offset down, so the set that stays is the earliest commit.
+    for (int offset = 19; offset >= 0; offset--) begin
+      stage_step(0);
+      ring_settle();
+      ring_read(ADDRESS_ACTIVATIONS, activations_before);
+      ring_settle();
+      start = tx_tail;
+      index = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 4, 24);
+      wait (tx_head >= start + 1);
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS * (real'(offset) + 0.25));
+      ring_suspend = 1'b1;
+      ring_rst_n   = 1'b0;
+      #(RESET_MIN_NS);
+      ring_rst_n   = 1'b1;
+      forget_staged(1'b1);
+      ring_wait(20);
+      #(RING_PERIOD_NS * 0.3);
+      ring_flush++;
+      ring_suspend = 1'b0;
+      ring_wait(2);
+
+      read_status(status);
+      if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_APPLIED] !== 1'b0 || status[STATUS_ACTIVE] !== 1'b1) begin
+        report_error($sformatf("ring reset at offset %0d: STATUS %h", offset, status));
+      end
+      core_wait(20);
+      ring_read(ADDRESS_ACTIVATIONS, value);
+      ring_read(ADDRESS_DISCARDED, discarded);
+      if (value === activations_before + 8'd1 && discarded === 8'd0) begin
+        outcome[offset] = OUTCOME_COMMITTED;
+        activations++;
+      end else if (value === activations_before && discarded === 8'd1) begin
+        outcome[offset] = OUTCOME_DISCARDED;
+      end else if (value === activations_before && discarded === 8'd0) begin
+        outcome[offset] = OUTCOME_NOT_STARTED;
+      end else begin
+        outcome[offset] = -1;
+        report_error($sformatf("ring reset at offset %0d: activations %0d to %0d, discarded %0d", offset, activations_before, value, discarded));
+      end
+    end
+
+    // Not started, then discarded, then committed, as the offset grows
+    discards = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      if (offset > 0 && outcome[offset] < outcome[offset - 1]) begin
+        report_error($sformatf("ring reset outcomes go back at offset %0d", offset));
+      end
+      discards += (outcome[offset] == OUTCOME_DISCARDED);
+    end
+    if (outcome[0] != OUTCOME_NOT_STARTED || outcome[19] != OUTCOME_COMMITTED || discards == 0) begin
+      report_error("ring resets across an apply transfer did not show every outcome");
+    end
+    $write("ring reset outcomes by offset (0 not started, 1 discarded, 2 committed): ");
+    for (int offset = 0; offset < 20; offset++) begin
+      $write("%0d", outcome[offset]);
+    end
+    $display("");
+
+    // The set that stays active carries the traffic bit-exactly.
+    expect_dumps(1'b1);
+    rewind_traffic();
+    set_limits(1);
+    traffic_state = TRAFFIC_RUN;
+    core_wait(1200);
+
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.3);
+    ring_suspend = 1'b1;
+    ring_rst_n   = 1'b0;
+    #(RESET_MIN_NS);
+    ring_rst_n   = 1'b1;
+    forget_staged(1'b1);
+
+    // A write in the first ring cycle after the reset
+    @(posedge ring_clk);
+    index = ring_send(8'd0, random_command(OP_WRITE), 8'h0a, 8'h3c, 4, 12);
+    staged_known[10] = 1'b0;
+    ring_wait(18);
+    #(RING_PERIOD_NS * 0.3);
+    ring_flush++;
+    ring_suspend = 1'b0;
+    ring_wait(2);
+    ring_read(8'h0a, value);
+    if (value !== 8'h00 && value !== 8'h3c) begin
+      report_error($sformatf("the write in the first ring cycle after the reset left %h", value));
+    end
+
+    expect_status((8'h1 << STATUS_ACTIVE) | (8'h1 << STATUS_APPLIED) | (8'h1 << STATUS_BUSY),
+                  8'h1 << STATUS_ACTIVE, "after a ring reset in mid-traffic");
+    expect_register(ADDRESS_ACTIVATIONS, 8'(activations), "activations after a ring reset");
+    expect_register(ADDRESS_DISCARDED, 8'd0, "discarded copies after a ring reset");
+    for (int address = 0; address < 48; address++) begin
+      if (address != 10) begin
+        expect_register(8'(address), 8'h00, "staged register after a ring reset");
+      end
+    end
+
+    wait_dumps(dump_total, "the dumps of short across a ring reset");
+    finish_traffic();
+
+    // With the applied flag cleared, a core reset leaves no active set.
+    pulse_core_reset(reset_length_ns(), 1'b1);
+    ring_wait(40);
+    expect_status(8'h1 << STATUS_ACTIVE, 8'h00, "core reset after a ring reset");
+    expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after a core reset that follows a ring reset");
+  endtask
+
+  // =========================================================================
+  // Ring access run
+  // =========================================================================
+
+  task automatic test_ring();
+    int         indexes [256];
+    int         count;
+    int         index;
+    logic [7:0] command;
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] written [48];
+    logic [7:0] hops [8];
+    bit         lost;
+    bit         refused;
+
+    if (!load_case("short")) begin
+      finish_run();
+    end
+    watchdog_cycle = core_cycle + 8 * case_cycles() + 200000;
+
+    // Reset values
+    expect_status(8'hff, 8'h00, "after reset");
+    expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after reset");
+    expect_register(ADDRESS_DISCARDED, 8'd0, "discarded copies after reset");
+
+    // Frames for other hops pass with the hop byte counted down.
+    hops = '{8'd1, 8'd2, 8'd3, 8'd31, 8'd127, 8'd128, 8'd254, 8'd255};
+    for (int n = 0; n < 8; n++) begin
+      indexes[n] = ring_send(hops[n], 8'($urandom), 8'($urandom_range(47)), 8'($urandom), 4, 1 + n % 3);
+    end
+    indexes[8] = ring_send(8'd1, {2'b00, 4'($urandom), OP_WRITE}, 8'h00, 8'h02, 4, 1);
+    indexes[9] = ring_send(8'd1, {2'b00, 4'($urandom), OP_APPLY}, 8'h00, 8'h00, 4, 1);
+    ring_settle();
+    expect_register(8'h00, 8'h00, "write for another hop");
+    expect_status(8'hff, 8'h00, "apply for another hop");
+
+    // Frames of fewer than four bytes act on nothing.
+    for (int length = 1; length <= 3; length++) begin
+      index = ring_send(8'd0, random_command(OP_WRITE), 8'h08, 8'h03, length, 3);
+    end
+    index = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 3, 3);
+    ring_settle();
+    expect_register(8'h08, 8'h00, "short write frame");
+    expect_status(8'hff, 8'h00, "short apply frame");
+
+    // A no-operation frame
+    index = ring_send(8'd0, random_command(OP_NONE), 8'h00, 8'h5a, 4, 1);
+    ring_reply(index, command, data, lost);
+    if (command[COMMAND_REFUSED] !== 1'b0) begin
+      report_error($sformatf("no-operation frame came back as %h", command));
+    end
+
+    // Every station address written, then read back
+    for (int address = 0; address < 48; address++) begin
+      written[address] = 8'($urandom);
+      indexes[address] = ring_send(8'd0, random_command(OP_WRITE), 8'(address), written[address], 4, 1);
+    end
+    for (int address = 0; address < 48; address++) begin
+      ring_reply(indexes[address], command, data, lost);
+      if (command[COMMAND_REFUSED] !== 1'b0) begin
+        report_error($sformatf("write of register %h refused", address));
+      end
+    end
+    for (int address = 0; address < 48; address++) begin
+      indexes[address] = ring_send(8'd0, random_command(OP_READ), 8'(address), 8'($urandom), 4, 1);
+    end
+    for (int address = 0; address < 48; address++) begin
+      ring_reply(indexes[address], command, data, lost);
+      if (data !== (written[address] & register_mask(address))) begin
+        report_error($sformatf("register %h reads %h after a write of %h", address, data, written[address]));
+      end
+    end
+
+    // Status addresses ignore writes; reserved addresses read zero.
+    for (int address = 8'h30; address <= 8'h33; address++) begin
+      ring_write(8'(address), 8'hff, refused);
+      if (refused) begin
+        report_error($sformatf("write of status address %h refused", address));
+      end
+    end
+    expect_status(8'hf7, 8'h00, "after writes of the status addresses");
+    expect_register(ADDRESS_ACTIVATIONS, 8'd0, "ACTIVATIONS after a write");
+    expect_register(ADDRESS_DISCARDED, 8'd0, "DISCARDED after a write");
+    ring_write(8'h3f, 8'ha5, refused);
+    ring_write(8'hff, 8'ha5, refused);
+    count = 0;
+    for (int address = 8'h34; address < 256; address++) begin
+      if (address < 8'h50 || address % 16 == 7 || address == 8'h80 || address == 8'hff) begin
+        indexes[count] = ring_send(8'd0, random_command(OP_READ), 8'(address), 8'($urandom), 4, 1);
+        count++;
+      end
+    end
+    for (int n = 0; n < count; n++) begin
+      ring_reply(indexes[n], command, data, lost);
+      if (data !== 8'h00) begin
+        report_error($sformatf("reserved address %h reads %h", log_address[indexes[n] % LOG_DEPTH], data));
+      end
+    end
+
+    // The case's set, read back in full, then two applies back to back
+    forget_staged(1'b0);
+    stage_step(0);
+    for (int address = 0; address < 48; address++) begin
+      expect_register(8'(address), staged_shadow[address], "staged register");
+    end
+    index = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 4, 1);
+    count = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 4, 1);
+    ring_reply(index, command, data, lost);
+    if (command[COMMAND_REFUSED] !== 1'b0 || data[STATUS_BUSY] !== 1'b1) begin
+      report_error($sformatf("first apply: reply %h with STATUS %h", command, data));
+    end
+    ring_reply(count, command, data, lost);
+    if (command[COMMAND_REFUSED] !== 1'b1) begin
+      report_error($sformatf("apply during an apply transfer was not refused: reply %h", command));
+    end
+    activations = 1;
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+    wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the first set to become active", status);
+    if (status[STATUS_APPLIED] !== 1'b1) begin
+      report_error($sformatf("STATUS after the first apply is %h", status));
+    end
+    expect_register(ADDRESS_ACTIVATIONS, 8'd1, "activations after the first apply");
+
+    // One set of traffic, then a pending set and a refused apply
+    expect_dumps(1'b1);
+    rewind_traffic();
+    for (int s = 0; s < STATIONS; s++) begin
+      station_limit[s] = block_length(step_record[0][s][1:0]) / 2;
+    end
+    traffic_state = TRAFFIC_RUN;
+    wait_stations("one set of traffic");
+    core_wait(800);
+    ring_apply(status, refused);
+    if (refused) begin
+      report_error("apply of a pending set refused by the ring");
+    end
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+    wait_status(8'h1 << STATUS_PENDING, 8'h1 << STATUS_PENDING, "the set to become pending", status);
+    if (status[STATUS_REFUSED] !== 1'b0 || status[STATUS_ACTIVE] !== 1'b1) begin
+      report_error($sformatf("STATUS with a set pending is %h", status));
+    end
+    expect_register(ADDRESS_TARGET, 8'd1, "target bank after one set");
+    ring_apply(status, refused);
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the refused apply transfer to end", status);
+    if (status[STATUS_REFUSED] !== 1'b1 || status[STATUS_PENDING] !== 1'b1) begin
+      report_error($sformatf("a second apply with a set pending left STATUS %h", status));
+    end
+    expect_register(ADDRESS_TARGET, 8'd1, "target bank after a refused apply");
+    expect_register(ADDRESS_ACTIVATIONS, 8'd1, "activations while a set is pending");
+
+    activations = 2;
+    set_limits(1);
+    wait_dumps(dump_total, "the dumps of short");
+    finish_traffic();
+    wait_activations("the pending set to become active");
+    expect_status(8'h1 << STATUS_PENDING, 8'h00, "after the pending set became active");
+
+    // Re-send after a core reset only while the applied flag is set
+    ring_apply(status, refused);
+    activations = 3;
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+    wait_activations("the set applied after the traffic");
+    expect_status((8'h1 << STATUS_APPLIED) | (8'h1 << STATUS_REFUSED), 8'h1 << STATUS_APPLIED, "after an apply that was taken");
+
+    core_align();
+    rst_n = 1'b0;
+    ring_wait(6);
+    expect_status((8'h1 << STATUS_CORE_RESET) | (8'h1 << STATUS_ACTIVE), 8'h1 << STATUS_CORE_RESET, "during a core reset");
+    core_align();
+    rst_n = 1'b1;
+    activations = 1;
+    wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the re-sent set to become active", status);
+    expect_register(ADDRESS_ACTIVATIONS, 8'd1, "activations after the re-sent set");
+
+    ring_write(8'h02, staged_shadow[2], refused);
+    expect_status(8'h1 << STATUS_APPLIED, 8'h00, "after a write");
+    pulse_core_reset(reset_length_ns(), 1'b1);
+    ring_wait(40);
+    expect_status(8'h1 << STATUS_ACTIVE, 8'h00, "core reset after a write");
+    expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after a core reset with the applied flag clear");
+  endtask
+
+  // =========================================================================
+  // Tone peaks
+  // =========================================================================
+
+  // Peak bin of each station's tone, as the tones case documents it
+  localparam int TONE_PEAK [STATIONS] = '{3, 10, 15, 0, 6, 12};
+
+  task automatic check_tone_peaks();
+    for (int s = 0; s < STATIONS; s++) begin
+      int peak = 0;
+      for (int b = 1; b < BINS; b++) begin
+        if (auto_power[s][b] > auto_power[s][peak]) begin
+          peak = b;
+        end
+      end
+      $display("station %0d: tone peak in bin %0d", s, peak);
+      if (peak != TONE_PEAK[s]) begin
+        report_error($sformatf("station %0d: tone peak in bin %0d, expected %0d", s, peak, TONE_PEAK[s]));
+      end
+    end
+  endtask
+
+  // =========================================================================
+  // Test sequence
+  // =========================================================================
+
+  initial begin : test_sequence
+    // Bench state
+    clk_period_ns     = 1.0;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    error_count       = 0;
+    traffic_state     = TRAFFIC_IDLE;
+    traffic_epoch     = 0;
+    station_epoch     = 0;
+    traffic_gaps      = 1'b0;
+    core_cycle        = 0;
+    watchdog_cycle    = 0;
+    core_low_edges    = 0;
+    core_high_edges   = 0;
+    core_last_low     = 0;
+    core_checks_on    = 1'b0;
+    no_set_active     = 1'b1;
+    dump_ready_random = 1'b0;
+    dump_ready_mode   = 0;
+    dump_ready_left   = 0;
+    dump_expect_on    = 1'b0;
+    dump_epoch        = 0;
+    dump_epoch_seen   = 0;
+    dump_index        = 0;
+    dump_hold         = 1'b0;
+    dump_ready        = 1'b1;
+    tx_head           = 0;
+    tx_tail           = 0;
+    log_count         = 0;
+    ring_edge         = 0;
+    ring_low_edges    = 0;
+    ring_high_edges   = 0;
+    ring_last_low     = 0;
+    ring_checks_on    = 1'b0;
+    ring_suspend      = 1'b0;
+    ring_flush        = 0;
+    ring_flush_seen   = 0;
+    ring_latency      = -1;
+    ring_first_in     = -1;
+    reply_index       = 0;
+    out_count         = 0;
+    activations       = 0;
+    ring_in_frame     = 1'b0;
+    ring_in_data      = 8'h00;
+    for (int k = 0; k < 8; k++) begin
+      in_history_data[k]  = 8'h00;
+      in_history_frame[k] = 1'b0;
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      st_valid[s]      = 1'b0;
+      st_data[s]       = 32'h0;
+      station_limit[s] = 0;
+      station_sent[s]  = 0;
+      station_gap[s]   = 0;
+      station_burst[s] = 1;
+      beat_total[s]    = 0;
+    end
+    dump_total        = 0;
+    integration_total = 0;
+    forget_staged(1'b1);
+    for (int i = 0; i < INTEGRATION_DEPTH; i++) begin
+      integration_start[i] = -1;
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int b = 0; b < BINS; b++) begin
+        auto_power[s][b] = 0;
+      end
+    end
+
+    // Both resets from time zero
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    test_name  = "";
+    if (!$value$plusargs("test=%s", test_name)) begin
+      abort_run("no +test=NAME given");
+    end
+    $display("test %s, clk period %0.3f ns, ring_clk period %0.3f ns, LANES %0d", test_name, clk_period_ns, RING_PERIOD_NS, LANES);
+    #(2.0 * reset_length_ns());
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_wait(12);
+
+    case (test_name)
+      "workload": begin
+        stream_case("workload");
+        check_interval(1'b0);
+      end
+      "all_1x", "widest_last": begin
+        stream_case(test_name);
+        check_interval(1'b1);
+      end
+      "gaps": begin
+        traffic_gaps      = 1'b1;
+        dump_ready_random = 1'b1;
+        stream_case("gaps");
+      end
+      "config_steps", "extremes": begin
+        stream_case(test_name);
+      end
+      "tones": begin
+        stream_case("tones");
+        check_tone_peaks();
+      end
+      "core_reset":  test_core_reset();
+      "both_resets": test_both_resets();
+      "ring_reset":  test_ring_reset();
+      "ring":        test_ring();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    ring_settle();
+    finish_run();
+  end
+
+endmodule
