@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/synth.mk
 include flow/layout.mk
+include flow/checks.mk
 
 SIGNOFF_CONFIG := signoff/xeng.toml
 PLACED_DEF     := $(PNR_DIR)/3_4_detail_place.def
@@ -28,7 +29,8 @@ help:
 ci: ci-signoff unit place layout_check eqcheck-placed ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks-final --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -52,3 +54,4 @@ cases:
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks-final

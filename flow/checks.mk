@@ -1,0 +1,107 @@
+# ============================================================================
+# checks.mk : own checks run beside the sign-off command
+# ============================================================================
+
+include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# Every check reads the layout that these name. They default to the placed
+# design, and checks-final points them at the final database.
+PNR_DIR         ?= build/pnr
+CHECK_DIR       := build/checks
+CHECK_NETLIST   ?= $(PNR_DIR)/3_4_detail_place.v
+CHECK_DEF       ?= $(PNR_DIR)/3_4_detail_place.def
+CHECK_START_DEF ?= $(PNR_DIR)/2_1_floorplan.def
+CHECK_CHAINS    ?= $(PNR_DIR)/reports/3_3_scan_chains.rpt
+CHECK_SITES     ?= $(PNR_DIR)/slicing_sites.tsv
+CHECK_SDC       ?= constraints/func.sdc
+CHECK_SEED      ?= 1
+
+FINAL_DEF       ?= $(PNR_DIR)/final.def
+FINAL_NETLIST   ?= $(PNR_DIR)/6_2_final.v
+
+RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+LIBERTY_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HAND_MODELS  := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+CELL_DIR      = $(CHECK_DIR)/cells/$(notdir $(basename $(CHECK_NETLIST)))
+GATE_FILES    = $(CELL_DIR)/cells.v $(CELL_DIR)/physical.v $(HAND_MODELS) $(CHECK_NETLIST)
+
+CHECK_TARGETS := check-scan check-xcheck check-outline check-slvt check-pins check-slicing check-clocks
+
+# A check passes on exit status 0 with at least one PASS line and no FAIL
+# line in its log, so a run that stops early or reports nothing fails.
+# $(call check_verdict,LOG,NAME)
+define check_verdict
+status=$$?; grep -h -E '^(PASS|FAIL|FIGURE|note)' $(1); \
+if [ $$status -ne 0 ] || grep -q '^FAIL' $(1) || ! grep -q '^PASS' $(1); then \
+  echo "FAIL $(2): exit status $$status, see $(1)"; exit 1; \
+fi
+endef
+
+.PHONY: checks checks-final $(CHECK_TARGETS)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+checks:
+	@failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$(($(words $(CHECK_TARGETS)) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+checks-final:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Cell models of the netlist
+# ----------------------------------------------------------------------------
+
+$(CHECK_DIR)/cells/%/cells.v: $(CHECK_NETLIST) scripts/cell_models.py scripts/netlist.py $(HAND_MODELS)
+	@mkdir -p $(@D)
+	@python3 -B scripts/cell_models.py --liberty-dir $(LIBERTY_DIR) --out $(@D) \
+	  $(addprefix --model ,$(HAND_MODELS)) $(CHECK_NETLIST) > $(@D)/models.log 2>&1; \
+	  $(call check_verdict,$(@D)/models.log,cell_models)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+check-scan: $(CELL_DIR)/cells.v
+	@mkdir -p $(CHECK_DIR)/scan
+	@python3 -B scripts/scan_chains.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_DIR)/scan/chains.f \
+	  > $(CHECK_DIR)/scan/trace.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/scan/trace.log,scan_trace)
+	@$(call check_gate_sim_run,$(GATE_FILES) tests/scan/scan_tb.sv,scan_tb,$(CHECK_SEED),$(CHECK_DIR)/scan/chains.f) \
+	  > $(CHECK_DIR)/scan/shift.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/scan/shift.log,scan_shift)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+check-xcheck: $(CELL_DIR)/cells.v
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@$(call check_sim_run,$(HAND_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv +view=rtl,xcheck_tb,$(CHECK_SEED)) \
+	  > $(CHECK_DIR)/xcheck/rtl.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/xcheck/rtl.log,xcheck_rtl)
+	@$(call check_gate_sim_run,$(GATE_FILES) tests/xcheck/xcheck_tb.sv +view=netlist,xcheck_tb,$(CHECK_SEED)) \
+	  > $(CHECK_DIR)/xcheck/netlist.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/xcheck/netlist.log,xcheck_netlist)
+
+# ----------------------------------------------------------------------------
+# Layout targets
+# ----------------------------------------------------------------------------
+
+CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) START_DEF=$(CHECK_START_DEF) SLICE_SITES=$(CHECK_SITES) \
+                   CHECK_SDC=$(CHECK_SDC) TMPDIR=/tmp
+
+check-outline check-slvt check-pins check-slicing check-clocks: check-%:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_LAYOUT_ENV) $(call check_layout_run,scripts/check_$*.tcl) > $(CHECK_DIR)/$*.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/$*.log,$*)

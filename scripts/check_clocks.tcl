@@ -1,0 +1,262 @@
+# ============================================================================
+# check_clocks.tcl : clock tree skew, insertion and SRAM clock offset
+# ============================================================================
+
+source [file join [file dirname [info script]] check_lib.tcl]
+
+set port_skew_max_ps  30.0
+set ring_skew_max_ps  30.0
+set sram_early_max_ps 50.0
+set core_inputs       [list {^st[0-5]_data\[\d+\]$} {^st[0-5]_valid$} {^dump_ready$} {^scan_in\[[0-6]\]$}]
+set core_outputs      [list {^st[0-5]_ready$} {^dump_data\[\d+\]$} {^dump_valid$} {^scan_out\[[0-6]\]$}]
+
+# ----------------------------------------------------------------------------
+# Netlist cones
+# ----------------------------------------------------------------------------
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+# Registers reached from a net through combinational cells, forward to the
+# registers that it feeds or backward to the registers that drive it.
+proc cone_registers {start_nets direction} {
+  set registers {}
+  set visited {}
+  set queue $start_nets
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$wanted} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set registers [string map {\\ {}} [$inst getName]] 1
+        continue
+      }
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        set follow [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$follow && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc port_nets {patterns} {
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[regexp $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Latency of the rising clock edge at a pin, in ps, midway between the
+# early and the late arrival, as the port budgets count it.
+proc rise_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc statistics {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+run_checks clocks {
+  read_physical [input_file CHECK_DEF $build_dir/final.def]
+  set sdc_file [input_file CHECK_SDC constraints/func.sdc]
+
+  # Clock tree present
+  # Before the tree is built, the clock port's net reaches the registers
+  # directly, and no figure below would mean anything.
+  set tree_faults {}
+  foreach clock [list $scan_clocks(core) $scan_clocks(ring)] {
+    set sinks 0
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      set inst [$iterm getInst]
+      set sink [expr {[is_register $inst] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]}]
+      if {[$iterm isInputSignal] && $sink} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend tree_faults "no clock tree on $clock: $sinks registers, gates or macros hang on the port's net"
+    }
+  }
+  check clock_tree [expr {[llength $tree_faults] == 0}] \
+    [expr {[llength $tree_faults] ? [join $tree_faults "; "] : "no register, gate or macro on the net of either clock port"}]
+  if {[llength $tree_faults]} {
+    return
+  }
+
+  # Port registers
+  set core_port_registers [lsort -unique [concat \
+    [cone_registers [port_nets $core_inputs] forward] \
+    [cone_registers [port_nets $core_outputs] backward]]]
+
+  # Timing views and parasitics
+  define_corners {*}$liberty_corners
+  foreach corner $liberty_corners {
+    foreach vt $liberty_vts {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  source $rc_script
+  set_wire_rc -clock -layer $cts_wire_layer
+  set spef_read 0
+  foreach corner $liberty_corners {
+    if {[info exists ::env(CHECK_SPEF_$corner)] && $::env(CHECK_SPEF_$corner) ne ""} {
+      read_spef -corner $corner [input_file CHECK_SPEF_$corner ""]
+      incr spef_read
+    }
+  }
+  if {$spef_read == 0} {
+    estimate_parasitics -placement
+    puts "note: parasitics estimated from placement, clock wires on $cts_wire_layer"
+  } elseif {$spef_read != [llength $liberty_corners]} {
+    error "a SPEF is given for $spef_read of the corners $liberty_corners"
+  }
+
+  # Registers and their latency by clock and corner
+  foreach corner $liberty_corners {
+    foreach clock [list $scan_clocks(core) $scan_clocks(ring)] {
+      set latency($clock,$corner) {}
+      set unclocked {}
+      foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set arrival [rise_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          lappend unclocked $name
+          continue
+        }
+        dict set latency($clock,$corner) [file dirname $name] $arrival
+      }
+      if {[llength $unclocked] || [dict size $latency($clock,$corner)] == 0} {
+        error "$clock at $corner: [dict size $latency($clock,$corner)] registers timed, no arrival at [lrange $unclocked 0 2]"
+      }
+      lassign [statistics [dict values $latency($clock,$corner)]] mean($clock,$corner) earliest latest
+      puts [format "FIGURE insertion_%s_%s_ps mean %.1f min %.1f max %.1f over %d registers" \
+              $clock $corner $mean($clock,$corner) $earliest $latest [dict size $latency($clock,$corner)]]
+      puts [format "FIGURE skew_%s_%s_ps %.1f" $clock $corner [expr {$latest - $earliest}]]
+    }
+
+    # Core port registers around the mean of all core registers
+    set clock $scan_clocks(core)
+    set worst 0.0
+    set worst_name ""
+    set missing {}
+    foreach name $core_port_registers {
+      if {![dict exists $latency($clock,$corner) $name]} {
+        lappend missing $name
+        continue
+      }
+      set offset [expr {[dict get $latency($clock,$corner) $name] - $mean($clock,$corner)}]
+      if {abs($offset) >= abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    if {[llength $missing]} {
+      error "port registers without a $clock arrival at $corner: [lrange $missing 0 2]"
+    }
+    check port_skew_$corner [expr {abs($worst) <= $port_skew_max_ps}] \
+      [format "%d port registers on %s, worst %+.1f ps from the mean of %.1f ps (%s), limit %.0f ps" \
+         [llength $core_port_registers] $clock $worst $mean($clock,$corner) $worst_name $port_skew_max_ps]
+
+    # Whole ring tree around its mean
+    set clock $scan_clocks(ring)
+    set worst 0.0
+    set worst_name ""
+    dict for {name arrival} $latency($clock,$corner) {
+      set offset [expr {$arrival - $mean($clock,$corner)}]
+      if {abs($offset) >= abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    check ring_skew_$corner [expr {abs($worst) <= $ring_skew_max_ps}] \
+      [format "%d registers on %s, worst %+.1f ps from the mean of %.1f ps (%s), limit %.0f ps" \
+         [dict size $latency($clock,$corner)] $clock $worst $mean($clock,$corner) $worst_name $ring_skew_max_ps]
+  }
+
+  # SRAM clock pins, early against the mean of their own unit's registers
+  # at SS. The unit is the first module instance in the macro's path.
+  set corner [lindex $liberty_corners 0]
+  set clock $scan_clocks(core)
+  set faults {}
+  set offsets {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $cts_sram_clock_pins $master_name]} {
+      continue
+    }
+    set macro [string map {\\ {}} [$inst getName]]
+    if {![regexp {^((?:g_\w+\[\d+\]\.)*u_\w+)\.} $macro -> unit]} {
+      error "$macro belongs to no unit"
+    }
+    set unit_latencies [dict values [dict filter $latency($clock,$corner) key [string map {[ \\[ ] \\]} $unit].*]]
+    if {[llength $unit_latencies] == 0} {
+      error "no $clock registers in $unit"
+    }
+    set unit_mean [lindex [statistics $unit_latencies] 0]
+    foreach pin_name [dict get $cts_sram_clock_pins $master_name] {
+      set path $macro/$pin_name
+      set arrival [rise_arrival [get_pins [string map {\[ \\\[ \] \\\]} $path]] $clock $corner]
+      if {$arrival eq ""} {
+        lappend faults "$path has no $clock arrival"
+        continue
+      }
+      set early [expr {$unit_mean - $arrival}]
+      lappend offsets $early
+      if {$early < 0 || $early > $sram_early_max_ps} {
+        lappend faults [format "%s early by %.1f ps against %s" $path $early $unit]
+      }
+    }
+  }
+  if {[llength $offsets] == 0} {
+    error "no SRAM clock pin found"
+  }
+  lassign [statistics $offsets] mean_early least most
+  check sram_clock_$corner [expr {[llength $faults] == 0}] \
+    [format "%d SRAM clock pins early by %.1f to %.1f ps, allowed 0 to %.0f%s" [llength $offsets] $least $most \
+       $sram_early_max_ps [expr {[llength $faults] ? ", [llength $faults] outside: [lrange $faults 0 2]" : ""}]]
+}
