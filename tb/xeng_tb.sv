@@ -203,7 +203,7 @@ module xeng_tb;
     return (lanes_time > 48.0) ? lanes_time : 48.0;
   endfunction
 
-  // Counts the values of a hex file, or returns -1 when it cannot be opened.
+  // Value count of a hex file, -1 if missing
   function automatic int count_values(string path);
     int          fd;
     int          count;
@@ -231,7 +231,7 @@ module xeng_tb;
     return count;
   endfunction
 
-  // Loads tests/cases/<name>/ and checks the files against each other.
+  // Case loading from tests/cases/<name>/
   function automatic bit load_case(string name);
     string folder = {"tests/cases/", name, "/"};
     int    count;
@@ -363,7 +363,7 @@ module xeng_tb;
         end
       end
 
-      // A beat stays offered until it is taken.
+      // Offered beat held until taken
       offer = (traffic_state == TRAFFIC_RUN) && (sent < station_limit[s]) &&
               ((st_valid[s] === 1'b1 && !taken) || !traffic_gaps || gap == 0);
       if (traffic_gaps && gap > 0 && !offer) begin
@@ -774,7 +774,7 @@ module xeng_tb;
     return {2'b00, 4'($urandom), operation};
   endfunction
 
-  // Queues a frame of length bytes followed by gap idle bytes.
+  // Frame bytes and idle bytes queued
   function automatic int ring_send(logic [7:0] hop, logic [7:0] command, logic [7:0] address,
                                    logic [7:0] data, int length, int gap);
     int         index = log_count;
@@ -814,7 +814,7 @@ module xeng_tb;
     repeat (cycles) @(posedge ring_clk);
   endtask
 
-  // Waits for the frame's reply; lost is set when a ring reset took it.
+  // Reply of a frame, or lost to a ring reset
   task automatic ring_reply(int index, output logic [7:0] command, output logic [7:0] data, output bit lost);
     int slot = index % LOG_DEPTH;
     int waited = 0;
@@ -878,7 +878,7 @@ module xeng_tb;
     end
   endtask
 
-  // Polls STATUS until (STATUS & mask) == value.
+  // STATUS polled under a mask
   task automatic wait_status(logic [7:0] mask, logic [7:0] value, string what, output logic [7:0] status);
     int tries = 0;
     read_status(status);
@@ -931,7 +931,7 @@ module xeng_tb;
     endcase
   endfunction
 
-  // Writes every staged register that differs from the step's records.
+  // Changed registers only
   task automatic stage_step(int step);
     int         indexes [48];
     int         count = 0;
@@ -959,8 +959,8 @@ module xeng_tb;
     end
   endtask
 
-  // A committed set shows as pending with the step's target bank, or as
-  // already active when its boundary has passed.
+  // A committed set may already be active when its boundary has passed, so
+  // either state is taken.
   task automatic wait_pending_or_active(int step);
     logic [7:0] status;
     logic [7:0] value;
@@ -979,7 +979,7 @@ module xeng_tb;
     abort_run($sformatf("step %0d: the set is neither pending nor active", step));
   endtask
 
-  // Applies a step and waits for the ring to finish the transfer.
+  // Apply and transfer end
   task automatic apply_step(int step);
     logic [7:0] status;
     logic [7:0] value;
@@ -1004,7 +1004,7 @@ module xeng_tb;
     end
   endtask
 
-  // Waits until the core has made the expected number of sets active.
+  // Activation count
   task automatic wait_activations(string what);
     logic [7:0] value;
     int         tries = 0;
@@ -1019,10 +1019,10 @@ module xeng_tb;
   endtask
 
   // =========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // =========================================================================
 
-  // Moves off the clk edges, so that controls change between them.
+  // Controls change between clk edges, to avoid races with the drivers.
   task automatic core_align();
     @(posedge clk);
     #(clk_period_ns * 0.3);
@@ -1079,7 +1079,7 @@ module xeng_tb;
     end
   endtask
 
-  // Lets the pipeline drain and checks that nothing more leaves it.
+  // Drain and final counts
   task automatic finish_traffic();
     core_wait(600);
     if (dump_index != dump_total) begin
@@ -1113,8 +1113,7 @@ module xeng_tb;
   // Stream runs
   // =========================================================================
 
-  // Applies step 0, streams the case with its later steps applied at their
-  // pause points, and checks every dump beat.
+  // Case stream with its configuration steps
   task automatic stream_case(string name);
     longint deadline;
 
@@ -1162,7 +1161,7 @@ module xeng_tb;
   // Reset runs
   // =========================================================================
 
-  // The flag no_set says that the ring will not re-send a set afterwards.
+  // Set no_set when the ring must not re-send a set afterwards.
   task automatic pulse_core_reset(real length_ns, bit no_set);
     realtime start;
     core_align();
@@ -1218,7 +1217,7 @@ module xeng_tb;
     traffic_state = TRAFFIC_JAM;
     $display("core reset after %0d dump beats of reset_a", seen_before);
 
-    // The second half is loaded while the core is held in reset.
+    // Second half loaded during the reset
     if (!load_case("reset_b")) begin
       finish_run();
     end
@@ -1234,7 +1233,7 @@ module xeng_tb;
     rst_n = 1'b1;
     traffic_state = TRAFFIC_RUN;
 
-    // The ring re-sends its applied set.
+    // Re-sent set
     activations = 1;
     wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the re-sent set to become active", status);
     if (status[STATUS_APPLIED] !== 1'b1 || status[STATUS_CORE_RESET] !== 1'b0) begin
@@ -1258,7 +1257,7 @@ module xeng_tb;
     end
     watchdog_cycle = core_cycle + 8 * case_cycles() + 60000;
 
-    // An arbitrary state: traffic, dumps with random ready and an apply in flight
+    // Arbitrary state before the resets
     apply_step(0);
     expect_dumps(1'b1);
     rewind_traffic();
@@ -1289,7 +1288,7 @@ module xeng_tb;
     traffic_state = TRAFFIC_RUN;
     forget_staged(1'b1);
 
-    // A write in the first ring cycle after the reset: done in full or not at all
+    // First-cycle ring write, done in full or not at all
     @(posedge ring_clk);
     index = ring_send(8'd0, random_command(OP_WRITE), 8'h02, 8'h77, 4, 12);
     staged_known[2] = 1'b0;
@@ -1303,7 +1302,7 @@ module xeng_tb;
       report_error($sformatf("the write in the first ring cycle after the reset left %h", value));
     end
 
-    // Nothing survives both resets.
+    // Nothing survives both resets
     expect_status(8'h3f, 8'h00, "after both resets");
     expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after both resets");
     core_wait(200);
@@ -1314,8 +1313,7 @@ module xeng_tb;
     finish_traffic();
   endtask
 
-  // A ring reset at each ring cycle of an apply transfer, a ring write
-  // during one, and a ring reset in mid-traffic.
+  // Ring resets and writes across apply transfers
   task automatic test_ring_reset();
     int         outcome [20];
     int         index;
@@ -1341,7 +1339,7 @@ module xeng_tb;
     apply_step(0);
     gain = staged_shadow[2];
 
-    // A write after each gap behind an apply: refused while the transfer runs
+    // Writes behind an apply
     for (int gap = 1; gap <= 6; gap++) begin
       index       = ring_send(8'd0, random_command(OP_APPLY), 8'h00, 8'h00, 4, gap);
       write_index = ring_send(8'd0, random_command(OP_WRITE), 8'h02, gain ^ 8'h5a, 4, 1);
@@ -1424,7 +1422,7 @@ module xeng_tb;
       end
     end
 
-    // Not started, then discarded, then committed, as the offset grows
+    // Outcome order
     discards = 0;
     for (int offset = 0; offset < 20; offset++) begin
       if (offset > 0 && outcome[offset] < outcome[offset - 1]) begin
@@ -1441,7 +1439,7 @@ module xeng_tb;
     end
     $display("");
 
-    // The set that stays active carries the traffic bit-exactly.
+    // Traffic on the remaining set
     expect_dumps(1'b1);
     rewind_traffic();
     set_limits(1);
@@ -1456,7 +1454,7 @@ module xeng_tb;
     ring_rst_n   = 1'b1;
     forget_staged(1'b1);
 
-    // A write in the first ring cycle after the reset
+    // First-cycle ring write
     @(posedge ring_clk);
     index = ring_send(8'd0, random_command(OP_WRITE), 8'h0a, 8'h3c, 4, 12);
     staged_known[10] = 1'b0;
@@ -1483,7 +1481,7 @@ module xeng_tb;
     wait_dumps(dump_total, "the dumps of short across a ring reset");
     finish_traffic();
 
-    // With the applied flag cleared, a core reset leaves no active set.
+    // No re-send after a ring reset
     pulse_core_reset(reset_length_ns(), 1'b1);
     ring_wait(40);
     expect_status(8'h1 << STATUS_ACTIVE, 8'h00, "core reset after a ring reset");
@@ -1516,7 +1514,7 @@ module xeng_tb;
     expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after reset");
     expect_register(ADDRESS_DISCARDED, 8'd0, "discarded copies after reset");
 
-    // Frames for other hops pass with the hop byte counted down.
+    // Frames for other hops
     hops = '{8'd1, 8'd2, 8'd3, 8'd31, 8'd127, 8'd128, 8'd254, 8'd255};
     for (int n = 0; n < 8; n++) begin
       indexes[n] = ring_send(hops[n], 8'($urandom), 8'($urandom_range(47)), 8'($urandom), 4, 1 + n % 3);
@@ -1527,7 +1525,7 @@ module xeng_tb;
     expect_register(8'h00, 8'h00, "write for another hop");
     expect_status(8'hff, 8'h00, "apply for another hop");
 
-    // Frames of fewer than four bytes act on nothing.
+    // Short frames
     for (int length = 1; length <= 3; length++) begin
       index = ring_send(8'd0, random_command(OP_WRITE), 8'h08, 8'h03, length, 3);
     end
@@ -1543,7 +1541,7 @@ module xeng_tb;
       report_error($sformatf("no-operation frame came back as %h", command));
     end
 
-    // Every station address written, then read back
+    // Station registers written and read back
     for (int address = 0; address < 48; address++) begin
       written[address] = 8'($urandom);
       indexes[address] = ring_send(8'd0, random_command(OP_WRITE), 8'(address), written[address], 4, 1);
@@ -1564,7 +1562,7 @@ module xeng_tb;
       end
     end
 
-    // Status addresses ignore writes; reserved addresses read zero.
+    // Status and reserved addresses
     for (int address = 8'h30; address <= 8'h33; address++) begin
       ring_write(8'(address), 8'hff, refused);
       if (refused) begin
@@ -1590,7 +1588,7 @@ module xeng_tb;
       end
     end
 
-    // The case's set, read back in full, then two applies back to back
+    // Case set, read-back and two applies
     forget_staged(1'b0);
     stage_step(0);
     for (int address = 0; address < 48; address++) begin
@@ -1614,7 +1612,7 @@ module xeng_tb;
     end
     expect_register(ADDRESS_ACTIVATIONS, 8'd1, "activations after the first apply");
 
-    // One set of traffic, then a pending set and a refused apply
+    // Pending set and refused apply
     expect_dumps(1'b1);
     rewind_traffic();
     for (int s = 0; s < STATIONS; s++) begin
@@ -1648,7 +1646,7 @@ module xeng_tb;
     wait_activations("the pending set to become active");
     expect_status(8'h1 << STATUS_PENDING, 8'h00, "after the pending set became active");
 
-    // Re-send after a core reset only while the applied flag is set
+    // Re-send only with the applied flag
     ring_apply(status, refused);
     activations = 3;
     wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
@@ -1677,7 +1675,7 @@ module xeng_tb;
   // Tone peaks
   // =========================================================================
 
-  // Peak bin of each station's tone, as the tones case documents it
+  // Peak bin per station, from the tones case's description
   localparam int TONE_PEAK [STATIONS] = '{3, 10, 15, 0, 6, 12};
 
   task automatic check_tone_peaks();
