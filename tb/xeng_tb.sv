@@ -320,6 +320,7 @@ module xeng_tb;
   int traffic_state;
   int traffic_epoch;
   bit traffic_gaps;
+  bit traffic_random;
   int station_limit [STATIONS];
   int station_sent  [STATIONS];
   int station_gap   [STATIONS];
@@ -375,7 +376,7 @@ module xeng_tb;
         st_data[s]  <= $urandom;
       end else if (offer) begin
         st_valid[s] <= 1'b1;
-        st_data[s]  <= beat_memory[s * BEAT_DEPTH + sent];
+        st_data[s]  <= traffic_random ? $urandom : beat_memory[s * BEAT_DEPTH + sent];
       end else begin
         st_valid[s] <= 1'b0;
         st_data[s]  <= $urandom;
@@ -395,6 +396,61 @@ module xeng_tb;
       end
     end
     return 1'b1;
+  endfunction
+
+  // =========================================================================
+  // Write arbitration in the first burst
+  // =========================================================================
+
+  // A station's first four blocks never wait for a free slot, so while it
+  // offers them its ready is low only for the write grant. The round robin
+  // lets at most five other writes and the reads of the SRAM go first,
+  // about ten cycles, and the bound leaves margin over that.
+  localparam int READY_WAIT_BOUND = 16;
+
+  bit burst_check_on;
+  int burst_beats     [STATIONS];
+  int ready_wait      [STATIONS];
+  int ready_wait_most [STATIONS];
+
+  always @(posedge clk) begin : burst_monitor
+    for (int s = 0; s < STATIONS; s++) begin
+      if (burst_check_on && station_epoch == traffic_epoch && traffic_state == TRAFFIC_RUN &&
+          station_sent[s] < burst_beats[s]) begin
+        if (st_valid[s] === 1'b1 && st_ready[s] !== 1'b1) begin
+          ready_wait[s] = ready_wait[s] + 1;
+        end else begin
+          ready_wait[s] = 0;
+        end
+        if (ready_wait[s] > ready_wait_most[s]) begin
+          ready_wait_most[s] = ready_wait[s];
+        end
+      end else begin
+        ready_wait[s] = 0;
+      end
+    end
+  end
+
+  function automatic void start_burst_check();
+    burst_check_on = 1'b1;
+    for (int s = 0; s < STATIONS; s++) begin
+      burst_beats[s]     = 2 * block_length(step_record[0][s][1:0]);
+      ready_wait[s]      = 0;
+      ready_wait_most[s] = 0;
+    end
+  endfunction
+
+  function automatic void check_burst();
+    burst_check_on = 1'b0;
+    $display("longest ready wait in the first four blocks: %0d %0d %0d %0d %0d %0d cycles",
+             ready_wait_most[0], ready_wait_most[1], ready_wait_most[2],
+             ready_wait_most[3], ready_wait_most[4], ready_wait_most[5]);
+    for (int s = 0; s < STATIONS; s++) begin
+      if (ready_wait_most[s] > READY_WAIT_BOUND) begin
+        report_error($sformatf("st%0d_ready stayed low for %0d cycles in the first four blocks, more than the %0d that the write arbitration allows",
+                               s, ready_wait_most[s], READY_WAIT_BOUND));
+      end
+    end
   endfunction
 
   // =========================================================================
@@ -931,6 +987,10 @@ module xeng_tb;
     endcase
   endfunction
 
+  // Width codes 2 and 3 are both 4x. With the alias on, odd steps stage a
+  // 4x station as code 3, which is no width change and must hold no station.
+  bit wide_code_alias;
+
   // Changed registers only
   task automatic stage_step(int step);
     int         indexes [48];
@@ -943,6 +1003,9 @@ module xeng_tb;
       for (int field = 0; field < 8; field++) begin
         int         address = 8 * s + field;
         logic [7:0] value   = record_register(step_record[step][s], field);
+        if (field == 0 && wide_code_alias && step % 2 == 1 && value == 8'd2) begin
+          value = 8'd3;
+        end
         if (register_mask(address) != 8'h00 && (!staged_known[address] || staged_shadow[address] != value)) begin
           indexes[count] = ring_send(8'd0, random_command(OP_WRITE), 8'(address), value, 4, 1);
           staged_shadow[address] = value;
@@ -1113,6 +1176,64 @@ module xeng_tb;
   // Stream runs
   // =========================================================================
 
+  // Held traffic: in phase p, station s stops after phase_sets[p][s] sets,
+  // and the next phase starts once every station has stopped.
+  localparam int PHASE_DEPTH = 4;
+
+  int phase_total;
+  int phase_sets [PHASE_DEPTH][STATIONS];
+
+  function automatic void set_phase_limits(int phase);
+    for (int s = 0; s < STATIONS; s++) begin
+      int limit = phase_sets[phase][s] * block_length(step_record[0][s][1:0]) / 2;
+      station_limit[s] = (limit < beat_total[s]) ? limit : beat_total[s];
+    end
+  endfunction
+
+  task automatic run_phases();
+    if (step_total != 1) begin
+      report_error($sformatf("case %s: held traffic needs a case of one step", case_name));
+    end
+    for (int p = 0; p < phase_total; p++) begin
+      set_phase_limits(p);
+      wait_stations($sformatf("the stations to stop in phase %0d", p));
+      $display("phase %0d: stations stopped after %0d %0d %0d %0d %0d %0d sets", p,
+               phase_sets[p][0], phase_sets[p][1], phase_sets[p][2],
+               phase_sets[p][3], phase_sets[p][4], phase_sets[p][5]);
+      core_wait(100);
+    end
+    set_limits(1);
+  endtask
+
+  // Other gains staged and applied while the step's set is pending. The
+  // core must refuse them, so the dumps still follow the pending records.
+  task automatic refused_apply(int step);
+    logic [7:0] status;
+    bit         refused;
+
+    read_status(status);
+    if (status[STATUS_PENDING] !== 1'b1) begin
+      report_error($sformatf("step %0d: the set is not pending before its pause points are passed", step));
+      return;
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      ring_write(8'(8 * s + 2), staged_shadow[8 * s + 2] ^ 8'h5a, refused);
+      if (refused) begin
+        report_error($sformatf("step %0d: write of GAIN_%0d refused", step, s));
+      end
+    end
+    ring_apply(status, refused);
+    if (refused) begin
+      report_error($sformatf("step %0d: second apply refused by the ring, STATUS %h", step, status));
+    end
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the refused apply transfer to end", status);
+    if (status[STATUS_REFUSED] !== 1'b1 || status[STATUS_PENDING] !== 1'b1 || status[STATUS_APPLIED] !== 1'b0) begin
+      report_error($sformatf("step %0d: an apply with a set pending left STATUS %h", step, status));
+    end
+    expect_register(ADDRESS_TARGET, 8'(step_target[step] % 8), $sformatf("step %0d target bank after a refused apply", step));
+    expect_register(ADDRESS_ACTIVATIONS, 8'(activations - 1), $sformatf("step %0d activations after a refused apply", step));
+  endtask
+
   // Case stream with its configuration steps
   task automatic stream_case(string name);
     longint deadline;
@@ -1126,7 +1247,14 @@ module xeng_tb;
     expect_dumps(1'b1);
     rewind_traffic();
     set_limits(1);
+    if (phase_total > 0) begin
+      set_phase_limits(0);
+    end
+    start_burst_check();
     traffic_state = TRAFFIC_RUN;
+    if (phase_total > 0) begin
+      run_phases();
+    end
 
     for (int k = 1; k < step_total; k++) begin
       wait_stations($sformatf("the pause points of step %0d", k));
@@ -1136,11 +1264,13 @@ module xeng_tb;
         @(posedge ring_clk);
       end
       apply_step(k);
+      refused_apply(k);
       set_limits(k + 1);
     end
 
     wait_dumps(dump_total, "the case's dumps");
     finish_traffic();
+    check_burst();
   endtask
 
   task automatic check_interval(bit must_meet);
@@ -1669,6 +1799,74 @@ module xeng_tb;
     ring_wait(40);
     expect_status(8'h1 << STATUS_ACTIVE, 8'h00, "core reset after a write");
     expect_register(ADDRESS_ACTIVATIONS, 8'd0, "activations after a core reset with the applied flag clear");
+
+    test_wide_code();
+  endtask
+
+  // Width codes 2 and 3 are both 4x, so a pending set that only moves a 4x
+  // station from code 2 to 3 holds no station at its boundary. Station 0
+  // stops before the boundary while the others write past it. The group
+  // of station 0 never fills, so no dump is sent.
+  task automatic test_wide_code();
+    logic [7:0] status;
+    bit         refused;
+    int         set_beats [STATIONS];
+    longint     deadline;
+
+    for (int s = 0; s < STATIONS; s++) begin
+      logic [1:0] width = (s == 1) ? 2'd2 : 2'd0;
+      ring_write(8'(8 * s), {6'd0, width}, refused);
+      set_beats[s] = block_length(width) / 2;
+    end
+    ring_apply(status, refused);
+    activations = 1;
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+    wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the set with station 1 at 4x to become active", status);
+    expect_register(ADDRESS_ACTIVATIONS, 8'd1, "activations after the set with station 1 at 4x");
+
+    // Eight sets of random samples
+    expect_dumps(1'b0);
+    traffic_random = 1'b1;
+    rewind_traffic();
+    for (int s = 0; s < STATIONS; s++) begin
+      station_limit[s] = 8 * set_beats[s];
+    end
+    traffic_state = TRAFFIC_RUN;
+    wait_stations("eight sets of random samples");
+
+    // Code 3 pending for bank 1
+    ring_write(8'h08, 8'd3, refused);
+    ring_apply(status, refused);
+    wait_status(8'h1 << STATUS_BUSY, 8'h00, "the apply transfer to end", status);
+    if (status[STATUS_PENDING] !== 1'b1 || status[STATUS_REFUSED] !== 1'b0) begin
+      report_error($sformatf("STATUS after the apply of width code 3 is %h", status));
+    end
+    expect_register(ADDRESS_TARGET, 8'd1, "target bank of the set with width code 3");
+
+    // Stations 1 to 5 two sets past the boundary, station 0 one set short
+    station_limit[0] = 31 * set_beats[0];
+    for (int s = 1; s < STATIONS; s++) begin
+      station_limit[s] = 34 * set_beats[s];
+    end
+    deadline = core_cycle + 8000;
+    while (!stations_at_limit() && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      if (station_sent[s] != station_limit[s]) begin
+        report_error($sformatf("st%0d stopped after %0d of %0d beats with width code 2 changed to 3, which is no width change",
+                               s, station_sent[s], station_limit[s]));
+      end
+    end
+    expect_status(8'h1 << STATUS_PENDING, 8'h1 << STATUS_PENDING, "while station 0 stops short of the boundary");
+
+    // Clean end, with no set to re-send
+    traffic_state  = TRAFFIC_IDLE;
+    traffic_random = 1'b0;
+    ring_write(8'h08, 8'd3, refused);
+    pulse_core_reset(reset_length_ns(), 1'b1);
+    ring_wait(40);
+    expect_status(8'h1 << STATUS_ACTIVE, 8'h00, "core reset after the width code run");
   endtask
 
   // =========================================================================
@@ -1706,6 +1904,7 @@ module xeng_tb;
     traffic_epoch     = 0;
     station_epoch     = 0;
     traffic_gaps      = 1'b0;
+    traffic_random    = 1'b0;
     core_cycle        = 0;
     watchdog_cycle    = 0;
     core_low_edges    = 0;
@@ -1738,6 +1937,9 @@ module xeng_tb;
     reply_index       = 0;
     out_count         = 0;
     activations       = 0;
+    wide_code_alias   = 1'b0;
+    phase_total       = 0;
+    burst_check_on    = 1'b0;
     ring_in_frame     = 1'b0;
     ring_in_data      = 8'h00;
     for (int k = 0; k < 8; k++) begin
@@ -1792,10 +1994,22 @@ module xeng_tb;
         dump_ready_random = 1'b1;
         stream_case("gaps");
       end
-      "config_steps", "extremes": begin
-        stream_case(test_name);
+      "config_steps": begin
+        wide_code_alias = 1'b1;
+        stream_case("config_steps");
+      end
+      "extremes": begin
+        stream_case("extremes");
       end
       "tones": begin
+        // Station 5 starts alone, so lane 0 takes its first block, and then
+        // stops one set short of group 0 while the rest run ahead. Station 2
+        // then stops more than a group behind. Each leaves the array waiting
+        // on the group of one station.
+        phase_total   = 3;
+        phase_sets[0] = '{0, 0, 0, 0, 0, 1};
+        phase_sets[1] = '{10, 10, 10, 10, 10, 7};
+        phase_sets[2] = '{34, 34, 24, 34, 34, 34};
         stream_case("tones");
         check_tone_peaks();
       end
