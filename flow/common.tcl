@@ -293,3 +293,55 @@ proc check_macros {} {
     error "illegal macros:\n  [join $faults "\n  "]"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Stages behind the clock tree
+# ----------------------------------------------------------------------------
+
+# The constraints take the port budgets from the built tree only when this
+# flag is set before they are read, so every stage after the tree sets it.
+proc load_clocked_stage {name} {
+  set ::clock_tree_built 1
+  load_stage $name
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::cts_wire_layer
+}
+
+# Setup is read at the slow corner and hold at the fast one. The summary
+# line heads the report, where later stages read it back.
+proc report_stage_timing {stage} {
+  lassign $::liberty_corners setup_corner hold_corner
+  set setup_scene [sta::find_scene $setup_corner]
+  set hold_scene  [sta::find_scene $hold_corner]
+  set setup_wns [expr {1e12 * [sta::worst_slack_scene $setup_scene max]}]
+  set setup_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $setup_scene max]}]
+  set hold_wns  [expr {1e12 * [sta::worst_slack_scene $hold_scene min]}]
+  set hold_tns  [expr {1e12 * [sta::total_negative_slack_scene_cmd $hold_scene min]}]
+  set summary [format "setup %s wns %.1f tns %.1f, hold %s wns %.1f tns %.1f" \
+                 $setup_corner $setup_wns $setup_tns $hold_corner $hold_wns $hold_tns]
+
+  set report_file $::build_dir/reports/${stage}_timing.rpt
+  set channel [open $report_file w]
+  puts $channel $summary
+  close $channel
+  report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end >> $report_file
+  report_checks -path_delay max -scenes $setup_corner -group_path_count 3 -fields {slew fanout} >> $report_file
+  report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -format end >> $report_file
+  report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -fields {slew fanout} >> $report_file
+  report_clock_skew -setup -scenes $setup_corner >> $report_file
+  report_clock_skew -hold -scenes $hold_corner >> $report_file
+  report_design_area
+  puts "timing at $stage: $summary"
+  return [list $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+
+proc read_stage_timing {stage} {
+  set channel [open $::build_dir/reports/${stage}_timing.rpt]
+  gets $channel summary
+  close $channel
+  if {![regexp {setup \S+ wns (\S+) tns (\S+), hold \S+ wns (\S+) tns (\S+)} $summary -> \
+          setup_wns setup_tns hold_wns hold_tns]} {
+    error "no timing summary in the $stage report"
+  }
+  return [list $setup_wns $setup_tns $hold_wns $hold_tns]
+}

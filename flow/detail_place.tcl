@@ -9,6 +9,10 @@ load_stage 3_3_scan_stitch
 set_routing_layers -signal $place_min_layer-$place_max_layer
 run_hook detail_place
 
+# Every port that switches gets a buffer of its own, which also keeps the
+# port's wire short.
+buffer_ports -inputs -outputs
+
 # Slew, capacitance and fanout are mended on the placed wires before the
 # cells are legalized. Setup and hold repair wait for the clock tree.
 estimate_parasitics -placement

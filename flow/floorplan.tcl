@@ -118,9 +118,19 @@ set row_width     [expr {3 * $pair_width + 2 * $transpose_back_gap}]
 set row_left      [expr {$core_right - $row_width}]
 set file_y        [expr {floor(($core_top - $file_height) / $macro_origin_pitch) * $macro_origin_pitch}]
 
+proc between_tracks {x pin_centre} {
+  set pitch [expr {round($::m5_track_pitch * 1000)}]
+  set target [expr {round($::m5_track_offset * 1000) + $pitch / 2}]
+  set pin [expr {round(($x + $pin_centre) * 1000)}]
+  set shift [expr {($pin - $target) % $pitch}]
+  return [expr {$x - $shift / 1000.0}]
+}
+
 for {set pair 0} {$pair < 3} {incr pair} {
   set west_x [expr {$row_left + $pair * ($pair_width + $transpose_back_gap)}]
   set east_x [expr {$west_x + $file_width + $transpose_channel}]
+  set west_x [between_tracks $west_x [expr {$file_width - $transpose_pin_centre}]]
+  set east_x [between_tracks $east_x $transpose_pin_centre]
   place_macro -macro_name [lindex $transpose [expr {2 * $pair}]] \
     -location [list $west_x $file_y] -orientation MY -exact
   place_macro -macro_name [lindex $transpose [expr {2 * $pair + 1}]] \

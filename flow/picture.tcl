@@ -1,9 +1,11 @@
 # ============================================================================
-# picture.tcl : small picture of the placed layout
+# picture.tcl : small picture of the placed or routed layout
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir    [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+set stage        [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_4_detail_place"}]
+set image        [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/xeng_placed_full.png"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
@@ -11,7 +13,7 @@ foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_def $build_dir/3_4_detail_place.def
+read_def $build_dir/$stage.def
 
 # Wiring and logic cells hide the floorplan at this size, so the picture
 # shows macros, regions and registers, the sliced columns among them.
@@ -19,7 +21,7 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   lappend options -display_option [list Layers/$layer false]
 }
-foreach kind {Instances/StdCells/Combinational} {
+foreach kind {Instances/StdCells/Combinational {Instances/Physical/Fill cell}} {
   lappend options -display_option [list $kind false]
 }
-save_image -width 800 {*}$options $build_dir/xeng_placed_full.png
+save_image -width 800 {*}$options $image

@@ -108,11 +108,16 @@ proc output_net {inst} {
 set report [list [format "%-5s %-9s %6s  %s" chain clock flops "last flop"]]
 set chain 0
 foreach flops_of_chain $chains {
-  # A chain never ends on the first stage of a synchronizer.
-  set last [lindex $flops_of_chain end]
-  if {[string match *stage1* [$last getName]] && [llength $flops_of_chain] > 1} {
-    set flops_of_chain [lreplace $flops_of_chain end-1 end $last [lindex $flops_of_chain end-1]]
+  # A chain never ends on the first stage of a synchronizer. The ring chain
+  # holds runs of such stages, so the last flop that is none moves to the
+  # end.
+  set index [expr {[llength $flops_of_chain] - 1}]
+  while {$index > 0 && [string match *stage1* [[lindex $flops_of_chain $index] getName]]} {
+    incr index -1
   }
+  set last [lindex $flops_of_chain $index]
+  set flops_of_chain [lreplace $flops_of_chain $index $index]
+  lappend flops_of_chain $last
 
   set net [port_net "scan_in\[$chain\]"]
   foreach inst $flops_of_chain {

@@ -62,6 +62,15 @@ set transpose_master       fakeregfile_128x64
 set transpose_channel      11.0
 set transpose_back_gap     1.08
 
+# A register-file pin is a 0.024 um square on the macro edge. Where an M5
+# track crosses it, the router drops a via straight onto the pin, and the
+# M4 patch that the via needs runs into the macro's own supply bars. Each
+# register file is therefore moved west until its pin column lies midway
+# between two M5 tracks.
+set transpose_pin_centre   0.012
+set m5_track_offset        0.012
+set m5_track_pitch         0.048
+
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
@@ -191,3 +200,74 @@ set place_min_layer        M2
 set place_max_layer        M7
 set place_pad_left         1
 set place_pad_right        1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where they are routed, instead of the
+# platform's mean clock wire, which has nearly three times its resistance.
+set cts_wire_layer         M5
+
+# Each tree is rooted at a buffer placed here before the tree is built, as
+# fractions of the core: the core clock at the centre and the ring clock at
+# the centre of the ring region. The tree builder buffers the trunk from
+# the pin to the root.
+set cts_roots {
+  clk       {0.50 0.50}
+  ring_clk  {0.06 0.06}
+}
+set cts_root_buffer        BUFx16f_ASAP7_75t_L
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_slew           50
+set cts_max_skew           25
+set cts_tool_options       {}
+set cts_clock_layers       M5-M7
+set cts_ndr                clock_double_space
+
+# SRAM clock pins are left out of the tree and then hung on the branch of
+# the registers of their own unit. A corner-turn SRAM joins the leaf net of
+# its nearest register. A register file gets a buffer of its own beside the
+# leaf buffer of its nearest register, fed from the same net. Hanging the
+# pins on that net directly tied three register files to one branch, which
+# routed to 180 fF and put 140 ps of skew into its leaves.
+set cts_sram_clock_pins {
+  fakeram_256x64      {clk}
+  fakeregfile_128x64  {wclk rclk}
+}
+set cts_sram_feed {
+  fakeram_256x64      leaf
+  fakeregfile_128x64  buffer
+}
+set cts_sram_buffer        BUFx12f_ASAP7_75t_L
+
+# Margins in ps, the unit of the constraints
+set cts_setup_margin       10
+set cts_hold_margin        5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_min_layer        M2
+set route_max_layer        M7
+set route_layer_adjustment 0.25
+set route_threads          $thread_count
+
+# Detailed routing starts only from a global route whose setup at SS is no
+# worse than this, in ps.
+set route_setup_gate       -25
+
+# ----------------------------------------------------------------------------
+# Fill and final
+# ----------------------------------------------------------------------------
+
+# Fill goes in after routing, so decap cells, whose metal can break the
+# spacing to wires already there, are left out. A gap takes the filler of
+# the threshold voltage around it.
+set fill_cells {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set extraction_rules       $platform_dir/rcx_patterns.rules
+set final_def              $build_dir/final.def

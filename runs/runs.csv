@@ -9,3 +9,15 @@ pnr_check_unconstrained,2_1_floorplan (stopped),,,,,,,pnr_flow_checks.rst
 pnr_check_unmatched,2_1_floorplan (stopped),,,,,,,pnr_flow_checks.rst
 pnr_check_macro,2_1_floorplan (stopped),,,,,,,pnr_flow_checks.rst
 pnr_check_supply,2_6_pdn (stopped),,,,,,,pnr_flow_checks.rst
+pnr_07,5_2_detail_route,,,,0,813,11755,pnr_07_route.rst
+pnr_08,5_2_detail_route,53.9,0.0,-63.5,0,0,11855,pnr_07_route.rst
+pnr_09,6_2_final,24.2,0.0,5.2,0,0,11855,pnr_07_route.rst
+signoff_01,sign-off of pnr_09,41.7,0.0,3.6,0,74,11855,signoff_01_full.rst
+pnr_10,6_2_final,45.5,0.0,5.1,0,0,11787,pnr_10_scan_enable.rst
+pnr_11,5_1_global_route (stopped),-26.7,-107.1,4.9,0,,,pnr_10_scan_enable.rst
+pnr_12,5_1_global_route (stopped),-626.9,-115014.0,4.3,0,,,pnr_10_scan_enable.rst
+pnr_13,6_2_final,50.3,0.0,5.1,0,0,11786,pnr_10_scan_enable.rst
+pnr_14,6_2_final,49.2,0.0,5.0,0,11,11810,pnr_10_scan_enable.rst
+pnr_15,6_2_final,1.0,0.0,5.0,0,0,11779,pnr_10_scan_enable.rst
+pnr_16,5_1_global_route (stopped),-32.6,-46.3,-27.0,0,,11704,pnr_10_scan_enable.rst
+pnr_17,6_2_final,30.8,0.0,5.2,0,0,11811,pnr_10_scan_enable.rst

@@ -57,3 +57,51 @@ input_ns = [0.0, 4.0]
 name      = ["st*_ready", "dump_data", "dump_valid", "ring_out_*", "scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The RTL declares the scan ports and drives scan_out low. The layout swaps
+# in the scan flops after the floorplan and stitches the chains after the
+# first global placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# Each reset pin reaches only the first stage of its own domain's reset
+# synchronizer and of the other domain's copy of it.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_ring_node.u_core_reset_sync.stage1"]
+modes  = ["func"]
+reason = "core reset pin into the core reset synchronizer and the ring's synchronized copy"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_config.u_ring_reset_sync.stage1", "u_ring_reset_sync.stage1"]
+modes  = ["func"]
+reason = "ring reset pin into the ring reset synchronizer and the core's synchronized copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.activation_count", "u_config.active_valid", "u_config.apply_ack",
+          "u_config.apply_refused", "u_config.discarded", "u_config.pending_target",
+          "u_config.pending_valid", "u_ring_node.apply_request"]
+reason = "status and handshake bits, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.g_station[*].gain", "u_ring_node.g_station[*].increment_high",
+          "u_ring_node.g_station[*].increment_low", "u_ring_node.g_station[*].offset",
+          "u_ring_node.g_station[*].width"]
+to     = ["u_config.pending_set"]
+reason = "the staged set is held still while the request or acknowledge is high, and the core loads it only on its synchronized request"
