@@ -20,7 +20,8 @@ help:
 	@echo "make unit      unit tests of the model and the RTL units"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth     synthesis; make place: layout to detailed placement"
-	@echo "make signoff   the whole sign-off (outside CI)"
+	@echo "make final     layout to routed DEF and GDS"
+	@echo "make signoff   the whole sign-off and the project checks (outside CI)"
 
 # ----------------------------------------------------------------------------
 # Checks on every landing
@@ -29,8 +30,7 @@ help:
 ci: ci-signoff unit place layout_check eqcheck-placed ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks-final --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -52,6 +52,9 @@ cases:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks-final
+# Both halves run even when the first fails, so that every miss is seen.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks-final || status=1; \
+	exit $$status
