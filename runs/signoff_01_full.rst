@@ -76,9 +76,10 @@ The slew misses sit on the leaves of the scan-enable tree::
 
 The timer of the layout flow gives a net under case analysis no edge, and
 it read the same pin at 274 ps with ``scan_en`` held at 0 and at 389 ps
-with the case lifted. Repair therefore never saw these nets. The routed
-repair now runs with the case lifted, and placement buffers every port
-that switches (``buffer_ports``).
+with the case lifted. Repair therefore never saw these nets. The repairs
+that were tried with the case lifted are in the record of runs pnr_10 to
+pnr_17, and none closed the item. Placement now buffers every port that
+switches (``buffer_ports``).
 
 The M4.S.2 markers lie between the LEF pin shapes of the SRAM views, which
 the GDS carried because the merge kept each macro's LEF pins. Every marker
@@ -93,9 +94,33 @@ The configuration now lists the crossings that the run drafted, each with
 its scheme and reason, and the scan ports under ``[[inserted]]``. The
 stale ``xeng:mutants`` row was removed from the pending list.
 
-4 Not checked
-=============
+4 Run of the failing groups
+===========================
 
-The fixes above were judged by a later run of the failing groups alone,
-which section 5 gives. The whole sign-off was not repeated, so ``record``
-stays open.
+The fixes were judged on the layout of run pnr_17 with ``signoff run
+signoff/xeng.toml -j 8 --only logic,timing,layout,decks,mutants,gatesim``,
+which took 15 min 23 s and ended::
+
+    SIGNOFF FAIL xeng (not signed off): 22 passed; failed: electrical; not applicable: frozen, antenna; not run: lock, design, bench, coverage, rebuilt, levels, goals, faults, record
+
+The following table gives the checks that had failed in the whole run.
+
+============  =============  =============  ====================================================
+Check         Whole run      pnr_17         Note
+============  =============  =============  ====================================================
+crossings     FAIL           PASS           needed the mended end of scan chain 7 as well
+equiv, rtl    FAIL           PASS           45 of 35,738 rtl points rest on random cycles
+drc           FAIL           PASS           44 of 216 windows, as in the whole run
+electrical    FAIL           FAIL           port buffers pass, scan-enable slew still fails
+mutants       FAIL           PASS           stale pending row removed
+record        ERROR          not run        needs a whole run with ``--record``
+============  =============  =============  ====================================================
+
+The slew item now reads::
+
+    fail slew/func/SS: 692 pins over; worst g_station[1].u_port.pin_data[13]$_SDFF_PP0_/SE 0.4103 ns (at most 0.32)
+
+On pnr_17 the setup slack is 40.2 ps and the hold slack 4.1 ps. Both
+open items stand in the pending list. The checks of the function group
+other than mutants and gatesim (bench, coverage) and the lock were not run
+again, because the layout does not change them.
