@@ -539,8 +539,14 @@ x 105 um. Three lanes need about 181 x 113 um (plan estimate) and new region
 and slicing boxes. Every position and area in sections 6 and 9 is given for
 the 168 x 105 um outline, and every box given as a fraction of the core
 scales with the frozen outline. Figures marked "plan estimate" come from the
-architecture plan and are replaced by synthesized figures once the full
-block has been synthesized, which has not been done yet.
+architecture plan.
+
+RTL freeze was declared at commit d1f9318, the last change to the RTL. The
+frozen netlist has 45,835 standard cells at ``LANES`` = 2, and its cells
+and macros cover 10,084 um2. At 52% starting utilization and 1.6:1 this
+fixes the core at 176.148 x 110.160 um (19,404 um2, aspect 1.599) and the
+die at 178.308 x 112.320 um (20,028 um2). Since the freeze, an RTL change
+needs a reason from a report, a review or a failing test.
 
 6.2 Macros
 ----------

@@ -33,11 +33,11 @@ set rc_script      $platform_dir/setRC.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline follows the synthesized area until RTL freeze. Set
-# floorplan_core_size to {width height} in um then, and it stays fixed.
+# The outline followed the synthesized area until RTL freeze, and is now
+# fixed: 52% of the frozen netlist's cells and macros at 1.6:1.
 set floorplan_utilization  0.52
 set floorplan_aspect       1.6
-set floorplan_core_size    {}
+set floorplan_core_size    {176.148 110.160}
 set floorplan_core_margin  1.08
 set floorplan_site         asap7sc7p5t
 set floorplan_tracks       $platform_dir/openRoad/make_tracks.tcl
