@@ -85,9 +85,9 @@ set transpose_foot_y       0.60
 
 set regions {
   ring        {^(u_ring_node|u_ring_reset_sync)[.]}
-              {{0.00 0.00 0.12 0.12}}
+              {{0.00 0.00 0.14 0.12}}
   stations    {^g_station\\?\[[0-5]\\?\][.]u_port[.]}
-              {{0.12 0.00 0.66 0.12}}
+              {{0.14 0.00 0.66 0.12}}
   corner_turn {^u_corner_turn[.]}
               {corner_turn}
   control     {^(u_scheduler|u_config|u_core_reset_sync)[.]}

@@ -14,7 +14,10 @@ set aspect_tolerance       0.03
 set placed_utilization_max 0.60
 set corner_turn_gap        20.0
 set transpose_gap          11.0
-set gap_tolerance          0.01
+# The register files move by less than one M5 pitch so that their pin
+# columns lie between M5 tracks, which widens or narrows a channel by a
+# few nm.
+set gap_tolerance          0.1
 set south_layer            M5
 set side_layer             M4
 set top_signal_layer       M7
