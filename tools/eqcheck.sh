@@ -53,6 +53,15 @@ for port in ports:
     if count != 1:
         sys.exit(f"port {port} has no single output declaration in {source}")
     body = re.sub(r"^\s*assign\s+" + name + r"\b(\s*\[\d+\])?\s*=[^;]*;\n", "", body, flags=re.M)
+    # A port buffer that drives the port is kept, on a net that nothing reads.
+    spare = []
+    def spare_net(match):
+        net = "removed_" + port + "_" + (match.group(2) or "0")
+        spare.append(net)
+        return match.group(1) + net + ")"
+    body = re.sub(r"(\.\w+\s*\(\s*)" + name + r"(?:\s*\[(\d+)\])?\s*\)", spare_net, body)
+    if spare:
+        body = "\n" + "".join(f"  wire {net};\n" for net in spare) + body
     if re.search(r"(?<![\\\w.$])" + name + r"\b(?!\.)", body):
         sys.exit(f"port {port} still drives or loads a cell in {source}")
 
