@@ -24,3 +24,4 @@ pnr_17,6_2_final,30.8,0.0,5.2,0,0,11811,pnr_10_scan_enable.rst
 signoff_02,sign-off groups of pnr_17,40.2,0.0,4.1,0,0,11811,signoff_01_full.rst
 signoff_03,whole sign-off of pnr_17,40.2,0.0,4.1,0,0,11811,signoff_03_full.rst
 pnr_18,6_2_final,36.8,0.0,5.1,0,0,,pnr_18_ring_region.rst
+signoff_04,whole sign-off of pnr_18,43.9,0.0,4.1,0,0,,signoff_04_full.rst

@@ -1,17 +1,17 @@
 name,figure,value
 xeng,bench_set_interval_bound_cycles,88
 xeng,bench_set_interval_cycles,88
-xeng,cell_area_um2,8628.24
+xeng,cell_area_um2,8631.23
 xeng,core_area_um2,19404.5
 xeng,die_area_um2,20027.6
 xeng,excepted_endpoints,852
 xeng,exceptions,16
-xeng,hold_slack_ns,0.004062
+xeng,hold_slack_ns,0.004086
 xeng,max_delays_ns,1
 xeng,period_ns,1
-xeng,power_mw,71.4538
+xeng,power_mw,71.4712
 xeng,set_interval_ratio,1
-xeng,setup_slack_ns,0.040171
+xeng,setup_slack_ns,0.043865
 xeng,synth_cells,45835
 xeng,timed_endpoints,48484
-xeng,wire_length_um,541912
+xeng,wire_length_um,529174

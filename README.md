@@ -9,41 +9,41 @@ spectra per station, and seven cross-multiply lanes accumulate all 21
 station pairs per bin. Configuration arrives on a register ring with its own
 clock. The block is hardened flat on ASAP7 at 1.0 GHz.
 
-![Routed xeng, run pnr_17](doc/xeng_routed.png)
+![Routed xeng, run pnr_18](doc/xeng_routed.png)
 
-The picture is the routed block of run pnr_17, drawn by `make
+The picture is the routed block of run pnr_18, drawn by `make
 routed_picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure. Sign-off figures come from the whole run signoff_03
-(runs/signoff_03_full.rst) on the layout of run pnr_17, built from commit
+measured figure. Sign-off figures come from the whole run signoff_04
+(runs/signoff_04_full.rst) on the layout of run pnr_18, built from commit
 d1f9318 of the RTL (RTL freeze) and the flow as committed with this README.
 Slack on paths that touch an SRAM rests on the kit's typical-only SRAM
 views and is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation | +40.2 ps (estimate at SRAM paths) | signoff_03 slack |
-| Hold at FF (and SS, TT) | no violation | +4.1 ps | signoff_03 slack |
-| Ring clock 125 MHz | no violation | met | signoff_03 slack |
-| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port skew 16.6 ps | signoff_03 sdc, clocks |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation | +43.9 ps (estimate at SRAM paths) | signoff_04 slack |
+| Hold at FF (and SS, TT) | no violation | +4.1 ps | signoff_04 slack |
+| Ring clock 125 MHz | no violation | met | signoff_04 slack |
+| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port skew 22.8 ps | signoff_04 sdc, clocks |
 | Standard cells | about 47,000 (estimate) | 45,835 at LANES = 2 (31,685 at 1, 59,189 at 3) | `make synth-lanes` |
-| SLVT share | at most 35% | 2.8% | `make checks-final` |
-| Static IR drop | 3% per rail | 0.98% (6.15 mV), fed over the M7 pins; feed points of the integration notes not yet used | signoff_03 ir |
+| SLVT share | at most 35% | 3.0% | `make checks-final` |
+| Static IR drop | 3% per rail | 0.98% (6.15 mV), fed over the M7 pins; feed points of the integration notes not yet used | signoff_04 ir |
 | Sliced registers within 1.5 um of their sites | routed database | 4,096 of 4,096 on their sites | `make checks-final` |
 | Throughput | interval / bound at most 1.0 | 88.0 / 88.0 (workload), 48.0 / 48.0 (all 1x), 72.0 / 72.0 (widest last) | bench |
-| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_03 bench, gatesim |
-| Slew, capacitance, fanout | Liberty and SDC | 692 scan-enable pins over 320 ps at SS (worst 410 ps) | signoff_03 electrical |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_03 drc, lvs |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_03 coverage |
-| Mutants | 85% and 70% | 90% and 75% | signoff_03 mutants |
-| SRAM clock pins early by 0 to 50 ps | specification section 7 | 13 to 114 ps late | `make checks-final` |
+| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_04 bench, gatesim |
+| Slew, capacitance, fanout | Liberty and SDC | 572 scan-enable pins over 320 ps at SS (worst 477 ps) | signoff_04 electrical |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_04 drc, lvs |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_04 coverage |
+| Mutants | 85% and 70% | 90% and 75% | signoff_04 mutants |
+| SRAM clock pins early by 0 to 50 ps | specification section 7 | 18 to 121 ps late (estimated wires) | `make checks-final` |
 
 ## What is closed and what is open
 
-The design is not signed off. The last whole sign-off passed every check
+The design is not signed off. The last whole sign-off (SIGNOFF OPEN) passed every check
 but one: slew on the scan-enable tree, which stays in signoff/pending with
 its figures. Two project rows stand there too: the SRAM clock pins arrive
 later than their units' registers, and the IR figure has not yet been
