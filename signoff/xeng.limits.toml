@@ -80,3 +80,13 @@ load_ff = 4.0
 figure = "set_interval_ratio"
 value  = "bench_set_interval_cycles / bench_set_interval_bound_cycles"
 max    = 1.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze from 52% starting utilization at 1.6:1: core
+# 176.148 x 110.160 um, die 178.308 x 112.320 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 20028
