@@ -164,7 +164,8 @@ plusarg (``+test=NAME``), and unit tests by their folder under
        meet at its write port. With LANES at most 2 the longest block is
        never longer than the set interval, so the rule costs no throughput.
        With three lanes a mix such as 1x on five stations and 4x on one is
-       held to 64 cycles against a bound of 48.
+       held to 64 cycles against a bound of 48, and 4x, 2x and four 1x are
+       held to 64 cycles against a bound of 53.3.
      - ``workload``, ``widest_last``; assertions in the corner turn
    * - R2-6
      - Clocking the SRAMs 40 ps late needs their inputs held 90 ps instead
@@ -174,3 +175,24 @@ plusarg (``+test=NAME``), and unit tests by their folder under
        them, by no more than the SRAM input setup allows at SS, and the hold
        buffers are sized from that skew.
      - clock tree and hold repair (not built yet)
+   * - DR-14
+     - The master streams writes to node 12 with the frame bit held high,
+       and only node 4's ``ring_rst_n`` is pulsed for its minimum length.
+       Its reset ends on an address byte (0x18), which it takes as a hop
+       byte. Nodes 5 to 31 lock onto the same false boundary, node 28
+       writes its WIDTH_1 with the next frame's command byte, node 12 never
+       acts, and nothing reports it.
+     - serious
+     - After a ring reset the node takes no frame and holds its frame
+       output low until it has seen the frame bit low (specification
+       section 3.2), so the nodes downstream realign with it.
+     - ``tests/unit/ring`` ring reset in a stream of back-to-back frames
+   * - DR-15
+     - A frame returned with fewer than four bytes still carries the done
+       bit, because the acting node sets it in the command byte before it
+       can know that the frame will be cut. The master takes an operation
+       that was never done as done.
+     - moderate
+     - The specification (section 3.2) states that a cut frame carries no
+       valid done or refuse bit.
+     - ``tests/unit/ring`` frame cut after its command byte

@@ -106,7 +106,8 @@ below gives what each reset does.
        overlaps the ring reset is discarded and counted in DISCARDED.
      - The staged set, the applied flag and the status are cleared.
        ``ring_out_frame`` is low and ``ring_out_data`` is zero until the
-       reset ends.
+       reset ends. The node then waits for a low frame bit before it takes
+       a frame (section 3.2).
 
 No port accepts a transfer while the logic behind it is in reset. Every
 ``stN_ready`` is a flop that is cleared by the core reset, so it is low from
@@ -199,10 +200,23 @@ Byte   Name      Contents
 =====  ========  ==========================================================================
 
 A node thus acts on a frame whose hop byte equals its position in the chain,
-counted from zero at the first node. A frame of fewer than four bytes is
-dropped: the node ends it with the frame bit and acts on nothing. A read of a
-staged register returns the staged value, so the ring reads back the whole
-staged set within frames.
+counted from zero at the first node. A read of a staged register returns the
+staged value, so the ring reads back the whole staged set within frames.
+
+Frames are delimited by the frame bit alone. The first high byte after a low
+one is a hop byte, and every fourth high byte after it starts the next frame,
+so frames can follow back to back without a gap. A frame of fewer than four
+bytes is dropped: the node ends it with the frame bit and acts on nothing.
+The done and refuse bits of such a frame are not valid, because the acting
+node sets them in the command byte before it can see that the frame is cut.
+
+After a ring reset the node takes no frame until it has seen
+``ring_in_frame`` low, in its last reset cycle or later, and it holds
+``ring_out_frame`` low until then. The nodes downstream therefore realign on
+the same boundary. Frames that pass while a node waits are lost for it and
+for every node after it. The ring master must leave ``ring_in_frame`` low for
+at least one ``ring_clk`` cycle before it expects a node that was reset to
+act again.
 
 A write is refused (bit 6) while ``STATUS.apply_busy`` is set, and the staged
 register keeps its value. A write of a reserved or status address is done with

@@ -172,7 +172,13 @@ module xeng_ring_node (
   // -------------------------------------------------------------------------
 
   // The byte position counts on through back-to-back frames, so every four
-  // consecutive bytes with the frame bit high make one frame.
+  // consecutive bytes with the frame bit high make one frame. A ring reset
+  // can end inside a frame, where the count would start on a wrong byte, so
+  // the node takes no frame bit until it has seen the bit low, in its last
+  // reset cycle or later. Its own frame output stays low until then, so the
+  // nodes downstream realign on the same gap.
+  logic       aligned;
+  logic       frame;
   logic [1:0] position;
   logic       acting;
   logic [1:0] operation;
@@ -184,10 +190,11 @@ module xeng_ring_node (
   logic byte_address;
   logic byte_data;
 
-  assign byte_hop     = ring_in_frame & (position == 2'd0);
-  assign byte_command = ring_in_frame & (position == 2'd1);
-  assign byte_address = ring_in_frame & (position == 2'd2);
-  assign byte_data    = ring_in_frame & (position == 2'd3);
+  assign frame        = ring_in_frame & aligned;
+  assign byte_hop     = frame & (position == 2'd0);
+  assign byte_command = frame & (position == 2'd1);
+  assign byte_address = frame & (position == 2'd2);
+  assign byte_data    = frame & (position == 2'd3);
 
   logic apply_busy;
   logic command_refused;
@@ -196,13 +203,18 @@ module xeng_ring_node (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      aligned   <= ~ring_in_frame;
       position  <= 2'd0;
       acting    <= 1'b0;
       operation <= 2'd0;
       refusing  <= 1'b0;
       address   <= 8'd0;
     end else begin
-      if (ring_in_frame) begin
+      if (~ring_in_frame) begin
+        aligned <= 1'b1;
+      end
+
+      if (frame) begin
         position <= position + 2'd1;
       end else begin
         position <= 2'd0;
@@ -353,7 +365,7 @@ module xeng_ring_node (
   logic transfer_start;
   logic core_reset_end;
 
-  assign frame_in_flight = ring_in_frame & acting & (position != 2'd0);
+  assign frame_in_flight = frame & acting & (position != 2'd0);
   assign core_reset_end  = core_in_reset_previous & ~core_in_reset;
   assign resend_start    = resend_pending & applied & ~core_active_seen & ~apply_busy & ~frame_in_flight;
   assign transfer_start  = apply_start | resend_start;
@@ -504,7 +516,7 @@ module xeng_ring_node (
       ring_out_frame <= 1'b0;
       ring_out_data  <= 8'd0;
     end else begin
-      ring_out_frame <= ring_in_frame;
+      ring_out_frame <= frame;
       ring_out_data  <= out_byte;
     end
   end
