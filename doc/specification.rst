@@ -212,11 +212,13 @@ node sets them in the command byte before it can see that the frame is cut.
 
 After a ring reset the node takes no frame until it has seen
 ``ring_in_frame`` low, in its last reset cycle or later, and it holds
-``ring_out_frame`` low until then. The nodes downstream therefore realign on
-the same boundary. Frames that pass while a node waits are lost for it and
-for every node after it. The ring master must leave ``ring_in_frame`` low for
-at least one ``ring_clk`` cycle before it expects a node that was reset to
-act again.
+``ring_out_frame`` low until then, while ``ring_out_data`` repeats
+``ring_in_data``. The nodes downstream therefore realign on the same
+boundary. Frames that pass while a node waits are lost for it and for every
+node after it. The internal reset ends two or three ``ring_clk`` cycles after
+``ring_rst_n`` rises (section 2.2), so the ring master must leave
+``ring_in_frame`` low for at least one cycle, three or more cycles after it
+releases ``ring_rst_n``, before it expects that node to act again.
 
 A write is refused (bit 6) while ``STATUS.apply_busy`` is set, and the staged
 register keeps its value. A write of a reserved or status address is done with

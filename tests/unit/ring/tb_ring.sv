@@ -6,8 +6,14 @@
 
 module tb_ring;
 
-  localparam int NODES    = 3;
+  localparam int NODES    = 5;
   localparam int STATIONS = 6;
+
+  // The stream cases reset node 2 and write node 4, so that a node which
+  // decodes from a wrong byte hits itself or one of the two nodes after it.
+  localparam int RESET_NODE  = 2;
+  localparam int TARGET_NODE = RESET_NODE + 2;
+  localparam int CUT_NODE    = 2;
 
   // The core period is a little long and not a rational multiple of the
   // ring period, so the edges of the two clocks drift through every phase.
@@ -467,6 +473,176 @@ module tb_ring;
   endtask
 
   // -------------------------------------------------------------------------
+  // Frame model
+  // -------------------------------------------------------------------------
+
+  // The model follows every node from the master's bytes and the node's own
+  // ring reset, and compares each node's output in every cycle. It holds no
+  // transfer state, so it serves only streams in which no node takes an
+  // apply. Read data and the done and refuse bits are masked, since the
+  // done bit of a cut frame is not valid. The tag of a byte is its position
+  // in the master's framing, or -1 between frames.
+  bit         model_enable  = 1'b0;
+  bit         model_running = 1'b0;
+  int         master_position;
+
+  logic       model_frame      [NODES];
+  logic [7:0] model_data       [NODES];
+  logic [7:0] model_mask       [NODES];
+  int         model_tag        [NODES];
+  bit         model_aligned    [NODES];
+  int         model_position   [NODES];
+  bit         model_acting     [NODES];
+  logic [1:0] model_operation  [NODES];
+  logic [7:0] model_address    [NODES];
+  logic       model_reset_last [NODES];
+  int         model_tag_last   [NODES];
+  int         release_tag      [NODES];
+  int         last_reset_tag   [NODES];
+  int         mismatches       [NODES];
+  string      first_mismatch   [NODES];
+
+  task automatic model_node(input int node, input logic reset, input logic frame_in, input logic [7:0] data_in, input logic [7:0] mask_in, input int tag_in);
+    bit taken;
+
+    if (model_reset_last[node] && !reset) begin
+      release_tag[node]    = tag_in;
+      last_reset_tag[node] = model_tag_last[node];
+    end
+    model_reset_last[node] = reset;
+    model_tag_last[node]   = tag_in;
+    model_tag[node]        = tag_in;
+
+    if (reset) begin
+      model_aligned[node]  = !frame_in;
+      model_position[node] = 0;
+      model_acting[node]   = 1'b0;
+      model_frame[node]    = 1'b0;
+      model_data[node]     = 8'd0;
+      model_mask[node]     = 8'hff;
+      clear_mirror(node);
+      return;
+    end
+
+    taken = frame_in && model_aligned[node];
+    if (!frame_in) begin
+      model_aligned[node] = 1'b1;
+    end
+    model_frame[node] = taken;
+    model_data[node]  = data_in;
+    model_mask[node]  = mask_in;
+    if (!taken) begin
+      model_position[node] = 0;
+      return;
+    end
+
+    case (model_position[node])
+      0: begin
+        model_acting[node] = (data_in == 8'd0);
+        model_data[node]   = data_in - 8'd1;
+      end
+      1: begin
+        model_operation[node] = data_in[1:0];
+        if (model_acting[node]) begin
+          model_data[node] = {2'b10, data_in[5:0]};
+          model_mask[node] = mask_in & 8'h3f;
+        end
+      end
+      2: begin
+        model_address[node] = data_in;
+      end
+      default: begin
+        if (model_acting[node] && (model_operation[node] == 2'd1) && (model_address[node] < 48)) begin
+          mirror[node][model_address[node][5:0]] = data_in & register_mask(model_address[node]);
+        end
+        if (model_acting[node] && ((model_operation[node] == 2'd0) || (model_operation[node] == 2'd2))) begin
+          model_mask[node] = 8'h00;
+        end
+      end
+    endcase
+    model_position[node] = (model_position[node] + 1) % 4;
+  endtask
+
+  task automatic model_start();
+    for (int node = 0; node < NODES; node++) begin
+      model_frame[node]      = ring_frame[node + 1];
+      model_data[node]       = ring_data[node + 1];
+      model_mask[node]       = 8'hff;
+      model_tag[node]        = -1;
+      model_aligned[node]    = 1'b1;
+      model_position[node]   = 0;
+      model_acting[node]     = 1'b0;
+      model_reset_last[node] = ring_reset[node];
+      model_tag_last[node]   = -1;
+      release_tag[node]      = -2;
+      last_reset_tag[node]   = -2;
+      mismatches[node]       = 0;
+      first_mismatch[node]   = "";
+    end
+    master_position = 0;
+    model_running   = 1'b1;
+  endtask
+
+  task automatic model_compare();
+    for (int node = 0; node < NODES; node++) begin
+      if ((ring_frame[node + 1] !== model_frame[node]) || ((ring_data[node + 1] & model_mask[node]) !== (model_data[node] & model_mask[node]))) begin
+        if (mismatches[node] == 0) begin
+          first_mismatch[node] = $sformatf("at %0.3f ns frame %b data %h, expected frame %b data %h mask %h", $realtime, ring_frame[node + 1], ring_data[node + 1], model_frame[node], model_data[node], model_mask[node]);
+        end
+        mismatches[node]++;
+      end
+    end
+  endtask
+
+  // Nodes are stepped from the last to the first, so each takes the output
+  // that its upstream neighbour held before this edge.
+  task automatic model_advance();
+    int tag;
+    if (ring_frame[0] === 1'b1) begin
+      tag             = master_position;
+      master_position = (master_position + 1) % 4;
+    end else begin
+      tag             = -1;
+      master_position = 0;
+    end
+    for (int node = NODES - 1; node > 0; node--) begin
+      model_node(node, ring_reset[node], model_frame[node - 1], model_data[node - 1], model_mask[node - 1], model_tag[node - 1]);
+    end
+    model_node(0, ring_reset[0], ring_frame[0], ring_data[0], 8'hff, tag);
+  endtask
+
+  // The step runs 1 ns after the falling edge, when the master's byte and
+  // every reset are settled for the next rising edge.
+  always begin
+    @(negedge ring_clk);
+    #(1.0);
+    if (!model_enable) begin
+      model_running = 1'b0;
+    end else begin
+      if (model_running) begin
+        model_compare();
+      end else begin
+        model_start();
+      end
+      model_advance();
+    end
+  end
+
+  task automatic model_stream(input logic [8:0] cycles_in [$]);
+    model_enable = 1'b1;
+    stream(cycles_in);
+    @(negedge ring_clk);
+    #(2.0);
+    model_enable = 1'b0;
+  endtask
+
+  task automatic check_model(input string name);
+    for (int node = 0; node < NODES; node++) begin
+      check(mismatches[node] == 0, $sformatf("%s: node %0d output differs from the frame rules in %0d cycles, first %s", name, node, mismatches[node], first_mismatch[node]));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Reset helpers
   // -------------------------------------------------------------------------
 
@@ -621,7 +797,11 @@ module tb_ring;
     check(status === 8'h09, $sformatf("STATUS after apply %h", status));
     read_register(1, ADDRESS_ACTIVATIONS, value);
     check(value === 8'd1, "ACTIVATIONS after the first apply");
-    check(active_valid[0] === 1'b0 && active_valid[2] === 1'b0, "apply reaches only its node");
+    for (int node = 0; node < NODES; node++) begin
+      if (node != 1) begin
+        check(active_valid[node] === 1'b0, $sformatf("apply reaches only its node (node %0d)", node));
+      end
+    end
   endtask
 
   task automatic test_refusals();
@@ -916,6 +1096,227 @@ module tb_ring;
   endtask
 
   // -------------------------------------------------------------------------
+  // Stream helpers
+  // -------------------------------------------------------------------------
+
+  logic [7:0] read_back [NODES][52];
+
+  // Both resets of every node at once, at the minimum length.
+  task automatic fresh_chain();
+    #(0.001 * $urandom_range(0, 7999));
+    rst_n      = '0;
+    ring_rst_n = '0;
+    #(RESET_LENGTH);
+    rst_n      = '1;
+    ring_rst_n = '1;
+    for (int node = 0; node < NODES; node++) begin
+      clear_mirror(node);
+    end
+    for (int node = 0; node < NODES; node++) begin
+      wait_out_of_reset(node);
+    end
+  endtask
+
+  function automatic logic [7:0] write_command();
+    return {2'b00, 4'($urandom), 2'd1};
+  endfunction
+
+  int register_fields [5] = '{0, 1, 2, 4, 5};
+
+  // A node that decodes the stream pattern from its address byte writes 1
+  // into TARGET_NODE WIDTH_0, so the random set never leaves 1 there.
+  task automatic add_random_set(ref logic [8:0] cycles [$], input int node);
+    logic [7:0] address;
+    logic [7:0] value;
+    for (int station = 0; station < STATIONS; station++) begin
+      foreach (register_fields[field]) begin
+        address = 8'(8 * station + register_fields[field]);
+        value   = 8'($urandom);
+        if ((node == TARGET_NODE) && (address == 8'h00) && (value[1:0] == 2'd1)) begin
+          value = 8'h02;
+        end
+        add_frame(cycles, 8'(node), write_command(), address, value);
+      end
+    end
+  endtask
+
+  // Every register of every node up to DISCARDED, the reset node first.
+  task automatic add_register_reads(ref logic [8:0] cycles [$]);
+    int node;
+    for (int k = 0; k < NODES; k++) begin
+      node = (RESET_NODE + k) % NODES;
+      for (int address = 0; address < 52; address++) begin
+        add_frame(cycles, 8'(node), {2'b00, 4'($urandom), 2'd0}, 8'(address), 8'($urandom));
+      end
+    end
+  endtask
+
+  // Each read must return as a complete frame with done set. Staged
+  // registers hold the model's values, and STATUS, TARGET, ACTIVATIONS and
+  // DISCARDED read zero, since no set was applied after the fresh chain.
+  task automatic check_register_reads(input logic [8:0] cycles [$], input int start, input string name);
+    int         node;
+    logic [7:0] address;
+    logic [7:0] command;
+    logic [7:0] expected;
+    for (int index = start; index + 3 < cycles.size(); index += 4) begin
+      node     = cycles[index][7:0];
+      command  = cycles[index + 1][7:0];
+      address  = cycles[index + 2][7:0];
+      expected = (address < 48) ? mirror[node][address[5:0]] : 8'd0;
+      read_back[node][address] = stream_out[index + 3][7:0];
+      check((stream_out[index] === {1'b1, 8'(node - NODES)}) && (stream_out[index + 1] === {1'b1, 2'b10, command[5:0]}) && (stream_out[index + 2] === {1'b1, address}) && (stream_out[index + 3] === {1'b1, expected}), $sformatf("%s: node %0d register %h returned %h %h %h %h, expected data %h", name, node, address, stream_out[index], stream_out[index + 1], stream_out[index + 2], stream_out[index + 3], expected));
+    end
+  endtask
+
+  task automatic check_no_apply(input int requests_before [NODES], input string name);
+    for (int node = 0; node < NODES; node++) begin
+      check(requests[node] == requests_before[node], $sformatf("%s: node %0d raised an apply request", name, node));
+      check(active_valid[node] === 1'b0, $sformatf("%s: node %0d has an active set", name, node));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Ring reset inside back-to-back frames
+  // -------------------------------------------------------------------------
+
+  // A write of TARGET_NODE GAIN_0 and a write of RESET_NODE INC_HI_0. A node
+  // that starts counting at their command, address or data byte finds a
+  // write or an apply for itself or for one of the next two nodes.
+  task automatic add_pattern_pair(ref logic [8:0] cycles [$], input logic [7:0] gain);
+    add_frame(cycles, 8'(TARGET_NODE), 8'h01, 8'h02, gain);
+    add_frame(cycles, 8'(RESET_NODE), 8'h01, 8'h05, 8'h01);
+  endtask
+
+  // Ending 0 to 3 puts the first cycle after the reset on the hop, command,
+  // address or data byte of a TARGET_NODE frame, with the frame bit high
+  // throughout. Ending 4 leaves one low cycle in the last reset cycle and
+  // starts a write of RESET_NODE GAIN_1 in the first cycle after it.
+  task automatic ring_reset_in_stream_case(input int ending);
+    logic [8:0] cycles [$];
+    string      name;
+    int         release_entry;
+    int         release_edge;
+    int         reads_start;
+    int         requests_before [NODES];
+    bit         gap;
+
+    gap  = (ending == 4);
+    name = gap ? "ring reset ends after a gap" : $sformatf("ring reset ends on byte %0d", ending);
+
+    fresh_chain();
+    cycles = {};
+    for (int node = 0; node < NODES; node++) begin
+      add_random_set(cycles, node);
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      add_pattern_pair(cycles, 8'h3c);
+    end
+    if (gap) begin
+      add_idle(cycles, 1);
+      release_entry = cycles.size();
+      add_frame(cycles, 8'(RESET_NODE), 8'h01, 8'h0a, 8'h5a);
+    end else begin
+      release_entry = cycles.size() + ending;
+    end
+    for (int pair = 0; pair < 5; pair++) begin
+      add_pattern_pair(cycles, 8'h45);
+    end
+    add_idle(cycles, 1);
+    reads_start = cycles.size();
+    add_register_reads(cycles);
+    add_idle(cycles, 1);
+
+    // Node n takes stream entry t at rising edge t + 1 + n. With the pin
+    // raised 1 ns after an edge, the first cycle out of reset is the third
+    // edge after it, so the pin falls eight edges before the wanted one.
+    release_edge    = release_entry + 1 + RESET_NODE;
+    requests_before = requests;
+    @(posedge ring_clk);
+    fork
+      model_stream(cycles);
+      begin
+        ring_cycles(release_edge - 8);
+        #(1.0);
+        pulse_ring_reset(RESET_NODE, RESET_LENGTH);
+      end
+    join
+
+    if (gap) begin
+      check((release_tag[RESET_NODE] == 0) && (last_reset_tag[RESET_NODE] == -1), $sformatf("%s: first byte after the reset has position %0d after %0d", name, release_tag[RESET_NODE], last_reset_tag[RESET_NODE]));
+    end else begin
+      check((release_tag[RESET_NODE] == ending) && (last_reset_tag[RESET_NODE] == (ending + 3) % 4), $sformatf("%s: first byte after the reset has position %0d after %0d", name, release_tag[RESET_NODE], last_reset_tag[RESET_NODE]));
+    end
+    check_model(name);
+    check_register_reads(cycles, reads_start, name);
+    check_no_apply(requests_before, name);
+
+    // Without the gap the reset node takes nothing after its reset and the
+    // target keeps the gain of the frames that passed before it.
+    for (int address = 0; address < 48; address++) begin
+      check(read_back[RESET_NODE][address] === (!gap ? 8'h00 : (address == 5) ? 8'h01 : (address == 10) ? 8'h5a : 8'h00), $sformatf("%s: reset node register %02h reads %h", name, address, read_back[RESET_NODE][address]));
+    end
+    check(read_back[TARGET_NODE][2] === (gap ? 8'h45 : 8'h3c), $sformatf("%s: target GAIN_0 reads %h", name, read_back[TARGET_NODE][2]));
+  endtask
+
+  task automatic test_ring_reset_in_stream();
+    for (int ending = 0; ending < 5; ending++) begin
+      ring_reset_in_stream_case(ending);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Frame cut after its command byte
+  // -------------------------------------------------------------------------
+
+  // Each operation is cut after its command byte and followed, after one
+  // low cycle, by a write to a register of its own station.
+  task automatic test_cut_frame_after_command();
+    logic [8:0] cycles [$];
+    logic [7:0] next_command;
+    logic [7:0] address;
+    int         cut_entry   [4];
+    int         next_entry  [4];
+    int         reads_start;
+    int         requests_before [NODES];
+    string      name;
+
+    fresh_chain();
+    cycles = {};
+    add_random_set(cycles, CUT_NODE);
+    for (int operation = 0; operation < 4; operation++) begin
+      add_idle(cycles, 1);
+      cut_entry[operation] = cycles.size();
+      cycles.push_back({1'b1, 8'(CUT_NODE)});
+      cycles.push_back({1'b1, 2'b00, 4'($urandom), 2'(operation)});
+      add_idle(cycles, 1);
+      next_entry[operation] = cycles.size();
+      address = 8'(8 * operation + register_fields[$urandom_range(0, 4)]);
+      add_frame(cycles, 8'(CUT_NODE), write_command(), address, 8'($urandom));
+    end
+    add_idle(cycles, 1);
+    reads_start = cycles.size();
+    add_register_reads(cycles);
+    add_idle(cycles, 1);
+
+    requests_before = requests;
+    @(posedge ring_clk);
+    model_stream(cycles);
+
+    name = "frame cut after its command byte";
+    check_model(name);
+    check_register_reads(cycles, reads_start, name);
+    check_no_apply(requests_before, name);
+    for (int operation = 0; operation < 4; operation++) begin
+      check((stream_out[cut_entry[operation]] === {1'b1, 8'(CUT_NODE - NODES)}) && (stream_out[cut_entry[operation] + 1][8] === 1'b1) && (stream_out[cut_entry[operation] + 2][8] === 1'b0), $sformatf("%s: operation %0d does not return as two bytes", name, operation));
+      next_command = cycles[next_entry[operation] + 1][7:0];
+      check((stream_out[next_entry[operation] + 1] === {1'b1, 2'b10, next_command[5:0]}) && (stream_out[next_entry[operation] + 3] === cycles[next_entry[operation] + 3]), $sformatf("%s: write after operation %0d returned %h %h", name, operation, stream_out[next_entry[operation] + 1], stream_out[next_entry[operation] + 3]));
+      address = cycles[next_entry[operation] + 2][7:0];
+      check(read_back[CUT_NODE][address] === (cycles[next_entry[operation] + 3][7:0] & register_mask(address)), $sformatf("%s: write after operation %0d reads %h", name, operation, read_back[CUT_NODE][address]));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
 
@@ -951,6 +1352,8 @@ module tb_ring;
     test_resend_rules();
     test_core_reset_alone();
     test_first_cycle_after_ring_reset();
+    test_ring_reset_in_stream();
+    test_cut_frame_after_command();
 
     ring_cycles(10);
     $display("ring: %0d passed, %0d failed", checks - failures, failures);
