@@ -15,13 +15,24 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $build_dir/$stage.def
 
-# Wiring and logic cells hide the floorplan at this size, so the picture
-# shows macros, regions and registers, the sliced columns among them.
+# The placed picture shows macros, regions and registers, the sliced columns
+# among them, because wiring and logic cells hide the floorplan at this
+# size. The routed picture shows the signal wiring over the macros, with the
+# supply grid left out.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  lappend options -display_option [list Layers/$layer false]
-}
-foreach kind {Instances/StdCells/Combinational {Instances/Physical/Fill cell}} {
-  lappend options -display_option [list $kind false]
+if {[string match 3_* $stage]} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  foreach kind {Instances/StdCells/Combinational {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $kind false]
+  }
+} else {
+  foreach layer {M1 V1} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  foreach kind {Nets/Power Nets/Ground Instances/StdCells/Combinational Instances/StdCells/Sequential {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $kind false]
+  }
 }
 save_image -width 800 {*}$options $image

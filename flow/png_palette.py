@@ -63,21 +63,35 @@ def chunk(kind, body):
 
 
 # Colours are cut to 4 bits a channel, which leaves the few that the layout
-# view uses and fits a palette of 256.
-def write_palette_png(path, width, height, channels, rows):
+# view uses. A routed view blends more of them, so it falls back to 3, 3 and
+# 2 bits, which always fit a palette of 256.
+MASKS = ((0xF0, 0xF0, 0xF0), (0xE0, 0xE0, 0xC0))
+
+
+def index_rows(width, channels, rows, masks):
     palette = {}
     lines = []
     for row in rows:
         line = bytearray([0])
         for x in range(width):
             pixel = row[x * channels:x * channels + 3]
-            key = bytes(value & 0xF0 for value in pixel)
+            key = bytes(value & mask for value, mask in zip(pixel, masks))
             if key not in palette:
                 if len(palette) == 256:
-                    sys.exit("more than 256 colours")
+                    return None, None
                 palette[key] = len(palette)
             line.append(palette[key])
         lines.append(bytes(line))
+    return palette, lines
+
+
+def write_palette_png(path, width, height, channels, rows):
+    for masks in MASKS:
+        palette, lines = index_rows(width, channels, rows, masks)
+        if palette is not None:
+            break
+    else:
+        sys.exit("more than 256 colours")
     colours = b"".join(sorted(palette, key=palette.get))
     with open(path, "wb") as target:
         target.write(b"\x89PNG\r\n\x1a\n")
