@@ -110,7 +110,7 @@ functional mode before traffic starts.
 =======
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are
-its M7 straps, which run the full height of the core in pairs every 10.8 um
+its M7 straps, which run the full height of the core in pairs every 5.4 um
 (block specification, section 6.7). The chip's M8 straps cross them and
 connect to them through V7 vias at every crossing, and the chip's M9 lies
 above. The block uses neither M8 nor M9.
@@ -122,11 +122,14 @@ net. For this check the chip's M8 straps of each net are taken at a pitch
 of 21.6 um, with ``VDD`` straps at y = 5.4 + 21.6 k um and ``VSS`` straps at
 y = 16.2 + 21.6 k um above the lower edge of the core (k = 0, 1, 2 and so
 on). The chip must lay its M8 straps over every instance at this pitch or
-closer. The chip's M8 grid is not drawn yet. A pitch of 21.6 um is two M7
-pitches, so each net's feed points form a regular grid of 10.8 x 21.6 um,
-with five M8 straps of each net over the 105 um core. A sparser chip grid
-would move drop from the chip's share into the block's, where this check
-would not see it.
+closer. The chip's M8 grid is not drawn yet. A pitch of 21.6 um is four M7
+pitches, so each net's feed points form a regular grid of 5.4 x 21.6 um,
+with five M8 straps of each net over the 110.16 um core and 165 feed points
+on each net. A sparser chip grid would move drop from the chip's share into
+the block's, where this check would not see it. The sign-off configuration
+lists the feed points in a file that scripts/power_sources.py writes from
+the routed DEF (``make power_sources``), and ``make checks-final`` fails when
+the committed list differs from the layout.
 
 The limit is 3% of the supply on each rail. The chip's M8, M9 and bumps add
 their own drop to the block's, so the block is designed to at most half of

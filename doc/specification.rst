@@ -745,7 +745,7 @@ M1, M2      horizontal   0.018                    0.54                 rails
 M5          vertical     0.120       0.072        5.4        0.300     core mesh
 M5          vertical     0.120       0.072        2.976      1.488     over SRAMs (offset from the macro)
 M6          horizontal   0.288       0.096        5.4        0.513     core mesh
-M7          vertical     0.544       0.544        10.8       2.0       block pins
+M7          vertical     0.544       0.544        5.4        2.0       block pins
 ==========  ===========  ==========  ===========  =========  ========  ==========
 
 Static IR drop is limited to 3% per rail at SS, with the SRAMs counted at
@@ -754,8 +754,17 @@ chip's M8, M9 and bumps add their own drop to the block's, so the block's
 grid is designed to at most half of the limit, which is 1.5% of 0.63 V, or
 9.45 mV on each rail. A block drop above 9.45 mV is a miss of this
 specification even where the 3% limit passes. The drop is judged with the
-feed points that the integration notes give in their section 4, and it has
-not been measured yet.
+feed points that the integration notes give in their section 4, the
+crossings of the M7 straps with the chip's M8 straps.
+
+The M7 pitch is set by that drop. Current reaches a cell along the M7
+straps from the nearest M8 strap of its net, which can be up to 18 um away
+at the top edge of the core, and the band of register files and
+cross-multiply lanes along the top draws the most current. With a pair every
+10.8 um the worst drop was 13.2 mV on ``VDD`` and 10.4 mV on ``VSS``. A pair
+every 5.4 um halves the current in each strap and doubles the feed points,
+and the drop falls to 8.5 mV and 6.4 mV. The straps take 30% of the M7
+tracks.
 
 7 Clocking
 ==========

@@ -29,7 +29,8 @@ HAND_MODELS  := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/mo
 CELL_DIR      = $(CHECK_DIR)/cells/$(notdir $(basename $(CHECK_NETLIST)))
 GATE_FILES    = $(CELL_DIR)/cells.v $(CELL_DIR)/physical.v $(HAND_MODELS) $(CHECK_NETLIST)
 
-CHECK_TARGETS := check-scan check-xcheck check-outline check-slvt check-pins check-slicing check-clocks
+CHECK_TARGETS := check-scan check-xcheck check-outline check-slvt check-pins check-slicing check-clocks \
+                 check-sources
 
 # A check passes on exit status 0 with at least one PASS line and no FAIL
 # line in its log, so a run that stops early or reports nothing fails.
@@ -41,7 +42,7 @@ if [ $$status -ne 0 ] || grep -q '^FAIL' $(1) || ! grep -q '^PASS' $(1); then \
 fi
 endef
 
-.PHONY: checks checks-final $(CHECK_TARGETS)
+.PHONY: checks checks-final power_sources $(CHECK_TARGETS)
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -105,3 +106,25 @@ check-outline check-slvt check-pins check-slicing check-clocks: check-%:
 	@mkdir -p $(CHECK_DIR)
 	@$(CHECK_LAYOUT_ENV) $(call check_layout_run,scripts/check_$*.tcl) > $(CHECK_DIR)/$*.log 2>&1; \
 	  $(call check_verdict,$(CHECK_DIR)/$*.log,$*)
+
+# ----------------------------------------------------------------------------
+# Power feed points
+# ----------------------------------------------------------------------------
+
+# The sign-off configuration lists the chip's M8 crossings as the block's
+# power sources. The list is written from a layout and committed, so it must
+# still match the straps of the layout being judged.
+POWER_SOURCES := signoff/xeng.sources.toml
+
+power_sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) $(POWER_SOURCES)
+
+check-sources:
+	@mkdir -p $(CHECK_DIR)/sources
+	@{ python3 scripts/power_sources.py $(CHECK_DEF) $(CHECK_DIR)/sources/sources.toml && \
+	  if cmp -s $(CHECK_DIR)/sources/sources.toml $(POWER_SOURCES); then \
+	    echo "PASS sources: $(POWER_SOURCES) matches the M7 straps of $(CHECK_DEF)"; \
+	  else \
+	    echo "FAIL sources: $(POWER_SOURCES) differs from the M7 straps of $(CHECK_DEF) (make power_sources)"; \
+	  fi; } > $(CHECK_DIR)/sources/check.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/sources/check.log,sources)

@@ -160,7 +160,7 @@ set pdn_m6_pitch           5.4
 set pdn_m6_offset          0.513
 set pdn_m7_width           0.544
 set pdn_m7_spacing         0.544
-set pdn_m7_pitch           10.8
+set pdn_m7_pitch           5.4
 set pdn_m7_offset          2.0
 set pdn_macro_m5_width     0.12
 set pdn_macro_m5_spacing   0.072

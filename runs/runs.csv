@@ -25,3 +25,6 @@ signoff_02,sign-off groups of pnr_17,40.2,0.0,4.1,0,0,11811,signoff_01_full.rst
 signoff_03,whole sign-off of pnr_17,40.2,0.0,4.1,0,0,11811,signoff_03_full.rst
 pnr_18,6_2_final,36.8,0.0,5.1,0,0,,pnr_18_ring_region.rst
 signoff_04,whole sign-off of pnr_18,43.9,0.0,4.1,0,0,,signoff_04_full.rst
+signoff_05,ir of pnr_18 at the M8 crossings,,,,,,,pnr_19_ir_feed.rst
+pnr_19,6_2_final,4.2,0.0,5.1,0,0,11823,pnr_19_ir_feed.rst
+signoff_06,ir of pnr_19 at the M8 crossings,,,,,,,pnr_19_ir_feed.rst

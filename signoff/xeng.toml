@@ -2,13 +2,17 @@
 # xeng.toml : sign-off configuration of the xeng level
 # ============================================================================
 
-include = "signoff/xeng.limits.toml"
+include = ["signoff/xeng.limits.toml", "signoff/xeng.sources.toml"]
 design  = "design.json"
+
+# A layout built in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
 
 [files]
 synth = "build/syn/xeng.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -33,6 +37,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Block share of the IR limit
+# ----------------------------------------------------------------------------
+
+# The chip's M8, M9 and bumps add their drop to the block's, so the block
+# keeps to half of the 3% limit. The feed points of xeng.sources.toml are the
+# chip's M8 crossings.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the limits
