@@ -102,10 +102,25 @@ check-xcheck: $(CELL_DIR)/cells.v
 CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) START_DEF=$(CHECK_START_DEF) SLICE_SITES=$(CHECK_SITES) \
                    CHECK_SDC=$(CHECK_SDC) TMPDIR=/tmp
 
-check-outline check-slvt check-pins check-slicing check-clocks: check-%:
+check-outline check-slvt check-pins check-slicing: check-%:
 	@mkdir -p $(CHECK_DIR)
 	@$(CHECK_LAYOUT_ENV) $(call check_layout_run,scripts/check_$*.tcl) > $(CHECK_DIR)/$*.log 2>&1; \
 	  $(call check_verdict,$(CHECK_DIR)/$*.log,$*)
+
+# The clock figures are read on extracted wires, one corner a session, so
+# that no corner's latency leaks into another's. CHECK_SPEF_SS and
+# CHECK_SPEF_FF may name sign-off's parasitics in place of the extraction.
+CHECK_CORNERS ?= SS FF
+
+check-clocks:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  $(CHECK_LAYOUT_ENV) CHECK_DIR=$(CHECK_DIR) CHECK_CORNER=$$corner \
+	    $(call check_layout_run,scripts/check_clocks.tcl) > $(CHECK_DIR)/clocks_$$corner.log 2>&1; \
+	  ( $(call check_verdict,$(CHECK_DIR)/clocks_$$corner.log,clocks_$$corner) ) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Power feed points

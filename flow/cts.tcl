@@ -95,6 +95,64 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
+proc sta_pin {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Rising-edge latency at a pin, midway between early and late, in ps
+proc clock_arrival {iterm corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [sta_pin $iterm]]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock edge reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean_arrival {iterms corner} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival $iterm $corner]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Lead of each SRAM clock pin on its unit's mean, in ps
+proc sram_leads {pins unit_mean corner} {
+  return [lmap iterm $pins { expr {$unit_mean - [clock_arrival $iterm $corner]} }]
+}
+
+# A buffer placed on the pin itself would stand in the macro's halo, and
+# legalizing would move it out of the channel's region, far from the pin.
+# It is placed just beyond the halo of the macro edge that holds the pin.
+proc beside_pin {iterm master} {
+  lassign [pin_location $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set gap_x [expr {[dbu $::macro_halo_x] + [dbu 0.108]}]
+  set gap_y [expr {[dbu $::macro_halo_y] + [dbu 0.27]}]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap_x - [$master getWidth]}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap_x}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap_y - [$master getHeight]}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap_y}]]]
+  set best ""
+  foreach {distance place} $edges {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_place $place
+    }
+  }
+  return $best_place
+}
+
+# Arrivals are read on the built tree at the setup corner, with the clock
+# wires estimated on their own layer.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+set corner [lindex $liberty_corners 0]
+lassign $cts_sram_early_window early_min early_max
+
 set register_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
@@ -104,58 +162,132 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend register_clocks [$inst findITerm [get_property $pin lib_pin_name]]
 }
 
-set channel [open $build_dir/reports/4_1_sram_clocks.rpt w]
-set buffers {}
+set srams {}
 foreach entry $sram_pins {
   lassign $entry inst pin root
-  set name [$inst getName]
-  set unit [lindex [split $name .] 0]
-  set feed [dict get $cts_sram_feed [[$inst getMaster] getName]]
-  set level [expr {$feed eq "leaf" ? 0 : 1}]
-  set iterm [$inst findITerm $pin]
-  lassign [pin_location $iterm] sram_x sram_y
+  dict set srams [$inst getName] $root
+  lappend sram_clock_pins([$inst getName]) [$inst findITerm $pin]
+}
 
-  set best ""
-  set best_distance 0
+# Own buffer at the clock pins of each SRAM
+set index 0
+dict for {name root} $srams {
+  set pins $sram_clock_pins($name)
+  set unit [lindex [split $name .] 0]
+
+  set unit_clocks {}
+  set taps {}
   foreach clock_pin $register_clocks {
     if {[string first "$unit." [[$clock_pin getInst] getName]] != 0} {
       continue
     }
-    lassign [pin_location $clock_pin] x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best ne "" && $distance >= $best_distance} {
+    lappend unit_clocks $clock_pin
+    foreach net [buffered_path [$clock_pin getNet] $root] {
+      dict set taps [$net getName] $net
+    }
+  }
+  if {[dict size $taps] == 0} {
+    error "no register of $unit hangs on $root through buffers alone"
+  }
+  set sram_unit_clocks($name) $unit_clocks
+  set sram_taps($name) $taps
+
+  foreach iterm $pins {
+    $iterm connect [lindex [dict values $taps] 0]
+  }
+  set largest [[ord::get_db] findMaster [lindex $cts_buffers end]]
+  lassign [beside_pin [lindex $pins 0] $largest] x y
+  set buffer [insert_buffer -buffer_cell [lindex $cts_buffers 0] \
+                -load_pins [lmap iterm $pins { sta_pin $iterm }] \
+                -location [list [microns $x] [microns $y]] \
+                -buffer_name sram_clock_$index -net_name sram_clock_$index]
+  set buffer [$block findInst [get_full_name $buffer]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  set sram_buffer($name) $buffer
+  incr index
+
+  # Smallest buffer whose slew at the pins meets the tree's aim
+  foreach cell $cts_buffers {
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]] $cell
+    estimate_parasitics -placement
+    set slew [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [sta_pin $iterm] slew_max_rise }]]
+    if {$slew <= $cts_max_slew} {
+      break
+    }
+  }
+}
+
+# A buffer that stands in a channel must join the channel's region before
+# the first legalizing, which would otherwise move it out of the region and
+# far from its pins.
+adopt_free_cells
+detailed_placement
+estimate_parasitics -placement
+
+# Tap by arrival
+# A tap whose own arrival is already later than the window cannot serve,
+# since the buffer and wire only add delay. Every other net is tried, and of
+# those that put every pin inside the window less its margin the nearest is
+# taken, so that the wire added to the tree stays short. Failing that, the
+# tap that comes closest to the middle is taken.
+set inner_min [expr {$early_min + $cts_sram_early_margin}]
+set inner_max [expr {$early_max - $cts_sram_early_margin}]
+set middle    [expr {($early_min + $early_max) / 2.0}]
+set channel [open $build_dir/reports/4_1_sram_clocks.rpt w]
+dict for {name root} $srams {
+  set pins $sram_clock_pins($name)
+  set buffer $sram_buffer($name)
+  set buffer_input [$buffer findITerm A]
+  lassign [pin_location $buffer_input] buffer_x buffer_y
+  set unit_mean [mean_arrival $sram_unit_clocks($name) $corner]
+
+  set best ""
+  dict for {tap_name net} $sram_taps($name) {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $unit_mean - [clock_arrival $driver $corner] < $inner_min} {
       continue
     }
-    set path [buffered_path [$clock_pin getNet] $root]
-    if {[llength $path] > $level} {
-      set best $clock_pin
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set leads [sram_leads $pins $unit_mean $corner]
+    set least [tcl::mathfunc::min {*}$leads]
+    set most  [tcl::mathfunc::max {*}$leads]
+    lassign [pin_location $driver] tap_x tap_y
+    set distance [expr {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)}]
+    set inside [expr {$least >= $inner_min && $most <= $inner_max}]
+    set miss [expr {$inside ? 0 : abs($least - $middle) + abs($most - $middle)}]
+    if {$best eq "" || $miss < $best_miss || ($miss == $best_miss && $distance < $best_distance)} {
+      set best $net
+      set best_miss $miss
       set best_distance $distance
-      set best_path $path
     }
   }
   if {$best eq ""} {
-    error "no register of $unit hangs on $root through buffers alone"
+    error "no net above the registers of [lindex [split $name .] 0] arrives early enough for $name"
   }
+  $buffer_input disconnect
+  $buffer_input connect $best
+  estimate_parasitics -placement
 
-  set net [lindex $best_path $level]
-  $iterm connect $net
-  if {$feed eq "buffer"} {
-    dict lappend buffers $name $pin
-    set leaf_driver($name) [[lindex $best_path 0] getFirstOutput]
-  }
-  puts $channel [format "%-48s %-5s %-40s %6.1f um from %s" $name $pin [$net getName] \
-                   [microns $best_distance] [[$best getInst] getName]]
+  # The hold buffers that follow crowd the channels, and legalizing them
+  # would push this buffer away from its pins, so it is held where it is.
+  $buffer setPlacementStatus FIRM
+  puts $channel [format "%-44s %-18s %-22s at %6.1f %6.1f, tap %-30s %5.1f um away" $name [$buffer getName] \
+                   [[$buffer getMaster] getName] [microns $buffer_x] [microns $buffer_y] [$best getName] \
+                   [microns $best_distance]]
 }
 
-set index 0
-dict for {name pins} $buffers {
-  lassign [pin_location $leaf_driver($name)] x y
-  set loads [lmap pin $pins { get_pins $name/$pin }]
-  insert_buffer -buffer_cell $cts_sram_buffer -load_pins $loads \
-    -location [list [microns $x] [microns $y]] \
-    -buffer_name sram_clock_$index -net_name sram_clock_$index
-  puts $channel "$name has a buffer of its own beside [[$leaf_driver($name) getInst] getName]"
-  incr index
+# Leads once every SRAM hangs on the tree
+puts $channel ""
+foreach name [dict keys $srams] {
+  set pins $sram_clock_pins($name)
+  set unit_mean [mean_arrival $sram_unit_clocks($name) $corner]
+  foreach iterm $pins lead [sram_leads $pins $unit_mean $corner] {
+    set verdict [expr {$lead >= $early_min && $lead <= $early_max ? "inside" : "outside"}]
+    puts $channel [format "%-44s %-5s early by %6.1f ps at %s, unit mean %6.1f ps, %s %g to %g" $name \
+                     [[$iterm getMTerm] getName] $lead $corner $unit_mean $verdict $early_min $early_max]
+  }
 }
 close $channel
 

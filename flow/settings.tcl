@@ -71,6 +71,7 @@ set transpose_pin_centre   0.012
 set m5_track_offset        0.012
 set m5_track_pitch         0.048
 
+
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
@@ -226,20 +227,19 @@ set cts_clock_layers       M5-M7
 set cts_ndr                clock_double_space
 
 # SRAM clock pins are left out of the tree and then hung on the branch of
-# the registers of their own unit. A corner-turn SRAM joins the leaf net of
-# its nearest register. A register file gets a buffer of its own beside the
-# leaf buffer of its nearest register, fed from the same net. Hanging the
-# pins on that net directly tied three register files to one branch, which
-# routed to 180 fF and put 140 ps of skew into its leaves.
+# the registers of their own unit. Each SRAM gets a buffer of its own at its
+# clock pins, fed from the nearest tree net above those registers that puts
+# the pins inside this window ahead of the unit's mean arrival at SS, in
+# ps, less the margin at both ends. The margin is left for the change from
+# estimated to extracted wires. The buffer is the smallest of the tree's
+# buffers whose slew at the pins meets the tree's slew aim, since each
+# SRAM clock pin loads its net with 25 fF.
 set cts_sram_clock_pins {
   fakeram_256x64      {clk}
   fakeregfile_128x64  {wclk rclk}
 }
-set cts_sram_feed {
-  fakeram_256x64      leaf
-  fakeregfile_128x64  buffer
-}
-set cts_sram_buffer        BUFx12f_ASAP7_75t_L
+set cts_sram_early_window  {0 50}
+set cts_sram_early_margin  10
 
 # Margins in ps, the unit of the constraints
 set cts_setup_margin       10

@@ -28,3 +28,7 @@ signoff_04,whole sign-off of pnr_18,43.9,0.0,4.1,0,0,,signoff_04_full.rst
 signoff_05,ir of pnr_18 at the M8 crossings,,,,,,,pnr_19_ir_feed.rst
 pnr_19,6_2_final,4.2,0.0,5.1,0,0,11823,pnr_19_ir_feed.rst
 signoff_06,ir of pnr_19 at the M8 crossings,,,,,,,pnr_19_ir_feed.rst
+pnr_20,6_2_final (setup gate lifted),7.3,0.0,5.0,0,66,11841,pnr_20_sram_clock.rst
+signoff_07,sign-off slack of pnr_20,15.0,0.0,4.4,0,66,11841,pnr_20_sram_clock.rst
+pnr_21,6_2_final,12.7,0.0,6.4,0,35,11746,pnr_20_sram_clock.rst
+signoff_08,sign-off slack of pnr_21,25.9,0.0,6.0,0,35,11746,pnr_20_sram_clock.rst

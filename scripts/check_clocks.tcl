@@ -94,7 +94,67 @@ proc statistics {values} {
   return [list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# One corner a session, so that no figure mixes the corners' latencies
+proc check_corner {} {
+  set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+  if {$corner ni $::liberty_corners} {
+    error "CHECK_CORNER is '$corner', not one of $::liberty_corners"
+  }
+  return $corner
+}
+
+# Every driver of a net with loads must carry extracted parasitics on all
+# of its net, or the arrivals below would rest on bare pin loads or on a
+# SPEF of another layout. Outputs left open, such as the inverted carry of
+# an adder cell, have no wire and are passed over.
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set section ""
+  set counts {}
+  set listed {}
+  set loaded {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      set section $kind
+      dict set counts $section $count
+      dict set listed $section 0
+      continue
+    }
+    if {$section eq "" || ![regexp {^\s+(\S+)$} $line -> driver]} {
+      continue
+    }
+    dict incr listed $section
+
+    # A driver is an instance pin or, without a slash, an input port
+    if {[regexp {^(.+)/(\w+)$} $driver -> inst_name pin_name]} {
+      set inst [$::block findInst $inst_name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      set bterm [$::block findBTerm $driver]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    if {$section ne "unannotated" ||
+        ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+      lappend loaded "$driver ($section)"
+    }
+  }
+  if {![dict exists $counts unannotated]} {
+    error "no count of unannotated drivers in: [string trim [lindex [split $text \n] 0]]"
+  }
+  dict for {kind count} $counts {
+    if {[dict get $listed $kind] != $count} {
+      error "$count $kind drivers counted, [dict get $listed $kind] listed"
+    }
+  }
+  if {[llength $loaded]} {
+    error "[llength $loaded] drivers with loads lack extracted parasitics, first: [lrange $loaded 0 2]"
+  }
+  puts "note: [dict get $counts unannotated] drivers without parasitics drive no load"
+}
+
 run_checks clocks {
+  set corner [check_corner]
   read_physical [input_file CHECK_DEF $build_dir/final.def]
   set sdc_file [input_file CHECK_SDC constraints/func.sdc]
 
@@ -115,7 +175,7 @@ run_checks clocks {
       lappend tree_faults "no clock tree on $clock: $sinks registers, gates or macros hang on the port's net"
     }
   }
-  check clock_tree [expr {[llength $tree_faults] == 0}] \
+  check clock_tree_$corner [expr {[llength $tree_faults] == 0}] \
     [expr {[llength $tree_faults] ? [join $tree_faults "; "] : "no register, gate or macro on the net of either clock port"}]
   if {[llength $tree_faults]} {
     return
@@ -126,101 +186,97 @@ run_checks clocks {
     [cone_registers [port_nets $core_inputs] forward] \
     [cone_registers [port_nets $core_outputs] backward]]]
 
-  # Timing views and parasitics
-  define_corners {*}$liberty_corners
-  foreach corner $liberty_corners {
-    foreach vt $liberty_vts {
-      foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
-      }
+  # Timing views of the corner
+  define_corners $corner
+  foreach vt $liberty_vts {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
-    foreach lib $macro_libs {
-      read_liberty -corner $corner $lib
-    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
   }
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  source $rc_script
-  set_wire_rc -clock -layer $cts_wire_layer
-  set spef_read 0
-  foreach corner $liberty_corners {
-    if {[info exists ::env(CHECK_SPEF_$corner)] && $::env(CHECK_SPEF_$corner) ne ""} {
-      read_spef -corner $corner [input_file CHECK_SPEF_$corner ""]
-      incr spef_read
-    }
-  }
-  if {$spef_read == 0} {
-    estimate_parasitics -placement
-    puts "note: parasitics estimated from placement, clock wires on $cts_wire_layer"
-  } elseif {$spef_read != [llength $liberty_corners]} {
-    error "a SPEF is given for $spef_read of the corners $liberty_corners"
-  }
 
-  # Registers and their latency by clock and corner
-  foreach corner $liberty_corners {
-    foreach clock [list $scan_clocks(core) $scan_clocks(ring)] {
-      set latency($clock,$corner) {}
-      set unclocked {}
-      foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        set arrival [rise_arrival $pin $clock $corner]
-        if {$arrival eq ""} {
-          lappend unclocked $name
-          continue
-        }
-        dict set latency($clock,$corner) [file dirname $name] $arrival
-      }
-      if {[llength $unclocked] || [dict size $latency($clock,$corner)] == 0} {
-        error "$clock at $corner: [dict size $latency($clock,$corner)] registers timed, no arrival at [lrange $unclocked 0 2]"
-      }
-      lassign [statistics [dict values $latency($clock,$corner)]] mean($clock,$corner) earliest latest
-      puts [format "FIGURE insertion_%s_%s_ps mean %.1f min %.1f max %.1f over %d registers" \
-              $clock $corner $mean($clock,$corner) $earliest $latest [dict size $latency($clock,$corner)]]
-      puts [format "FIGURE skew_%s_%s_ps %.1f" $clock $corner [expr {$latest - $earliest}]]
-    }
+  # Extracted parasitics
+  # A SPEF of the same layout, such as sign-off's, may stand in for the
+  # extraction.
+  if {[info exists ::env(CHECK_SPEF_$corner)] && $::env(CHECK_SPEF_$corner) ne ""} {
+    set spef_file [input_file CHECK_SPEF_$corner ""]
+  } else {
+    set spef_file [file join [input_file CHECK_DIR build/checks] clocks_$corner.spef]
+    extract_parasitics -ext_model_file [input_file CHECK_RULES $extraction_rules]
+    write_spef $spef_file
+  }
+  read_spef -corner $corner $spef_file
+  check_annotation
+  puts "note: parasitics at $corner from $spef_file"
 
-    # Core port registers around the mean of all core registers
-    set clock $scan_clocks(core)
-    set worst 0.0
-    set worst_name ""
-    set missing {}
-    foreach name $core_port_registers {
-      if {![dict exists $latency($clock,$corner) $name]} {
-        lappend missing $name
+  # Registers and their latency by clock
+  foreach clock [list $scan_clocks(core) $scan_clocks(ring)] {
+    set latency($clock) {}
+    set unclocked {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      set arrival [rise_arrival $pin $clock $corner]
+      if {$arrival eq ""} {
+        lappend unclocked $name
         continue
       }
-      set offset [expr {[dict get $latency($clock,$corner) $name] - $mean($clock,$corner)}]
-      if {abs($offset) >= abs($worst)} {
-        set worst $offset
-        set worst_name $name
-      }
+      dict set latency($clock) [file dirname $name] $arrival
     }
-    if {[llength $missing]} {
-      error "port registers without a $clock arrival at $corner: [lrange $missing 0 2]"
+    if {[llength $unclocked] || [dict size $latency($clock)] == 0} {
+      error "$clock at $corner: [dict size $latency($clock)] registers timed, no arrival at [lrange $unclocked 0 2]"
     }
-    check port_skew_$corner [expr {abs($worst) <= $port_skew_max_ps}] \
-      [format "%d port registers on %s, worst %+.1f ps from the mean of %.1f ps (%s), limit %.0f ps" \
-         [llength $core_port_registers] $clock $worst $mean($clock,$corner) $worst_name $port_skew_max_ps]
-
-    # Whole ring tree around its mean
-    set clock $scan_clocks(ring)
-    set worst 0.0
-    set worst_name ""
-    dict for {name arrival} $latency($clock,$corner) {
-      set offset [expr {$arrival - $mean($clock,$corner)}]
-      if {abs($offset) >= abs($worst)} {
-        set worst $offset
-        set worst_name $name
-      }
-    }
-    check ring_skew_$corner [expr {abs($worst) <= $ring_skew_max_ps}] \
-      [format "%d registers on %s, worst %+.1f ps from the mean of %.1f ps (%s), limit %.0f ps" \
-         [dict size $latency($clock,$corner)] $clock $worst $mean($clock,$corner) $worst_name $ring_skew_max_ps]
+    lassign [statistics [dict values $latency($clock)]] mean($clock) earliest latest
+    puts [format "FIGURE insertion_%s_%s_ps mean %.1f min %.1f max %.1f over %d registers" \
+            $clock $corner $mean($clock) $earliest $latest [dict size $latency($clock)]]
+    puts [format "FIGURE skew_%s_%s_ps %.1f" $clock $corner [expr {$latest - $earliest}]]
   }
 
-  # SRAM clock pins, early against the mean of their own unit's registers
-  # at SS. The unit is the first module instance in the macro's path.
-  set corner [lindex $liberty_corners 0]
+  # Core port registers around the mean of all core registers
+  set clock $scan_clocks(core)
+  set worst 0.0
+  set worst_name ""
+  set missing {}
+  foreach name $core_port_registers {
+    if {![dict exists $latency($clock) $name]} {
+      lappend missing $name
+      continue
+    }
+    set offset [expr {[dict get $latency($clock) $name] - $mean($clock)}]
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  if {[llength $missing]} {
+    error "port registers without a $clock arrival at $corner: [lrange $missing 0 2]"
+  }
+  check port_skew_$corner [expr {abs($worst) <= $port_skew_max_ps}] \
+    [format "%d port registers on %s, worst %+.1f ps from the mean of %.1f ps (%s), limit %.0f ps" \
+       [llength $core_port_registers] $clock $worst $mean($clock) $worst_name $port_skew_max_ps]
+
+  # Whole ring tree around its mean
+  set clock $scan_clocks(ring)
+  set worst 0.0
+  set worst_name ""
+  dict for {name arrival} $latency($clock) {
+    set offset [expr {$arrival - $mean($clock)}]
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  check ring_skew_$corner [expr {abs($worst) <= $ring_skew_max_ps}] \
+    [format "%d registers on %s, worst %+.1f ps from the mean of %.1f ps (%s), limit %.0f ps" \
+       [dict size $latency($clock)] $clock $worst $mean($clock) $worst_name $ring_skew_max_ps]
+
+  # SRAM clock pins, early against the mean of their own unit's registers.
+  # The window holds at SS, and the other corners report their figures for
+  # the hold buffers. The unit is the first module instance in the macro's
+  # path.
   set clock $scan_clocks(core)
   set faults {}
   set offsets {}
@@ -233,7 +289,7 @@ run_checks clocks {
     if {![regexp {^((?:g_\w+\[\d+\]\.)*u_\w+)\.} $macro -> unit]} {
       error "$macro belongs to no unit"
     }
-    set unit_latencies [dict values [dict filter $latency($clock,$corner) key [string map {[ \\[ ] \\]} $unit].*]]
+    set unit_latencies [dict values [dict filter $latency($clock) key [string map {[ \\[ ] \\]} $unit].*]]
     if {[llength $unit_latencies] == 0} {
       error "no $clock registers in $unit"
     }
@@ -247,6 +303,7 @@ run_checks clocks {
       }
       set early [expr {$unit_mean - $arrival}]
       lappend offsets $early
+      puts [format "sram %-46s early by %6.1f ps at %s (pin %.1f ps, unit mean %.1f ps)" $path $early $corner $arrival $unit_mean]
       if {$early < 0 || $early > $sram_early_max_ps} {
         lappend faults [format "%s early by %.1f ps against %s" $path $early $unit]
       }
@@ -256,7 +313,10 @@ run_checks clocks {
     error "no SRAM clock pin found"
   }
   lassign [statistics $offsets] mean_early least most
-  check sram_clock_$corner [expr {[llength $faults] == 0}] \
-    [format "%d SRAM clock pins early by %.1f to %.1f ps, allowed 0 to %.0f%s" [llength $offsets] $least $most \
-       $sram_early_max_ps [expr {[llength $faults] ? ", [llength $faults] outside: [lrange $faults 0 2]" : ""}]]
+  puts [format "FIGURE sram_early_%s_ps min %.1f max %.1f over %d pins" $corner $least $most [llength $offsets]]
+  if {$corner eq [lindex $liberty_corners 0]} {
+    check sram_clock_$corner [expr {[llength $faults] == 0}] \
+      [format "%d SRAM clock pins early by %.1f to %.1f ps, allowed 0 to %.0f%s" [llength $offsets] $least $most \
+         $sram_early_max_ps [expr {[llength $faults] ? ", [llength $faults] outside: [lrange $faults 0 2]" : ""}]]
+  }
 }
