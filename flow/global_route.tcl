@@ -38,6 +38,19 @@ global_route -end_incremental \
   -guide_file $build_dir/5_1_global_route.guide \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 
+# The nets that the repair touched are routed again around the new cells,
+# and the detours can take back 30 to 50 ps of what the setup pass gained.
+# A second round repairs setup on those routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $cts_setup_margin
+global_connect
+adopt_free_cells
+detailed_placement
+global_route -end_incremental \
+  -guide_file $build_dir/5_1_global_route.guide \
+  -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+
 check_placement -verbose -report_file_name $build_dir/reports/5_1_check_placement.rpt
 check_supplies 5_1_global_route
 
