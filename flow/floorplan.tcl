@@ -126,11 +126,44 @@ proc between_tracks {x pin_centre} {
   return [expr {$x - $shift / 1000.0}]
 }
 
+# Gap from the pin edge to the nearest M3 track outside the macro, in nm,
+# with direction 1 for pins on the east edge and -1 for the west edge
+proc m3_gap {edge direction} {
+  set pitch  [expr {round($::m3_track_pitch * 1000)}]
+  set offset [expr {round($::m3_track_offset * 1000)}]
+  set half   [expr {round($::m3_half_width * 1000)}]
+  set edge   [expr {round($edge * 1000)}]
+  if {$direction > 0} {
+    set track [expr {$edge + $half + ($offset - $edge - $half) % $pitch}]
+    return [expr {$track - $edge}]
+  }
+  set track [expr {$edge - $half - ($edge - $half - $offset) % $pitch}]
+  return [expr {$edge - $track}]
+}
+
+proc nearest_m3 {x edge_offset direction} {
+  set best_x $x
+  set best_gap [m3_gap [expr {$x + $edge_offset}] $direction]
+  foreach step {1 2} {
+    set moved [expr {$x - $step * $::m5_track_pitch}]
+    set gap [m3_gap [expr {$moved + $edge_offset}] $direction]
+    if {$gap < $best_gap} {
+      set best_x $moved
+      set best_gap $gap
+    }
+  }
+  return $best_x
+}
+
 for {set pair 0} {$pair < 3} {incr pair} {
   set west_x [expr {$row_left + $pair * ($pair_width + $transpose_back_gap)}]
   set east_x [expr {$west_x + $file_width + $transpose_channel}]
   set west_x [between_tracks $west_x [expr {$file_width - $transpose_pin_centre}]]
   set east_x [between_tracks $east_x $transpose_pin_centre]
+  set west_x [nearest_m3 $west_x $file_width 1]
+  set east_x [nearest_m3 $east_x 0 -1]
+  puts [format "transpose pair %d: M3 track %d nm beyond the west file's pins, %d nm beyond the east file's" \
+          $pair [m3_gap [expr {$west_x + $file_width}] 1] [m3_gap $east_x -1]]
   place_macro -macro_name [lindex $transpose [expr {2 * $pair}]] \
     -location [list $west_x $file_y] -orientation MY -exact
   place_macro -macro_name [lindex $transpose [expr {2 * $pair + 1}]] \

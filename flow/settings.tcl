@@ -71,6 +71,17 @@ set transpose_pin_centre   0.012
 set m5_track_offset        0.012
 set m5_track_pitch         0.048
 
+# The M3 tracks do not mirror with the macro. On a file whose pins face
+# east the nearest M3 track outside the edge lies 9 nm from it, so a wire on
+# it touches the pin. On a file whose pins face west that track lay 27 nm
+# out, the router reached the pins through vias inside the macro, and their
+# M4 patches hit the supply bars. Each file is moved west by whole M5
+# pitches, which keeps the M5 rule above, until the nearest outside M3
+# track is closest to the pin edge without its wire crossing into the
+# macro.
+set m3_track_offset        0.009
+set m3_track_pitch         0.036
+set m3_half_width          0.009
 
 # ----------------------------------------------------------------------------
 # Regions

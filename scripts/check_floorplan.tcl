@@ -14,9 +14,10 @@ set aspect_tolerance       0.03
 set placed_utilization_max 0.60
 set corner_turn_gap        20.0
 set transpose_gap          11.0
-# The register files move by less than one M5 pitch so that their pin
-# columns lie between M5 tracks, which widens or narrows a channel by a
-# few nm.
+# The register files move by up to three M5 pitches so that their pin
+# columns lie between M5 tracks and next to an M3 track, which widens or
+# narrows a channel, and parts the row from the east edge, by under 0.1 um.
+# The rows within a halo of a macro are cut, so such a gap leaves no row.
 set gap_tolerance          0.1
 set south_layer            M5
 set side_layer             M4
@@ -153,7 +154,7 @@ if {[llength $files] != 6} {
       lappend faults "[$file getName] is not on the north edge"
     }
   }
-  if {[um [expr {[$core xMax] - [[[lindex $files end] getBBox] xMax]}]] > 0.05} {
+  if {[um [expr {[$core xMax] - [[[lindex $files end] getBBox] xMax]}]] > $gap_tolerance} {
     lappend faults "the row does not reach the east edge"
   }
 }
