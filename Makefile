@@ -5,11 +5,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+SIGNOFF_CONFIG := signoff/xeng.toml
+
 include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
+include flow/handoff.mk
 
-SIGNOFF_CONFIG := signoff/xeng.toml
 PLACED_DEF     := $(PNR_DIR)/3_4_detail_place.def
 UNIT_TESTS     := model lane ct tx ring
 
@@ -21,6 +23,7 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth     synthesis; make place: layout to detailed placement"
 	@echo "make final     layout to routed DEF and GDS"
+	@echo "make handoff   hand-off views of the routed layout and their checks"
 	@echo "make signoff   the whole sign-off and the project checks (outside CI)"
 
 # ----------------------------------------------------------------------------

@@ -32,3 +32,4 @@ pnr_20,6_2_final (setup gate lifted),7.3,0.0,5.0,0,66,11841,pnr_20_sram_clock.rs
 signoff_07,sign-off slack of pnr_20,15.0,0.0,4.4,0,66,11841,pnr_20_sram_clock.rst
 pnr_21,6_2_final,12.7,0.0,6.4,0,35,11746,pnr_20_sram_clock.rst
 signoff_08,sign-off slack of pnr_21,25.9,0.0,6.0,0,35,11746,pnr_20_sram_clock.rst
+handoff_01,hand-off views of a trial 4-thread layout,7.3,0.0,5.0,,66,,handoff_01.rst

@@ -68,3 +68,25 @@ proc physical_only {master} {
   return [expr {([$master getType] ne "CORE" && ![$master isBlock]) ||
                 [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
+
+# ----------------------------------------------------------------------------
+# Port timing
+# ----------------------------------------------------------------------------
+
+# Worst slack in ps of the paths that start or end at a port, or "" where
+# the port has none.
+proc port_slack {port direction delay} {
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  }
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

@@ -72,6 +72,8 @@ yet.
 - `make final`, `make routed_picture`: clock trees, routing, fill, DEF and
   GDS, and the routed picture.
 - `make checks-final`: the project's own checks on the routed layout.
+- `make handoff`: the hand-off views of the routed layout in
+  build/handoff, and their checks against that layout.
 - `make cases`: regenerate tests/cases from the reference model.
 - `make signoff`: the whole sign-off (outside CI).
 
