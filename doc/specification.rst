@@ -888,6 +888,33 @@ driven by a flop that can go metastable. The kit's scan flop has only an
 inverted output, so each flop passes its value to the next one inverted.
 The chain lengths are not measured yet.
 
+7.7 Scan-enable tree
+--------------------
+
+``scan_en`` reaches the SE pin of every scan flop and the test enable of
+every clock gate, about 11,600 pins and 12.2 pF of pin load at SS. It is
+quasi-static, so its tree is built for slew alone and is not balanced. The
+tree is built once the chains are stitched, from the placed sinks, and is
+left alone by every later repair.
+
+A port buffer stands at the ``scan_en`` pin. One trunk runs from it into
+each placement region, along the south edge and then north to the region's
+root, with a repeater every 60 um. Inside a region the sinks are halved by
+location until each cluster has at most 40 fF of pin load (about 38 flops)
+within a 30 um half perimeter, and a leaf buffer stands at each cluster's
+centroid. Branch buffers then join at most eight buffers each, level by
+level, up to the region's root. A leaf at the bound drives about 50 fF
+with its wire, which a ``BUFx4_ASAP7_75t_L`` turns into an edge of about
+150 ps at SS.
+
+Every buffer takes the smallest size that keeps the slew at each pin of
+the tree within 240 ps at SS on placement estimates, with the case on
+``scan_en`` lifted. The layout's timer has read this net about a quarter
+faster than sign-off, so the aim keeps a quarter of the 320 ps limit of
+the Liberty in hand. In the shift mode the tree's delay counts against the
+5.97 ns that section 8.2 leaves inside the block, and with 0 ps outside
+delay the tree's own delay covers the hold of the SE pins.
+
 8 Timing plan
 =============
 

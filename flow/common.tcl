@@ -345,3 +345,92 @@ proc read_stage_timing {stage} {
   }
   return [list $setup_wns $setup_tns $hold_wns $hold_tns]
 }
+
+# ----------------------------------------------------------------------------
+# Scan-enable slew
+# ----------------------------------------------------------------------------
+
+# The timer reads the slews of a net under case analysis too low, so the
+# case on the scan-enable port is lifted for this reading and set again
+# after it. The tree is walked from the port through its buffers and
+# inverters, and every pin that it drives is read at each corner.
+proc report_scan_enable_slew {stage} {
+  set port [get_ports $::scan_enable_port]
+  set enable_pin [sta::get_port_pin $port]
+  set case_value [sta::pin_case_logic_value $enable_pin]
+  unset_case_analysis $port
+
+  set block [ord::get_db_block]
+  set frontier [list [[$block findBTerm $::scan_enable_port] getNet]]
+  set pins {}
+  set buffers 0
+  set levels 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        lappend pins [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
+          incr buffers
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr levels
+    }
+    set frontier $next
+  }
+  if {[llength $pins] == 0} {
+    error "no pins found on the $::scan_enable_port tree"
+  }
+
+  set names [dict create]
+  foreach pin $pins {
+    dict set names [get_full_name $pin] 1
+  }
+
+  set lines {}
+  foreach scene [sta::scenes] {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        set slew [sta::Vertex_slew_scenes_string $vertex $edge [list $scene] max 0 3]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    set violator_file $::build_dir/reports/${stage}_scan_enable_[$scene name].rpt
+    report_check_types -max_slew -violators -no_line_splits -scenes [$scene name] > $violator_file
+    set channel [open $violator_file]
+    set violators [read $channel]
+    close $channel
+    set over 0
+    foreach line [split $violators "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [dict exists $names $name]} {
+        incr over
+      }
+    }
+    lappend lines [format "scan-enable slew at %s, %s, case lifted: worst %.1f ps at %s, %d of %d pins over the limit" \
+                     $stage [$scene name] $worst $worst_pin $over [llength $pins]]
+  }
+  lappend lines [format "scan-enable tree at %s: %d buffers and inverters in %d levels" $stage $buffers $levels]
+
+  if {$case_value ne "X"} {
+    set_case_analysis $case_value $port
+  }
+
+  set channel [open $::build_dir/reports/${stage}_scan_enable.rpt w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}

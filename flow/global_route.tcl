@@ -69,5 +69,6 @@ if {$antenna_count > 0} {
 
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
+report_scan_enable_slew 5_1_global_route
 
 save_stage 5_1_global_route

@@ -157,6 +157,12 @@ puts $channel [join $report "\n"]
 close $channel
 puts [join $report "\n"]
 
+# ----------------------------------------------------------------------------
+# Scan-enable tree
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 check_constraints 3_3_scan_stitch
 
 run_hook scan_stitch

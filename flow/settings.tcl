@@ -156,6 +156,29 @@ set scan_flop_map {
   DFFLQNx3 SDFLx3
 }
 
+# Scan-enable tree, built after the stitch: sinks by master and pin, buffer
+# sizes from the smallest, the Liberty load (fF) and half perimeter (um) of
+# a leaf, the fanout of a branch, the span (um) between trunk repeaters and
+# the port buffer's distance (um) from the pin.
+set scan_enable_sinks {
+  SDF*  SE
+  ICG*  SE
+}
+set scan_enable_buffers {
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set scan_enable_leaf_load      40
+set scan_enable_leaf_span      30
+set scan_enable_branch_fanout  8
+set scan_enable_trunk_span     60
+set scan_enable_port_inset     1.0
+
+# Slew aim in ps at every pin of the tree on placement estimates. The
+# layout's timer has read this net about a quarter faster than sign-off,
+# so the aim keeps a quarter of the 320 ps Liberty limit in hand.
+set scan_enable_max_slew       240
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

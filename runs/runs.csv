@@ -33,3 +33,8 @@ signoff_07,sign-off slack of pnr_20,15.0,0.0,4.4,0,66,11841,pnr_20_sram_clock.rs
 pnr_21,6_2_final,12.7,0.0,6.4,0,35,11746,pnr_20_sram_clock.rst
 signoff_08,sign-off slack of pnr_21,25.9,0.0,6.0,0,35,11746,pnr_20_sram_clock.rst
 handoff_01,hand-off views of a trial 4-thread layout,7.3,0.0,5.0,,66,,handoff_01.rst
+pnr_22,6_2_final,73.5,0.0,6.7,0,0,,pnr_25_merged.rst
+signoff_09,sign-off slack and electrical of pnr_22,81.4,0.0,3.8,0,0,,pnr_25_merged.rst
+pnr_23,6_2_final,61.0,0.0,6.0,0,0,11804,pnr_23_scan_enable_tree.rst
+pnr_24,6_2_final,61.0,0.0,6.0,0,0,11804,pnr_23_scan_enable_tree.rst
+signoff_10,sign-off slack and electrical of pnr_24,68.7,0.0,3.1,0,0,11804,pnr_23_scan_enable_tree.rst
