@@ -38,3 +38,5 @@ signoff_09,sign-off slack and electrical of pnr_22,81.4,0.0,3.8,0,0,,pnr_25_merg
 pnr_23,6_2_final,61.0,0.0,6.0,0,0,11804,pnr_23_scan_enable_tree.rst
 pnr_24,6_2_final,61.0,0.0,6.0,0,0,11804,pnr_23_scan_enable_tree.rst
 signoff_10,sign-off slack and electrical of pnr_24,68.7,0.0,3.1,0,0,11804,pnr_23_scan_enable_tree.rst
+pnr_25,6_2_final,95.6,0.0,6.7,0,0,11715,pnr_25_merged.rst
+signoff_11,sign-off slack and electrical of pnr_25,95.3,0.0,6.6,0,0,11715,pnr_25_merged.rst
