@@ -55,9 +55,12 @@ cases:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+SIGNOFF_ARGS ?= -j 8
+
 # Both halves run even when the first fails, so that every miss is seen.
+
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks-final || status=1; \
 	exit $$status
