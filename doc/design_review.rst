@@ -60,8 +60,8 @@ plusarg (``+test=NAME``), and unit tests by their folder under
      - serious
      - The clock-gate wrapper holds the gate open while its domain's reset
        is asserted, and the reset length counts the gate's latch.
-     - gate-level runs from random and all-ones starts, and the four-state
-       run (not built yet)
+     - gate-level runs from random and all-ones starts (sign-off gatesim),
+       and the four-state run of ``make checks-final``
    * - DR-5
      - Widths 4x, 1x, 1x, 1x, 1x, 1x and a core reset in mid-traffic: station
        0 ran at the reset width for 32 sets and five pairs correlated data 24
@@ -174,7 +174,8 @@ plusarg (``+test=NAME``), and unit tests by their folder under
      - The SRAM clock pins are clocked earlier than the registers around
        them, by no more than the SRAM input setup allows at SS, and the hold
        buffers are sized from that skew.
-     - clock tree and hold repair (not built yet)
+     - SRAM clock feed of the clock-tree stage (runs pnr_21 and pnr_25),
+       the clock check of ``make checks-final``
    * - DR-14
      - The master streams writes to node 12 with the frame bit held high,
        and only node 4's ``ring_rst_n`` is pulsed for its minimum length.

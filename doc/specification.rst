@@ -784,8 +784,10 @@ therefore holds every port register of the domain within 30 ps of the mean
 arrival at every corner. These are the station pin registers and ready
 flops, the dump output flops, the first and last registers of the scan
 chains, and every register that ``dump_ready`` enables. The slew at every
-clock pin is at most 60 ps at the typical corner. The insertion delay and
-skew have not been measured yet.
+clock pin is at most 60 ps at the typical corner. On the layout of run
+pnr_25 the mean insertion delay is 273.4 ps at SS and 171.0 ps at FF, the
+skew across all registers 37.6 ps at SS, and the port registers lie within
+20.1 ps of the mean (``make checks-final``).
 
 7.2 Ring clock tree
 -------------------
@@ -860,8 +862,12 @@ clock-to-output and wire delay of its launching flop, and takes as many
 buffers as cover the rest. There are 1,012 SRAM input pins (74 on each
 corner-turn SRAM and 144 on each register file). The plan estimate of 2,500
 hold buffers, two or three an input at zero skew, is the ceiling that the
-channels are sized for (section 6.3). The skew and the buffer count have not
-been measured yet.
+channels are sized for (section 6.3). Each SRAM clock pin has a buffer of
+its own beside it, fed from the tree net whose arrival puts the pin inside
+the window with 10 ps to spare at both ends. On run pnr_25 the pins lead by
+21.4 to 25.0 ps at SS on extracted wires, and hold repair left 3,342
+buffers, 240 of them at SRAM inputs. The total is above the 2,500 of the
+plan, and the channels still route with no violation.
 
 7.5 Clock routing
 -----------------
@@ -886,7 +892,8 @@ No chain mixes the two clocks, so the chains need no lock-up latches. No
 chain ends on the first stage of a synchronizer, so no ``scan_out`` pin is
 driven by a flop that can go metastable. The kit's scan flop has only an
 inverted output, so each flop passes its value to the next one inverted.
-The chain lengths are not measured yet.
+Chains 0 to 6 hold 1,607 or 1,608 flops and chain 7 holds 293 (run
+pnr_25).
 
 7.7 Scan-enable tree
 --------------------
@@ -1028,7 +1035,8 @@ every port on ``ring_clk``               shift    4.0 ns     5.8 ns     pin to o
 With every port register within 30 ps of the mean (section 7.1), a station
 or dump input keeps at least 490 ps and an output at least 540 ps. The
 tightest is ``dump_ready``, whose 490 ps must cover the buffer tree to 70
-load enables. The slack of each port has not been measured yet.
+load enables. Sign-off passes every port budget on run pnr_25, and the
+hand-off check reads the port slacks of every group at SS and FF.
 
 8.3 Variation, uncertainty and exceptions
 -----------------------------------------
