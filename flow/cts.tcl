@@ -122,17 +122,48 @@ proc sram_leads {pins unit_mean corner} {
   return [lmap iterm $pins { expr {$unit_mean - [clock_arrival $iterm $corner]} }]
 }
 
+# Left edge for a cell of this width centred on the nearest M5 strap of the
+# net that spans y, at or beyond x in the given direction
+proc on_strap {net_name x y width direction} {
+  set best ""
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $::cts_sram_strap_layer} {
+        continue
+      }
+      if {[$wire yMin] > $y || [$wire yMax] < $y || [$wire getDX] > [$wire getDY]} {
+        continue
+      }
+      set left [expr {([$wire xMin] + [$wire xMax] - $width) / 2}]
+      if {($direction > 0 && $left < $x) || ($direction < 0 && $left > $x)} {
+        continue
+      }
+      if {$best eq "" || abs($left - $x) < abs($best - $x)} {
+        set best $left
+      }
+    }
+  }
+  return [expr {$best eq "" ? $x : $best}]
+}
+
 # A buffer placed on the pin itself would stand in the macro's halo, and
 # legalizing would move it out of the channel's region, far from the pin.
-# It is placed just beyond the halo of the macro edge that holds the pin.
+# It is placed beyond the halo of the macro edge that holds the pin. The
+# core grid's straps stop short of a macro, so the rows just beside it are
+# fed from one side only, and a buffer that switches every cycle there was
+# the worst point of the supply drop. Beside an upright edge the buffer is
+# therefore moved out onto the nearest supply strap.
 proc beside_pin {iterm master} {
   lassign [pin_location $iterm] x y
   set box [[$iterm getInst] getBBox]
+  set width [$master getWidth]
   set gap_x [expr {[dbu $::macro_halo_x] + [dbu 0.108]}]
   set gap_y [expr {[dbu $::macro_halo_y] + [dbu 0.27]}]
+  set west_x [on_strap $::cts_sram_strap_net [expr {[$box xMin] - $gap_x - $width}] $y $width -1]
+  set east_x [on_strap $::cts_sram_strap_net [expr {[$box xMax] + $gap_x}] $y $width 1]
   set edges [list \
-    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap_x - [$master getWidth]}] $y] \
-    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap_x}] $y] \
+    [expr {$x - [$box xMin]}] [list $west_x $y] \
+    [expr {[$box xMax] - $x}] [list $east_x $y] \
     [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap_y - [$master getHeight]}]] \
     [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap_y}]]]
   set best ""

@@ -274,6 +274,8 @@ set cts_sram_clock_pins {
 }
 set cts_sram_early_window  {0 50}
 set cts_sram_early_margin  10
+set cts_sram_strap_net     VDD
+set cts_sram_strap_layer   M5
 
 # Margins in ps, the unit of the constraints
 set cts_setup_margin       10

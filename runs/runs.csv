@@ -40,3 +40,6 @@ pnr_24,6_2_final,61.0,0.0,6.0,0,0,11804,pnr_23_scan_enable_tree.rst
 signoff_10,sign-off slack and electrical of pnr_24,68.7,0.0,3.1,0,0,11804,pnr_23_scan_enable_tree.rst
 pnr_25,6_2_final,95.6,0.0,6.7,0,0,11715,pnr_25_merged.rst
 signoff_11,sign-off slack and electrical of pnr_25,95.3,0.0,6.6,0,0,11715,pnr_25_merged.rst
+signoff_12,whole sign-off of pnr_25 (clean checkout),95.3,0.0,6.6,0,0,11715,pnr_26_ir_hotspot.rst
+pnr_26,6_2_final,66.5,0.0,6.8,0,0,11706,pnr_26_ir_hotspot.rst
+signoff_13,sign-off slack electrical ir goals of pnr_26,69.7,0.0,6.6,0,0,11706,pnr_26_ir_hotspot.rst
