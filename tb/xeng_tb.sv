@@ -1304,6 +1304,47 @@ module xeng_tb;
     rst_n = 1'b1;
   endtask
 
+  // The node re-sends its staged set without a frame of its own, so every
+  // station takes a beat within about eleven ring cycles of the core reset's
+  // end: three for the ring to see it, two to raise the request, three for
+  // the acknowledge, one to drop the request, and the core's own cycles.
+  localparam int RESEND_RING_CYCLES = 24;
+
+  task automatic check_idle_ring_resend();
+    realtime start;
+    realtime deadline;
+    bit      all_taken;
+    int      frames_before;
+
+    if (tx_head != tx_tail || reply_index != log_count) begin
+      report_error("ring frames are still in flight when the re-send check starts");
+    end
+    frames_before = log_count;
+    start         = $realtime;
+    deadline      = start + RESEND_RING_CYCLES * RING_PERIOD_NS + 40.0 * clk_period_ns;
+    all_taken     = 1'b0;
+    while (!all_taken && $realtime < deadline) begin
+      @(posedge clk);
+      all_taken = 1'b1;
+      for (int s = 0; s < STATIONS; s++) begin
+        all_taken &= (station_epoch == traffic_epoch) && (station_sent[s] > 0);
+      end
+    end
+    if (all_taken) begin
+      $display("every station took a beat %0.1f ring cycles after the core reset, with the ring idle",
+               ($realtime - start) / RING_PERIOD_NS);
+    end
+    if (log_count != frames_before) begin
+      report_error("the bench sent a ring frame during the re-send check");
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      if (station_epoch != traffic_epoch || station_sent[s] == 0) begin
+        report_error($sformatf("st%0d took no beat within %0d ring cycles of the core reset's end with the ring idle, so the staged set was not re-sent",
+                               s, RESEND_RING_CYCLES));
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] first_records [STATIONS];
     logic [7:0]  status;
@@ -1363,7 +1404,8 @@ module xeng_tb;
     rst_n = 1'b1;
     traffic_state = TRAFFIC_RUN;
 
-    // Re-sent set
+    // Re-sent set, first with the ring idle
+    check_idle_ring_resend();
     activations = 1;
     wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the re-sent set to become active", status);
     if (status[STATUS_APPLIED] !== 1'b1 || status[STATUS_CORE_RESET] !== 1'b0) begin
