@@ -41,7 +41,13 @@ cycles to every frame.
 
 While one instance's ring domain is in reset, its ``ring_out_frame`` is low
 and its ``ring_out_data`` is zero. The chain is then cut at that instance,
-and frames for later positions are lost until the reset ends.
+and frames for later positions are lost until the reset ends. After the
+reset the instance takes no frame, and passes no frame bit on, until it has
+seen ``ring_in_frame`` low. The master must therefore leave the frame bit
+low for at least one cycle, three or more ``ring_clk`` cycles after it
+releases an instance's ``ring_rst_n``, before it addresses that instance or
+any later one (block specification, section 3.2). A frame that comes back
+with fewer than four bytes carries no valid done bit.
 
 2 Pins and the station crossbar
 ===============================
@@ -55,6 +61,24 @@ west edge, and the ring output pins at the south end of the east edge. The
 spans and layers of every group are given in the block specification,
 section 6.5, and the port budgets that the chip must meet in its section
 8.2.
+
+The chip must meet the budgets below at every instance. They count from
+the clock at the pin once the chip's tree delivers it early by the block's
+mean insertion delay (section 3), and assume a ``BUFx2_ASAP7_75t_L`` on
+each input and 4 fF on each output. The minimum outside delay is 0 ps on
+every port.
+
+=======================================  =======  ===================================
+Ports                                    Mode     Chip's path, at most
+=======================================  =======  ===================================
+``stN_data``, ``stN_valid``              func     450 ps from the edge to the pin
+``stN_ready``                            func     400 ps from the pin to the edge
+``dump_data``, ``dump_valid``            func     400 ps from the pin to the edge
+``dump_ready``                           func     450 ps from the edge to the pin
+``ring_in_data``, ``ring_in_frame``      func     4.0 ns from the edge to the pin
+``ring_out_data``, ``ring_out_frame``    func     4.0 ns from the pin to the edge
+every port                               shift    4.0 ns
+=======================================  =======  ===================================
 
 3 Clocks and resets
 ===================
@@ -106,6 +130,59 @@ A reset in the shift mode has no effect, because every register then takes
 its chain input. After shifting, both resets must be applied in the
 functional mode before traffic starts.
 
+The chip's clock tree must deliver each clock pin early by the block's
+insertion delay, so that the block's registers are clocked in step with
+the chip's. The port budgets of the block specification (section 8.2)
+count from the mean arrival at the block's registers, so the chip should
+balance its tree to the mean. The table below gives the insertion delay
+of the routed layout of run pnr_26 with its extracted parasitics: the mean
+arrival at the registers as the whole sign-off run signoff_15 reads it,
+and the earliest and latest arrival with the early and late derates as
+``make handoff`` reads them (run handoff_02).
+
+============  ======  ===========  ==============  ============  ===========
+Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
+============  ======  ===========  ==============  ============  ===========
+``clk``       SS      285.8        219.6           328.3         11,260
+``clk``       FF      178.0        144.2           207.5         11,260
+``ring_clk``  SS      207.7        136.8           177.2         293
+``ring_clk``  FF      124.8        90.4            118.4         293
+============  ======  ===========  ==============  ============  ===========
+
+Every port register lies within 30 ps of its clock's mean arrival at SS
+and FF (largest 13.7 ps in run signoff_15, and 14.4 ps by ``make
+checks-final``).
+
+3.1 Scan chains and shift
+-------------------------
+
+The block holds eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 6 hold the ``clk`` registers and chain 7 the ``ring_clk``
+registers, so no chain crosses a clock domain and none needs a lock-up
+latch. The kit's scan flop has only an inverted output, so a chain of an
+odd length inverts. The table below gives the chains of run pnr_26 as the
+project's scan shift simulation traced them.
+
+=====  ============  ======  ==========
+Chain  Clock         Flops   Output
+=====  ============  ======  ==========
+0      ``clk``       1,607   inverted
+1      ``clk``       1,607   inverted
+2      ``clk``       1,608   true
+3      ``clk``       1,607   inverted
+4      ``clk``       1,608   true
+5      ``clk``       1,607   inverted
+6      ``clk``       1,608   true
+7      ``ring_clk``  293     inverted
+=====  ============  ======  ==========
+
+To shift, the chip stops both clocks, raises ``scan_en``, runs both clocks
+at 100 MHz from their own pins for as many cycles as the longest chain
+(1,608), and stops them before ``scan_en`` falls. A capture cycle is one
+functional clock edge with ``scan_en`` low. The scan pins have the 4 ns
+budgets of the shift mode, and the station budgets (chains 0 to 6) or the
+ring budgets (chain 7) in the functional mode.
+
 4 Power
 =======
 
@@ -139,47 +216,123 @@ block's share.
 =====  ===================  ===================
 Rail   Block design limit   Block measured
 =====  ===================  ===================
-VDD    1.5% (9.45 mV)       not measured yet
-VSS    1.5% (9.45 mV)       not measured yet
+VDD    1.5% (9.45 mV)       1.35% (8.51 mV)
+VSS    1.5% (9.45 mV)       1.01% (6.37 mV)
 =====  ===================  ===================
 
-The measured share will be entered here from the sign-off run of the
-block, which has not been run yet. The block's power is not measured yet
-either.
+The figures come from the whole sign-off run signoff_15 on run pnr_26, at
+the power of the sign-off workload at SS (71.2 mW). Sign-off counts each
+SRAM at its Liberty power plus the fixed figure above, 48.7 mW for the
+eight against the 10 mW of the fixed figures alone, so the drop is an upper
+bound, and the SRAM views are typical-only, so the drop at their pins is an
+estimate. The chip's grid must keep its own drop, from the bumps to the M8
+crossings, within the other 1.5%.
 
 5 Views
 =======
 
-The block is handed to chip integration as the views below. None of them
-has been built yet, because the block has not yet been synthesized, placed
-and routed in full. The SRAMs are the kit's abstract macros, which have no
-layout of their own, so their cells in the GDS are empty and every SRAM
-timing figure rests on a typical-only view.
+5.1 View list
+-------------
 
-.. list-table:: Views handed off
-   :header-rows: 1
-   :widths: 22 78
+The block is handed to chip integration as the views below. ``make
+handoff`` builds them into build/handoff from the routed database, DEF and
+GDS that ``make final`` left in build/pnr, and never rebuilds that layout.
+It records their checksums in ``layout.md5``, so the views can be matched
+with the layout that a sign-off run judged. The table below gives each view
+and how it is built.
 
-   * - View
-     - Content
-   * - GDS
-     - Layout of the block on M1 to M7, merged with the standard-cell
-       layouts.
-   * - LEF
-     - Abstract with the outline, the signal pins on M4 and M5, the M7
-       supply pins and the obstructions on M1 to M7.
-   * - Liberty, SS and FF
-     - Timing models of the functional mode, one for each corner.
-   * - Netlist
-     - The routed netlist, with the scan chains stitched.
-   * - SDC
-     - Constraints of the functional mode and of the shift mode.
-   * - SPEF
-     - Extracted parasitics of the routed block.
-   * - Pin file
-     - Placement of every pin, written from the crossbar order.
-   * - Slicing script
-     - Placement of the sliced datapath registers.
+======================  ======================================================================
+View                    Content and how it is built
+======================  ======================================================================
+GDS                     The merged layout that sign-off reads, copied. The SRAM cells are
+                        empty, because the kit's SRAM views have no layout.
+LEF                     Abstract written from the routed database: the die size, the signal
+                        pins on M4 (west and east) and M5 (south) where they are placed, VDD
+                        and VSS on the M7 straps, and obstructions over the whole die on M1
+                        to M7. M8 and M9 are left to the chip.
+Netlist                 The routed netlist with the scan chains and the clock trees. Taps and
+                        fillers are left out, because they have no function and no timing
+                        view. They are in the GDS.
+SPEF, SS and FF         Extracted from the routed database with the kit's RC rules. The rules
+                        hold one RC model, so the SS (max RC) and FF (min RC) files are the
+                        same extraction. Extraction stops on a layout with shorts or opens.
+SDC                     The functional and shift constraints, as sign-off reads them. They
+                        source the sign-off command's helper, which puts the port delays on
+                        the mean clock arrival of the registers.
+Liberty, SS and FF      Timing models of the functional mode, each written in a session with
+                        one corner loaded, from the routed database with that corner's SPEF
+                        and the functional constraints without ``set_driving_cell``.
+Pin file                ``place_pin`` commands for every signal pin, read from the routed
+                        database, by edge and in order (south west to east, west and east
+                        south to north).
+Slicing script          The script that places the sliced registers, with the settings that
+                        it sources and the sites that it placed.
+======================  ======================================================================
+
+No port arc of the models passes through an SRAM, so none rests on the
+SRAMs' typical-only views. Each model header states which arcs do, should
+a later layout have any, and such arcs are estimates.
+
+5.2 Timing models
+-----------------
+
+The models hold a setup and a hold arc for every input, an early and a
+late clock-to-output arc for every output, the clock tree paths and the
+minimum period of ``clk`` and ``ring_clk``. Their delay arcs are written
+without the on-chip variation derates, so the chip's own derates of 0.95
+and 1.05 apply to them once. The setup and hold arcs already carry the
+block's internal clock and data paths with the block's derates, and are not
+derated again.
+
+The reset pins ``rst_n`` and ``ring_rst_n`` are bounded inside the block to
+1 ns from the pin to the first stages of the synchronizers, with clock
+latency ignored (block specification, section 8.3). The models cannot
+carry a bound that ends on a clock, so their arcs for these pins are plain
+setup arcs that include the clock latency. The chip must constrain the
+reset pins as asynchronous inputs and bound them itself. The shift mode has
+no model.
+
+Each model is checked against the routed block at its own corner. The
+routed block is timed with its extracted parasitics and the constraints
+from which the model was written, and the model is timed in a wrapper
+under the same constraints. Both read the port delays from the clock edge
+at the clock pin, with no driving cell on the inputs and 4 fF on the
+outputs. The check compares every port's setup and hold slack, every
+output's early and late slack, and the minimum period of each clock pin.
+
+The tolerance of that check is 5 ps. Both sides assume the same boundary:
+the wire from each pin to its first cell lies inside the model's tables,
+the inputs switch with a zero transition, which is the first index of the
+tables, and the outputs see 4 fF. The derates reach both sides alike,
+because the model stores its delay arcs without them and the reader
+applies the same derates. A port path has one clock path, so pessimism
+removal does not enter. What is left is the linear interpolation of the
+output tables between the load points around 4 fF (2.88 and 23.04 fF in
+these models), which stayed below 1 ps in runs handoff_01 and handoff_02
+(0.8 ps at most). Five picoseconds is 1% of
+the shortest inside budget of section 8.2 of the block specification (490
+ps at ``dump_ready``), and it is below the 5.5 to 13.4 ps by which a
+``BUFx2_ASAP7_75t_L`` on the inputs moves the station and dump arcs, so a
+model that counted a driving cell would fail.
+
+The models read their arcs from the clock at the block's pin. Their hold
+arcs therefore ask for input data to stay for up to 166 ps after the edge
+at the pin, and their late output arcs leave the dump outputs no more than
+the 400 ps budget, exactly as the block's insertion delay makes them. Once
+the chip's tree delivers the pin early by that delay, the chip's own
+timing with the models gives back the budgets of section 2.
+
+5.3 Pin file
+------------
+
+The pin file (``xeng_pins.tcl``) is written from the routed database and
+holds one ``place_pin`` command for each of the 309 signal pins, with its
+layer, its centre and its size in um. The south edge holds 289 pins on M5
+in the station crossbar's order, the west edge 11 and the east edge 9 on
+M4 (section 2). The hand-off check holds the port lists of the LEF, both
+models, the netlist and the pin file equal, every LEF pin at the place and
+on the layer that the pin file gives, and the LEF size equal to the die of
+the DEF that sign-off reads.
 
 6 Scan enable in the functional mode
 ====================================

@@ -764,7 +764,12 @@ cross-multiply lanes along the top draws the most current. With a pair every
 10.8 um the worst drop was 13.2 mV on ``VDD`` and 10.4 mV on ``VSS``. A pair
 every 5.4 um halves the current in each strap and doubles the feed points,
 and the drop falls to 8.5 mV and 6.4 mV. The straps take 30% of the M7
-tracks.
+tracks. The rails beside a macro are fed from one side only, because the
+core straps stop short of its halo, so no cell that switches every cycle
+stands there (section 7.4). The final layout, run pnr_26, drops 8.51 mV
+(1.35%) on ``VDD`` and 6.37 mV (1.01%) on ``VSS`` in run signoff_15. That
+run counts each SRAM at its Liberty power plus the fixed figure above
+(48.7 mW for the eight against 10 mW), so the figure is an upper bound.
 
 7 Clocking
 ==========
@@ -785,9 +790,10 @@ arrival at every corner. These are the station pin registers and ready
 flops, the dump output flops, the first and last registers of the scan
 chains, and every register that ``dump_ready`` enables. The slew at every
 clock pin is at most 60 ps at the typical corner. On the layout of run
-pnr_25 the mean insertion delay is 273.4 ps at SS and 171.0 ps at FF, the
-skew across all registers 37.6 ps at SS, and the port registers lie within
-20.1 ps of the mean (``make checks-final``).
+pnr_26 the mean arrival at the registers is 285.8 ps at SS and 178.0 ps at
+FF, the skew that sign-off reads 48.0 ps, the port registers lie within
+13.7 ps of the mean, and the worst clock-pin slew at TT is 38.1 ps (whole
+sign-off run signoff_15).
 
 7.2 Ring clock tree
 -------------------
@@ -864,9 +870,10 @@ corner-turn SRAM and 144 on each register file). The plan estimate of 2,500
 hold buffers, two or three an input at zero skew, is the ceiling that the
 channels are sized for (section 6.3). Each SRAM clock pin has a buffer of
 its own beside it, fed from the tree net whose arrival puts the pin inside
-the window with 10 ps to spare at both ends. On run pnr_25 the pins lead by
-21.4 to 25.0 ps at SS on extracted wires, and hold repair left 3,342
-buffers, 240 of them at SRAM inputs. The total is above the 2,500 of the
+the window with 10 ps to spare at both ends, and stands on a ``VDD`` M5
+strap so that its rail is fed from both sides. On run pnr_26 the pins lead
+by 19.5 to 36.6 ps at SS on extracted wires, and hold repair left 3,317
+buffers, 222 of them at SRAM inputs. The total is above the 2,500 of the
 plan, and the channels still route with no violation.
 
 7.5 Clock routing
@@ -893,7 +900,7 @@ chain ends on the first stage of a synchronizer, so no ``scan_out`` pin is
 driven by a flop that can go metastable. The kit's scan flop has only an
 inverted output, so each flop passes its value to the next one inverted.
 Chains 0 to 6 hold 1,607 or 1,608 flops and chain 7 holds 293 (run
-pnr_25).
+pnr_26).
 
 7.7 Scan-enable tree
 --------------------
@@ -1035,8 +1042,9 @@ every port on ``ring_clk``               shift    4.0 ns     5.8 ns     pin to o
 With every port register within 30 ps of the mean (section 7.1), a station
 or dump input keeps at least 490 ps and an output at least 540 ps. The
 tightest is ``dump_ready``, whose 490 ps must cover the buffer tree to 70
-load enables. Sign-off passes every port budget on run pnr_25, and the
-hand-off check reads the port slacks of every group at SS and FF.
+load enables. Sign-off passes every port budget on run pnr_26 (run
+signoff_15), and the hand-off check reads the port slacks of every group at
+SS and FF.
 
 8.3 Variation, uncertainty and exceptions
 -----------------------------------------
