@@ -43,3 +43,6 @@ signoff_11,sign-off slack and electrical of pnr_25,95.3,0.0,6.6,0,0,11715,pnr_25
 signoff_12,whole sign-off of pnr_25 (clean checkout),95.3,0.0,6.6,0,0,11715,pnr_26_ir_hotspot.rst
 pnr_26,6_2_final,66.5,0.0,6.8,0,0,11706,pnr_26_ir_hotspot.rst
 signoff_13,sign-off slack electrical ir goals of pnr_26,69.7,0.0,6.6,0,0,11706,pnr_26_ir_hotspot.rst
+signoff_14,whole sign-off of pnr_26 (clean checkout of 1120f6c; recorded),69.7,0.0,6.6,0,0,11706,signoff_14_full.rst
+signoff_15,whole sign-off of pnr_26 with the release bars (clean checkout of 7582382),69.7,0.0,6.6,0,0,11706,signoff_15_release.rst
+handoff_02,hand-off views of pnr_26 (checkout of signoff_15),69.7,0.0,6.6,0,0,11706,handoff_02.rst
