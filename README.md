@@ -9,56 +9,83 @@ spectra per station, and seven cross-multiply lanes accumulate all 21
 station pairs per bin. Configuration arrives on a register ring with its own
 clock. The block is hardened flat on ASAP7 at 1.0 GHz.
 
-![Routed xeng, run pnr_18](doc/xeng_routed.png)
+![Routed xeng, run pnr_26](doc/xeng_routed.png)
 
-The picture is the routed block of run pnr_18, drawn by `make
+The picture is the routed block of run pnr_26 with its signal wiring over
+the macros (supply grid, fill and cells left out), drawn by `make
 routed_picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure. Sign-off figures come from the whole run signoff_04
-(runs/signoff_04_full.rst) on the layout of run pnr_18, built from commit
-d1f9318 of the RTL (RTL freeze) and the flow as committed with this README.
-Slack on paths that touch an SRAM rests on the kit's typical-only SRAM
-views and is an estimate.
+The block is signed off: the whole sign-off run signoff_15 ends SIGNOFF PASS
+with the release bars applied, and the project's own checks pass 8 of 8.
+It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"` on a clean checkout
+of commit 7582382 with build/ empty, so the layout (run pnr_26) was rebuilt
+from committed files only, and its figures match the record of run
+signoff_14 (runs/signoff_15_release.rst). Release 1.0 is declared in
+doc/release.rst; `make handoff` on the same checkout built and checked the
+views (runs/handoff_02.rst). Slack
+on paths that touch an SRAM, and the drop at the SRAM pins, rest on the
+kit's typical-only SRAM views and are estimates. The table gives each
+target of the specification against the measured figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation | +43.9 ps (estimate at SRAM paths) | signoff_04 slack |
-| Hold at FF (and SS, TT) | no violation | +4.1 ps | signoff_04 slack |
-| Ring clock 125 MHz | no violation | met | signoff_04 slack |
-| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port skew 22.8 ps | signoff_04 sdc, clocks |
-| Standard cells | about 47,000 (estimate) | 45,835 at LANES = 2 (31,685 at 1, 59,189 at 3) | `make synth-lanes` |
-| SLVT share | at most 35% | 3.0% | `make checks-final` |
-| Static IR drop | 3% per rail | 0.98% (6.15 mV), fed over the M7 pins; feed points of the integration notes not yet used | signoff_04 ir |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation | +69.7 ps (estimate at SRAM paths) | signoff_15 slack |
+| Hold at FF (and SS, TT) | no violation | +6.6 ps at FF, +19.6 ps at SS | signoff_15 slack |
+| Ring clock 125 MHz | no violation | met | signoff_15 slack |
+| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port skew 13.7 ps | signoff_15 sdc, clocks |
+| Standard cells | about 47,000 (estimate) | 45,475 at LANES = 2 | signoff_15 size |
+| SLVT share | at most 35% | 3.6% | `make checks-final` |
+| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.51 mV (1.35%) VDD, 6.37 mV (1.01%) VSS at the chip's M8 crossings | signoff_15 ir, goals |
 | Sliced registers within 1.5 um of their sites | routed database | 4,096 of 4,096 on their sites | `make checks-final` |
-| Throughput | interval / bound at most 1.0 | 88.0 / 88.0 (workload), 48.0 / 48.0 (all 1x), 72.0 / 72.0 (widest last) | bench |
-| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_04 bench, gatesim |
-| Slew, capacitance, fanout | Liberty and SDC | 572 scan-enable pins over 320 ps at SS (worst 477 ps) | signoff_04 electrical |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_04 drc, lvs |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_04 coverage |
-| Mutants | 85% and 70% | 90% and 75% | signoff_04 mutants |
-| SRAM clock pins early by 0 to 50 ps | specification section 7 | 18 to 121 ps late (estimated wires) | `make checks-final` |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_15 bench, goals |
+| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_15 bench, gatesim |
+| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_15 bench, gatesim |
+| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_15 electrical |
+| SRAM clock pins early by 0 to 50 ps | specification section 7.4 | 19.5 to 36.6 ps at SS (extracted) | `make checks-final` |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_15 drc, lvs |
+| Outline | 178.308 x 112.320 um die | 20,028 um2 | signoff_15 goals |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_15 coverage |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | signoff_15 mutants |
+| Hand-off views against the layout | 5 ps | 0.8 ps at most; ports, LEF size equal | `make handoff` (runs/handoff_02.rst) |
 
 ## What is closed and what is open
 
-The design is not signed off. The last whole sign-off (SIGNOFF OPEN) passed every check
-but one: slew on the scan-enable tree, which stays in signoff/pending with
-its figures. Two project rows stand there too: the SRAM clock pins arrive
-later than their units' registers, and the IR figure has not yet been
-taken with the chip's feed points.
+Closed: the specification with its review table (DR-1 to DR-15, R2-1 to
+R2-6), the bit-exact reference model, the RTL with the ring framing fix of
+DR-14, the self-checking testbench and unit tests, constraints for both
+modes, synthesis with proven equivalence, the layout to GDS with the
+scan-enable tree, the SRAM clock feed and the M7 grid sized for the chip's
+feed points, the hand-off views with their checks (`make handoff`), and the
+release note (doc/release.rst).
 
-Closed: the specification with its review table, the bit-exact reference
-model and generated vectors, the full RTL (frozen at commit d1f9318), the
-self-checking testbench, constraints for both modes, synthesis with proven
-equivalence of the synthesized and placed netlists, the layout to a routed
-DEF and GDS with no router or DRC fault, eight scan chains with a shift
-simulation, and the project's own checks in `make signoff`.
+Seen and left alone:
 
-Open: the scan-enable tree's slew, the early SRAM clocks, the IR feed
-points, and the hand-off views (Liberty, LEF, SPEF), which are not built
-yet.
+- The hold buffers (3,317, 222 at SRAM inputs) exceed the 2,500 that the
+  macro channels were sized for; the layout still routes with no violation.
+- Sign-off counts each SRAM at its Liberty power plus the specification's
+  fixed figure (48.7 mW for the eight against 10 mW), so the IR figure is an
+  upper bound.
+- Surviving mutants 6, 21, 24, 91, 92, 97, 101 and 109 are argued
+  unobservable or free under the specification: 6 (read arbitration order
+  free, timing only), 109 (a station's next block may go to the other lane
+  up to four cycles early, data exact), 21 (idle reads), 24 (increment held
+  between blocks), 91, 92 and 101 (reset values overwritten before use),
+  97 (a refuse bit left set after the request falls is never sampled).
+- RTL assertions fire before reset from a random or X start (for example
+  `pair_in_range` in the cross-multiply lane at 1 ns); sign-off's RTL runs
+  start from zero, netlists carry no assertions, and the four-state check
+  disables them during reset.
+- The lane is 15% over its 11,000-cell budget; the total stays under the
+  estimate.
+- The phase rotator and the twiddle multiplier share a 30-line structure.
+- The timing models carry the reset pins as plain arcs; the chip bounds
+  them itself (doc/integration.rst, section 5.2). Shift mode has no model.
+- The LEF also holds obstructions on the Vt implant layers, which the
+  abstract writer adds.
+- The whole sign-off counts the SRAMs' figures as estimates, since the
+  kit's SRAM views are typical-only.
 
 ## Using the repository
 
@@ -74,13 +101,15 @@ yet.
 - `make checks-final`: the project's own checks on the routed layout.
 - `make handoff`: the hand-off views of the routed layout in
   build/handoff, and their checks against that layout.
+- `make power_sources`: the sign-off feed points from the routed DEF.
 - `make cases`: regenerate tests/cases from the reference model.
-- `make signoff`: the whole sign-off (outside CI).
+- `make signoff`: the whole sign-off and the project checks (outside CI).
 
 The tools are the installed synthesis, place-and-route, simulation and
 equivalence tools, and the sign-off command `signoff`, which the project
 needs and which judges every check. tools/README.rst names them, their
-versions and the step each one runs. Open tools draw the pictures.
+versions and the step each one runs. Open tools draw the pictures and
+merge the GDS.
 
 ## Layout of the repository
 
@@ -92,9 +121,9 @@ versions and the step each one runs. Open tools draw the pictures.
 | tests/cases/ | generated vectors (by model/gen_cases.py) |
 | tests/unit/ | unit tests of the model and the RTL units |
 | constraints/ | SDC of the functional and shift modes |
-| flow/ | synthesis and layout make fragments and stage scripts |
+| flow/ | synthesis, layout and hand-off make fragments and stage scripts |
 | tools/ | everything that names the installed tools |
 | scripts/ | project checks |
-| signoff/ | sign-off configuration, locked limits and pending items |
-| doc/ | specification, microarchitecture, interface, integration notes, review |
+| signoff/ | sign-off configuration, locked limits, feed points and pending items |
+| doc/ | specification, microarchitecture, interface, integration notes, review, release note |
 | runs/ | table of runs and their records |
