@@ -30,7 +30,7 @@ CELL_DIR      = $(CHECK_DIR)/cells/$(notdir $(basename $(CHECK_NETLIST)))
 GATE_FILES    = $(CELL_DIR)/cells.v $(CELL_DIR)/physical.v $(HAND_MODELS) $(CHECK_NETLIST)
 
 CHECK_TARGETS := check-scan check-xcheck check-outline check-slvt check-pins check-slicing check-clocks \
-                 check-sources
+                 check-sources check-hold
 
 # A check passes on exit status 0 with at least one PASS line and no FAIL
 # line in its log, so a run that stops early or reports nothing fails.
@@ -143,3 +143,19 @@ check-sources:
 	    echo "FAIL sources: $(POWER_SOURCES) differs from the M7 straps of $(CHECK_DEF) (make power_sources)"; \
 	  fi; } > $(CHECK_DIR)/sources/check.log 2>&1; \
 	  $(call check_verdict,$(CHECK_DIR)/sources/check.log,sources)
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# The channels are sized for 2,500 hold buffers (specification, sections
+# 6.3 and 7.4), and chains ordered on the built tree need few on scan-in
+# pins.
+HOLD_BUFFERS_MAX         := 2500
+HOLD_BUFFERS_SCAN_IN_MAX := 400
+
+check-hold:
+	@mkdir -p $(CHECK_DIR)/hold
+	@python3 -B scripts/hold_buffers.py $(CHECK_DEF) --max-total $(HOLD_BUFFERS_MAX) \
+	  --max-scan-in $(HOLD_BUFFERS_SCAN_IN_MAX) > $(CHECK_DIR)/hold/check.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/hold/check.log,hold_buffers)
