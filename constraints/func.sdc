@@ -46,41 +46,73 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# With both corners in one session, as in the layout flow, no register
+# sits on the mean arrival at both. On the routed layout of release 1.0 the
+# reference register stood 9 ps ahead of the mean at both corners. Its
+# offset from the mean is therefore taken out of each budget at the corner
+# where the budget binds, the minimum at the faster corner and the maximum
+# at the slower one. A session of one corner, as in sign-off, keeps the
+# budgets as written.
+proc reference_offsets {clock outside} {
+  set at [lsearch $outside -reference_pin]
+  if {$at < 0 || [info commands ::sta::scenes] eq ""} {
+    return {0 0}
+  }
+  if {[llength [sta::scenes]] < 2} {
+    return {0 0}
+  }
+  set corners [lmap scene [sta::scenes] { $scene name }]
+  set reference [lindex $outside [expr {$at + 1}]]
+  set offsets {}
+  foreach corner $corners {
+    set mean [mean_clock_arrival $clock $corner]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $reference]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+      error "reference_offsets: no rising $clock edge at the reference register at $corner"
+    }
+    lappend offsets [list $mean [expr {($early + $late) / 2 - $mean}]]
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  return [list [lindex $offsets 0 1] [lindex $offsets end 1]]
+}
+
 set core_outside [at_mean_arrival clk]
+lassign [reference_offsets clk $core_outside] core_min_offset core_max_offset
 
 set station_inputs [get_ports {st*_data[*] st*_valid}]
-set_input_delay {*}$core_outside -max 450 $station_inputs
-set_input_delay {*}$core_outside -min 0   $station_inputs
+set_input_delay {*}$core_outside -max [expr {450 - $core_max_offset}] $station_inputs
+set_input_delay {*}$core_outside -min [expr {0 - $core_min_offset}]   $station_inputs
 
 set station_outputs [get_ports {st*_ready}]
-set_output_delay {*}$core_outside -max 400 $station_outputs
-set_output_delay {*}$core_outside -min 0   $station_outputs
+set_output_delay {*}$core_outside -max [expr {400 + $core_max_offset}] $station_outputs
+set_output_delay {*}$core_outside -min [expr {0 + $core_min_offset}]   $station_outputs
 
 # ---------------------------------------------------------------------------
 # Dump port (clk)
 # ---------------------------------------------------------------------------
 
 set dump_inputs [get_ports {dump_ready}]
-set_input_delay {*}$core_outside -max 450 $dump_inputs
-set_input_delay {*}$core_outside -min 0   $dump_inputs
+set_input_delay {*}$core_outside -max [expr {450 - $core_max_offset}] $dump_inputs
+set_input_delay {*}$core_outside -min [expr {0 - $core_min_offset}]   $dump_inputs
 
 set dump_outputs [get_ports {dump_data[*] dump_valid}]
-set_output_delay {*}$core_outside -max 400 $dump_outputs
-set_output_delay {*}$core_outside -min 0   $dump_outputs
+set_output_delay {*}$core_outside -max [expr {400 + $core_max_offset}] $dump_outputs
+set_output_delay {*}$core_outside -min [expr {0 + $core_min_offset}]   $dump_outputs
 
 # ---------------------------------------------------------------------------
 # Register ring (ring_clk)
 # ---------------------------------------------------------------------------
 
 set ring_outside [at_mean_arrival ring_clk]
+lassign [reference_offsets ring_clk $ring_outside] ring_min_offset ring_max_offset
 
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay {*}$ring_outside -max 4000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0    $ring_inputs
+set_input_delay {*}$ring_outside -max [expr {4000 - $ring_max_offset}] $ring_inputs
+set_input_delay {*}$ring_outside -min [expr {0 - $ring_min_offset}]    $ring_inputs
 
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
-set_output_delay {*}$ring_outside -max 4000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0    $ring_outputs
+set_output_delay {*}$ring_outside -max [expr {4000 + $ring_max_offset}] $ring_outputs
+set_output_delay {*}$ring_outside -min [expr {0 + $ring_min_offset}]    $ring_outputs
 
 # ---------------------------------------------------------------------------
 # Scan ports
@@ -91,17 +123,17 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ring_clk).
 
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max 450 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0   $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {450 - $core_max_offset}] $core_scan_inputs
+set_input_delay {*}$core_outside -min [expr {0 - $core_min_offset}]   $core_scan_inputs
 
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -max 400 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0   $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {400 + $core_max_offset}] $core_scan_outputs
+set_output_delay {*}$core_outside -min [expr {0 + $core_min_offset}]   $core_scan_outputs
 
-set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
+set_input_delay  {*}$ring_outside -max [expr {4000 - $ring_max_offset}] [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min [expr {0 - $ring_min_offset}]    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max [expr {4000 + $ring_max_offset}] [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min [expr {0 + $ring_min_offset}]    [get_ports {scan_out[7]}]
 
 # ---------------------------------------------------------------------------
 # Clock crossings

@@ -122,6 +122,21 @@ proc read_constraints {} {
   set_dont_use $::place_dont_use
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. A stage reads them before
+# its wires are known, so they are read again once the wires are estimated
+# or extracted, and the budgets then rest on those wires. The kit's wire
+# settings, which the constraints restore, are followed by the clock layer
+# again.
+proc refresh_port_budgets {{estimate ""}} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::cts_wire_layer
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+}
+
 proc load_netlist {} {
   read_libraries
   read_verilog $::env(PNR_NETLIST)

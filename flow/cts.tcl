@@ -341,7 +341,9 @@ report_stage_timing 4_1_cts_tree
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+if {$cts_repair_hold} {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 
 global_connect
 adopt_free_cells

@@ -28,6 +28,8 @@ detailed_route \
   -top_routing_layer $route_max_layer \
   -verbose 1
 
+run_hook extract
+refresh_port_budgets
 run_hook routed_repair
 run_hook route_check
 
@@ -44,6 +46,7 @@ check_antennas -report_file $build_dir/reports/5_2_antenna.rpt
 # ----------------------------------------------------------------------------
 
 run_hook extract
+refresh_port_budgets
 report_stage_timing 5_2_detail_route
 
 save_stage 5_2_detail_route

@@ -17,6 +17,7 @@ write_verilog $build_dir/6_2_final.v
 # ----------------------------------------------------------------------------
 
 run_hook extract
+refresh_port_budgets
 report_stage_timing 6_2_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_2_electrical.rpt
 report_scan_enable_slew 6_2_final

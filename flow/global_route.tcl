@@ -21,6 +21,7 @@ global_route \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
+refresh_port_budgets -global_routing
 report_stage_timing 5_1_global_route_first
 
 # ----------------------------------------------------------------------------

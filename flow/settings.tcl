@@ -277,9 +277,21 @@ set cts_sram_early_margin  10
 set cts_sram_strap_net     VDD
 set cts_sram_strap_layer   M5
 
-# Margins in ps, the unit of the constraints
-set cts_setup_margin       10
-set cts_hold_margin        5
+# Margins in ps, the unit of the constraints. The specification keeps 60 ps
+# of setup at SS and 5 ps of hold at FF at sign-off. The repair on the
+# global routes aims at 45 ps, since the routed layout then read 5 ps more
+# and sign-off 6 ps more again (runs pnr_37 and pnr_38). Sign-off read hold
+# at an SRAM input 3.6 ps below the flow's figure, 2.2 ps of it from the
+# clock latency that a session of both corners gives the SRAM clock buffer
+# (run pnr_35), so hold is repaired to 9 ps.
+set cts_setup_margin       45
+set cts_hold_margin        9
+
+# Hold is repaired once, on the global routes. Repaired on placement
+# estimates as well, the two rounds each met the margin on their own
+# wires, so the first round's buffers overshot once the routes were known.
+set cts_repair_hold        0
+
 
 # ----------------------------------------------------------------------------
 # Routing

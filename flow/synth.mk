@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-SYN_DIR     := build/syn
+SYN_DIR     ?= build/syn
 LANES       ?= 2
 LANE_COUNTS := 1 2 3
 FUNC_SDC    := constraints/func.sdc
