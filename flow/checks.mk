@@ -57,7 +57,8 @@ checks:
 	[ $$failed -eq 0 ]
 
 checks-final:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
+	  CHECK_CHAINS=$(PNR_DIR)/reports/4_1_scan_chains.rpt
 
 # ----------------------------------------------------------------------------
 # Cell models of the netlist
