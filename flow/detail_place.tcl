@@ -32,6 +32,10 @@ check_supplies 3_4_detail_place
 
 estimate_parasitics -placement
 
+set vt_swap_stage   3_4
+set vt_swap_classes $vt_swap_place_classes
+source [file join [file dirname [info script]] vt_swap.tcl]
+
 # Setup is read at the slow corner and hold at the fast one.
 lassign $liberty_corners setup_corner hold_corner
 set setup_scene [sta::find_scene $setup_corner]

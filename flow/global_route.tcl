@@ -56,6 +56,18 @@ check_placement -verbose -report_file_name $build_dir/reports/5_1_check_placemen
 check_supplies 5_1_global_route
 
 # ----------------------------------------------------------------------------
+# Threshold swap
+# ----------------------------------------------------------------------------
+
+# The swap comes after the last setup repair, which would otherwise spend
+# the slack that the swap leaves down to its own margin. A swap changes no
+# footprint, so the routes stand.
+estimate_parasitics -global_routing
+set vt_swap_stage   5_1
+set vt_swap_classes $vt_swap_route_classes
+source [file join [file dirname [info script]] vt_swap.tcl]
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 

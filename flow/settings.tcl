@@ -20,10 +20,11 @@ set macro_lefs     [list \
                      $platform_dir/lef/fakeram_256x64.lef \
                      $platform_dir/lef/fakeregfile_128x64.lef]
 
-# RVT is left out because its FF views lack some arcs (XOR2 and XNOR2 from A
-# to Y), which would leave hold through those cells untimed.
+# LVT is read first, so that it sets the units and the cells that every
+# query finds first. RVT is read for the threshold swap at placement and on
+# the global routes.
 set liberty_corners {SS FF}
-set liberty_vts    {LVT SLVT}
+set liberty_vts    {LVT RVT SLVT}
 set macro_libs     [list \
                      $platform_dir/lib/NLDM/fakeram_256x64.lib \
                      $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
@@ -230,7 +231,19 @@ set slice_site_file        $build_dir/slicing_sites.tsv
 # ----------------------------------------------------------------------------
 
 set place_density          0.62
-set place_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+# RVT XOR2, XNOR2 and HAxp5 are kept out because their FF view, unlike the
+# SS view, carries an arc without a condition beside the conditional ones.
+# The flow times FF through the SS cell and drops that arc, while sign-off
+# reads FF alone and keeps it, which put hold through an XOR2x1 10 ps lower
+# there than here.
+set vt_swap_dont_use       {XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R HAxp5_ASAP7_75t_R}
+
+# Repair would otherwise move cells to RVT by the thousand wherever it
+# finds slack, which cost 46 ps of setup at global route (run pnr_30).
+# RVT cells therefore come only from the threshold swap behind the clock
+# tree, which judges each one by its slack.
+set place_dont_use_base    {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set place_dont_use         [concat $place_dont_use_base {*_ASAP7_75t_R}]
 set place_min_layer        M2
 set place_max_layer        M7
 set place_pad_left         1
@@ -292,6 +305,18 @@ set cts_hold_margin        9
 # wires, so the first round's buffers overshot once the routes were known.
 set cts_repair_hold        0
 
+# Threshold swap after the repair on the global routes, in ps of setup
+# slack at SS: a cell moves up one threshold when every path through it has
+# more than the swap slack, and the swaps on a path that ends below the
+# floor are taken back, for at most this many rounds.
+set vt_swap_slack          150
+set vt_swap_floor          90
+set vt_swap_rounds         4
+
+# Flops swapped after the tree change its leaf loads and so the skew, so
+# they move at placement, ahead of the tree, and the logic on the routes.
+set vt_swap_place_classes  {sequential}
+set vt_swap_route_classes  {combinational}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -315,6 +340,7 @@ set route_setup_gate       -25
 # the threshold voltage around it.
 set fill_cells {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 set extraction_rules       $platform_dir/rcx_patterns.rules

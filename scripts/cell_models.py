@@ -14,7 +14,7 @@ import sys
 from netlist import Netlist
 
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
-LIBERTY_VTS = ["LVT", "SLVT"]
+LIBERTY_VTS = ["LVT", "RVT", "SLVT"]
 
 
 def main():
