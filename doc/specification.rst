@@ -815,27 +815,65 @@ open in the shift mode.
 
 The table below lists the gated register groups as built.
 
-===============================  ==========  ========  ==================================================
-Register group                   Gates       Clock     Open while
-===============================  ==========  ========  ==================================================
-station packer, first half       6           clk       the first beat of a word is taken
-station packer, word             6           clk       the second beat of a word is taken
-rechannelizer lane (whole lane)  ``LANES``   clk       a sample is valid, and for 83 cycles after the last
-cross-multiply lane              7           clk       the operand bus or any stage of the lane is valid
-dump shadow, bin and count       1           clk       the shadow is loaded
-pending configuration set        1           clk       the core loads a set from the ring
-active configuration set         1           clk       a set becomes active
-staged ring registers            30          ring_clk  a ring write addresses that register
-===============================  ==========  ========  ==================================================
+==================================  ==========  ========  ======================================================
+Register group                      Gates       Clock     Open while
+==================================  ==========  ========  ======================================================
+station skid buffer                 6           clk       a beat is pushed into the buffer
+station packer, first half          6           clk       the first beat of a word is taken
+station packer, word                6           clk       the second beat of a word is taken
+scheduler region layout             1           clk       the layout is loaded
+scheduler write positions           1           clk       a word of any station is written
+scheduler read counts               1           clk       any lane issues the last read of a block
+scheduler sets and phases           1           clk       a block is released
+corner-turn prefetch                ``LANES``   clk       a read returns to that lane
+corner-turn block descriptor        ``LANES``   clk       a block is released to that lane
+rechannelizer lane (whole lane)     ``LANES``   clk       a sample is valid, and for 83 cycles after the last
+transpose group counters            6           clk       a byte is written or a group is cleared
+transpose read register             6           clk       a read returns
+array read sequencer                1           clk       a transpose word is read
+array bin and integration count     1           clk       the shadow is loaded
+cross-multiply lane                 7           clk       the operand bus or any stage of the lane is valid
+dump shadow, bin and count          1           clk       the shadow is loaded
+pending configuration set           1           clk       the core loads a set from the ring
+active configuration set            1           clk       a set becomes active
+staged ring registers               30          ring_clk  a ring write addresses that register
+==================================  ==========  ========  ======================================================
 
-The core domain thus has 24 gates with two lanes and the ring domain 30. A
+The core domain thus has 52 gates with two lanes and the ring domain 30. A
 gate drives a whole branch of the tree, so its clock arrives earlier than
 its registers by that branch's delay, and its enable path has that much less
-time. The enables of the lanes, the cross-multiply lanes and the shadow come
-from flops. The enable of each station's word gate follows the corner turn's
-write grant in the same cycle and is the longest (section 8.1). Each staged
-ring register has only 2 to 8 flops behind its gate, and every such small
-gated net is still buffered and balanced as a branch of the tree.
+time. The enables of the lanes, the cross-multiply lanes, the shadow, the
+transpose read registers and the prefetch come from flops. The enables of each station's skid buffer and word gate and of the
+scheduler's write positions follow the corner turn's write grant in the same
+cycle and are the longest (section 8.1). Each staged ring register has only
+2 to 8 flops behind its gate, and every such small gated net is still
+buffered and balanced as a branch of the tree.
+
+A register array whose entries load on different cycles (the skid buffer,
+the prefetch, the scheduler's per-station counters) is kept behind one gate that opens when any entry
+loads, and each entry keeps its own load enable inside it. An array written
+on several gated clocks is read as a memory with several write clocks by the
+mutation and proof flows of sign-off.
+
+A few register groups have no gate of their own. The pin registers and the
+write stages of the transposes load on every cycle, and the dump output
+flops load whenever ``dump_ready`` is high. The corner-turn read state and
+the round-robin arbiters load on the read and write grants, which lie inside
+the path to the SRAM pins, and would save little. The FFT delay lines shift
+on every cycle of a block and sit behind their lane's gate alone. So does
+each lane's descriptor queue. A gate of its own fed from the lane's gated
+clock passed the RTL bench and its equivalence proof but stopped the
+workload on the routed netlist in sign-off's gate-level run (run pnr_39, no
+dump beat in 174,094 cycles), and fed from ``clk`` its proof of equivalence
+ended undecided.
+
+The accumulators of a cross-multiply lane (``acc_i``, ``acc_q``) also sit
+behind their lane's gate alone. Each pair loads on one cycle in three while
+the lane works, but the three pairs form one array, which a gate per pair
+would turn into an array on several clocks. A gate for the whole array
+would open on 47.2% of cycles against the lane's 47.7% and save nothing.
+The array and its register names stay as they are, because the slicing
+script finds these registers by name.
 
 7.4 SRAM clock pins
 -------------------
@@ -954,7 +992,8 @@ built.
        (region base plus offset) and write permission, the read priority,
        the round-robin grants and the address and data multiplexers all
        lie in front of the SRAM's edge. The write grant also drives the
-       stations' word acceptance and word gate enables in that cycle.
+       stations' word acceptance, their skid and word gate enables and the
+       scheduler's write-position gate enable in that cycle.
    * - Corner-turn SRAM read
      - Registered in the cycle it returns, in the reading lane's two-word
        prefetch, then a 16-bit sample register to the lane.

@@ -172,6 +172,7 @@ module xeng #(
   ) u_scheduler (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .active_valid    (active_valid),
     .active_set      (active_set),
     .pending_valid   (pending_valid),
@@ -198,6 +199,7 @@ module xeng #(
   ) u_corner_turn (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_ready      (word_ready),
@@ -254,6 +256,7 @@ module xeng #(
     ) u_transpose (
       .clk          (clk),
       .reset        (core_reset),
+      .scan_en      (scan_en),
       .in_valid     (bin_valid),
       .in_station   (bin_station),
       .in_set       (bin_set),

@@ -7,6 +7,7 @@ module xeng_corner_turn #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   input  logic [5:0]           word_valid,
   input  logic [383:0]         word_data,
@@ -47,6 +48,7 @@ module xeng_corner_turn #(
     xeng_ct_reader u_reader (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (scan_en),
       .load         (release_valid & release_lane[l]),
       .load_address (release_address),
       .load_desc    (release_desc),

@@ -5,6 +5,7 @@
 module xeng_ct_reader (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic [8:0]  load_address,
@@ -100,22 +101,16 @@ module xeng_ct_reader (
   logic        fifo_write_pointer;
   logic        fifo_read_pointer;
   logic        out_load;
+  logic        fifo_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fifo_data[0]       <= 64'd0;
-      fifo_data[1]       <= 64'd0;
-      fifo_first         <= 2'd0;
-      fifo_last          <= 2'd0;
       fifo_write_pointer <= 1'b0;
       fifo_read_pointer  <= 1'b0;
       fifo_count         <= 2'd0;
     end else begin
       if (flight_valid) begin
-        fifo_data[fifo_write_pointer]  <= flight_bank ? read_data1 : read_data0;
-        fifo_first[fifo_write_pointer] <= flight_first;
-        fifo_last[fifo_write_pointer]  <= flight_last;
-        fifo_write_pointer             <= ~fifo_write_pointer;
+        fifo_write_pointer <= ~fifo_write_pointer;
       end
       if (out_load) begin
         fifo_read_pointer <= ~fifo_read_pointer;
@@ -125,6 +120,27 @@ module xeng_ct_reader (
       end else if (out_load & ~flight_valid) begin
         fifo_count <= fifo_count - 2'd1;
       end
+    end
+  end
+
+  xeng_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (flight_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    if (reset) begin
+      fifo_data[0] <= 64'd0;
+      fifo_data[1] <= 64'd0;
+      fifo_first   <= 2'd0;
+      fifo_last    <= 2'd0;
+    end else begin
+      fifo_data[fifo_write_pointer]  <= flight_bank ? read_data1 : read_data0;
+      fifo_first[fifo_write_pointer] <= flight_first;
+      fifo_last[fifo_write_pointer]  <= flight_last;
     end
   end
 
@@ -173,19 +189,35 @@ module xeng_ct_reader (
     end
   end
 
+  logic desc_clk;
+
   // The descriptor stays in place until the next release, which cannot
   // come before the block's first sample has been shown.
   always_ff @(posedge clk) begin
     if (reset) begin
       next_valid <= 1'b0;
-      desc_next  <= 59'd0;
     end else begin
       if (load) begin
         next_valid <= 1'b1;
-        desc_next  <= load_desc;
       end else if (out_load & fifo_first[fifo_read_pointer]) begin
         next_valid <= 1'b0;
       end
+    end
+  end
+
+  xeng_clock_gate u_desc_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    if (reset) begin
+      desc_next <= 59'd0;
+    end else begin
+      desc_next <= load_desc;
     end
   end
 

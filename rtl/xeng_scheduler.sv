@@ -7,6 +7,7 @@ module xeng_scheduler #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   input  logic                 active_valid,
   input  logic [191:0]         active_set,
@@ -103,6 +104,7 @@ module xeng_scheduler #(
   logic [4:0] source_base [STATIONS];
   logic       relayout;
   logic       load_layout;
+  logic       layout_clk;
 
   assign load_layout = relayout | (active_valid & ~layout_valid);
 
@@ -117,14 +119,22 @@ module xeng_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  xeng_clock_gate u_layout_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (load_layout),
+    .test_enable (scan_en),
+    .gated_clk   (layout_clk)
+  );
+
+  always_ff @(posedge layout_clk) begin
     if (reset) begin
       layout_valid <= 1'b0;
       for (int n = 0; n < STATIONS; n++) begin
         layout_size[n] <= 2'd0;
         base16[n]      <= 5'd0;
       end
-    end else if (load_layout) begin
+    end else begin
       layout_valid <= 1'b1;
       for (int n = 0; n < STATIONS; n++) begin
         layout_size[n] <= source_size[n];
@@ -147,6 +157,8 @@ module xeng_scheduler #(
   logic [5:0] slot_free;
   logic [5:0] held;
   logic [2:0] unread         [STATIONS];
+  logic       write_clk;
+  logic       read_done_clk;
 
   always_comb begin
     for (int n = 0; n < STATIONS; n++) begin
@@ -163,12 +175,43 @@ module xeng_scheduler #(
 
   assign write_allowed = {6{layout_valid}} & slot_free & ~held;
 
-  always_ff @(posedge clk) begin
+  xeng_clock_gate u_read_done_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (|read_last),
+    .test_enable (scan_en),
+    .gated_clk   (read_done_clk)
+  );
+
+  always_ff @(posedge read_done_clk) begin
     if (reset) begin
       for (int n = 0; n < STATIONS; n++) begin
-        write_set[n]     <= 8'd0;
-        write_offset[n]  <= 6'd0;
         read_done_low[n] <= 3'd0;
+      end
+    end else begin
+      for (int n = 0; n < STATIONS; n++) begin
+        if (read_last[n]) begin
+          read_done_low[n] <= read_done_low[n] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // One gate serves every station, because an array written on several
+  // clocks is read as a memory by the mutation and proof flows.
+  xeng_clock_gate u_write_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (|write_grant),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (reset) begin
+      for (int n = 0; n < STATIONS; n++) begin
+        write_set[n]    <= 8'd0;
+        write_offset[n] <= 6'd0;
       end
     end else begin
       for (int n = 0; n < STATIONS; n++) begin
@@ -177,9 +220,6 @@ module xeng_scheduler #(
           if (last_word[n]) begin
             write_set[n] <= write_set[n] + 8'd1;
           end
-        end
-        if (read_last[n]) begin
-          read_done_low[n] <= read_done_low[n] + 3'd1;
         end
       end
     end
@@ -334,6 +374,7 @@ module xeng_scheduler #(
   logic [2:0]  winner_index;
   logic [15:0] phase_step;
   logic [15:0] phase_next;
+  logic        release_clk;
 
   always_comb begin
     for (int n = 0; n < STATIONS; n++) begin
@@ -369,13 +410,29 @@ module xeng_scheduler #(
     if (reset) begin
       released_station_q <= 6'd0;
       released_lane_q    <= '0;
+    end else begin
+      released_station_q <= winner;
+      released_lane_q    <= release_lane;
+    end
+  end
+
+  // A release is made for one station at a time, so a single gate does as
+  // well as one for each station.
+  xeng_clock_gate u_release_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (release_valid),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    if (reset) begin
       for (int n = 0; n < STATIONS; n++) begin
         read_set[n] <= 8'd0;
         phase[n]    <= 16'd0;
       end
     end else begin
-      released_station_q <= winner;
-      released_lane_q    <= release_lane;
       for (int n = 0; n < STATIONS; n++) begin
         if (winner[n]) begin
           read_set[n] <= read_set[n] + 8'd1;

@@ -56,6 +56,7 @@ module xeng_station_port (
   logic        pop;
   logic [1:0]  skid_count_next;
   logic        ready_next;
+  logic        skid_clk;
 
   assign skid_empty   = (skid_count == 2'd0);
   assign source_valid = beat | ~skid_empty;
@@ -80,22 +81,38 @@ module xeng_station_port (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_data[0]       <= 32'd0;
-      skid_data[1]       <= 32'd0;
       skid_count         <= 2'd0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer  <= 1'b0;
       st_ready           <= 1'b0;
     end else begin
       if (push) begin
-        skid_data[skid_write_pointer] <= pin_data;
-        skid_write_pointer            <= ~skid_write_pointer;
+        skid_write_pointer <= ~skid_write_pointer;
       end
       if (pop) begin
         skid_read_pointer <= ~skid_read_pointer;
       end
       skid_count <= skid_count_next;
       st_ready   <= ready_next;
+    end
+  end
+
+  // Both entries share one gate, because an array written on two clocks
+  // is read as a memory by the mutation and proof flows.
+  xeng_clock_gate u_skid_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (reset) begin
+      skid_data[0] <= 32'd0;
+      skid_data[1] <= 32'd0;
+    end else begin
+      skid_data[skid_write_pointer] <= pin_data;
     end
   end
 

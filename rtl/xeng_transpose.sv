@@ -8,6 +8,7 @@ module xeng_transpose #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
 
   input  logic [LANES-1:0]   in_valid,
   input  logic [3*LANES-1:0] in_station,
@@ -107,8 +108,17 @@ module xeng_transpose #(
   // A group holds 8 sets x 16 bins of this station, so the count reaches
   // exactly 128 and bit 7 alone marks the group full.
   logic [7:0] group_count [8];
+  logic       count_clk;
 
-  always_ff @(posedge clk) begin
+  xeng_clock_gate u_count_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (write_valid | (|group_clear)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset) begin
       for (int group = 0; group < 8; group++) begin
         group_count[group] <= '0;
@@ -136,6 +146,7 @@ module xeng_transpose #(
 
   logic [63:0] ram_read_data;
   logic        read_pending;
+  logic        read_clk;
 
   xeng_tp_ram u_ram (
     .clk           (clk),
@@ -151,12 +162,24 @@ module xeng_transpose #(
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= read_enable;
-      if (read_pending) begin
-        read_data <= ram_read_data;
-      end
+    end
+  end
+
+  xeng_clock_gate u_read_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      read_data <= '0;
+    end else begin
+      read_data <= ram_read_data;
     end
   end
 

@@ -75,6 +75,7 @@ module xeng_xmac_array (
   logic [1:0] open_bins;
   logic       bin_start_allowed;
   logic       issue;
+  logic       sequence_clk;
 
   assign bin_start_allowed = (open_bins == 2'd0) | ((open_bins == 2'd1) & ~shadow_full);
 
@@ -84,26 +85,40 @@ module xeng_xmac_array (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sequence_bank  <= 1'b0;
-      sequence_bin   <= '0;
-      sequence_group <= '0;
-      slot_count     <= '0;
-      read_enable    <= 1'b0;
-      read_address   <= '0;
+      slot_count  <= '0;
+      read_enable <= 1'b0;
     end else begin
       read_enable <= issue;
       if (issue) begin
-        read_address   <= {sequence_bank, sequence_bin, sequence_group};
-        slot_count     <= 5'd23;
-        sequence_group <= sequence_group + 2'd1;
-        if (sequence_group == 2'd3) begin
-          sequence_bin <= sequence_bin + 4'd1;
-          if (sequence_bin == 4'd15) begin
-            sequence_bank <= ~sequence_bank;
-          end
-        end
+        slot_count <= 5'd23;
       end else if (slot_count != 5'd0) begin
         slot_count <= slot_count - 5'd1;
+      end
+    end
+  end
+
+  xeng_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (reset) begin
+      sequence_bank  <= 1'b0;
+      sequence_bin   <= '0;
+      sequence_group <= '0;
+      read_address   <= '0;
+    end else begin
+      read_address   <= {sequence_bank, sequence_bin, sequence_group};
+      sequence_group <= sequence_group + 2'd1;
+      if (sequence_group == 2'd3) begin
+        sequence_bin <= sequence_bin + 4'd1;
+        if (sequence_bin == 4'd15) begin
+          sequence_bank <= ~sequence_bank;
+        end
       end
     end
   end
@@ -232,11 +247,21 @@ module xeng_xmac_array (
 
   assign shadow_load = bin_complete & ~shadow_full;
 
-  always_ff @(posedge clk) begin
+  logic header_clk;
+
+  xeng_clock_gate u_header_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .enable      (shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (reset) begin
       shadow_bin   <= '0;
       shadow_count <= '0;
-    end else if (shadow_load) begin
+    end else begin
       shadow_bin <= shadow_bin + 4'd1;
       if (shadow_bin == 4'd15) begin
         shadow_count <= shadow_count + 16'd1;

@@ -138,6 +138,7 @@ module tb_ct #(
   ) u_ct (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_ready      (word_ready),
@@ -161,6 +162,7 @@ module tb_ct #(
   ) u_sched (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .active_valid    (active_valid),
     .active_set      (active_set),
     .pending_valid   (pending_valid),

@@ -67,6 +67,7 @@ module tb_tx;
     ) u_transpose (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (1'b0),
       .in_valid     (lane_valid),
       .in_station   (lane_station),
       .in_set       (lane_set),
