@@ -46,3 +46,20 @@ signoff_13,sign-off slack electrical ir goals of pnr_26,69.7,0.0,6.6,0,0,11706,p
 signoff_14,whole sign-off of pnr_26 (clean checkout of 1120f6c; recorded),69.7,0.0,6.6,0,0,11706,signoff_14_full.rst
 signoff_15,whole sign-off of pnr_26 with the release bars (clean checkout of 7582382),69.7,0.0,6.6,0,0,11706,signoff_15_release.rst
 handoff_02,hand-off views of pnr_26 (checkout of signoff_15),69.7,0.0,6.6,0,0,11706,handoff_02.rst
+pnr_27,6_2_final (hold repaired on the global routes only; 3112 hold buffers),59.8,0.0,5.0,0,0,11706,pnr_27_hold_rounds.rst
+pnr_28,6_2_final (port budgets read on the wires; 2286 hold buffers; sign-off +86.8/+4.7),76.6,0.0,5.3,0,0,11641,pnr_27_hold_rounds.rst
+pnr_29,6_2_final (scan chains in location order; trial with RVT free to the repair; 1514 hold buffers),42.4,0.0,5.6,0,0,11635,pnr_29_scan_restitch.rst
+pnr_29,6_2_final (scan chains ordered on the tree; same trial; 662 hold buffers),35.9,0.0,7.4,0,0,11544,pnr_29_scan_restitch.rst
+pnr_30,6_2_final (RVT not read; restitched; 874 hold buffers),98.2,0.0,5.2,0,0,11523,pnr_30_vt_swap.rst
+pnr_30,5_2_detail_route (RVT free to the repair; fill stopped without RVT fillers),57.3,0.0,8.0,,0,,pnr_30_vt_swap.rst
+pnr_31,6_2_final (swap after the tree on placement estimates),32.4,0.0,6.7,0,0,11499,pnr_30_vt_swap.rst
+pnr_32,6_2_final (swap inside the repair on the routes),44.9,0.0,8.0,0,0,11514,pnr_30_vt_swap.rst
+pnr_33,6_2_final (logic swapped before the hold repair on the routes),29.3,0.0,6.2,0,0,11501,pnr_30_vt_swap.rst
+pnr_34,6_2_final (flops swapped at placement; logic as pnr_33),33.9,0.0,6.0,0,0,11521,pnr_30_vt_swap.rst
+pnr_35,6_2_final (clock-gated RTL; logic swapped after the last repair; sign-off +46.8/+2.4; logic power 19.42 mW),40.7,0.0,6.0,0,0,11510,pnr_30_vt_swap.rst
+pnr_36,6_2_final (as pnr_35 without any swap),41.1,0.0,6.2,0,0,11517,pnr_30_vt_swap.rst
+pnr_37,6_2_final (setup aim 45 ps),65.1,0.0,6.4,0,0,11492,pnr_37_setup_aim.rst
+pnr_38,6_2_final (setup aim 45 ps and hold aim 9 ps; sign-off +66.4/+7.9),60.1,0.0,9.4,0,0,11523,pnr_37_setup_aim.rst
+pnr_39,6_2_final (queue gate behind the lane gate; workload stopped on the netlist),77.3,0.0,9.8,0,0,11557,pnr_37_setup_aim.rst
+pnr_40,6_2_final (pnr_38 built again; 1211 hold buffers),60.1,0.0,9.4,0,0,11523,pnr_37_setup_aim.rst
+signoff_16,whole sign-off of pnr_40 (working tree of f9dff75; record not yet renewed),66.4,0.0,7.9,0,0,11523,signoff_16_full.rst

@@ -50,6 +50,17 @@ figure = "ir_drop_pct"
 max    = 1.5
 
 # ----------------------------------------------------------------------------
+# Logic power
+# ----------------------------------------------------------------------------
+
+# The power of the logic alone, on the workload's activity at SS. The SRAMs
+# are left out, since sign-off counts them at their fixed figures.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 20.0
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the limits
 # ----------------------------------------------------------------------------
 
