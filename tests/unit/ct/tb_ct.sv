@@ -260,6 +260,8 @@ module tb_ct #(
   logic        in_block        [LANES];
   int          block_station   [LANES];
   int          block_left      [LANES];
+  logic        desc_pending    [LANES];
+  int          desc_station    [LANES];
 
   logic [1:0]  model_round     [8];
   int          group_blocks    [8];
@@ -613,6 +615,37 @@ module tb_ct #(
   endtask
 
   // -------------------------------------------------------------------------
+  // Lane holds
+  // -------------------------------------------------------------------------
+
+  // A lane holds the station of the sample it shows, and the station of a
+  // released block from the cycle after its release until its first sample.
+  task automatic check_holds();
+    logic [5:0] expected;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_valid[l] & lane_first[l]) begin
+        desc_pending[l] = 1'b0;
+      end
+
+      expected = 6'd0;
+      if (desc_pending[l]) begin
+        expected[desc_station[l]] = 1'b1;
+      end
+      if (lane_valid[l]) begin
+        expected[lane_first[l] ? desc_station[l] : block_station[l]] = 1'b1;
+      end
+      if (lane_holds[6*l +: 6] != expected) begin
+        report($sformatf("lane %0d holds %b, expected %b", l, lane_holds[6*l +: 6], expected));
+      end
+
+      if (release_valid & release_lane[l]) begin
+        desc_pending[l] = 1'b1;
+        desc_station[l] = int'(release_desc[2:0]);
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Transpose group rounds
   // -------------------------------------------------------------------------
 
@@ -723,6 +756,7 @@ module tb_ct #(
       check_writes();
       check_reads();
       check_release();
+      check_holds();
       check_lanes();
       update_groups();
       update_config();
@@ -836,6 +870,8 @@ module tb_ct #(
       in_block[l]       = 1'b0;
       block_station[l]  = 0;
       block_left[l]     = 0;
+      desc_pending[l]   = 1'b0;
+      desc_station[l]   = 0;
       measure_valid[l]  = 0;
       measure_blocks[l] = 0;
       last_first[l]     = -1;
