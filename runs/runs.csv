@@ -62,4 +62,5 @@ pnr_37,6_2_final (setup aim 45 ps),65.1,0.0,6.4,0,0,11492,pnr_37_setup_aim.rst
 pnr_38,6_2_final (setup aim 45 ps and hold aim 9 ps; sign-off +66.4/+7.9),60.1,0.0,9.4,0,0,11523,pnr_37_setup_aim.rst
 pnr_39,6_2_final (queue gate behind the lane gate; workload stopped on the netlist),77.3,0.0,9.8,0,0,11557,pnr_37_setup_aim.rst
 pnr_40,6_2_final (pnr_38 built again; 1211 hold buffers),60.1,0.0,9.4,0,0,11523,pnr_37_setup_aim.rst
-signoff_16,whole sign-off of pnr_40 (working tree of f9dff75; record not yet renewed),66.4,0.0,7.9,0,0,11523,signoff_16_full.rst
+signoff_16,whole sign-off of pnr_40 (working tree of f9dff75; record not yet renewed),66.4,0.0,7.9,0,0,11523,signoff_17_full.rst
+signoff_17,whole sign-off of pnr_40 (clean checkout of 8eda3e8; recorded),66.4,0.0,7.9,0,0,11523,signoff_17_full.rst
