@@ -135,22 +135,22 @@ insertion delay, so that the block's registers are clocked in step with
 the chip's. The port budgets of the block specification (section 8.2)
 count from the mean arrival at the block's registers, so the chip should
 balance its tree to the mean. The table below gives the insertion delay
-of the routed layout of run pnr_26 with its extracted parasitics: the mean
-arrival at the registers as the whole sign-off run signoff_15 reads it,
+of the routed layout of run pnr_40 with its extracted parasitics: the mean
+arrival at the registers as the whole sign-off run signoff_18 reads it,
 and the earliest and latest arrival with the early and late derates as
-``make handoff`` reads them (run handoff_02).
+``make handoff`` reads them (run handoff_03).
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
 ============  ======  ===========  ==============  ============  ===========
-``clk``       SS      285.8        219.6           328.3         11,260
-``clk``       FF      178.0        144.2           207.5         11,260
-``ring_clk``  SS      207.7        136.8           177.2         293
-``ring_clk``  FF      124.8        90.4            118.4         293
+``clk``       SS      312.5        240.7           352.4         11,260
+``clk``       FF      194.4        150.6           218.4         11,260
+``ring_clk``  SS      202.9        130.4           164.5         293
+``ring_clk``  FF      122.1        88.0            112.0         293
 ============  ======  ===========  ==============  ============  ===========
 
 Every port register lies within 30 ps of its clock's mean arrival at SS
-and FF (largest 13.7 ps in run signoff_15, and 14.4 ps by ``make
+and FF (largest 9.9 ps in run signoff_18, and 12.0 ps by ``make
 checks-final``).
 
 3.1 Scan chains and shift
@@ -160,8 +160,10 @@ The block holds eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 6 hold the ``clk`` registers and chain 7 the ``ring_clk``
 registers, so no chain crosses a clock domain and none needs a lock-up
 latch. The kit's scan flop has only an inverted output, so a chain of an
-odd length inverts. The table below gives the chains of run pnr_26 as the
-project's scan shift simulation traced them.
+odd length inverts. Each clock's registers are ordered on the built clock
+tree, so the order follows the clock leaves rather than the rows. The
+table below gives the chains of run pnr_40 as the project's scan shift
+simulation traced them.
 
 =====  ============  ======  ==========
 Chain  Clock         Flops   Output
@@ -216,12 +218,12 @@ block's share.
 =====  ===================  ===================
 Rail   Block design limit   Block measured
 =====  ===================  ===================
-VDD    1.5% (9.45 mV)       1.35% (8.51 mV)
-VSS    1.5% (9.45 mV)       1.01% (6.37 mV)
+VDD    1.5% (9.45 mV)       1.35% (8.48 mV)
+VSS    1.5% (9.45 mV)       1.01% (6.36 mV)
 =====  ===================  ===================
 
-The figures come from the whole sign-off run signoff_15 on run pnr_26, at
-the power of the sign-off workload at SS (71.2 mW). Sign-off counts each
+The figures come from the whole sign-off run signoff_18 on run pnr_40, at
+the power of the sign-off workload at SS (68.2 mW). Sign-off counts each
 SRAM at its Liberty power plus the fixed figure above, 48.7 mW for the
 eight against the 10 mW of the fixed figures alone, so the drop is an upper
 bound, and the SRAM views are typical-only, so the drop at their pins is an
@@ -308,8 +310,8 @@ because the model stores its delay arcs without them and the reader
 applies the same derates. A port path has one clock path, so pessimism
 removal does not enter. What is left is the linear interpolation of the
 output tables between the load points around 4 fF (2.88 and 23.04 fF in
-these models), which stayed below 1 ps in runs handoff_01 and handoff_02
-(0.8 ps at most). Five picoseconds is 1% of
+these models), which stayed below 1 ps in runs handoff_01 to handoff_03
+(0.9 ps at most). Five picoseconds is 1% of
 the shortest inside budget of section 8.2 of the block specification (490
 ps at ``dump_ready``), and it is below the 5.5 to 13.4 ps by which a
 ``BUFx2_ASAP7_75t_L`` on the inputs moves the station and dump arcs, so a

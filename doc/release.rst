@@ -1,13 +1,126 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of xeng
+.. release.rst : releases of xeng
 .. ===========================================================================
 
-==================
-xeng release 1.0
-==================
+================
+xeng releases
+================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 of the X-engine partition is the commit that carries this
+note. Its design, flow and sign-off files are those of commit
+8eda3e8. The layout is run pnr_40, which ``make final`` rebuilds from
+those files byte for byte, and the whole sign-off run signoff_18 judged it
+with the release bars applied::
+
+    SIGNOFF PASS xeng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run was made as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a
+clean checkout of commit 1bb6822 with build/ empty, which also ran
+the project's own checks (9 of 9 passed). Its figures match the record in
+runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
+checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
+release checkout built and checked the views listed in section 2.2 (run
+handoff_03).
+
+Release 1.0 is rebuilt from commit 7582382, and its release note is
+commit 769888a (section 2).
+
+1.2 Changes
+-----------
+
+Release 1.1 takes back the area and power that hold repair and free-running
+clocks cost in release 1.0. The outline, pins, port budgets, testbench and
+function are those of release 1.0.
+
+- Hold repair starts on the global routes, and the port budgets are read
+  again once the wires are estimated or extracted. The layout flow times
+  both corners in one session, and its budgets had counted from a register
+  picked on no wires, 9 ps off the mean, so the station input registers had
+  five or six hold buffers a bit (runs/pnr_27_hold_rounds.rst).
+- The scan chains are ordered again on the built clock tree, so that a hop
+  stays inside a clock leaf or goes to a leaf that its hold allows. Chain
+  count, lengths, ports and pin order are unchanged
+  (runs/pnr_29_scan_restitch.rst).
+- 28 clock gates cover 1,857 flops whose load enable is high on 0.3% to 40%
+  of the workload's cycles. The netlist is proven equivalent to the RTL of
+  release 1.0 (runs/pnr_40_release_1_1.rst).
+- Cells with setup to spare move up one threshold, flops at placement and
+  logic on the global routes (runs/pnr_30_vt_swap.rst).
+- The repair aims at 45 ps of setup and 9 ps of hold, from the gaps that
+  sign-off read against the flow (runs/pnr_37_setup_aim.rst).
+- ``make checks-final`` counts the hold buffers by the pins they feed and
+  fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
+  logic power to 20.0 mW as a goal.
+
+1.3 Release 1.0 against release 1.1
+-----------------------------------
+
+The table below compares the two releases, from their release runs
+(signoff_15 and signoff_18) and ``make checks-final``.
+
+==================================  ===============  ===============
+Figure                              Release 1.0      Release 1.1
+==================================  ===============  ===============
+layout run                          pnr_26           pnr_40
+setup, func SS (ps)                 +69.7            +66.4
+hold, FF (ps)                       +6.6             +7.9
+hold buffers                        3,317            1,211
+on scan-in pins                     1,618            32
+logic power at SS (mW)              22.43            19.50
+sequential, combinational (mW)      12.28, 6.46      10.64, 5.68
+clock network (mW)                  3.69             3.18
+leakage, logic cells (mW)           0.78             0.51
+power with the SRAMs (mW)           71.17            68.23
+flops behind a clock gate           76.0%            92.1%
+standard cells (synthesis)          45,475           45,179
+cell area (um2)                     8,523            8,341
+SLVT share                          3.6%             1.8%
+IR drop VDD, VSS                    1.35%, 1.01%     1.35%, 1.01%
+port registers from the mean (ps)   13.7             9.9
+SRAM clock lead at SS (ps)          19.5 to 36.6     3.3 to 41.6
+mutants, all and control            27/30, 15/20     27/30, 15/20
+coverage, lines and branches        99.8%, 99.5%     99.8%, 99.5%
+router violations, DRC beyond stock 0, 0             0, 0
+==================================  ===============  ===============
+
+Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
+drop at their pins) are estimates, since the views are typical-only.
+
+1.4 Open items
+--------------
+
+Nothing is open in signoff/pending. The items below were seen and left as
+they are:
+
+- About three hold buffers still feed each station input register. The
+  locked 0 ps minimum input delay, the register's hold time, the
+  uncertainty and its clock 21.5 ps after the mean leave about 19 ps to
+  cover, and an earlier clock there would move the buffers onto the
+  registers beside them or onto the corner-turn SRAM's write inputs.
+- At FF the clock pins of register files 0 and 3 lag their unit's
+  registers by up to 4.6 ps. The specification's window is judged at SS,
+  where every SRAM clock pin leads.
+- A clock gate on each lane's descriptor queue, fed from the lane's gated
+  clock, passed its RTL bench and proof but stopped the workload on the
+  routed netlist, and was taken out. The FFT delay lines, which hold most of
+  the lanes' 12.1 mW, stay behind their lane's gate.
+- Sign-off counts each SRAM at its Liberty power plus the specification's
+  fixed figure, so the IR figure is an upper bound.
+- The models carry the reset pins as plain setup arcs, and the shift mode
+  has no model.
+- Eight surviving mutants are listed with their reasons in the README.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
 note. Its design, flow and sign-off files are those of commit 7582382. The
@@ -24,8 +137,8 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-2 Views
-=======
+2.2 Views
+---------
 
 ``make handoff`` on the same checkout built the views below from that
 layout and checked them (run handoff_02). The integration notes say how
@@ -67,8 +180,8 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-3 Open items
-============
+2.3 Open items
+--------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
 they are:

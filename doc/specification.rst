@@ -653,7 +653,8 @@ synchronizer. The ring node and the configuration are estimated together at
 counts the scheduler alone. The transpose channels are the closest to the
 limit. The plan's 2,500 hold buffers come to about 52 um2 in each channel
 (711 buffers of 0.073 um2), which would take a channel from 50% to 68%. The
-early SRAM clock of section 7.4 is there to keep that count down.
+early SRAM clock of section 7.4 is there to keep that count down, and the
+layout of release 1.1 (run pnr_40) holds 1,211 hold buffers in all.
 
 6.4 Sliced registers
 --------------------
@@ -766,8 +767,8 @@ every 5.4 um halves the current in each strap and doubles the feed points,
 and the drop falls to 8.5 mV and 6.4 mV. The straps take 30% of the M7
 tracks. The rails beside a macro are fed from one side only, because the
 core straps stop short of its halo, so no cell that switches every cycle
-stands there (section 7.4). The final layout, run pnr_26, drops 8.51 mV
-(1.35%) on ``VDD`` and 6.37 mV (1.01%) on ``VSS`` in run signoff_15. That
+stands there (section 7.4). The final layout, run pnr_40, drops 8.48 mV
+(1.35%) on ``VDD`` and 6.36 mV (1.01%) on ``VSS`` in run signoff_18. That
 run counts each SRAM at its Liberty power plus the fixed figure above
 (48.7 mW for the eight against 10 mW), so the figure is an upper bound.
 
@@ -790,10 +791,10 @@ arrival at every corner. These are the station pin registers and ready
 flops, the dump output flops, the first and last registers of the scan
 chains, and every register that ``dump_ready`` enables. The slew at every
 clock pin is at most 60 ps at the typical corner. On the layout of run
-pnr_26 the mean arrival at the registers is 285.8 ps at SS and 178.0 ps at
-FF, the skew that sign-off reads 48.0 ps, the port registers lie within
-13.7 ps of the mean, and the worst clock-pin slew at TT is 38.1 ps (whole
-sign-off run signoff_15).
+pnr_40 the mean arrival at the registers is 312.5 ps at SS and 194.4 ps at
+FF, the skew that sign-off reads 45.7 ps, the port registers lie within
+9.9 ps of the mean, and the worst clock-pin slew at TT is 35.8 ps (whole
+sign-off run signoff_18).
 
 7.2 Ring clock tree
 -------------------
@@ -909,10 +910,11 @@ hold buffers, two or three an input at zero skew, is the ceiling that the
 channels are sized for (section 6.3). Each SRAM clock pin has a buffer of
 its own beside it, fed from the tree net whose arrival puts the pin inside
 the window with 10 ps to spare at both ends, and stands on a ``VDD`` M5
-strap so that its rail is fed from both sides. On run pnr_26 the pins lead
-by 19.5 to 36.6 ps at SS on extracted wires, and hold repair left 3,317
-buffers, 222 of them at SRAM inputs. The total is above the 2,500 of the
-plan, and the channels still route with no violation.
+strap so that its rail is fed from both sides. On run pnr_40 the pins lead
+by 3.3 to 41.6 ps at SS on extracted wires, and at FF the pins of register
+files 0 and 3 lag their unit's registers by up to 4.6 ps. Hold repair
+left 1,211 buffers, 256 of them in chains that end at SRAM inputs, within
+the 2,500 of the plan.
 
 7.5 Clock routing
 -----------------
@@ -928,17 +930,21 @@ neighbouring signals.
 In the shift mode both clocks run at 100 MHz from their own pins through
 the same trees, and ``scan_en`` opens every clock gate and selects the chain
 input of every scan flop. Section 2.3 assigns chains 0 to 6 to ``clk`` and
-chain 7 to ``ring_clk``. The chains are stitched by location after the
-first global placement. The core registers are taken in bands across the
-core, west to east and back, and cut into seven chains whose lengths differ
-by at most one. Chain 7 holds every ring register.
+chain 7 to ``ring_clk``. The chains are first stitched by location after
+the first global placement, in bands across the core, west to east and
+back. Once the clock tree is built, each clock's registers are ordered
+again on it. The registers of one clock leaf follow each other, and the
+next leaf is chosen by its distance and by how far its clock arrives after
+the current one beyond what a hop can carry without a hold buffer. The
+core registers are then cut into seven chains whose lengths differ by at
+most one. Chain 7 holds every ring register.
 
 No chain mixes the two clocks, so the chains need no lock-up latches. No
 chain ends on the first stage of a synchronizer, so no ``scan_out`` pin is
 driven by a flop that can go metastable. The kit's scan flop has only an
 inverted output, so each flop passes its value to the next one inverted.
 Chains 0 to 6 hold 1,607 or 1,608 flops and chain 7 holds 293 (run
-pnr_26).
+pnr_40), and 32 hold buffers end on scan inputs.
 
 7.7 Scan-enable tree
 --------------------
@@ -1081,8 +1087,8 @@ every port on ``ring_clk``               shift    4.0 ns     5.8 ns     pin to o
 With every port register within 30 ps of the mean (section 7.1), a station
 or dump input keeps at least 490 ps and an output at least 540 ps. The
 tightest is ``dump_ready``, whose 490 ps must cover the buffer tree to 70
-load enables. Sign-off passes every port budget on run pnr_26 (run
-signoff_15), and the hand-off check reads the port slacks of every group at
+load enables. Sign-off passes every port budget on run pnr_40 (run
+signoff_18), and the hand-off check reads the port slacks of every group at
 SS and FF.
 
 8.3 Variation, uncertainty and exceptions
@@ -1095,7 +1101,13 @@ typical characterization for every corner, so their arcs are derated by
 10% (0.90 and 1.10), and every figure that rests on an SRAM arc is an
 estimate. The clock uncertainties are those of section 2.1 in both modes.
 Synthesis maps to LVT and SLVT cells, with SLVT at most 35% of the cells
-after routing.
+after routing. The layout then moves a cell up one threshold (SLVT to
+LVT, LVT to RVT) where every path through it has more than 150 ps of setup
+slack at SS, and takes the move back where the slack falls under 90 ps:
+flops at placement, ahead of the clock tree, and logic on the global
+routes. Clock-tree cells, clock gates and the scan-enable tree keep their
+threshold. RVT XOR2, XNOR2 and HAxp5 are never used, because their FF
+views carry an arc that their SS views lack.
 
 The timing exceptions are few, and each has its reason written beside it
 in the constraints:

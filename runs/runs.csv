@@ -64,3 +64,5 @@ pnr_39,6_2_final (queue gate behind the lane gate; workload stopped on the netli
 pnr_40,6_2_final (pnr_38 built again; 1211 hold buffers),60.1,0.0,9.4,0,0,11523,pnr_37_setup_aim.rst
 signoff_16,whole sign-off of pnr_40 (working tree of f9dff75; record not yet renewed),66.4,0.0,7.9,0,0,11523,signoff_17_full.rst
 signoff_17,whole sign-off of pnr_40 (clean checkout of 8eda3e8; recorded),66.4,0.0,7.9,0,0,11523,signoff_17_full.rst
+signoff_18,whole sign-off of pnr_40 with the release bars (clean checkout of 1bb6822),66.4,0.0,7.9,0,0,11523,signoff_18_release.rst
+handoff_03,hand-off views of pnr_40 (checkout of signoff_18),66.4,0.0,7.9,0,0,11523,handoff_03.rst

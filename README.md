@@ -9,70 +9,91 @@ spectra per station, and seven cross-multiply lanes accumulate all 21
 station pairs per bin. Configuration arrives on a register ring with its own
 clock. The block is hardened flat on ASAP7 at 1.0 GHz.
 
-![Routed xeng, run pnr_26](doc/xeng_routed.png)
+![Routed xeng, run pnr_40](doc/xeng_routed.png)
 
-The picture is the routed block of run pnr_26 with its signal wiring over
-the macros (supply grid, fill and cells left out), drawn by `make
-routed_picture` (flow/picture.tcl) and copied to doc/.
+The picture is the routed block of run pnr_40 (release 1.1) with its
+signal wiring over the macros (supply grid, fill and cells left out), drawn
+by `make routed_picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run signoff_15 ends SIGNOFF PASS
-with the release bars applied, and the project's own checks pass 8 of 8.
-It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"` on a clean checkout
-of commit 7582382 with build/ empty, so the layout (run pnr_26) was rebuilt
-from committed files only, and its figures match the record of run
-signoff_14 (runs/signoff_15_release.rst). Release 1.0 is declared in
-doc/release.rst; `make handoff` on the same checkout built and checked the
-views (runs/handoff_02.rst). Slack
-on paths that touch an SRAM, and the drop at the SRAM pins, rest on the
-kit's typical-only SRAM views and are estimates. The table gives each
-target of the specification against the measured figure.
+The block is signed off as release 1.1: the whole sign-off run signoff_18
+ends SIGNOFF PASS with the release bars applied, and the project's own
+checks pass 9 of 9. It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"`
+on a clean checkout of commit 1bb6822 with build/ empty, so the
+layout (run pnr_40) was rebuilt from committed files only, and its figures
+match the record of run signoff_17 (runs/signoff_17_full.rst). Release 1.1 and its
+changes against release 1.0 are in doc/release.rst; `make handoff` on the
+same checkout built and checked the views (runs/handoff_03.rst). Slack on
+paths that touch an SRAM, the drop at the SRAM pins and the SRAM power
+rest on the kit's typical-only SRAM views and are estimates. The table
+gives each target of the specification against the measured figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation | +69.7 ps (estimate at SRAM paths) | signoff_15 slack |
-| Hold at FF (and SS, TT) | no violation | +6.6 ps at FF, +19.6 ps at SS | signoff_15 slack |
-| Ring clock 125 MHz | no violation | met | signoff_15 slack |
-| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port skew 13.7 ps | signoff_15 sdc, clocks |
-| Standard cells | about 47,000 (estimate) | 45,475 at LANES = 2 | signoff_15 size |
-| SLVT share | at most 35% | 3.6% | `make checks-final` |
-| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.51 mV (1.35%) VDD, 6.37 mV (1.01%) VSS at the chip's M8 crossings | signoff_15 ir, goals |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation; 60 ps kept | +66.4 ps (estimate at SRAM paths) | signoff_18 slack |
+| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept | +7.9 ps at FF, +19.4 ps at SS | signoff_18 slack |
+| Ring clock 125 MHz | no violation | met | signoff_18 slack |
+| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port registers within 9.9 ps of the mean | signoff_18 sdc, clocks |
+| Standard cells | about 47,000 (estimate) | 45,179 at LANES = 2 | signoff_18 size |
+| SLVT share | at most 35% | 1.8% | `make checks-final` |
+| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.48 mV (1.35%) VDD, 6.36 mV (1.01%) VSS at the chip's M8 crossings | signoff_18 ir, goals |
+| Logic power on the workload at SS | at most 20.0 mW (goal) | 19.50 mW (68.23 mW with the SRAMs' fixed figures) | signoff_18 power, goals |
+| Hold buffers | at most 2,500, 400 on scan-in pins | 1,211, 32 on scan-in pins | `make checks-final` |
 | Sliced registers within 1.5 um of their sites | routed database | 4,096 of 4,096 on their sites | `make checks-final` |
-| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_15 bench, goals |
-| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_15 bench, gatesim |
-| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_15 bench, gatesim |
-| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_15 electrical |
-| SRAM clock pins early by 0 to 50 ps | specification section 7.4 | 19.5 to 36.6 ps at SS (extracted) | `make checks-final` |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_15 drc, lvs |
-| Outline | 178.308 x 112.320 um die | 20,028 um2 | signoff_15 goals |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_15 coverage |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | signoff_15 mutants |
-| Hand-off views against the layout | 5 ps | 0.8 ps at most; ports, LEF size equal | `make handoff` (runs/handoff_02.rst) |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_18 bench, goals |
+| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_18 bench, gatesim |
+| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_18 bench, gatesim |
+| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_18 electrical |
+| SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 3.3 to 41.6 ps at SS (extracted) | `make checks-final` |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_18 drc, lvs |
+| Outline | 178.308 x 112.320 um die | 20,028 um2 | signoff_18 goals |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_18 coverage |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | signoff_18 mutants |
+| Hand-off views against the layout | 5 ps | 0.9 ps at most; ports, LEF size equal | `make handoff` (runs/handoff_03.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification with its review table (DR-1 to DR-15, R2-1 to
 R2-6), the bit-exact reference model, the RTL with the ring framing fix of
-DR-14, the self-checking testbench and unit tests, constraints for both
-modes, synthesis with proven equivalence, the layout to GDS with the
-scan-enable tree, the SRAM clock feed and the M7 grid sized for the chip's
-feed points, the hand-off views with their checks (`make handoff`), and the
-release note (doc/release.rst).
+DR-14 and the clock gates of release 1.1, the self-checking testbench and
+unit tests, constraints for both modes, synthesis with proven equivalence,
+the layout to GDS with the scan-enable tree, scan chains ordered on the
+built clock tree, the threshold swap, the SRAM clock feed and the M7 grid
+sized for the chip's feed points, the hand-off views with their checks
+(`make handoff`), and the release note (doc/release.rst) for releases 1.0
+and 1.1. Nothing is open in signoff/pending.
 
 Seen and left alone:
 
-- The hold buffers (3,317, 222 at SRAM inputs) exceed the 2,500 that the
-  macro channels were sized for; the layout still routes with no violation.
+- About three hold buffers still feed each station input register (606
+  in all): the locked 0 ps minimum input delay, the register's hold time,
+  the uncertainty and its clock 21.5 ps after the mean leave about 19 ps to
+  cover. Moving those registers' clock earlier would move the need onto
+  the registers beside them or onto the corner-turn SRAM's write inputs
+  (runs/pnr_40_release_1_1.rst).
+- At FF the clock pins of register files 0 and 3 lag their unit's
+  registers by up to 4.6 ps; the specification's window is judged at SS,
+  where every SRAM clock pin leads.
+- The rechannelizer lanes keep 12.1 mW of the 19.5 mW, most of it in FFT
+  delay lines that shift on every cycle of a block. A gate on each lane's
+  descriptor queue passed its RTL bench and proof but stopped the workload
+  on the routed netlist, and was taken out (runs/pnr_37_setup_aim.rst).
 - Sign-off counts each SRAM at its Liberty power plus the specification's
   fixed figure (48.7 mW for the eight against 10 mW), so the IR figure is an
   upper bound.
-- Surviving mutants 6, 21, 24, 91, 92, 97, 101 and 109 are argued
+- Sign-off's mutation run leaves survivors 6, 21, 25, 91, 92, 97, 101 and
+  108, and the testbench is locked for release 1.1. Seven are argued
   unobservable or free under the specification: 6 (read arbitration order
-  free, timing only), 109 (a station's next block may go to the other lane
-  up to four cycles early, data exact), 21 (idle reads), 24 (increment held
-  between blocks), 91, 92 and 101 (reset values overwritten before use),
-  97 (a refuse bit left set after the request falls is never sampled).
+  free, timing only), 21 (idle reads), 25 (a bit of the phase rotator's
+  block increment forced while no sample is valid, reloaded by the next
+  block's first sample, since a block's samples come without gaps), 91, 92
+  and 101 (reset values overwritten before use), 97 (a refuse bit left set
+  after the request falls is never sampled). Survivor 108 is not: it drops
+  a station from the reader's lane holds for the last four samples of a
+  block. The corner-turn unit test now checks the holds on every cycle and
+  fails on it; the top-level bench cannot see it, because a block released
+  to another lane in that window starts at least four cycles later.
 - RTL assertions fire before reset from a random or X start (for example
   `pair_in_range` in the cross-multiply lane at 1 ns); sign-off's RTL runs
   start from zero, netlists carry no assertions, and the four-state check
