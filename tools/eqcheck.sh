@@ -74,9 +74,11 @@ PYTHON
 # Job
 # ---------------------------------------------------------------------------
 
+# The placed netlist holds RVT flops from the threshold swap at placement,
+# so the cells of all three flavours are read.
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
-for vt in LVT SLVT; do
+for vt in LVT RVT SLVT; do
   for group in SEQ INVBUF SIMPLE AO OA; do
     libs+=("'$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)'")
   done
