@@ -197,3 +197,75 @@ plusarg (``+test=NAME``), and unit tests by their folder under
      - The specification (section 3.2) states that a cut frame carries no
        valid done or refuse bit.
      - ``tests/unit/ring`` frame cut after its command byte
+
+2 Review of the clip-flag ECO
+=============================
+
+The plan for the clip flags of release 1.2 (microarchitecture section 5,
+specification sections 4.8 and 4.9) was reviewed before the RTL patch was
+written, by reading the plan, the release 1.1 RTL and the rules that the
+plan relies on, with counts by hand and one timing query on the routed
+release 1.1 database. Table 2 gives the findings. The clear of a bank's
+flags at the load of bin 0 was worked cycle by cycle with the dump port
+stalled, lanes waiting for a group, two lanes setting flags in one cycle
+and mixed widths, and found exact. The saturation decode, the bank bit
+through set and count wrap, the resets and the clock gates were found
+sound.
+
+.. list-table:: Review findings on the clip-flag ECO
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - Each new flop joins the chain of its nearest chain flop, so the
+       flops of the lanes and of the flags land on one or two chains. One
+       chain grows to about 1,622 flops, and a chip that shifts for the
+       1,608 cycles of the integration notes leaves 14 of them unloaded.
+       The specification's rule that chain lengths differ by at most one
+       no longer holds.
+     - moderate
+     - The ECO gives each chain a quota that keeps the lengths within one
+       of each other and places each new flop on the nearest chain that
+       still has room. A chain that gains an odd number of flops changes
+       its output polarity, and the integration notes give the new lengths
+       and polarities.
+     - the ECO's chain check (every chain walked, each length the start
+       length plus its quota), the scan shift simulation of
+       ``make checks-final`` on the ECO layout
+   * - R3-2
+     - The bank select is a round trip on one path, from the integration
+       count in the east of the array to the flags and on to the header
+       register in the packer, about 260 um of wire. The flag gate's enable
+       arrives from the shadow load 130 um away. Both fit the cycle, but
+       the plan left no room for the repeaters that such nets can need.
+     - minor
+     - The RTL is kept as planned, since both paths fit the cycle. The ECO
+       repairs slew and hold on the new nets, and its repair buffers are
+       counted in the planned cells (section 5.5).
+     - the ECO's report of the paths into the new registers and the
+       spliced flops, sign-off slack and electrical checks of
+       ``signoff/xeng_eco1.toml``
+   * - R3-3
+     - The specification said the flags never depend on an earlier
+       integration. They do, through the start phase that the station's
+       phase register carries: a change of integration 0's increment alone
+       moves integration 1's tone by 45 degrees, and a bin that clipped no
+       longer does.
+     - minor
+     - Section 4.9 now says that the flags depend on the values that the
+       lanes requantize, start phase included.
+     - the model, which carries the phase as the RTL does, and every bench
+       run against it
+   * - R3-4
+     - A lane's set and the clear of one flag at the load of bin 0 are two
+       requests on one resource, and the interface table had no row for
+       them. Nothing checked that they never meet.
+     - minor
+     - The row is in the interface description, and the flag unit asserts
+       ``no_set_at_clear`` in every bench run.
+     - every bench run on the ECO RTL

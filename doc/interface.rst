@@ -148,6 +148,13 @@ address or resource, or states that their order is free.
      - The core discards the set and counts it in DISCARDED, or it had
        already committed it before the ring reset pin fell. A set is never
        committed twice or in part.
+   * - A lane's clip flag set and the clear of that flag at the load of
+       bin 0 (release 1.2)
+     - Cannot happen. No byte of the integration being dumped can still
+       arrive, and no block of the next integration of that bank has been
+       released yet. If it did, the set would win and the byte would count
+       in the next integration of that bank, and the bench's assertion
+       ``no_set_at_clear`` fails.
    * - A core reset during an apply transfer
      - The set is lost. The ring ends the transfer and re-sends the set when
        it sees the core reset end.

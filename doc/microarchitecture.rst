@@ -215,3 +215,112 @@ The slicing script finds its registers by these names, which the RTL keeps:
   M entries) and the stage output ``out_re`` and ``out_im``;
 - ``xeng_xmac_lane``: the operands ``operand_a`` and ``operand_b`` and the
   accumulators ``acc_i`` and ``acc_q`` (arrays of three pairs).
+
+5 Clip flags (release 1.2)
+==========================
+
+Release 1.2 adds the clip flags of specification section 4.9 to the dump
+header as a functional ECO on the routed database of release 1.1. The RTL
+of release 1.1 stays as released, and the change is a patch that the build
+applies to a copy (``eco/``).
+
+5.1 Logic
+---------
+
+Each requantizer registers a saturation bit beside its two output nibbles.
+The bit is set when the rounded level of the I or the Q part lies outside
+-7 to +7, so it travels with the byte and reaches the lane output in the
+cycle of ``out_valid``. The lane gains one output.
+
+=====================  ===  ====  ==================================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ==================================================
+``out_clip``           out  1     the byte of ``out_byte`` was saturated; read only
+                                  with ``out_valid``
+=====================  ===  ====  ==================================================
+
+A new unit, ``xeng_clip_flags``, holds six flags for each transpose bank.
+A lane output with ``out_valid`` and ``out_clip`` sets the flag of its
+station in bank ``out_set[5]``. The load of bin 0 into the dump shadow
+(``shadow_load`` with ``shadow_bin`` at 0) clears the flags of bank
+``shadow_count[0]``, which is the bank of the integration being dumped, and
+in the same cycle the packer loads those flags into a header register,
+``header_clip``, which beat 10 of all 16 bins then carries.
+
+=====================  ===  ====  ==================================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ==================================================
+``in_valid``           in   LANES lane outputs
+``in_clip``            in   LANES
+``in_station``         in   3 LANES
+``in_bank``            in   LANES ``out_set[5]`` of each lane
+``shadow_load``        in   1     from the array
+``shadow_bin``         in   4
+``shadow_bank``        in   1     ``shadow_count[0]``
+``clip``               out  6     flags of bank ``shadow_bank``
+=====================  ===  ====  ==================================================
+
+5.2 Alignment at the bank switch
+--------------------------------
+
+The flags of a bank are cleared exactly when no byte of the integration
+that it holds can still arrive and no byte of the next integration in that
+bank has yet left a lane. The argument runs as follows.
+
+- Every byte of integration i is written before the array reads group 3 of
+  bin 0 of bank i mod 2, because the array reads a group only when all six
+  stations have filled it (specification section 4.6). The lane output sets
+  its flag one cycle before the transpose write register and two cycles
+  before the group counter, and bin 0 reaches the shadow about 29 cycles later
+  at the earliest (two cycles of read, 24 of operand bus and three of
+  accumulation).
+- A block of integration i + 2 is released only when its group accepts the
+  next round, which happens when the array has read bin 15 of the group
+  (section 4.3). That read comes after bin 0 of integration i has been
+  loaded into the shadow, because a bin may start with one bin still open
+  only while the shadow is empty, so bin 2 cannot start before bin 0 is
+  loaded.
+- The flags of the other bank are set by integration i + 1 at any time and
+  are never cleared by this load.
+
+A set and a clear of one flag in one cycle would therefore mean a broken
+schedule. The logic lets the set win, so such a byte would be counted in
+the next integration of that bank, and the assertion ``no_set_at_clear``
+of the flag unit fails in simulation.
+
+5.3 Resets, scan and clock gating
+---------------------------------
+
+The core reset clears the saturation bits, the flags and ``header_clip``.
+The ring reset does not reach them. Every new register is a scan flop on
+one of chains 0 to 6. Each chain takes a share of the new flops that keeps
+the chain lengths within one of each other, and each new flop joins the
+nearest chain that still has room, ahead of that chain's nearest flop.
+Every new register is clocked like its neighbours: the saturation
+bits on the lane's gated clock, ``header_clip`` on the packer's shadow
+clock (whose enable is ``shadow_load``), and the twelve flags behind a
+clock gate of their own, enabled by any lane output with ``out_clip`` or by
+the clear, and held open by the reset like every gate of the block.
+
+5.4 Timing
+----------
+
+Every new path starts and ends at a register within one ``clk`` cycle, and
+none has an exception. The saturation bit is decoded from the requantizer's
+level registers in parallel with the saturation of the nibbles. The set
+path runs from the lane output registers, through a station decode and an
+OR of the lanes, into the flags. The longest new wire runs from the flags,
+which stand beside the lanes, to ``header_clip`` in the dump region, about
+150 um, with a whole cycle for it. ``header_clip`` reaches the dump output
+flops through the beat 10 select, next to the existing header bits.
+
+5.5 Planned cells
+-----------------
+
+The patch adds 20 flops (two saturation bits, twelve flags and six header
+bits) and one clock gate. Synthesis of the patched RTL gives 110 logic
+cells in the cones of these registers. The splice of the six dump output
+flops of the clip field takes 16 more: an OR in front of each flop's old
+input with a NOR of its header bit, and the beat 10 select shared by all
+six. Slew and hold repair on the new nets is planned at 20 buffers, so 170
+cells are planned in all. The ECO moves no cell of release 1.1.

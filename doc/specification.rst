@@ -511,15 +511,35 @@ before the next bin only while the shadow is still full.
 A bin is dumped as 11 beats on ``dump_data``. Beat m (0 to 9) carries pair
 2m in bits 31:0 and pair 2m + 1 in bits 63:32. Beat 10 carries pair 20 in
 bits 31:0 and the header in bits 63:32. Each product is ``{Q[15:0],
-I[15:0]}``. The header is ``{count[15:0], 12'b0, bin[3:0]}``, where count is
-the integration number i modulo 2^16, zero for the first integration after
-the core reset.
+I[15:0]}``. The header is ``{count[15:0], 6'b0, clip[5:0], bin[3:0]}``, where
+count is the integration number i modulo 2^16, zero for the first
+integration after the core reset, and clip holds the clip flags of
+integration i (section 4.9). In release 1.1 the header is ``{count[15:0],
+12'b0, bin[3:0]}``, which the release 1.1 build still gives.
 
 A beat is transferred in a cycle where ``dump_valid`` and ``dump_ready`` are
 both high. The output flops load the next beat when ``dump_ready`` is high
 or ``dump_valid`` is low, with ``dump_ready`` taken straight from the pin.
 ``dump_data`` is zero whenever ``dump_valid`` is low. Bins follow in order 0
 to 15 and integrations in order.
+
+4.9 Clip flags
+--------------
+
+The clip flags let the software that sets the station gains see where a
+requantizer saturates. Bit s of clip is set in every bin of integration i
+when the requantizer saturated the I or the Q part of any kept bin of
+station s among the 32 spectra of integration i (sets 32i to 32i + 31),
+that is, when ``rha(v * g, 8)`` of section 4.4 lay outside -7 to +7. The
+flags of an integration therefore depend only on the values that the lanes
+requantize for its 32 sets, never on ``LANES`` or on the timing of either
+port. Those values include the start phase of each block, which the
+station's phase register carries over from every earlier block since the
+core reset (section 4.3), so a change of an earlier set's phase increment
+can change them. Every bin of one integration carries the same flags.
+
+The core reset clears the flags, so the first integration after it carries
+only its own. A ring reset alone does not change them.
 
 5 Throughput
 ============
