@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/xeng.toml
 include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
+include flow/eco1.mk
 include flow/handoff.mk
 
 PLACED_DEF     := $(PNR_DIR)/3_4_detail_place.def
@@ -24,13 +25,14 @@ help:
 	@echo "make synth     synthesis; make place: layout to detailed placement"
 	@echo "make final     layout to routed DEF and GDS"
 	@echo "make handoff   hand-off views of the routed layout and their checks"
-	@echo "make signoff   the whole sign-off and the project checks (outside CI)"
+	@echo "make eco1      the clip-flag ECO of release 1.2 on the release 1.1 layout"
+	@echo "make signoff   the whole sign-off and the project checks of both layouts (outside CI)"
 
 # ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff unit place layout_check eqcheck-placed ci-early
+ci: ci-signoff unit place layout_check eqcheck-placed ci-early eco1-ci
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -57,10 +59,13 @@ cases:
 
 SIGNOFF_ARGS ?= -j 8
 
-# Both halves run even when the first fails, so that every miss is seen.
-
-signoff: final
+# Release 1.1 and its ECO are judged in turn, each by the command and by
+# the project checks. Every part runs even when one before it fails, so
+# that every miss is seen.
+signoff: final eco1-final eco1-source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks-final || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status

@@ -10,13 +10,13 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_SYN      := $(ECO_DIR)/syn
 ECO_PNR      := $(ECO_DIR)/pnr
 ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED   := rtl tb model tests design.json
+ECO_COPIED   := rtl tb model tests tools design.json
 ECO_DESIGN   := $(ECO_DIR)/design.json
 ECO_CONFIG   := signoff/xeng_eco1.toml
 ECO_START    := $(PNR_DIR)/6_2_final.odb
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null))
 
-.PHONY: eco1 eco1-source eco1-final eco1-checks eco1-ci
+.PHONY: eco1 eco1-source eco1-final eco1-checks eco1-ci eco1-unit
 
 eco1: eco1-final
 
@@ -66,15 +66,16 @@ ECO_ENV = TMPDIR=/tmp LAYOUT_THREADS=$(LAYOUT_THREADS) PNR_BUILD=$(ECO_PNR) PNR_
           ECO_START=$(ECO_START) ECO_START_CHAINS=$(PNR_DIR)/reports/4_1_scan_chains.rpt \
           ECO_PATCH=$(ECO_DIR)/eco1_cells.tsv
 
-$(ECO_PNR)/eco1_final.odb: flow/eco1.tcl $(ECO_DIR)/eco1_cells.tsv $(ECO_START) $(PNR_COMMON)
+$(ECO_PNR)/6_2_final.odb: flow/eco1.tcl $(ECO_DIR)/eco1_cells.tsv $(ECO_START) $(PNR_COMMON)
 	@mkdir -p $(ECO_PNR)/logs
 	$(ECO_ENV) $(PNR_RUN) flow/eco1.tcl > $(ECO_PNR)/logs/eco1.log 2>&1 || \
 	  { tail -n 40 $(ECO_PNR)/logs/eco1.log; exit 1; }
 	@grep -E '^(patch|cells added|scan:|router violations|timing at eco1_final|flag gate clocked)' $(ECO_PNR)/logs/eco1.log
+	cp $(PNR_DIR)/slicing_sites.tsv $(PNR_DIR)/xeng_pins.tcl $(ECO_PNR)/
 
-$(ECO_PNR)/final.def: $(ECO_PNR)/eco1_final.odb
+$(ECO_PNR)/final.def: $(ECO_PNR)/6_2_final.odb
 
-$(ECO_PNR)/final.gds: flow/gds_merge.py $(ECO_PNR)/eco1_final.odb
+$(ECO_PNR)/final.gds: flow/gds_merge.py $(ECO_PNR)/6_2_final.odb
 	klayout -zz -r flow/gds_merge.py -rd top=xeng -rd platform=$(PLATFORM_DIR) \
 	  -rd def_file=$(ECO_PNR)/final.def -rd gds_file=$@ \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" \
@@ -89,11 +90,17 @@ $(ECO_PNR)/final.gds: flow/gds_merge.py $(ECO_PNR)/eco1_final.odb
 eco1-checks: $(ECO_PNR)/final.def $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
 	  CHECK_DIR=$(ECO_DIR)/checks PNR_DIR=$(ECO_PNR) \
-	  CHECK_DEF=$(ECO_PNR)/final.def CHECK_NETLIST=$(ECO_PNR)/eco1_final.v \
-	  CHECK_CHAINS=$(ECO_PNR)/reports/eco1_scan_chains.rpt CHECK_SITES=$(PNR_DIR)/slicing_sites.tsv \
+	  CHECK_DEF=$(ECO_PNR)/final.def CHECK_NETLIST=$(ECO_PNR)/6_2_final.v \
+	  CHECK_CHAINS=$(ECO_PNR)/reports/eco1_scan_chains.rpt CHECK_SITES=$(ECO_PNR)/slicing_sites.tsv \
 	  CHECK_START_DEF=$(PNR_DIR)/2_1_floorplan.def RTL_FILES="$(ECO_RTL)"
 
 # CI judges the ECO configuration's lock, design and bench on the patched
-# copy, which needs no layout.
-eco1-ci: $(ECO_DESIGN)
+# copy, which needs no layout, and runs the copy's unit tests.
+eco1-ci: $(ECO_DESIGN) eco1-unit
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
+
+eco1-unit: $(ECO_DIR)/source.stamp
+	@for unit in $(UNIT_TESTS); do \
+	  echo "unit test of the patched copy: $$unit"; \
+	  $(ECO_SRC)/tests/unit/$$unit/run.sh || exit 1; \
+	done

@@ -489,9 +489,11 @@ proc splice_cell {master_name inputs} {
 }
 
 # QN of a register is its complement, so parity 0 of a QN net reads ~Q.
+# The core reset is the complement of the synchronizer's second stage, so
+# ~reset is that stage's Q, parity 1 of its QN net.
 set full_n     [splice_signal {u_dump_packer.shadow_full$*} QN 0 $splice_place]
 set valid_n    [splice_signal {u_dump_packer.dump_valid$*} QN 0 $splice_place]
-set reset_n    [splice_signal {u_core_reset_sync.stage2$*} QN 0 $splice_place]
+set reset_n    [splice_signal {u_core_reset_sync.stage2$*} QN 1 $splice_place]
 foreach bit {0 1 2 3} {
   set beat_n($bit) [splice_signal "u_dump_packer.beat\\\[$bit\\\]\$*" QN 0 $splice_place]
 }
@@ -921,9 +923,11 @@ global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco1_final_check_placement.rpt
 check_supplies eco1_final
 
-save_stage eco1_final
+# The ECO's folder keeps the flow's stage names, so that the project checks,
+# the picture and the hand-off read it as they read a built layout.
+save_stage 6_2_final
 write_def $final_def
-write_verilog $build_dir/eco1_final.v
+write_verilog $build_dir/6_2_final.v
 
 run_hook extract
 refresh_port_budgets

@@ -3,11 +3,15 @@
 # ============================================================================
 
 HANDOFF_DIR      := build/handoff
+
+# Release 1.2 hands off the layout of the clip-flag ECO. HANDOFF_PNR=build/pnr
+# gives the views of release 1.1.
+HANDOFF_PNR      ?= $(ECO_PNR)
 HANDOFF_CORNERS  := SS FF
-HANDOFF_DB       := $(PNR_DIR)/6_2_final.odb
-HANDOFF_LAYOUT   := $(HANDOFF_DB) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+HANDOFF_DB       := $(HANDOFF_PNR)/6_2_final.odb
+HANDOFF_LAYOUT   := $(HANDOFF_DB) $(HANDOFF_PNR)/final.def $(HANDOFF_PNR)/final.gds
 HANDOFF_SCRIPTS  := flow/common.tcl flow/settings.tcl flow/handoff_settings.tcl
-HANDOFF_ENV       = TMPDIR=/tmp LAYOUT_THREADS=$(LAYOUT_THREADS) PNR_BUILD=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV       = TMPDIR=/tmp LAYOUT_THREADS=$(LAYOUT_THREADS) PNR_BUILD=$(HANDOFF_PNR) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS   := $(HANDOFF_DIR)/checks
 
@@ -54,7 +58,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/xeng.gds: $(HANDOFF_DIR)/layout.md5
-	cp $(PNR_DIR)/final.gds $@
+	cp $(HANDOFF_PNR)/final.gds $@
 
 $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DIR)/xeng.v &: flow/handoff_lef.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	$(call handoff_run,flow/handoff_lef.tcl,lef)
@@ -64,7 +68,7 @@ $(HANDOFF_DIR)/xeng_pins.tcl: flow/handoff_pins.tcl $(HANDOFF_SCRIPTS) $(HANDOFF
 
 $(HANDOFF_DIR)/slicing/slicing.tcl: flow/slicing.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	@mkdir -p $(@D)
-	cp flow/slicing.tcl flow/common.tcl flow/settings.tcl $(PNR_DIR)/slicing_sites.tsv $(@D)/
+	cp flow/slicing.tcl flow/common.tcl flow/settings.tcl $(HANDOFF_PNR)/slicing_sites.tsv $(@D)/
 
 $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -109,7 +113,7 @@ handoff-checks: handoff-views
 	  ( $(call check_verdict,$$log,handoff_model_$$corner) ) || failed=$$((failed + 1)); \
 	done; \
 	log=$(HANDOFF_CHECKS)/ports.log; \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(PNR_DIR)/final.def \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_PNR)/final.def \
 	  HANDOFF_LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).lib)" \
 	  timeout $(HANDOFF_TIMEOUT) tclsh scripts/check_handoff_ports.tcl > $$log 2>&1; \
 	( $(call check_verdict,$$log,handoff_ports) ) || failed=$$((failed + 1)); \

@@ -26,6 +26,13 @@ def main():
         bench[key] = [moved(path, copy) for path in bench.get(key, [])]
     design["model"] = moved(design["model"], copy)
 
+    # The bench runs from the project's root and reads the copy's vectors
+    # from the folder that +cases names.
+    cases = os.path.join(copy, "tests", "cases") + "/"
+    if not os.path.isdir(cases):
+        sys.exit(f"eco_design: no vectors in {cases}")
+    bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
+
     missing = [path for path in design["files"] + bench["files"] if not os.path.exists(path)]
     if missing:
         sys.exit(f"eco_design: files missing: {missing}")
