@@ -162,25 +162,27 @@ registers, so no chain crosses a clock domain and none needs a lock-up
 latch. The kit's scan flop has only an inverted output, so a chain of an
 odd length inverts. Each clock's registers are ordered on the built clock
 tree, so the order follows the clock leaves rather than the rows. The
-table below gives the chains of run pnr_40 as the project's scan shift
-simulation traced them.
+table below gives the chains of release 1.2 (the ECO layout eco1_01) as
+the project's scan shift simulation traced them, with those of release 1.1
+(run pnr_40) beside them. The ECO's 20 flops joined the chains by quota,
+so a chain that took an odd number of them changed its output.
 
-=====  ============  ======  ==========
-Chain  Clock         Flops   Output
-=====  ============  ======  ==========
-0      ``clk``       1,607   inverted
-1      ``clk``       1,607   inverted
-2      ``clk``       1,608   true
-3      ``clk``       1,607   inverted
-4      ``clk``       1,608   true
-5      ``clk``       1,607   inverted
-6      ``clk``       1,608   true
-7      ``ring_clk``  293     inverted
-=====  ============  ======  ==========
+=====  ============  ===========  ==========  ===========  ==========
+Chain  Clock         Flops (1.2)  Output      Flops (1.1)  Output
+=====  ============  ===========  ==========  ===========  ==========
+0      ``clk``       1,610        true        1,607        inverted
+1      ``clk``       1,610        true        1,607        inverted
+2      ``clk``       1,611        inverted    1,608        true
+3      ``clk``       1,610        true        1,607        inverted
+4      ``clk``       1,611        inverted    1,608        true
+5      ``clk``       1,610        true        1,607        inverted
+6      ``clk``       1,610        true        1,608        true
+7      ``ring_clk``  293          inverted    293          inverted
+=====  ============  ===========  ==========  ===========  ==========
 
 To shift, the chip stops both clocks, raises ``scan_en``, runs both clocks
 at 100 MHz from their own pins for as many cycles as the longest chain
-(1,608), and stops them before ``scan_en`` falls. A capture cycle is one
+(1,611 in release 1.2, 1,608 in release 1.1), and stops them before ``scan_en`` falls. A capture cycle is one
 functional clock edge with ``scan_en`` low. The scan pins have the 4 ns
 budgets of the shift mode, and the station budgets (chains 0 to 6) or the
 ring budgets (chain 7) in the functional mode.

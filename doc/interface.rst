@@ -49,7 +49,9 @@ The table below lists every port of the top module ``xeng``.
      - 64
      - south
      - ``clk``
-     - dump beat; zero while ``dump_valid`` is low
+     - dump beat; zero while ``dump_valid`` is low. Beat 10 carries the
+       header, which holds the clip flags of the integration from release
+       1.2 on (specification sections 4.8 and 4.9)
    * - ``dump_valid``
      - out
      - 1

@@ -964,7 +964,10 @@ chain ends on the first stage of a synchronizer, so no ``scan_out`` pin is
 driven by a flop that can go metastable. The kit's scan flop has only an
 inverted output, so each flop passes its value to the next one inverted.
 Chains 0 to 6 hold 1,607 or 1,608 flops and chain 7 holds 293 (run
-pnr_40), and 32 hold buffers end on scan inputs.
+pnr_40), and 32 hold buffers end on scan inputs. The clip-flag ECO of
+release 1.2 shares its 20 new flops out so that the lengths still differ
+by at most one: chains 0 to 6 then hold 1,610 or 1,611 flops, each new flop
+standing just ahead of the nearest flop of its chain.
 
 7.7 Scan-enable tree
 --------------------

@@ -801,6 +801,29 @@ foreach gate [dict values $eco_insts] {
   set neighbours [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$gate_neighbours - 1}]] {
     lindex $item 1
   }]
+  # The gate drives its registers with no tree behind it, so it takes the
+  # smallest drive whose slew at their clock pins meets the tree's aim at
+  # SS. The same footprint family keeps the legal place.
+  foreach drive {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
+    $gate swapMaster [$db findMaster ${drive}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach iterm [gated_sinks $gate] {
+      set vertex [lindex [[sta_pin $iterm] vertices] 0]
+      foreach edge {rise fall} {
+        set slew [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene $setup_corner]] max 0 3]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    puts [format "flag gate as %s: worst clock slew %.1f ps at %s" $drive $worst $setup_corner]
+    if {$worst <= $cts_max_slew} {
+      break
+    }
+  }
+  if {$worst > $cts_max_slew} {
+    error "no clock gate drive meets the slew aim of $cts_max_slew ps"
+  }
+
   for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
     set target [mean_of [lmap inst $neighbours { clock_arrival [$inst findITerm CLK] $hold_corner }]]
@@ -842,6 +865,7 @@ foreach gate [dict values $eco_insts] {
   set gate_out [mean_of [lmap iterm [gated_sinks $gate] { clock_arrival $iterm $hold_corner }]]
   puts [format "flag gate clocked from %s: registers at %.1f ps, neighbours at %.1f ps at %s" \
           [$best getName] $gate_out $target $hold_corner]
+
 }
 
 # Paths through the new logic: every new register, and the spliced flops.
@@ -871,6 +895,8 @@ proc report_new_paths {stage} {
 # Routes and repair
 # ----------------------------------------------------------------------------
 
+# A larger gate may overlap a neighbour until it is legalized again.
+legalize
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $cts_clock_layers
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_layer_adjustment
 route_edits
