@@ -86,13 +86,18 @@ $(ECO_PNR)/final.gds: flow/gds_merge.py $(ECO_PNR)/6_2_final.odb
 # ----------------------------------------------------------------------------
 
 # The same checks as on release 1.1, on the ECO's netlist, chains and
-# patched RTL. The slicing sites and the floorplan are the start's.
+# patched RTL. The slicing sites and the floorplan are the start's. The
+# flag clock gate is a larger ICG than the RTL's, whose Liberty the cell
+# models leave out as they do the RTL's own, so it has a model of its own.
+ECO_CELL_MODELS := eco/cells/ICGx3_ASAP7_75t_L.sv
+
 eco1-checks: $(ECO_PNR)/final.def $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
-	  CHECK_DIR=$(ECO_DIR)/checks PNR_DIR=$(ECO_PNR) \
+	  CHECK_DIR=$(ECO_DIR)/checks \
 	  CHECK_DEF=$(ECO_PNR)/final.def CHECK_NETLIST=$(ECO_PNR)/6_2_final.v \
 	  CHECK_CHAINS=$(ECO_PNR)/reports/eco1_scan_chains.rpt CHECK_SITES=$(ECO_PNR)/slicing_sites.tsv \
-	  CHECK_START_DEF=$(PNR_DIR)/2_1_floorplan.def RTL_FILES="$(ECO_RTL)"
+	  CHECK_START_DEF=$(PNR_DIR)/2_1_floorplan.def RTL_FILES="$(ECO_RTL)" \
+	  HAND_MODELS="$(HAND_MODELS) $(ECO_CELL_MODELS)"
 
 # CI judges the ECO configuration's lock, design and bench on the patched
 # copy, which needs no layout, and runs the copy's unit tests.
