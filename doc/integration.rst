@@ -238,9 +238,12 @@ crossings, within the other 1.5%.
 5.1 View list
 -------------
 
-The block is handed to chip integration as the views below. ``make
-handoff`` builds them into build/handoff from the routed database, DEF and
-GDS that ``make final`` left in build/pnr, and never rebuilds that layout.
+The block is handed to chip integration as the views below. From release
+1.2 on, ``make handoff`` builds them into build/handoff from the routed
+database, DEF and GDS that the clip-flag ECO (``make eco1``) left in
+build/eco1/pnr, and ``make handoff HANDOFF_PNR=build/pnr`` gives those of
+release 1.1 from the layout that ``make final`` left in build/pnr. It
+never rebuilds either layout.
 It records their checksums in ``layout.md5``, so the views can be matched
 with the layout that a sign-off run judged. The table below gives each view
 and how it is built.
@@ -351,3 +354,14 @@ fixed level in the functional mode. Each ``scan_out`` bit follows the last
 register of its chain in the functional mode too, so it toggles with
 functional data and should drive no more than the 4 fF that the views
 assume.
+
+7 Clip flags in the dump header
+===============================
+
+From release 1.2 on, bits 41:36 of beat 10 carry the clip flags of the
+integration (specification section 4.9), where release 1.1 drove zero.
+Bit 36 + s is set when station s saturated its requantizer in any kept
+bin of the integration's 32 spectra, and all 16 bins of an integration
+carry the same flags. The software that sets the station gains reads them
+from the dump stream. No port, pin, budget or view changes for them, and
+a consumer that ignores these bits sees the dump of release 1.1.

@@ -6,17 +6,18 @@
 xeng releases
 ================
 
-1 Release 1.1
+2 Release 1.1
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
-Release 1.1 of the X-engine partition is the commit that carries this
-note. Its design, flow and sign-off files are those of commit
-8eda3e8. The layout is run pnr_40, which ``make final`` rebuilds from
-those files byte for byte, and the whole sign-off run signoff_18 judged it
-with the release bars applied::
+Release 1.1 of the X-engine partition is commit c08cf9d, which carried
+this note first. Its design, flow and sign-off files are those of commit
+8eda3e8, and every later commit still rebuilds its layout from them.
+The layout is run pnr_40, which ``make final`` rebuilds from those files
+byte for byte, and the whole sign-off run signoff_18 judged it with the
+release bars applied::
 
     SIGNOFF PASS xeng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -25,13 +26,13 @@ clean checkout of commit 1bb6822 with build/ empty, which also ran
 the project's own checks (9 of 9 passed). Its figures match the record in
 runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
 checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
-release checkout built and checked the views listed in section 2.2 (run
+release checkout built and checked the views listed in section 3.2 (run
 handoff_03).
 
 Release 1.0 is rebuilt from commit 7582382, and its release note is
-commit 769888a (section 2).
+commit 769888a (section 3).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Release 1.1 takes back the area and power that hold repair and free-running
@@ -58,7 +59,7 @@ function are those of release 1.0.
   fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
   logic power to 20.0 mW as a goal.
 
-1.3 Release 1.0 against release 1.1
+2.3 Release 1.0 against release 1.1
 -----------------------------------
 
 The table below compares the two releases, from their release runs
@@ -92,7 +93,7 @@ router violations, DRC beyond stock 0, 0             0, 0
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
@@ -116,10 +117,10 @@ they are:
   has no model.
 - Eight surviving mutants are listed with their reasons in the README.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
@@ -137,7 +138,7 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff`` on the same checkout built the views below from that
@@ -180,7 +181,7 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as

@@ -16,7 +16,7 @@ ECO_CONFIG   := signoff/xeng_eco1.toml
 ECO_START    := $(PNR_DIR)/6_2_final.odb
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null))
 
-.PHONY: eco1 eco1-source eco1-final eco1-checks eco1-ci eco1-unit
+.PHONY: eco1 eco1-source eco1-final eco1-checks eco1-ci eco1-unit eco1-picture
 
 eco1: eco1-final
 
@@ -80,6 +80,16 @@ $(ECO_PNR)/final.gds: flow/gds_merge.py $(ECO_PNR)/6_2_final.odb
 	  -rd def_file=$(ECO_PNR)/final.def -rd gds_file=$@ \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" \
 	  > $(ECO_PNR)/logs/gds_merge.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/gds_merge.log; exit 1; }
+
+# The routed picture of the ECO layout, drawn as flow/layout.mk draws that
+# of build/pnr.
+eco1-picture: $(ECO_PNR)/xeng_routed.png
+
+$(ECO_PNR)/xeng_routed.png: flow/picture.tcl flow/png_palette.py $(ECO_PNR)/6_2_final.odb
+	PNR_BUILD=$(ECO_PNR) PICTURE_STAGE=6_2_final PICTURE_FILE=$(ECO_PNR)/xeng_routed_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(ECO_PNR)/logs/picture_routed.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/picture_routed.log; exit 1; }
+	python3 flow/png_palette.py $(ECO_PNR)/xeng_routed_full.png $@
 
 # ----------------------------------------------------------------------------
 # Own checks on the ECO layout
