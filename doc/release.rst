@@ -6,6 +6,102 @@
 xeng releases
 ================
 
+1 Release 1.2
+=============
+
+1.1 Release
+-----------
+
+Release 1.2 adds the requantizer clip flags to the dump header
+(specification sections 4.8 and 4.9) as a functional ECO on the routed
+database of release 1.1. The RTL, model and testbench of release 1.1 stay
+as released, and ``make final`` still rebuilds the layout of release 1.1
+(run pnr_40) from them. The ECO applies the patches of eco/ to a copy,
+synthesizes the patched RTL and adds the new cells to that database as the
+scripted stage ``make eco1`` (run eco1_01, runs/eco1_01_clip_flags.rst).
+
+The whole sign-off run signoff_20 judged both layouts with the release bars
+applied, as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
+checkout of commit 23fc4fb with build/ empty::
+
+    SIGNOFF PASS xeng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed 9 of 9 on each layout. The record of both
+configurations in runs/signoff.csv comes from run signoff_19 on a clean checkout
+of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
+from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
+
+Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
+``make final`` (section 2).
+
+1.2 Changes
+-----------
+
+- Each requantizer registers a saturation bit, a new unit keeps six clip
+  flags per transpose bank behind a clock gate of its own, and the packer
+  loads them at bin 0 into the header of every bin (microarchitecture
+  section 5). The plan was reviewed before the RTL patch (R3-1 to R3-4 in
+  the review table).
+- The bench checks the clip field in all of release 1.1's runs and adds
+  the run ``clip_flags``: gain steps over the ring at mixed widths that
+  change flags at exactly the target bank, a core reset mid-traffic after
+  which the flags are clear, and a ring reset alone that keeps them.
+- The ECO adds 162 cells and moves, resizes and removes no cell of
+  release 1.1. The 20 new flops joined the core chains by quota, which
+  now hold 1,610 or 1,611 flops. The sign-off configuration
+  signoff/xeng_eco1.toml freezes ports, pins, pin order, outline and
+  placement against release 1.1 and records the rerouted nets.
+
+1.3 Release 1.1 against release 1.2
+-----------------------------------
+
+The table below compares the two layouts, from the release run
+signoff_20, ``make checks-final`` and ``make eco1-checks``.
+
+==================================  ===============  ===============
+Figure                              Release 1.1      Release 1.2
+==================================  ===============  ===============
+layout run                          pnr_40           eco1_01
+setup, func SS (ps)                 +66.4            +66.1
+hold, FF (ps)                       +7.9             +7.9
+cells added, moved                  (start)          162, 0
+nets routed again                   (start)          511
+hold buffers                        1,211            1,225
+on scan-in pins                     32               45
+logic power at SS (mW)              19.50            19.52
+power with the SRAMs (mW)           68.23            68.26
+placed cells                        50,657           50,819
+SLVT share                          1.8%             1.8%
+IR drop VDD, VSS                    1.35%, 1.01%     1.35%, 1.01%
+port registers from the mean (ps)   9.9              12.6
+SRAM clock lead at SS (ps)          3.3 to 41.6      4.2 to 42.6
+scan chains (core)                  1,607, 1,608     1,610, 1,611
+mutants, all and control            27/30, 15/20     28/30, 15/20
+coverage, lines and branches        99.8%, 99.5%     99.8%, 99.5%
+bench runs                          11               12
+==================================  ===============  ===============
+
+Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
+drop at their pins) are estimates, since the views are typical-only.
+
+1.4 Open items
+--------------
+
+Nothing is open in signoff/pending. The items of section 2.4 stand, and
+the ECO adds these:
+
+- The ECO copies the new registers' cones from the netlist of the patched
+  RTL, since synthesis of that RTL restructures logic far from the change
+  (45,064 cells against 45,179). The six dump output flops of the clip
+  field take a hand-written splice, which sign-off's equiv and rtl checks
+  prove against the patched RTL.
+- The ECO layout's hold repair reads the flow's extraction and adds 14
+  buffers. Sign-off's figures above are those of its own extraction.
+- Mutant survivors of the ECO's run: 6 and 22 of all, and 91, 92, 97, 101
+  and 108 of control. None lies in the new logic. Numbers differ from
+  release 1.1's because the mutants are drawn from the patched design.
+
 2 Release 1.1
 =============
 

@@ -69,3 +69,4 @@ handoff_03,hand-off views of pnr_40 (checkout of signoff_18),66.4,0.0,7.9,0,0,11
 eco1_01,eco1 final (clip-flag ECO on pnr_40; 162 cells added; 1225 hold buffers),59.8,0.0,9.4,0,0,11544,eco1_01_clip_flags.rst
 signoff_19,whole sign-off of pnr_40 and eco1_01 (clean checkout of 75adcf6; recorded),66.1,0.0,7.9,0,0,11544,signoff_19_eco1.rst
 handoff_04,hand-off views of eco1_01 (checkout of signoff_19),66.1,0.0,7.9,0,0,11544,handoff_04.rst
+signoff_20,whole sign-off of pnr_40 and eco1_01 with the release bars (clean checkout of 23fc4fb),66.1,0.0,7.9,0,0,11544,signoff_20_release.rst

@@ -72,4 +72,4 @@ on the SRAM views are estimates, since the views are typical-only.
 The mutation run left survivors 6 and 22 of all and 91, 92, 97, 101 and
 108 of control, none in the new logic. The rtl check proved all but 45 of
 35,801 compare points and let 20,000 random cycles carry the requantizer
-level registers, which synthesis restructures with the multiplier.
+level registers, as it does on release 1.1 (45 of 35,741).

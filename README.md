@@ -6,51 +6,63 @@ at 1x, 2x or 4x the sub-band. A corner turn in two 256x64 SRAMs buffers
 whole blocks, two rechannelizer lanes rotate, transform (16, 32 or 64 point
 FFT) and requantize them to 4-bit I/Q, six 128x64 register files transpose 32
 spectra per station, and seven cross-multiply lanes accumulate all 21
-station pairs per bin. Configuration arrives on a register ring with its own
-clock. The block is hardened flat on ASAP7 at 1.0 GHz.
+station pairs per bin. Each bin's header carries six clip flags that show
+which stations' requantizers saturated in the integration (release 1.2).
+Configuration arrives on a register ring with its own clock. The block is
+hardened flat on ASAP7 at 1.0 GHz.
 
-![Routed xeng, run pnr_40](doc/xeng_routed.png)
+![Routed xeng, run eco1_01](doc/xeng_routed.png)
 
-The picture is the routed block of run pnr_40 (release 1.1) with its
+The picture is the routed block of run eco1_01 (release 1.2) with its
 signal wiring over the macros (supply grid, fill and cells left out), drawn
-by `make routed_picture` (flow/picture.tcl) and copied to doc/.
+by `make eco1-picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
-The block is signed off as release 1.1: the whole sign-off run signoff_18
-ends SIGNOFF PASS with the release bars applied, and the project's own
-checks pass 9 of 9. It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"`
-on a clean checkout of commit 1bb6822 with build/ empty, so the
-layout (run pnr_40) was rebuilt from committed files only, and its figures
-match the record of run signoff_17 (runs/signoff_17_full.rst). Release 1.1 and its
-changes against release 1.0 are in doc/release.rst; `make handoff` on the
-same checkout built and checked the views (runs/handoff_03.rst). Slack on
-paths that touch an SRAM, the drop at the SRAM pins and the SRAM power
-rest on the kit's typical-only SRAM views and are estimates. The table
-gives each target of the specification against the measured figure.
+The block is signed off as release 1.2, the clip flags added as a
+functional ECO on the routed database of release 1.1. The whole sign-off
+run signoff_20 judged both layouts with the release bars applied and ended
+SIGNOFF PASS for each configuration, `xeng` (release 1.1, run pnr_40) and
+`xeng-eco1` (release 1.2, run eco1_01), and the project's own checks passed
+9 of 9 on each layout. It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"`
+on a clean checkout of commit 23fc4fb with build/ empty, so both layouts
+were rebuilt from committed files only, and its figures match the record of
+run signoff_19 (runs/signoff_19_eco1.rst). The ECO itself is recorded in
+runs/eco1_01_clip_flags.rst, and releases 1.0 to 1.2 in doc/release.rst.
+Slack on paths that touch an SRAM, the drop at the SRAM pins and the SRAM
+power rest on the kit's typical-only SRAM views and are estimates. The
+table gives each target of the specification, and the ECO's own targets,
+against the measured figure of release 1.2.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation; 60 ps kept | +66.4 ps (estimate at SRAM paths) | signoff_18 slack |
-| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept | +7.9 ps at FF, +19.4 ps at SS | signoff_18 slack |
-| Ring clock 125 MHz | no violation | met | signoff_18 slack |
-| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port registers within 9.9 ps of the mean | signoff_18 sdc, clocks |
-| Standard cells | about 47,000 (estimate) | 45,179 at LANES = 2 | signoff_18 size |
-| SLVT share | at most 35% | 1.8% | `make checks-final` |
-| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.48 mV (1.35%) VDD, 6.36 mV (1.01%) VSS at the chip's M8 crossings | signoff_18 ir, goals |
-| Logic power on the workload at SS | at most 20.0 mW (goal) | 19.50 mW (68.23 mW with the SRAMs' fixed figures) | signoff_18 power, goals |
-| Hold buffers | at most 2,500, 400 on scan-in pins | 1,211, 32 on scan-in pins | `make checks-final` |
-| Sliced registers within 1.5 um of their sites | routed database | 4,096 of 4,096 on their sites | `make checks-final` |
-| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_18 bench, goals |
-| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_18 bench, gatesim |
-| Dump bit-exact against the model | every beat | 11 of 11 bench runs, RTL and netlists | signoff_18 bench, gatesim |
-| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_18 electrical |
-| SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 3.3 to 41.6 ps at SS (extracted) | `make checks-final` |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_18 drc, lvs |
-| Outline | 178.308 x 112.320 um die | 20,028 um2 | signoff_18 goals |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_18 coverage |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | signoff_18 mutants |
-| Hand-off views against the layout | 5 ps | 0.9 ps at most; ports, LEF size equal | `make handoff` (runs/handoff_03.rst) |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation; 60 ps kept | +66.1 ps (estimate at SRAM paths) | signoff_20 slack |
+| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept | +7.9 ps at FF, +27.0 ps at SS | signoff_20 slack |
+| Ring clock 125 MHz | no violation | met | signoff_20 slack |
+| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port registers within 12.6 ps of the mean | signoff_20 sdc, clocks |
+| Standard cells | about 47,000 (estimate) | 45,179 at LANES = 2 in release 1.1, and 162 added by the ECO (45,064 when the patched RTL is synthesized anew) | signoff_20 size, goals |
+| SLVT share | at most 35% | 1.8% | `make eco1-checks` |
+| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.48 mV (1.35%) VDD, 6.36 mV (1.01%) VSS at the chip's M8 crossings | signoff_20 ir, goals |
+| Logic power on the workload at SS | at most 20.0 mW (goal) | 19.52 mW (68.26 mW with the SRAMs' fixed figures) | signoff_20 power, goals |
+| Hold buffers | at most 2,500, 400 on scan-in pins | 1,225, 45 on scan-in pins | `make eco1-checks` |
+| Sliced registers within 1.5 um of their sites, ECO included | routed database | 4,096 of 4,096 on their sites | `make eco1-checks` |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_20 bench, goals |
+| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_20 bench, gatesim |
+| Dump bit-exact against the model, header and clip flags included | every beat | 12 of 12 bench runs, RTL and netlists | signoff_20 bench, gatesim |
+| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_20 electrical |
+| SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 4.2 to 42.6 ps at SS (extracted) | `make eco1-checks` |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_20 drc, lvs |
+| Outline, ports, pins and pin order of release 1.1 | unchanged | unchanged | signoff_20 frozen |
+| ECO: start cells moved | none (goal) | 0 moved, 0 resized, 0 removed | signoff_20 frozen, goals |
+| ECO: cells added | at most 255, the plan's 170 and half (goal) | 162 | signoff_20 goals |
+| ECO: nets routed again | recorded | 511 | signoff_20 goals |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_20 coverage |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 | signoff_20 mutants |
+| Hand-off views against the layout | 5 ps | 0.9 ps at most; ports, LEF size equal | `make handoff` (runs/handoff_04.rst) |
+
+Release 1.1 (`xeng`, run pnr_40) passed in the same run with the figures of
+its release run signoff_18: setup +66.4 ps, hold +7.9 ps, 1,211 hold
+buffers, 19.50 mW of logic power.
 
 ## What is closed and what is open
 
@@ -62,7 +74,11 @@ the layout to GDS with the scan-enable tree, scan chains ordered on the
 built clock tree, the threshold swap, the SRAM clock feed and the M7 grid
 sized for the chip's feed points, the hand-off views with their checks
 (`make handoff`), and the release note (doc/release.rst) for releases 1.0
-and 1.1. Nothing is open in signoff/pending.
+and 1.1. Release 1.2 closed the clip flags: their specification and the
+review of the ECO plan (R3-1 to R3-4), the patches of eco/ to the RTL,
+model and bench, the ECO stage on the release 1.1 database (`make eco1`)
+and its sign-off configuration signoff/xeng_eco1.toml. Nothing is open in
+signoff/pending.
 
 Seen and left alone:
 
@@ -82,8 +98,23 @@ Seen and left alone:
 - Sign-off counts each SRAM at its Liberty power plus the specification's
   fixed figure (48.7 mW for the eight against 10 mW), so the IR figure is an
   upper bound.
+- The ECO copies the cones of its new registers from the netlist of the
+  patched RTL, because synthesis of that RTL restructures logic far from
+  the change (45,064 cells against 45,179). The six dump output flops of
+  the clip field take a hand-written splice, which sign-off's equiv and rtl
+  checks prove against the patched RTL. The rtl check lets 20,000 random
+  cycles carry 45 of 35,801 compare points (the requantizer level
+  registers), as it does 45 of 35,741 on release 1.1.
+- The ECO's 20 flops joined the chains by quota, so chains 0 to 6 now hold
+  1,610 or 1,611 flops and six of them changed their output polarity
+  (doc/integration.rst, section 3.1). The port registers' spread from the
+  mean rose from 9.9 to 12.6 ps at SS, within the 30 ps of the project
+  check and the 50 ps of sign-off.
+- On the ECO's RTL the mutation run leaves survivors 6 and 22 of all and
+  91, 92, 97, 101 and 108 of control, the same kinds as below and none in
+  the new logic (22 is the idle-read survivor that release 1.1 numbered 21).
 - Sign-off's mutation run leaves survivors 6, 21, 25, 91, 92, 97, 101 and
-  108, and the testbench is locked for release 1.1. Seven are argued
+  108 on release 1.1's RTL, and the testbench is locked for release 1.1. Seven are argued
   unobservable or free under the specification: 6 (read arbitration order
   free, timing only), 21 (idle reads), 25 (a bit of the phase rotator's
   block increment forced while no sample is valid, reloaded by the next
@@ -111,7 +142,8 @@ Seen and left alone:
 ## Using the repository
 
 - `make ci`: the checks that run on every landing (this is the test
-  command; `.ci/run` calls it).
+  command; `.ci/run` calls it), including the ECO configuration's lock,
+  design and bench and the unit tests on the patched copy.
 - `make unit`: unit tests of the model and of each RTL unit.
 - `make synth`, `make synth-lanes`, `make eqcheck`: synthesis, cell counts
   for LANES 1 to 3 and the equivalence proof.
@@ -120,11 +152,16 @@ Seen and left alone:
 - `make final`, `make routed_picture`: clock trees, routing, fill, DEF and
   GDS, and the routed picture.
 - `make checks-final`: the project's own checks on the routed layout.
-- `make handoff`: the hand-off views of the routed layout in
-  build/handoff, and their checks against that layout.
+- `make eco1`, `make eco1-checks`, `make eco1-picture`: the clip-flag ECO
+  of release 1.2 on the routed layout of release 1.1 (build/eco1), its
+  project checks and its picture.
+- `make handoff`: the hand-off views of the ECO's routed layout in
+  build/handoff, and their checks against that layout
+  (`HANDOFF_PNR=build/pnr` gives those of release 1.1).
 - `make power_sources`: the sign-off feed points from the routed DEF.
 - `make cases`: regenerate tests/cases from the reference model.
-- `make signoff`: the whole sign-off and the project checks (outside CI).
+- `make signoff`: the whole sign-off and the project checks of both
+  layouts (outside CI).
 
 The tools are the installed synthesis, place-and-route, simulation and
 equivalence tools, and the sign-off command `signoff`, which the project
@@ -145,6 +182,7 @@ merge the GDS.
 | flow/ | synthesis, layout and hand-off make fragments and stage scripts |
 | tools/ | everything that names the installed tools |
 | scripts/ | project checks |
-| signoff/ | sign-off configuration, locked limits, feed points and pending items |
+| signoff/ | sign-off configurations of releases 1.1 and 1.2, locked limits, feed points and pending items |
+| eco/ | patches of the clip-flag ECO to the RTL, model and bench, and the model of its clock-gate cell |
 | doc/ | specification, microarchitecture, interface, integration notes, review, release note |
 | runs/ | table of runs and their records |
