@@ -20,12 +20,14 @@ HANDOFF_TIMEOUT  := 1200
 
 # The constraints that sign-off reads, in the order of its modes
 SIGNOFF_SDC      := $(shell python3 -c "import tomllib; print(' '.join(f for mode in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['mode'] for f in mode['sdc']))")
-MODEL_SDC        := constraints/func.sdc
 
+HANDOFF_MODES    := func shift
+HANDOFF_MODELS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(mode)_$(corner).lib))
 HANDOFF_VIEWS    := $(HANDOFF_DIR)/xeng.gds $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DIR)/xeng.v \
                     $(HANDOFF_DIR)/xeng_pins.tcl $(HANDOFF_DIR)/slicing/slicing.tcl \
                     $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SIGNOFF_SDC))) \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).spef $(HANDOFF_DIR)/xeng_$(corner).lib)
+                    $(HANDOFF_DIR)/xeng_resets.sdc $(HANDOFF_DIR)/xeng_clocks.tsv \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).spef) $(HANDOFF_MODELS)
 
 .PHONY: handoff handoff-views handoff-checks FORCE
 
@@ -77,15 +79,38 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 $(HANDOFF_DIR)/xeng_%.spef: flow/handoff_spef.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	$(call handoff_run,flow/handoff_spef.tcl,spef_$*,HANDOFF_CORNER=$*)
 
-# The models are written from the functional constraints without their
-# driving cell, which would count into every arc of the model.
-$(HANDOFF_DIR)/model/func.sdc: $(MODEL_SDC)
+$(HANDOFF_DIR)/xeng_resets.sdc: flow/handoff_resets.sdc
+	cp $< $@
+
+$(HANDOFF_DIR)/clocks/%.tsv: flow/handoff_clocks.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_DIR)/xeng_%.spef
+	$(call handoff_run,flow/handoff_clocks.tcl,clocks_$*,HANDOFF_CORNER=$* PNR_SDC=$(HANDOFF_DIR)/model/func.sdc)
+
+$(HANDOFF_DIR)/xeng_clocks.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clocks/$(corner).tsv)
+	printf 'clock\tcorner\tmean_ps\tearliest_ps\tlatest_ps\tregisters\n' > $@
+	cat $^ >> $@
+
+# The models are written from each mode's constraints without their
+# driving cell, which would count into every arc of the model. The shift
+# model also leaves scan_en free (flow/handoff_shift.sdc gives the reason).
+$(HANDOFF_DIR)/model/func.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
 	@! grep -q -E '^[^#]*set_driving_cell' $@ || { echo "set_driving_cell left in $@"; exit 1; }
 
-$(HANDOFF_DIR)/xeng_%.lib: flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_DIR)/xeng_%.spef
-	$(call handoff_run,flow/handoff_liberty.tcl,liberty_$*,HANDOFF_CORNER=$* PNR_SDC=$(HANDOFF_DIR)/model/func.sdc)
+$(HANDOFF_DIR)/model/shift.sdc: constraints/shift.sdc flow/handoff_shift.sdc
+	@mkdir -p $(@D)
+	@[ $$(grep -c -E '^[[:space:]]*set_case_analysis 1 \[get_ports scan_en\]' $<) -eq 1 ] || \
+	  { echo "$< does not hold scan_en by one case analysis"; exit 1; }
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_case_analysis 1 \[get_ports scan_en\])' $< > $@
+	cat flow/handoff_shift.sdc >> $@
+	@! grep -q -E '^[^#]*(set_driving_cell|set_case_analysis)' $@ || { echo "driving cell or case analysis left in $@"; exit 1; }
+
+# $(call handoff_model,MODE)
+define handoff_model
+$(HANDOFF_DIR)/xeng_$(1)_%.lib: flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/model/$(1).sdc $(HANDOFF_DIR)/xeng_%.spef
+	$$(call handoff_run,flow/handoff_liberty.tcl,liberty_$(1)_$$*,HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* PNR_SDC=$(HANDOFF_DIR)/model/$(1).sdc)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -93,31 +118,40 @@ handoff-views: $(HANDOFF_VIEWS)
 # Checks
 # ----------------------------------------------------------------------------
 
-# The routed block is timed at each corner under the model's constraints,
-# and the model is then timed in a wrapper under the same constraints.
-HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc TMPDIR=/tmp
+# The routed block is timed in each mode and at each corner under the
+# model's constraints, and the model is then timed in a wrapper under the
+# same constraints.
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) TMPDIR=/tmp
 
 handoff-checks: handoff-views
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  log=$(HANDOFF_CHECKS)/routed_$$corner.log; \
-	  $(HANDOFF_CHECK_ENV) HANDOFF_CORNER=$$corner HANDOFF_PORT_TIMING=$(HANDOFF_CHECKS)/routed_$$corner.tsv \
-	    HANDOFF_INSERTION=$(HANDOFF_CHECKS)/insertion_$$corner.rpt \
-	    timeout $(HANDOFF_TIMEOUT) $(call check_layout_run,scripts/check_handoff_routed.tcl) > $$log 2>&1; \
-	  ( $(call check_verdict,$$log,handoff_routed_$$corner) ) || failed=$$((failed + 1)); \
-	  log=$(HANDOFF_CHECKS)/model_$$corner.log; \
-	  $(HANDOFF_CHECK_ENV) HANDOFF_CORNER=$$corner HANDOFF_PORT_TIMING=$(HANDOFF_CHECKS)/routed_$$corner.tsv \
-	    HANDOFF_LIBERTY=$(HANDOFF_DIR)/xeng_$$corner.lib HANDOFF_WORK=$(HANDOFF_CHECKS)/model_$$corner \
-	    timeout $(HANDOFF_TIMEOUT) $(call check_layout_run,scripts/check_handoff_model.tcl) > $$log 2>&1; \
-	  ( $(call check_verdict,$$log,handoff_model_$$corner) ) || failed=$$((failed + 1)); \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    name=$${mode}_$$corner; \
+	    log=$(HANDOFF_CHECKS)/routed_$$name.log; \
+	    $(HANDOFF_CHECK_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/model/$$mode.sdc \
+	      HANDOFF_PORT_TIMING=$(HANDOFF_CHECKS)/routed_$$name.tsv HANDOFF_INSERTION=$(HANDOFF_CHECKS)/insertion_$$name.rpt \
+	      timeout $(HANDOFF_TIMEOUT) $(call check_layout_run,scripts/check_handoff_routed.tcl) > $$log 2>&1; \
+	    ( $(call check_verdict,$$log,handoff_routed_$$name) ) || failed=$$((failed + 1)); \
+	    log=$(HANDOFF_CHECKS)/model_$$name.log; \
+	    $(HANDOFF_CHECK_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/model/$$mode.sdc \
+	      HANDOFF_PORT_TIMING=$(HANDOFF_CHECKS)/routed_$$name.tsv \
+	      HANDOFF_LIBERTY=$(HANDOFF_DIR)/xeng_$$name.lib HANDOFF_WORK=$(HANDOFF_CHECKS)/model_$$name \
+	      timeout $(HANDOFF_TIMEOUT) $(call check_layout_run,scripts/check_handoff_model.tcl) > $$log 2>&1; \
+	    ( $(call check_verdict,$$log,handoff_model_$$name) ) || failed=$$((failed + 1)); \
+	  done; \
 	done; \
 	log=$(HANDOFF_CHECKS)/ports.log; \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_PNR)/final.def \
-	  HANDOFF_LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).lib)" \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_PNR)/final.def HANDOFF_LIBERTY="$(HANDOFF_MODELS)" \
 	  timeout $(HANDOFF_TIMEOUT) tclsh scripts/check_handoff_ports.tcl > $$log 2>&1; \
 	( $(call check_verdict,$$log,handoff_ports) ) || failed=$$((failed + 1)); \
-	cat $(HANDOFF_CHECKS)/insertion_*.rpt 2>/dev/null; \
+	log=$(HANDOFF_CHECKS)/abstract.log; \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_PNR)/final.def TECH_LEF=$(firstword $(GDS_LEFS)) \
+	  MACRO_LEFS="$(filter %/fakeram_256x64.lef %/fakeregfile_128x64.lef,$(GDS_LEFS))" \
+	  timeout $(HANDOFF_TIMEOUT) python3 scripts/check_handoff_abstract.py > $$log 2>&1; \
+	( $(call check_verdict,$$log,handoff_abstract) ) || failed=$$((failed + 1)); \
+	cat $(HANDOFF_CHECKS)/insertion_func_*.rpt 2>/dev/null; \
 	echo "handoff checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 

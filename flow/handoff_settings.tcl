@@ -12,3 +12,7 @@ set handoff_cell      xeng
 # The kit's extraction rules hold one RC model, so the SS file (max RC) and
 # the FF file (min RC) are both extracted with model 0.
 set handoff_rc_models {SS 0 FF 0}
+
+# The abstract closes the cells' own M1 and every signal layer above it,
+# up to the block's top routing layer.
+set handoff_bottom_layer M1

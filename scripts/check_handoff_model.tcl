@@ -9,11 +9,8 @@ source [file join [file dirname [info script]] view_ports.tcl]
 # Tolerance on every port arc, in ps, as the integration notes derive it
 set tolerance_ps 5.0
 
-# The reset pins are bounded by set_max_delay -ignore_clock_latency to the
-# synchronizers. The model cannot carry a bound that ends on a clock, so
-# their arcs are plain setup arcs that include the clock latency, and they
-# are reported without a verdict.
-set reported_groups {resets}
+# Groups whose differences are printed without a verdict
+set reported_groups {}
 
 set port_groups {
   station_data   {^st[0-5]_data\[\d+\]$}
@@ -22,6 +19,7 @@ set port_groups {
   ring_in        {^ring_in_(data\[\d+\]|frame)$}
   scan_in        {^scan_in\[\d+\]$}
   resets         {^(rst_n|ring_rst_n)$}
+  scan_enable    {^scan_en$}
   station_ready  {^st[0-5]_ready$}
   dump_out       {^dump_(data\[\d+\]|valid)$}
   ring_out       {^ring_out_(data\[\d+\]|frame)$}
@@ -81,11 +79,24 @@ proc read_table {path} {
 
 run_checks handoff_model {
   set corner  $::env(HANDOFF_CORNER)
-  set model   [input_file HANDOFF_LIBERTY $handoff_dir/${handoff_cell}_$corner.lib]
-  set sdc     [input_file HANDOFF_SDC $handoff_dir/model/func.sdc]
+  set mode    $::env(HANDOFF_MODE)
+  set model   [input_file HANDOFF_LIBERTY $handoff_dir/${handoff_cell}_${mode}_$corner.lib]
+  set sdc     [input_file HANDOFF_SDC $handoff_dir/model/$mode.sdc]
   set routed  [read_table [input_file HANDOFF_PORT_TIMING ""]]
   set work    $::env(HANDOFF_WORK)
   file mkdir $work
+
+  # ----------------------------------------------------------------------------
+  # Source layout
+  # ----------------------------------------------------------------------------
+
+  # The model's header names the layout that it was written from, which
+  # must be the one that the routed figures come from.
+  set layout [lsort [regexp -all -inline {[0-9a-f]{32}} [read_text [input_file HANDOFF_LAYOUT $handoff_dir/layout.md5]]]]
+  set named  [regexp -all -inline -line {^ \*\s+([0-9a-f]{32})\s} [read_text $model]]
+  set named  [lsort [lmap {line sum} $named {set sum}]]
+  check model_layout_${mode}_$corner [expr {[llength $layout] > 0 && $named eq $layout}] \
+    "model header names [llength $named] layout files[expr {$named eq $layout ? ", the checksums of layout.md5" : ", not those of layout.md5 ([llength $layout])"}]"
 
   # ----------------------------------------------------------------------------
   # Model in a wrapper
@@ -129,6 +140,25 @@ run_checks handoff_model {
     dict unset routed $name
   }
 
+  # Each reset pin against each clock, where the model's arc stands for the
+  # delay to the synchronizers of that domain
+  dict for {name row} $routed {
+    lassign $row direction routed_late
+    if {$direction ne "reset"} {
+      continue
+    }
+    lassign [split $name >] port clock
+    set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max \
+                 -group_path_count 1 -endpoint_path_count 1]
+    set modelled [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    if {$modelled eq "" || $routed_late eq ""} {
+      lappend unmatched "reset bound of $name: routed '$routed_late', model '$modelled'"
+    } else {
+      dict lappend results [list reset_bound setup] [list $name $routed_late $modelled [expr {$modelled - $routed_late}]]
+    }
+    dict unset routed $name
+  }
+
   dict for {name row} $routed {
     lassign $row direction routed_late routed_early
     set group ""
@@ -161,9 +191,9 @@ run_checks handoff_model {
       dict lappend results [list $group $kind] [list $name $reference $modelled $difference]
     }
   }
-  check port_groups_$corner [expr {[llength $ungrouped] == 0 && [dict size $routed] > 0}] \
+  check port_groups_${mode}_$corner [expr {[llength $ungrouped] == 0 && [dict size $routed] > 0}] \
     "[dict size $routed] routed ports in [llength [dict keys $port_groups]] groups[expr {[llength $ungrouped] ? ", in none: [lrange $ungrouped 0 4]" : ""}]"
-  check model_arcs_$corner [expr {[llength $unmatched] == 0}] \
+  check model_arcs_${mode}_$corner [expr {[llength $unmatched] == 0}] \
     [expr {[llength $unmatched] ? "[llength $unmatched] arcs on one side only: [lrange $unmatched 0 3]" : "every routed port arc has its model arc and no other"}]
 
   if {[dict size $results] == 0} {
@@ -176,12 +206,12 @@ run_checks handoff_model {
     }]] 0]
     lassign $worst name reference modelled difference
     if {$group in $reported_groups} {
-      puts [format "note: model_%s_%s_%s not judged, worst %s: slack %.1f ps routed, %.1f ps model" \
-              $group $kind $corner $name $reference $modelled]
+      puts [format "note: model_%s_%s_%s_%s not judged, worst %s: slack %.1f ps routed, %.1f ps model" \
+              $group $kind $mode $corner $name $reference $modelled]
       continue
     }
     set figure [expr {$kind eq "minimum_period" ? "period" : "slack"}]
-    check "model_${group}_${kind}_$corner" [expr {$difference <= $tolerance_ps}] \
+    check "model_${group}_${kind}_${mode}_$corner" [expr {$difference <= $tolerance_ps}] \
       [format "%d ports, worst %s: %s %.1f ps routed, %.1f ps model, difference %.1f ps (tolerance %.1f)" \
          [llength [dict get $results $key]] $name $figure $reference $modelled [expr {$modelled - $reference}] $tolerance_ps]
   }

@@ -60,6 +60,28 @@ run_checks handoff_ports {
       "[dict size $ports] ports in $name against [dict size $reference] in the netlist[expr {[llength $faults] ? ", [llength $faults] differ: [lrange $faults 0 4]" : ", names[expr {[lsearch -exact [dict values $ports] -] < 0 ? " and directions" : ""}] equal"}]"
   }
 
+  # The chip's tools read the LEF and the models by name, and a netlist
+  # reader may bind by position, so all three list the ports alike.
+  foreach {name ports} [concat [lrange $views 0 1] [lrange $views 4 end]] {
+    set order  [dict keys $ports]
+    set wanted [dict keys $reference]
+    set first ""
+    foreach a $order b $wanted {
+      if {$a ne $b} {
+        set first "$a where the netlist has $b"
+        break
+      }
+    }
+    check "port_order_[string map {" " _} $name]" [expr {$first eq ""}] \
+      "[llength $order] ports in $name[expr {$first eq "" ? " in the netlist's order" : ", first out of order: $first"}]"
+  }
+
+  # The LEF names the layout that it was written from.
+  set layout [lsort [regexp -all -inline {[0-9a-f]{32}} [read_text [input_file HANDOFF_LAYOUT $handoff_dir/layout.md5]]]]
+  set named  [lsort [lmap {line sum} [regexp -all -inline -line {^#\s+([0-9a-f]{32})\s} [read_text $lef]] {set sum}]]
+  check lef_layout [expr {[llength $layout] > 0 && $named eq $layout}] \
+    "LEF header names [llength $named] layout files[expr {$named eq $layout ? ", the checksums of layout.md5" : ", not those of layout.md5"}]"
+
   # ----------------------------------------------------------------------------
   # Outline
   # ----------------------------------------------------------------------------
@@ -128,8 +150,8 @@ run_checks handoff_ports {
   check lef_pins [expr {[llength $faults] == 0 && $signal_pins > 0 && $supply_pins >= 2}] \
     "$signal_pins signal pins on $pin_south_layer or $pin_side_layer where the pin file places them, $supply_pins supply pins on $supply_layer[expr {[llength $faults] ? ", [llength $faults] faults: [lrange $faults 0 4]" : ""}]"
 
-  # Only metal and cut layers bind the chip's router. The abstract also
-  # closes the threshold-voltage layers, which route nothing.
+  # Only the block's metal layers and the cuts between them bind the chip's
+  # router.
   set missing {}
   foreach layer $block_layers {
     if {$layer ni $obstructions} {
@@ -141,15 +163,14 @@ run_checks handoff_ports {
   foreach layer $obstructions {
     if {$layer in $block_layers} {
       continue
+    } elseif {[regexp {^V(\d+)$} $layer -> level] && $level >= 1 && $level < [llength $block_layers]} {
+      continue
     } elseif {[regexp {^[MV]\d+$} $layer]} {
       lappend extra $layer
     } else {
       lappend other $layer
     }
   }
-  if {[llength $other]} {
-    puts "note: obstructions also on [join $other {, }]"
-  }
-  check lef_obstructions [expr {[llength $missing] == 0 && [llength $extra] == 0}] \
-    "obstructions on [join $block_layers {, }] expected[expr {[llength $missing] ? ", none on [join $missing {, }]" : ", all present"}][expr {[llength $extra] ? ", also on [join $extra {, }], which belong to the chip" : ", none on another metal or cut layer"}]"
+  check lef_obstructions [expr {[llength $missing] == 0 && [llength $extra] == 0 && [llength $other] == 0}] \
+    "obstructions on [join $block_layers {, }] expected[expr {[llength $missing] ? ", none on [join $missing {, }]" : ", all present"}][expr {[llength $extra] ? ", also on [join $extra {, }], which belong to the chip" : ", none on a metal or cut layer above"}][expr {[llength $other] ? ", also on [join $other {, }], which bind no router" : ", none on another layer"}]"
 }

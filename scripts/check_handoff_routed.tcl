@@ -5,9 +5,14 @@
 source [file join [file dirname [info script]] check_lib.tcl]
 source [file join [file dirname [info script]] .. flow handoff_settings.tcl]
 
-# Ports without a path in the functional mode: the clocks, and scan_en,
-# which the case analysis holds at 0.
-set untimed_ports {clk ring_clk scan_en}
+# Ports without a path: the clocks, and in the functional mode scan_en,
+# which the case analysis holds at 0. The shift model leaves scan_en free.
+set untimed_ports {func {clk ring_clk scan_en} shift {clk ring_clk}}
+set reset_ports   {rst_n ring_rst_n}
+
+# Mean, earliest and latest insertion of the delivered clock table may
+# differ from the figures read here by rounding only.
+set clock_table_tolerance_ps 0.1
 
 # Latency of the rising clock edge at a pin, in ps: early and late arrival.
 proc rise_arrivals {pin clock corner} {
@@ -22,9 +27,10 @@ proc rise_arrivals {pin clock corner} {
 
 run_checks handoff_routed {
   set corner   $::env(HANDOFF_CORNER)
+  set mode     $::env(HANDOFF_MODE)
   set database [input_file HANDOFF_DB $build_dir/$handoff_stage.odb]
   set spef     [input_file HANDOFF_SPEF $handoff_dir/${handoff_cell}_$corner.spef]
-  set sdc      [input_file HANDOFF_SDC $handoff_dir/model/func.sdc]
+  set sdc      [input_file HANDOFF_SDC $handoff_dir/model/$mode.sdc]
   set table    $::env(HANDOFF_PORT_TIMING)
   if {$corner ni $liberty_corners} {
     error "corner $corner is not one of $liberty_corners"
@@ -73,6 +79,7 @@ run_checks handoff_routed {
       "[expr {$sinks ? "no clock tree: $sinks registers or gates" : "no register or gate"}] on the net of the $clock port"
   }
 
+  set insertion {}
   set report [open $::env(HANDOFF_INSERTION) w]
   puts $report [format "%-10s %-6s %10s %10s %10s %10s %8s" clock corner earliest mean latest spread registers]
   foreach clock [list $scan_clocks(core) $scan_clocks(ring)] {
@@ -101,10 +108,37 @@ run_checks handoff_routed {
     set mean     [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]] / $count}]
     puts [format "FIGURE insertion_%s_%s_ps mean %.1f earliest %.1f latest %.1f over %d registers" \
             $clock $corner $mean $earliest $latest $count]
+    dict set insertion $clock [list $mean $earliest $latest $count]
     puts $report [format "%-10s %-6s %10.1f %10.1f %10.1f %10.1f %8d" $clock $corner $earliest $mean $latest \
                     [expr {$latest - $earliest}] $count]
   }
   close $report
+
+  # The delivered clock table, against which the chip balances its tree
+  set clock_table [input_file HANDOFF_CLOCKS $handoff_dir/${handoff_cell}_clocks.tsv]
+  set faults {}
+  set rows 0
+  set channel [open $clock_table]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] clock table_corner mean earliest latest count
+    if {$table_corner ne $corner} {
+      continue
+    }
+    incr rows
+    if {![dict exists $insertion $clock]} {
+      lappend faults "$clock not read here"
+      continue
+    }
+    foreach label {mean earliest latest} delivered [list $mean $earliest $latest] read [lrange [dict get $insertion $clock] 0 2] {
+      if {![string is double -strict $delivered] || abs($delivered - $read) > $clock_table_tolerance_ps} {
+        lappend faults [format "%s %s %s ps in the table, %.1f ps here" $clock $label $delivered $read]
+      }
+    }
+  }
+  close $channel
+  check clock_table_$corner [expr {[llength $faults] == 0 && $rows == [dict size $insertion] && $rows > 0}] \
+    "$rows clocks at $corner in [file tail $clock_table][expr {[llength $faults] ? ", [llength $faults] differ: [lrange $faults 0 3]" : ", insertion as read here"}]"
 
   # ----------------------------------------------------------------------------
   # Port slacks
@@ -119,7 +153,7 @@ run_checks handoff_routed {
       continue
     }
     set name [$bterm getName]
-    if {$name in $untimed_ports} {
+    if {$name in [dict get $untimed_ports $mode]} {
       continue
     }
     set port      [get_ports [string map {\[ \\[ \] \\]} $name]]
@@ -133,6 +167,20 @@ run_checks handoff_routed {
     incr ports
   }
 
+  # Each reset pin against each clock, since the model holds one arc for
+  # every synchronizer domain
+  foreach port $reset_ports {
+    foreach clock [list $scan_clocks(core) $scan_clocks(ring)] {
+      set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max \
+                   -group_path_count 1 -endpoint_path_count 1]
+      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : ""}]
+      puts $channel [join [list "$port>$clock" reset $slack ""] "\t"]
+      if {$slack eq ""} {
+        lappend missing "$port to $clock"
+      }
+    }
+  }
+
   # The shortest period of each clock over its paths inside the block,
   # which the model gives as the minimum period of its clock pin
   with_output_to_variable text {report_clock_min_period}
@@ -144,5 +192,5 @@ run_checks handoff_routed {
   check clock_periods_$corner [expr {[llength $periods] == 6}] \
     "shortest period inside the block at $corner: [join [lmap {line clock period} $periods {string cat "$clock $period ps"}] {, }]"
   check port_paths_$corner [expr {[llength $missing] == 0 && $ports > 0}] \
-    "$ports ports timed at $corner[expr {[llength $missing] ? ", [llength $missing] without a path: [lrange $missing 0 4]" : ""}]"
+    "$ports ports timed in the $mode mode at $corner[expr {[llength $missing] ? ", [llength $missing] without a path: [lrange $missing 0 4]" : ""}]"
 }

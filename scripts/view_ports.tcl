@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Each reader returns a dict of port bit to direction (input, output or
-# inout), or to "-" where the view gives no direction.
+# inout), or to "-" where the view gives no direction, in the order of the
+# view, buses bit by bit from the first index declared.
 
 proc read_text {path} {
   set channel [open $path]
@@ -119,7 +120,8 @@ proc verilog_ports {path} {
         continue
       }
       regexp {(\d+)\s*:\s*(\d+)} $range -> first last
-      for {set bit [expr {min($first, $last)}]} {$bit <= max($first, $last)} {incr bit} {
+      set step [expr {$first > $last ? -1 : 1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
         dict set ports "$name\[$bit\]" $direction
       }
     }
