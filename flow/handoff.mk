@@ -29,7 +29,7 @@ HANDOFF_VIEWS    := $(HANDOFF_DIR)/xeng.gds $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DI
                     $(HANDOFF_DIR)/xeng_resets.sdc $(HANDOFF_DIR)/xeng_clocks.tsv \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).spef) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff-views handoff-checks FORCE
+.PHONY: handoff handoff-views handoff-checks handoff-bad-inputs FORCE
 
 # A view runs the tool that writes it, and keeps the log. A failing run
 # shows the end of its log.
@@ -112,7 +112,13 @@ $(HANDOFF_DIR)/xeng_$(1)_%.lib: flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS) $(HA
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
 
-handoff-views: $(HANDOFF_VIEWS)
+# The manifest and the read-me are written last, from the views as built.
+HANDOFF_SLICING = $(addprefix $(HANDOFF_DIR)/slicing/,slicing.tcl common.tcl settings.tcl slicing_sites.tsv)
+
+$(HANDOFF_DIR)/manifest.tsv $(HANDOFF_DIR)/README.txt &: scripts/handoff_manifest.py $(HANDOFF_VIEWS)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(sort $(HANDOFF_VIEWS) $(HANDOFF_SLICING))
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/manifest.tsv
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -154,5 +160,16 @@ handoff-checks: handoff-views
 	cat $(HANDOFF_CHECKS)/insertion_func_*.rpt 2>/dev/null; \
 	echo "handoff checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Each check of the views is run once on a broken copy, and must fail. The
+# model of another layout is release 1.1's, built beside the views.
+HANDOFF_OTHER_DIR := build/handoff_release_1_1
+
+handoff-bad-inputs: handoff-checks
+	@$(MAKE) --no-print-directory HANDOFF_PNR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_OTHER_DIR) $(HANDOFF_OTHER_DIR)/xeng_func_SS.lib
+	@HANDOFF_DIR=$(HANDOFF_DIR) BAD_DIR=build/handoff_bad LAYOUT_RUN="$(call check_layout_run,)" \
+	  TECH_LEF=$(firstword $(GDS_LEFS)) MACRO_LEFS="$(filter %/fakeram_256x64.lef %/fakeregfile_128x64.lef,$(GDS_LEFS))" \
+	  HANDOFF_DEF=$(HANDOFF_PNR)/final.def HANDOFF_DB=$(HANDOFF_DB) OTHER_MODEL=$(HANDOFF_OTHER_DIR)/xeng_func_SS.lib \
+	  bash scripts/handoff_bad_inputs.sh
 
 handoff: handoff-checks
