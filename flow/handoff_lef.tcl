@@ -116,13 +116,14 @@ if {$section ne "tail" || [dict size $pin_text] == 0} {
 # ----------------------------------------------------------------------------
 
 # The obstructions stop short of every signal pin. Each pin gets an opening
-# on its own layer that runs from the die edge to one track pitch past its
-# inner end and is the layer's spacing wider than the pin on each side, so
-# that the chip's router reaches it from outside the block on that layer
-# without a spacing fault against the obstruction. The block's own wires
-# run on the next track beside some pins, so a wider opening would hide
-# them from the chip.
+# on its own layer from the die edge to past its inner end, wider than the
+# pin on each side by the spacing that the layer's table asks of wide
+# metal, since the chip's router takes an obstruction as wide metal. The
+# block's own wires of other nets that run inside an opening, on the track
+# beside a pin, are then closed again by obstructions of their own shape,
+# which are narrow.
 set openings [dict create]
+set pin_nets [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -130,8 +131,8 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set side [$layer getSpacing]
-      set end  [$layer getPitch]
+      set side  [dbu $handoff_pin_side_clearance]
+      set end   [dbu $handoff_pin_end_clearance]
       if {[$box yMin] == [$die yMin]} {
         set opening [list [expr {[$box xMin] - $side}] [$die yMin] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $end}]]
       } elseif {[$box yMax] == [$die yMax]} {
@@ -143,7 +144,58 @@ foreach bterm [$block getBTerms] {
       } else {
         error "[$bterm getName] does not touch the die edge"
       }
-      dict lappend openings [$layer getName] $opening
+      dict lappend openings [$layer getName] [list $opening [$bterm getNet]]
+    }
+  }
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Metal of other nets inside the openings, on the openings' layers
+set hidden [dict create]
+proc keep_hidden {layer box net} {
+  global openings hidden
+  if {![dict exists $openings $layer]} {
+    return
+  }
+  foreach item [dict get $openings $layer] {
+    lassign $item opening owner
+    if {$owner ne $net && [boxes_overlap $box $opening]} {
+      dict lappend hidden $layer $box
+      return
+    }
+  }
+}
+
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          keep_hidden [[$box getTechLayer] getName] \
+            [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $net
+        }
+      } else {
+        keep_hidden [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $net
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      keep_hidden [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $net
     }
   }
 }
@@ -239,9 +291,21 @@ set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 puts $channel "  OBS"
 foreach layer $obstruction_layers {
   set name [$layer getName]
-  set holes [expr {[dict exists $openings $name] ? [dict get $openings $name] : {}}]
+  set holes [expr {[dict exists $openings $name] ? [lmap item [dict get $openings $name] {lindex $item 0}] : {}}]
+  set boxes [subtract_boxes [list $die_box] $holes]
+  if {[dict exists $hidden $name]} {
+    foreach box [dict get $hidden $name] {
+      foreach hole $holes {
+        if {[boxes_overlap $box $hole]} {
+          lassign $box x0 y0 x1 y1
+          lassign $hole hx0 hy0 hx1 hy1
+          lappend boxes [list [expr {max($x0, $hx0)}] [expr {max($y0, $hy0)}] [expr {min($x1, $hx1)}] [expr {min($y1, $hy1)}]]
+        }
+      }
+    }
+  }
   puts $channel "    LAYER $name ;"
-  foreach box [subtract_boxes [list $die_box] $holes] {
+  foreach box $boxes {
     puts $channel [format "     RECT  %s %s %s %s ;" {*}[lmap value $box {microns $value}]]
   }
 }
@@ -252,4 +316,5 @@ close $channel
 file delete $raw_lef
 
 puts "abstract: [llength $port_order] signal pins, [llength $supply_pins] supply pins,\
+      [tcl::mathop::+ 0 {*}[lmap {layer boxes} $hidden {llength $boxes}]] shapes of other nets closed inside the pin openings,\
       obstructions on [join [lmap layer $obstruction_layers {$layer getName}] {, }]"

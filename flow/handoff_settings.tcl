@@ -16,3 +16,9 @@ set handoff_rc_models {SS 0 FF 0}
 # The abstract closes the cells' own M1 and every signal layer above it,
 # up to the block's top routing layer.
 set handoff_bottom_layer M1
+
+# Pin openings of the abstract, in um. The kit's spacing table asks 72 nm
+# of wide metal on M4 and M5, and the chip's router takes an obstruction
+# as wide metal.
+set handoff_pin_side_clearance 0.096
+set handoff_pin_end_clearance  0.096

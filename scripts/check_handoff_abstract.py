@@ -7,6 +7,12 @@ import re
 import sys
 
 BLOCK_TOP_LAYER = "M7"
+
+# Every length is held in integer nanometres, so that shapes that abut do
+# not overlap by rounding.
+def nm(value):
+    return int(round(float(value) * 1000))
+
 CHECK_NAME = "handoff_abstract"
 passed = 0
 failed = 0
@@ -33,8 +39,8 @@ def overlaps(a, b):
 
 
 def distance(a, b):
-    dx = max(a[0] - b[2], b[0] - a[2], 0.0)
-    dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
     return (dx * dx + dy * dy) ** 0.5
 
 
@@ -64,23 +70,41 @@ def subtract(boxes, holes):
 # ----------------------------------------------------------------------------
 
 def read_tech(path):
-    """Layers in stack order: name -> (type, pitch, width, spacing)."""
+    """Layers in stack order: name -> type, pitch, width, spacing and the
+    rows of a one-length spacing table."""
     layers = {}
     name = None
+    in_table = False
     for line in open(path):
         words = line.split()
         if not words:
             continue
         if words[0] == "LAYER" and len(words) == 2:
             name = words[1]
-            layers[name] = {"type": None, "pitch": 0.0, "width": 0.0, "spacing": 0.0}
+            layers[name] = {"type": None, "pitch": 0, "width": 0, "spacing": 0, "table": []}
+            in_table = False
         elif name and words[0] == "TYPE":
             layers[name]["type"] = words[1]
-        elif name and words[0] in ("PITCH", "WIDTH", "SPACING") and len(words) == 3:
-            layers[name][words[0].lower()] = float(words[1])
+        elif name and words[0] == "SPACINGTABLE":
+            in_table = True
+        elif name and in_table and words[0] == "WIDTH":
+            layers[name]["table"].append((nm(words[1]), nm(words[2].rstrip(";"))))
+            in_table = not line.rstrip().endswith(";")
+        elif name and words[0] in ("PITCH", "WIDTH", "SPACING") and len(words) == 3 and words[2] == ";":
+            layers[name][words[0].lower()] = nm(words[1])
         elif words[0] == "END" and len(words) == 2 and words[1] == name:
             name = None
     return layers
+
+
+def spacing(layer, width):
+    """Spacing that a shape of the given width asks on its layer, from the
+    spacing table where the layer has one."""
+    value = layer["spacing"]
+    for least, table_value in layer["table"]:
+        if width >= least:
+            value = max(value, table_value)
+    return value
 
 
 def read_abstract(path):
@@ -108,7 +132,7 @@ def read_abstract(path):
             layer = words[1].rstrip(";")
             every_layer.add(layer)
         elif words[0] == "RECT":
-            box = tuple(float(value) for value in words[1:5])
+            box = tuple(nm(value) for value in words[1:5])
             if section == "pin":
                 pins[name]["shapes"].append((layer, box))
             elif section == "obstruction":
@@ -117,7 +141,7 @@ def read_abstract(path):
             section = None
         elif words == ["END"] and section == "obstruction":
             section = None
-    return (float(size.group(1)), float(size.group(2))), pins, obstructions, every_layer
+    return (nm(size.group(1)), nm(size.group(2))), pins, obstructions, every_layer
 
 
 def read_tech_vias(path):
@@ -133,7 +157,7 @@ def read_tech_vias(path):
         elif name and words[0:1] == ["LAYER"]:
             layer = words[1].rstrip(";")
         elif name and words[0:1] == ["RECT"]:
-            vias[name].append((layer, tuple(float(value) for value in words[1:5])))
+            vias[name].append((layer, tuple(nm(value) for value in words[1:5])))
         elif name and words[0:1] == ["END"] and words[1:2] == [name]:
             name = None
     return vias
@@ -144,18 +168,18 @@ def def_via(text, units):
     a via rule's cut array and enclosures."""
     shapes = []
     for layer, x0, y0, x1, y1 in re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
-        shapes.append((layer, tuple(int(value) / units for value in (x0, y0, x1, y1))))
+        shapes.append((layer, tuple(int(value) * 1000 // units for value in (x0, y0, x1, y1))))
     rule = {key: value.split() for key, value in re.findall(r"\+\s*(CUTSIZE|LAYERS|CUTSPACING|ENCLOSURE|ROWCOL)\s+([^+;]+)", text)}
     if not shapes and len(rule) == 5:
         cut_x, cut_y = (int(value) for value in rule["CUTSIZE"])
         space_x, space_y = (int(value) for value in rule["CUTSPACING"])
         rows, columns = (int(value) for value in rule["ROWCOL"])
         bottom_x, bottom_y, top_x, top_y = (int(value) for value in rule["ENCLOSURE"])
-        half_x = (columns * cut_x + (columns - 1) * space_x) / 2.0
-        half_y = (rows * cut_y + (rows - 1) * space_y) / 2.0
+        half_x = (columns * cut_x + (columns - 1) * space_x) // 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) // 2
         bottom, cut, top = rule["LAYERS"]
         for layer, ex, ey in ((bottom, bottom_x, bottom_y), (top, top_x, top_y)):
-            shapes.append((layer, tuple(value / units for value in (-half_x - ex, -half_y - ey, half_x + ex, half_y + ey))))
+            shapes.append((layer, tuple(value * 1000 // units for value in (-half_x - ex, -half_y - ey, half_x + ex, half_y + ey))))
     if not shapes:
         raise RuntimeError(f"unread via '{text.strip()[:80]}'")
     return shapes
@@ -170,7 +194,7 @@ def read_macro_sizes(paths):
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
+                sizes[macro] = (nm(words[1]), nm(words[3]))
     return sizes
 
 
@@ -187,7 +211,7 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
         return layer in keep and any(overlaps(box, region) for region in keep[layer])
 
     def wire(layer, points, width, owner):
-        half = width / 2.0
+        half = width // 2
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
             box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
             if wanted(layer, box):
@@ -212,7 +236,7 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
                 continue
             at = 1
             if special and at < len(words) and re.match(r"^-?\d+$", words[at]):
-                width = int(words[at]) / units
+                width = int(words[at]) * 1000 // units
                 at += 1
             else:
                 width = layers[layer]["width"] * (2 if ndr else 1)
@@ -224,7 +248,7 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
                     patch = True
                     continue
                 if patch and word.startswith("(") and last is not None:
-                    dx0, dy0, dx1, dy1 = (int(value) / units for value in word.strip("()").split())
+                    dx0, dy0, dx1, dy1 = (int(value) * 1000 // units for value in word.strip("()").split())
                     box = (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)
                     if wanted(layer, box):
                         shapes.append((layer, box, owner))
@@ -234,8 +258,8 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
                     values = word.strip("()").split()
                     if len(values) < 2:
                         continue
-                    x = last[0] if values[0] == "*" else int(values[0]) / units
-                    y = last[1] if values[1] == "*" else int(values[1]) / units
+                    x = last[0] if values[0] == "*" else int(values[0]) * 1000 // units
+                    y = last[1] if values[1] == "*" else int(values[1]) * 1000 // units
                     last = (x, y)
                     points.append(last)
                 elif word in ("+", ";", "SHAPE", "STRIPE", "COREWIRE", "FOLLOWPIN", "IOWIRE", "MASK", "VIRTUAL"):
@@ -250,7 +274,9 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
             if units is None:
                 found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
                 if found:
-                    units = float(found.group(1))
+                    units = int(found.group(1))
+                    if 1000 % units:
+                        raise RuntimeError(f"{path}: {units} units a micron")
                 continue
             words = line.split()
             if not words:
@@ -279,7 +305,7 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
                     width, height = macro_sizes[master]
                     if place.group(3) in ("E", "W", "FE", "FW"):
                         width, height = height, width
-                    x, y = int(place.group(1)) / units, int(place.group(2)) / units
+                    x, y = int(place.group(1)) * 1000 // units, int(place.group(2)) * 1000 // units
                     for layer in keep:
                         if wanted(layer, (x, y, x + width, y + height)):
                             shapes.append((layer, (x, y, x + width, y + height), head[1]))
@@ -288,7 +314,7 @@ def read_layout(path, layers, tech_vias, keep, macro_sizes):
                 place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
                 if pin_layer and place and place.group(3) == "N":
                     x, y = int(place.group(1)), int(place.group(2))
-                    box = tuple(value / units for value in (x + int(pin_layer.group(2)), y + int(pin_layer.group(3)),
+                    box = tuple(value * 1000 // units for value in (x + int(pin_layer.group(2)), y + int(pin_layer.group(3)),
                                                             x + int(pin_layer.group(4)), y + int(pin_layer.group(5))))
                     if wanted(pin_layer.group(1), box):
                         shapes.append((pin_layer.group(1), box, "pin " + head[1]))
@@ -330,7 +356,7 @@ def main():
     if not macro_sizes:
         raise RuntimeError("MACRO_LEFS gives no macro size")
     (width, height), pins, obstructions, every_layer = read_abstract(lef)
-    die = (0.0, 0.0, width, height)
+    die = (0, 0, width, height)
 
     routing = [name for name in layers if layers[name]["type"] == "ROUTING"]
     top = routing.index(BLOCK_TOP_LAYER)
@@ -356,36 +382,29 @@ def main():
         layer, box = pin["shapes"][0]
         if not (box[0] <= 0 or box[1] <= 0 or box[2] >= width or box[3] >= height):
             faults.append(f"{name} does not touch the edge")
-        spacing = layers[layer]["spacing"]
         for obstruction in obstructions.get(layer, []):
-            if distance(box, obstruction) < spacing - 1e-9:
-                faults.append(f"{name} on {layer} lies {distance(box, obstruction):.3f} um from an obstruction")
+            width_of = min(obstruction[2] - obstruction[0], obstruction[3] - obstruction[1])
+            if distance(box, obstruction) < spacing(layers[layer], width_of):
+                faults.append(f"{name} on {layer} lies {distance(box, obstruction) / 1000:.3f} um from an obstruction")
                 break
     check("lef_pin_openings", not faults and signal,
-          f"{len(signal)} signal pins at the die edge with every obstruction on their layer at least its spacing away"
+          f"{len(signal)} signal pins at the die edge with every obstruction on their layer at least the spacing of its width away"
           + (f", {len(faults)} faults: {faults[:4]}" if faults else ""))
 
     # Cover
     faults = []
     for layer, boxes in sorted(obstructions.items()):
-        ordered = sorted(boxes)
-        for index, box in enumerate(ordered):
-            for other in ordered[index + 1:]:
-                if other[0] >= box[2]:
-                    break
-                if overlaps(box, other):
-                    faults.append(f"{layer} obstructions overlap at {box[:2]}")
-                    break
         if any(box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height for box in boxes):
             faults.append(f"{layer} obstruction outside the die")
-        open_area = width * height - sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
-        pitch = layers[layer]["pitch"]
-        allowance = sum((shape[1][2] - shape[1][0] + 4 * pitch) * (shape[1][3] - shape[1][1] + 2 * pitch)
+        open_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in subtract([die], boxes))
+        # An opening may reach three track pitches past its pin on every side.
+        reach = 3 * layers[layer]["pitch"]
+        allowance = sum((shape[1][2] - shape[1][0] + 2 * reach) * (shape[1][3] - shape[1][1] + 2 * reach)
                         for pin in signal.values() for shape in pin["shapes"] if shape[0] == layer)
-        if open_area < -1e-6 or open_area > allowance + 1e-6:
-            faults.append(f"{layer} leaves {open_area:.4f} um2 open against {allowance:.4f} um2 of pin openings")
+        if open_area < 0 or open_area > allowance:
+            faults.append(f"{layer} leaves {open_area / 1e6:.4f} um2 open against {allowance / 1e6:.4f} um2 of pin openings")
     check("lef_cover", not faults,
-          "every obstruction layer closes the die but for the pin openings, without overlaps"
+          "every obstruction layer closes the die but for the pin openings"
           + (f", {len(faults)} faults: {faults[:4]}" if faults else ""))
 
     # Hidden metal
@@ -395,7 +414,7 @@ def main():
     for name, pin in signal.items():
         for layer, box in pin["shapes"]:
             pitch = layers[layer]["pitch"]
-            region = (max(box[0] - 2 * pitch, 0.0), max(box[1] - 2 * pitch, 0.0),
+            region = (max(box[0] - 2 * pitch, 0), max(box[1] - 2 * pitch, 0),
                       min(box[2] + 2 * pitch, width), min(box[3] + 2 * pitch, height))
             for piece in subtract([region], [o for o in obstructions.get(layer, []) if overlaps(o, region)]):
                 openings.setdefault(layer, []).append(piece)

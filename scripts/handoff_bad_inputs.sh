@@ -64,17 +64,39 @@ sed "s/^    LAYER M5 ;$/    LAYER M5 ;\n     RECT  $x0 $y0 $x1 $y1 ;/" "$views/x
 abstract_check "$work/buried.lef" "$work/buried_abstract.log"
 verdict buried_abstract '^FAIL lef_pin_openings: .*st0_data\[0\]' "$work/buried_abstract.log"
 
-# An opening that shows the block's own wire on the next track
-python3 - "$views/xeng.lef" "$work/hidden.lef" <<'EOF'
+# An opening as narrow as the plain spacing, which wide metal breaks
+python3 - "$views/xeng.lef" "$work/narrow.lef" "$x0" <<'EOF'
 import sys
 lines = open(sys.argv[1]).read().split("\n")
-out, layer = [], None
+edge = f"{float(sys.argv[3]) - 0.096:.3f}"
+out, layer, done = [], None, False
 for line in lines:
     words = line.split()
     if words[:1] == ["LAYER"]:
         layer = words[1]
-    if layer == "M5" and words[:1] == ["RECT"] and float(words[2]) == 0.0 and 94.7 < float(words[3]) < 94.76:
-        line = line.replace(words[3], "94.69", 1)
+    if layer == "M5" and words[:1] == ["RECT"] and not done and f"{float(words[3]):.3f}" == edge and float(words[2]) == 0.0:
+        line = line.replace(words[3], f"{float(sys.argv[3]) - 0.024:.3f}", 1)
+        done = True
+    out.append(line)
+open(sys.argv[2], "w").write("\n".join(out))
+EOF
+abstract_check "$work/narrow.lef" "$work/narrow_abstract.log"
+verdict narrow_abstract '^FAIL lef_pin_openings: .*st0_data\[0\]' "$work/narrow_abstract.log"
+
+# An opening that shows the block's own wire on the next track, with the
+# obstructions that close that wire beside st4_data[26] taken out
+python3 - "$views/xeng.lef" "$work/hidden.lef" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+out, layer, section = [], None, None
+for line in lines:
+    words = line.split()
+    if words[:1] in (["PIN"], ["OBS"]):
+        section = words[0]
+    if words[:1] == ["LAYER"]:
+        layer = words[1]
+    if section == "OBS" and layer == "M5" and words[:1] == ["RECT"] and words[1] == "94.704" and words[3] == "94.728":
+        continue
     out.append(line)
 open(sys.argv[2], "w").write("\n".join(out))
 EOF
