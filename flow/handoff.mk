@@ -171,5 +171,11 @@ handoff-bad-inputs: handoff-checks
 	  TECH_LEF=$(firstword $(GDS_LEFS)) MACRO_LEFS="$(filter %/fakeram_256x64.lef %/fakeregfile_128x64.lef,$(GDS_LEFS))" \
 	  HANDOFF_DEF=$(HANDOFF_PNR)/final.def HANDOFF_DB=$(HANDOFF_DB) OTHER_MODEL=$(HANDOFF_OTHER_DIR)/xeng_func_SS.lib \
 	  bash scripts/handoff_bad_inputs.sh
+	@$(MAKE) --no-print-directory handoff-trial-bad-inputs
 
+# The integration trial reads the views as built, with no file of the
+# block's database (flow/trial.mk).
 handoff: handoff-checks
+	@$(MAKE) --no-print-directory handoff-trial
+
+include flow/trial.mk
