@@ -6,10 +6,84 @@
 xeng releases
 ================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 delivers new hand-off views of the layouts of release 1.2,
+which do not change. rtl/, tb/ and eco/ stay as released, and so do the
+constraints and the flow up to and including the ECO stage. Only the view
+scripts, their checks, the notes and the records change, so ``make`` still
+rebuilds release 1.1 (run pnr_40) and release 1.2 (run eco1_01) byte for
+byte.
+
+The whole sign-off run signoff_22 judged both layouts with the release
+bars applied, as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
+checkout of commit b9c28f2 with build/ empty::
+
+    SIGNOFF PASS xeng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed 9 of 9 on each layout. Run signoff_21, on
+another clean checkout of the same commit with ``--record``, gave the same
+figures and the rows of runs/signoff.csv (runs/signoff_21_record.rst).
+Both final DEFs are byte for byte those of release 1.2's run signoff_20
+(MD5 980f36a3 for release 1.1 and 1b44e58c for release 1.2). The GDS
+writer stamps the time of writing into the stream, so each build's GDS has
+an MD5 of its own, and signoff_20 recorded none. With the time stamps
+zeroed (scripts/gds_digest.py), the GDS files of both 1.3 runs and of the
+working build of release 1.2 are equal (4a6aeaed for release 1.1 and
+11231a10 for release 1.2). runs/signoff_22_release.rst gives every
+checksum.
+
+``make handoff`` on the record checkout built the views from the layout
+of release 1.2 and passed every check, the integration trial included,
+and ``make handoff-bad-inputs`` saw each check fail on its broken copy
+(run handoff_05, runs/handoff_05.rst).
+
+Release 1.2 is rebuilt from commit 5dd987a and release 1.1 from commit
+8eda3e8, or either from any later commit with ``make eco1`` and ``make
+final``.
+
+1.2 Changes in the views
+------------------------
+
+- Timing models of the shift mode at SS and FF beside the functional
+  ones, named by mode and corner (``xeng_func_SS.lib`` to
+  ``xeng_shift_FF.lib``), each with a header that gives its mode, corner,
+  source layout and constraints. The shift models leave ``scan_en`` free
+  so that they carry its arcs.
+- The reset pins carry setup arcs to both clocks of the routed delay to
+  the synchronizers' first stages, without clock latency and without a
+  hold arc, and ``xeng_resets.sdc`` bounds them at the chip's top to 1 ns
+  with the clock latency ignored.
+- The LEF closes M1 to M7 and the cuts between them only, opens every
+  signal pin on its own layer by the spacing of wide metal, closes the
+  block's own wires inside those openings, and lists its pins in the
+  netlist's order.
+- ``xeng_clocks.tsv`` gives the clock insertion against which the chip
+  balances its tree. ``manifest.tsv`` and ``README.txt`` are generated
+  beside the views.
+- The checks judge both modes, each reset pin against each clock domain,
+  the source layout that every model and the LEF name, the port order,
+  the abstract's layers and openings, and the block metal under the
+  openings. The integration trial (``make handoff-trial``) places, routes
+  and times the views at a trial top, and ``make handoff-bad-inputs``
+  runs every check on broken copies of the views.
+
+1.3 Open items
+--------------
+
+Nothing is open in signoff/pending. The items of sections 2.4 and 3.4
+stand, and doc/integration.rst, section 5.8, lists what the views and the
+trial leave unchecked.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 adds the requantizer clip flags to the dump header
@@ -33,9 +107,9 @@ of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
 from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
 
 Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
-``make final`` (section 2).
+``make final`` (section 3).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - Each requantizer registers a saturation bit, a new unit keeps six clip
@@ -53,7 +127,7 @@ Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
   signoff/xeng_eco1.toml freezes ports, pins, pin order, outline and
   placement against release 1.1 and records the rerouted nets.
 
-1.3 Release 1.1 against release 1.2
+2.3 Release 1.1 against release 1.2
 -----------------------------------
 
 The table below compares the two layouts, from the release run
@@ -85,10 +159,10 @@ bench runs                          11               12
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of section 2.4 stand, and
+Nothing is open in signoff/pending. The items of section 3.4 stand, and
 the ECO adds these:
 
 - The ECO copies the new registers' cones from the netlist of the patched
@@ -102,10 +176,10 @@ the ECO adds these:
   and 108 of control. None lies in the new logic. Numbers differ from
   release 1.1's because the mutants are drawn from the patched design.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of the X-engine partition is commit c08cf9d, which carried
@@ -122,13 +196,13 @@ clean checkout of commit 1bb6822 with build/ empty, which also ran
 the project's own checks (9 of 9 passed). Its figures match the record in
 runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
 checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
-release checkout built and checked the views listed in section 3.2 (run
+release checkout built and checked the views listed in section 4.2 (run
 handoff_03).
 
 Release 1.0 is rebuilt from commit 7582382, and its release note is
-commit 769888a (section 3).
+commit 769888a (section 4).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.1 takes back the area and power that hold repair and free-running
@@ -155,41 +229,41 @@ function are those of release 1.0.
   fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
   logic power to 20.0 mW as a goal.
 
-2.3 Release 1.0 against release 1.1
+3.3 Release 1.0 against release 1.1
 -----------------------------------
 
 The table below compares the two releases, from their release runs
 (signoff_15 and signoff_18) and ``make checks-final``.
 
-==================================  ===============  ===============
-Figure                              Release 1.0      Release 1.1
-==================================  ===============  ===============
-layout run                          pnr_26           pnr_40
-setup, func SS (ps)                 +69.7            +66.4
-hold, FF (ps)                       +6.6             +7.9
-hold buffers                        3,317            1,211
-on scan-in pins                     1,618            32
-logic power at SS (mW)              22.43            19.50
-sequential, combinational (mW)      12.28, 6.46      10.64, 5.68
-clock network (mW)                  3.69             3.18
-leakage, logic cells (mW)           0.78             0.51
-power with the SRAMs (mW)           71.17            68.23
-flops behind a clock gate           76.0%            92.1%
-standard cells (synthesis)          45,475           45,179
-cell area (um2)                     8,523            8,341
-SLVT share                          3.6%             1.8%
-IR drop VDD, VSS                    1.35%, 1.01%     1.35%, 1.01%
-port registers from the mean (ps)   13.7             9.9
-SRAM clock lead at SS (ps)          19.5 to 36.6     3.3 to 41.6
-mutants, all and control            27/30, 15/20     27/30, 15/20
-coverage, lines and branches        99.8%, 99.5%     99.8%, 99.5%
-router violations, DRC beyond stock 0, 0             0, 0
-==================================  ===============  ===============
+=====================================  ===============  ===============
+Figure                                 Release 1.0      Release 1.1
+=====================================  ===============  ===============
+layout run                             pnr_26           pnr_40
+setup, func SS (ps)                    +69.7            +66.4
+hold, FF (ps)                          +6.6             +7.9
+hold buffers                           3,317            1,211
+on scan-in pins                        1,618            32
+logic power at SS (mW)                 22.43            19.50
+sequential, combinational (mW)         12.28, 6.46      10.64, 5.68
+clock network (mW)                     3.69             3.18
+leakage, logic cells (mW)              0.78             0.51
+power with the SRAMs (mW)              71.17            68.23
+flops behind a clock gate              76.0%            92.1%
+standard cells (synthesis)             45,475           45,179
+cell area (um2)                        8,523            8,341
+SLVT share                             3.6%             1.8%
+IR drop VDD, VSS                       1.35%, 1.01%     1.35%, 1.01%
+port registers from the mean (ps)      13.7             9.9
+SRAM clock lead at SS (ps)             19.5 to 36.6     3.3 to 41.6
+mutants, all and control               27/30, 15/20     27/30, 15/20
+coverage, lines and branches           99.8%, 99.5%     99.8%, 99.5%
+router violations, DRC beyond stock    0, 0             0, 0
+=====================================  ===============  ===============
 
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
@@ -213,10 +287,10 @@ they are:
   has no model.
 - Eight surviving mutants are listed with their reasons in the README.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
@@ -234,7 +308,7 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff`` on the same checkout built the views below from that
@@ -277,7 +351,7 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as

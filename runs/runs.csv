@@ -72,3 +72,4 @@ handoff_04,hand-off views of eco1_01 (checkout of signoff_19),66.1,0.0,7.9,0,0,1
 signoff_20,whole sign-off of pnr_40 and eco1_01 with the release bars (clean checkout of 23fc4fb),66.1,0.0,7.9,0,0,11544,signoff_20_release.rst
 signoff_21,whole sign-off of pnr_40 and eco1_01 for release 1.3 (clean checkout of b9c28f2; recorded),66.1,0.0,7.9,0,0,11544,signoff_21_record.rst
 handoff_05,hand-off views of eco1_01 with shift models and integration trial (checkout of signoff_21),66.1,0.0,7.9,0,0,11544,handoff_05.rst
+signoff_22,whole sign-off of pnr_40 and eco1_01 with the release bars for release 1.3 (clean checkout of b9c28f2),66.1,0.0,7.9,0,0,11544,signoff_22_release.rst

@@ -19,46 +19,62 @@ by `make eco1-picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
-The block is signed off as release 1.2, the clip flags added as a
-functional ECO on the routed database of release 1.1. The whole sign-off
-run signoff_20 judged both layouts with the release bars applied and ended
-SIGNOFF PASS for each configuration, `xeng` (release 1.1, run pnr_40) and
-`xeng-eco1` (release 1.2, run eco1_01), and the project's own checks passed
-9 of 9 on each layout. It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"`
-on a clean checkout of commit 23fc4fb with build/ empty, so both layouts
-were rebuilt from committed files only, and its figures match the record of
-run signoff_19 (runs/signoff_19_eco1.rst). The ECO itself is recorded in
-runs/eco1_01_clip_flags.rst, and releases 1.0 to 1.2 in doc/release.rst.
+The block is signed off as release 1.3, which hands off new views of the
+layouts of release 1.2: timing models of the shift mode, reset pins timed
+as the block bounds them, an abstract that a chip's router can reach, and
+an integration trial that loads the views as the chip will. The layouts
+are those of release 1.2, the clip flags added as a functional ECO on the
+routed database of release 1.1. The whole sign-off run signoff_22 judged
+both layouts with the release bars applied and ended SIGNOFF PASS for each
+configuration, `xeng` (release 1.1, run pnr_40) and `xeng-eco1` (release
+1.2, run eco1_01), and the project's own checks passed 9 of 9 on each
+layout. It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"` on a clean
+checkout of commit b9c28f2 with build/ empty, so both layouts were rebuilt
+from committed files only. Both final DEFs are byte for byte those of
+release 1.2 (MD5 980f36a3 and 1b44e58c), the GDS files equal once the
+writer's time stamps are left out, and the figures match the record of run
+signoff_21 (runs/signoff_21_record.rst).
+`make handoff` on that commit built the views and passed every check, the
+integration trial included (runs/handoff_05.rst). The ECO is recorded in
+runs/eco1_01_clip_flags.rst, and releases 1.0 to 1.3 in doc/release.rst.
 Slack on paths that touch an SRAM, the drop at the SRAM pins and the SRAM
 power rest on the kit's typical-only SRAM views and are estimates. The
-table gives each target of the specification, and the ECO's own targets,
-against the measured figure of release 1.2.
+table gives each target of the specification, the ECO's own targets and
+the hand-off checks, against the measured figure of release 1.3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation; 60 ps kept | +66.1 ps (estimate at SRAM paths) | signoff_20 slack |
-| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept | +7.9 ps at FF, +27.0 ps at SS | signoff_20 slack |
-| Ring clock 125 MHz | no violation | met | signoff_20 slack |
-| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port registers within 12.6 ps of the mean | signoff_20 sdc, clocks |
-| Standard cells | about 47,000 (estimate) | 45,179 at LANES = 2 in release 1.1, and 162 added by the ECO (45,064 when the patched RTL is synthesized anew) | signoff_20 size, goals |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | no violation; 60 ps kept | +66.1 ps (estimate at SRAM paths) | signoff_22 slack |
+| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept | +7.9 ps at FF, +27.0 ps at SS | signoff_22 slack |
+| Ring clock 125 MHz | no violation | met | signoff_22 slack |
+| Station, dump and ring port budgets | 450/400 ps, 4 ns | met; port registers within 12.6 ps of the mean | signoff_22 sdc, clocks |
+| Standard cells | about 47,000 (estimate) | 45,179 at LANES = 2 in release 1.1, and 162 added by the ECO (45,064 when the patched RTL is synthesized anew) | signoff_22 size, goals |
 | SLVT share | at most 35% | 1.8% | `make eco1-checks` |
-| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.48 mV (1.35%) VDD, 6.36 mV (1.01%) VSS at the chip's M8 crossings | signoff_20 ir, goals |
-| Logic power on the workload at SS | at most 20.0 mW (goal) | 19.52 mW (68.26 mW with the SRAMs' fixed figures) | signoff_20 power, goals |
+| Static IR drop, 3% per rail (block share 1.5%) | 9.45 mV | 8.48 mV (1.35%) VDD, 6.36 mV (1.01%) VSS at the chip's M8 crossings | signoff_22 ir, goals |
+| Logic power on the workload at SS | at most 20.0 mW (goal) | 19.52 mW (68.26 mW with the SRAMs' fixed figures) | signoff_22 power, goals |
 | Hold buffers | at most 2,500, 400 on scan-in pins | 1,225, 45 on scan-in pins | `make eco1-checks` |
 | Sliced registers within 1.5 um of their sites, ECO included | routed database | 4,096 of 4,096 on their sites | `make eco1-checks` |
-| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_20 bench, goals |
-| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_20 bench, gatesim |
-| Dump bit-exact against the model, header and clip flags included | every beat | 12 of 12 bench runs, RTL and netlists | signoff_20 bench, gatesim |
-| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_20 electrical |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles (workload, mixed widths) | signoff_22 bench, goals |
+| Bank-switch alignment through the mixed-width run | held | held on the RTL and on both netlists | signoff_22 bench, gatesim |
+| Dump bit-exact against the model, header and clip flags included | every beat | 12 of 12 bench runs, RTL and netlists | signoff_22 bench, gatesim |
+| Slew, capacitance, fanout | Liberty and SDC | no violation in either mode at SS, TT, FF | signoff_22 electrical |
 | SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 4.2 to 42.6 ps at SS (extracted) | `make eco1-checks` |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_20 drc, lvs |
-| Outline, ports, pins and pin order of release 1.1 | unchanged | unchanged | signoff_20 frozen |
-| ECO: start cells moved | none (goal) | 0 moved, 0 resized, 0 removed | signoff_20 frozen, goals |
-| ECO: cells added | at most 255, the plan's 170 and half (goal) | 162 | signoff_20 goals |
-| ECO: nets routed again | recorded | 511 | signoff_20 goals |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_20 coverage |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 | signoff_20 mutants |
-| Hand-off views against the layout | 5 ps | 0.9 ps at most; ports, LEF size equal | `make handoff` (runs/handoff_04.rst) |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_22 drc, lvs |
+| Outline, ports, pins and pin order of release 1.1 | unchanged | unchanged | signoff_22 frozen |
+| ECO: start cells moved | none (goal) | 0 moved, 0 resized, 0 removed | signoff_22 frozen, goals |
+| ECO: cells added | at most 255, the plan's 170 and half (goal) | 162 | signoff_22 goals |
+| ECO: nets routed again | recorded | 511 | signoff_22 goals |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | signoff_22 coverage |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 | signoff_22 mutants |
+| Functional models against the routed block, SS and FF | 5 ps | 0.9 ps at most | `make handoff` (handoff_05) |
+| Shift-mode models against the routed block, SS and FF, scan_en and every scan pin included | 5 ps | 0.9 ps at most | `make handoff` (handoff_05) |
+| Reset pins: model arcs against the routed delay to each domain's synchronizers, both modes, SS and FF | 5 ps | 0.0 ps at most | `make handoff` (handoff_05) |
+| Abstract: obstruction layers, pin openings, block metal inside the openings | M1 to M7 and their cuts only, every pin open, none hidden | met | `make handoff` (handoff_05) |
+| Port names, directions and order of the LEF, the four models and the netlist | equal | equal, 309 ports | `make handoff` (handoff_05) |
+| Integration trial: routing of every pin at a trial top | 0 DRC violations, no open net | 0 violations, 309 of 309 nets connected | `make handoff` (handoff_05) |
+| Integration trial: port budgets at the block's pins, both modes, SS and FF | no violation | worst setup +95.3 ps (dump_ready, func SS), worst hold +23.7 ps (ring_in, func FF) | `make handoff` (handoff_05) |
+| Integration trial: reset pins bounded by the delivered constraints | 1 ns, no hold check | latest required time 943.7 ps at SS | `make handoff` (handoff_05) |
+| Hand-off checks on broken views | each fails | 21 of 21 fail with their expected line | `make handoff-bad-inputs` (handoff_05) |
 
 Release 1.1 (`xeng`, run pnr_40) passed in the same run with the figures of
 its release run signoff_18: setup +66.4 ps, hold +7.9 ps, 1,211 hold
@@ -77,7 +93,12 @@ sized for the chip's feed points, the hand-off views with their checks
 and 1.1. Release 1.2 closed the clip flags: their specification and the
 review of the ECO plan (R3-1 to R3-4), the patches of eco/ to the RTL,
 model and bench, the ECO stage on the release 1.1 database (`make eco1`)
-and its sign-off configuration signoff/xeng_eco1.toml. Nothing is open in
+and its sign-off configuration signoff/xeng_eco1.toml. Release 1.3 closed
+the hand-off views that chip integration loads: models of the shift mode,
+reset-pin arcs without clock latency with a chip-top constraint file, an
+abstract with obstructions on M1 to M7 and their cuts only and an opening
+at every pin, a manifest and read-me, and the integration trial
+(`make handoff`, doc/integration.rst, section 5). Nothing is open in
 signoff/pending.
 
 Seen and left alone:
@@ -132,10 +153,19 @@ Seen and left alone:
 - The lane is 15% over its 11,000-cell budget; the total stays under the
   estimate.
 - The phase rotator and the twiddle multiplier share a 30-line structure.
-- The timing models carry the reset pins as plain arcs; the chip bounds
-  them itself (doc/integration.rst, section 5.2). Shift mode has no model.
-- The LEF also holds obstructions on the Vt implant layers, which the
-  abstract writer adds.
+- The shift models leave `scan_en` free, where the shift constraints hold
+  it at 1, so that they carry its arcs; the functional paths that this
+  opens are timed at the shift period (doc/integration.rst, section 5.2).
+- The reset arcs and the abstract's obstructions are rewritten by the view
+  scripts after the tools' writers, which gave the resets arcs with the
+  clock latency and closed the Vt implant layers and the pins.
+- The chip's path to a reset pin counts inside the delivered 1 ns bound,
+  which is stricter than the block's bound from the pin.
+- The integration trial routes signals only, with wires a few micrometres
+  long; supplies, antennas, LVS and the top's GDS are not tried.
+- The delivered SDC files source the sign-off command's helper, and the
+  views' extraction reads the mean clk insertion at SS 2.9 ps earlier than
+  sign-off's own extraction (298.2 against 301.1 ps).
 - The whole sign-off counts the SRAMs' figures as estimates, since the
   kit's SRAM views are typical-only.
 
@@ -156,8 +186,11 @@ Seen and left alone:
   of release 1.2 on the routed layout of release 1.1 (build/eco1), its
   project checks and its picture.
 - `make handoff`: the hand-off views of the ECO's routed layout in
-  build/handoff, and their checks against that layout
-  (`HANDOFF_PNR=build/pnr` gives those of release 1.1).
+  build/handoff with their manifest and read-me, their checks against that
+  layout, and the integration trial (`HANDOFF_PNR=build/pnr` gives the
+  views of release 1.1). `make handoff-trial` runs the trial alone, and
+  `make handoff-bad-inputs` runs the checks and the trial on broken copies
+  of the views.
 - `make power_sources`: the sign-off feed points from the routed DEF.
 - `make cases`: regenerate tests/cases from the reference model.
 - `make signoff`: the whole sign-off and the project checks of both
