@@ -138,7 +138,9 @@ balance its tree to the mean. The table below gives the insertion delay
 of the routed layout of run pnr_40 with its extracted parasitics: the mean
 arrival at the registers as the whole sign-off run signoff_18 reads it,
 and the earliest and latest arrival with the early and late derates as
-``make handoff`` reads them (run handoff_03).
+``make handoff`` reads them (run handoff_03). The views of release 1.3
+deliver the insertion of the ECO layout as ``xeng_clocks.tsv``, read with
+the views' own extraction (section 5.2).
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
