@@ -66,7 +66,15 @@ set_keep_hierarchy -all -across
 # Design
 # ---------------------------------------------------------------------------
 
-read_rtl -top xeng -parameter LANES=$lanes {*}$sources
+# A speed grade selects its RTL cuts by defines, which SYNTH_DEFINES lists.
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+  }
+}
+
+read_rtl -top xeng -parameter LANES=$lanes {*}$define_options {*}$sources
 link_design
 
 # Every clock gate sits in the xeng_clock_gate wrapper as u_icg. One with a
