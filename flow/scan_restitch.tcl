@@ -34,6 +34,59 @@ proc next_scan_input {net port {depth 6}} {
   return ""
 }
 
+# The start of the way from a chain's last flop to its scan_out port that
+# carries nothing else, so that moving it to the new last flop takes no
+# other load along. Timing repair can share a buffer between the port and
+# functional loads, which then stay on the old flop. Inverters on the
+# shared part would turn the port's polarity once the rest moves.
+proc only_to_port {net port} {
+  set bterms [$net getBTerms]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $bterms] + [llength $loads] != 1} {
+    return 0
+  }
+  if {[llength $bterms]} {
+    return [expr {[[lindex $bterms 0] getName] eq $port}]
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [only_to_port [[$inst findITerm Y] getNet] $port]
+}
+
+proc scan_out_tail {net port {shared_inverters 0}} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master]} {
+      continue
+    }
+    set below [[$inst findITerm Y] getNet]
+    if {[next_scan_input $below $port] ne "port"} {
+      continue
+    }
+    if {[only_to_port $below $port]} {
+      if {$shared_inverters % 2} {
+        error "the way to $port shares an odd number of inverters with other loads"
+      }
+      return $iterm
+    }
+    return [scan_out_tail $below $port [expr {$shared_inverters + [string match INV* $master]}]]
+  }
+  return ""
+}
+
 set old_chains {}
 for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
   set port "scan_out\[$chain\]"
@@ -327,19 +380,7 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
     continue
   }
   set port "scan_out\[$chain\]"
-  set tail ""
-  foreach bterm [$old_net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      set tail $bterm
-    }
-  }
-  foreach iterm [$old_net getITerms] {
-    set inst [$iterm getInst]
-    if {$tail eq "" && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
-        [next_scan_input [[$inst findITerm Y] getNet] $port] eq "port"} {
-      set tail $iterm
-    }
-  }
+  set tail [scan_out_tail $old_net $port]
   if {$tail eq ""} {
     error "no way from [$old_last getName] to $port"
   }
