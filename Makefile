@@ -12,6 +12,7 @@ include flow/layout.mk
 include flow/checks.mk
 include flow/eco1.mk
 include flow/handoff.mk
+include flow/grade_1g25.mk
 
 PLACED_DEF     := $(PNR_DIR)/3_4_detail_place.def
 UNIT_TESTS     := model lane ct tx ring

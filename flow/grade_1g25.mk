@@ -1,0 +1,82 @@
+# ============================================================================
+# grade_1g25.mk : the 1.25 GHz grade of xeng
+# ============================================================================
+
+# The grade has the function of release 1.2, so it is built from the
+# ECO's patched copy. Any RTL cut of the grade is selected by a define in
+# GRADE_DEFINES, which its design file and synthesis take; the trial asked
+# for none. The 1.0 GHz netlists and layouts are not touched.
+GRADE_DIR       := build/1g25
+GRADE_SYN       := $(GRADE_DIR)/syn
+GRADE_PNR       := $(GRADE_DIR)/pnr
+GRADE_CONFIG    := signoff/xeng_1g25.toml
+GRADE_DESIGN    := $(GRADE_DIR)/design.json
+GRADE_DEFINES   :=
+GRADE_PERIOD_NS := 0.8
+GRADE_SETTINGS  := flow/settings_1g25.tcl
+GRADE_FUNC_SDC  := $(GRADE_DIR)/func.sdc
+GRADE_SHIFT_SDC := $(GRADE_DIR)/shift.sdc
+GRADE_PLACED    := $(GRADE_PNR)/3_4_detail_place.def
+
+# The layout flow of the 1.0 GHz grade, pointed at the grade's folder
+GRADE_LAYOUT = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+               PNR_DIR=$(GRADE_PNR) PNR_NETLIST=$(GRADE_SYN)/xeng.v PNR_SDC=$(GRADE_FUNC_SDC) \
+               PNR_SETTINGS=$(GRADE_SETTINGS)
+
+.PHONY: grade-source grade-synth grade-place grade-final grade-early grade-eqcheck-placed
+
+grade-source: $(GRADE_DESIGN)
+
+grade-synth: $(GRADE_SYN)/xeng.v
+
+# ----------------------------------------------------------------------------
+# Design file and constraints
+# ----------------------------------------------------------------------------
+
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 -B scripts/grade_design.py $(ECO_DESIGN) $@ \
+	  $(addprefix --define ,$(GRADE_DEFINES)) --clock clk=$(GRADE_PERIOD_NS) \
+	  --sdc constraints/1g25/period.sdc --sdc constraints/1g25/func.sdc
+
+# Sign-off reads the period file ahead of each mode's constraints. The flow
+# and synthesis read one file, so they get the two joined.
+$(GRADE_DIR)/%.sdc: constraints/1g25/period.sdc constraints/1g25/%.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+$(GRADE_SYN)/xeng.v: $(ECO_DIR)/source.stamp $(GRADE_FUNC_SDC) tools/synth.tcl
+	rm -rf $(GRADE_SYN)
+	mkdir -p $(GRADE_SYN)
+	SYNTH_DEFINES="$(GRADE_DEFINES)" $(call synth_run,$(GRADE_SYN),$(LANES),$(GRADE_FUNC_SDC),$(ECO_RTL)) \
+	  > $(GRADE_SYN)/synth.log 2>&1 || { tail -30 $(GRADE_SYN)/synth.log; exit 1; }
+	@$(call synth_summary,$(GRADE_SYN)/synth.log)
+	@cat $(GRADE_SYN)/cells.rpt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+grade-place: $(GRADE_SYN)/xeng.v $(GRADE_FUNC_SDC)
+	$(GRADE_LAYOUT) place
+
+grade-final: $(GRADE_SYN)/xeng.v $(GRADE_FUNC_SDC)
+	$(GRADE_LAYOUT) final
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+GRADE_EQP := $(GRADE_DIR)/eqp
+
+grade-eqcheck-placed: $(GRADE_EQP)/xeng.ref.v $(GRADE_PNR)/3_4_detail_place.odb
+	$(call equiv_run,$(GRADE_EQP)/eqcheck,$(GRADE_PNR)/3_4_detail_place.v,$(GRADE_EQP)/xeng.ref.v,$(GRADE_SYN)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
+
+$(GRADE_EQP)/xeng.ref.v: $(ECO_DIR)/source.stamp
+	mkdir -p $(@D)
+	$(call reference_run,$@,$(LANES),$(SCAN_OUTPUTS),$(ECO_RTL) $(addprefix -D ,$(GRADE_DEFINES))) > $(GRADE_EQP)/reference.log 2>&1 \
+	  || { tail -30 $(GRADE_EQP)/reference.log; exit 1; }
