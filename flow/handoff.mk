@@ -2,11 +2,26 @@
 # handoff.mk : hand-off views of the routed block and their checks
 # ============================================================================
 
-HANDOFF_DIR      := build/handoff
-
-# Release 1.2 hands off the layout of the clip-flag ECO. HANDOFF_PNR=build/pnr
-# gives the views of release 1.1.
+# HANDOFF_GRADE picks the speed grade: 1g00 hands off the layout of the
+# clip-flag ECO of release 1.2 (HANDOFF_PNR=build/pnr gives release 1.1's),
+# and 1g25 the layout of the 1.25 GHz grade. The grade's constraints,
+# clock period and folder follow.
+HANDOFF_GRADE    ?= 1g00
+ifeq ($(HANDOFF_GRADE),1g25)
+HANDOFF_DIR      ?= build/handoff_1g25
+HANDOFF_PNR      ?= $(GRADE_PNR)
+HANDOFF_SOURCES  := $(GRADE_DIR)
+HANDOFF_PERIOD   := $(GRADE_PERIOD_PS)
+HANDOFF_NAME     := 1.25 GHz grade (xeng-1g25)
+else ifeq ($(HANDOFF_GRADE),1g00)
+HANDOFF_DIR      ?= build/handoff
 HANDOFF_PNR      ?= $(ECO_PNR)
+HANDOFF_SOURCES  := constraints
+HANDOFF_PERIOD   := 1000
+HANDOFF_NAME     := 1.0 GHz grade (xeng-eco1)
+else
+$(error HANDOFF_GRADE is 1g00 or 1g25, not $(HANDOFF_GRADE))
+endif
 HANDOFF_CORNERS  := SS FF
 HANDOFF_DB       := $(HANDOFF_PNR)/6_2_final.odb
 HANDOFF_LAYOUT   := $(HANDOFF_DB) $(HANDOFF_PNR)/final.def $(HANDOFF_PNR)/final.gds
@@ -18,18 +33,15 @@ HANDOFF_CHECKS   := $(HANDOFF_DIR)/checks
 # Every view and check run is stopped after this many seconds, and fails.
 HANDOFF_TIMEOUT  := 1200
 
-# The constraints that sign-off reads, in the order of its modes
-SIGNOFF_SDC      := $(shell python3 -c "import tomllib; print(' '.join(f for mode in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['mode'] for f in mode['sdc']))")
-
 HANDOFF_MODES    := func shift
 HANDOFF_MODELS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(mode)_$(corner).lib))
 HANDOFF_VIEWS    := $(HANDOFF_DIR)/xeng.gds $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DIR)/xeng.v \
                     $(HANDOFF_DIR)/xeng_pins.tcl $(HANDOFF_DIR)/slicing/slicing.tcl \
-                    $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SIGNOFF_SDC))) \
+                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc) \
                     $(HANDOFF_DIR)/xeng_resets.sdc $(HANDOFF_DIR)/xeng_clocks.tsv \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).spef) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff-views handoff-checks handoff-bad-inputs FORCE
+.PHONY: handoff handoff-1g25 handoff-views handoff-checks handoff-bad-inputs FORCE
 
 # A view runs the tool that writes it, and keeps the log. A failing run
 # shows the end of its log.
@@ -72,15 +84,18 @@ $(HANDOFF_DIR)/slicing/slicing.tcl: flow/slicing.tcl $(HANDOFF_SCRIPTS) $(HANDOF
 	@mkdir -p $(@D)
 	cp flow/slicing.tcl flow/common.tcl flow/settings.tcl $(HANDOFF_PNR)/slicing_sites.tsv $(@D)/
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The block's constraints are delivered with the reference register of
+# each clock written in, so that they read without the sign-off helper.
+$(HANDOFF_DIR)/sdc/%.sdc: flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_SOURCES)/%.sdc \
+                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).spef)
+	$(call handoff_run,flow/handoff_sdc.tcl,sdc_$*,PNR_SDC=$(HANDOFF_SOURCES)/$*.sdc HANDOFF_TARGET=$@)
 
 $(HANDOFF_DIR)/xeng_%.spef: flow/handoff_spef.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	$(call handoff_run,flow/handoff_spef.tcl,spef_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF_DIR)/xeng_resets.sdc: flow/handoff_resets.sdc
-	cp $< $@
+	sed -E 's/^([[:space:]]*set_max_delay) 1000 /\1 $(HANDOFF_PERIOD) /' $< > $@
+	@grep -q -E '^[[:space:]]*set_max_delay $(HANDOFF_PERIOD) ' $@ || { echo "no reset bound of $(HANDOFF_PERIOD) ps in $@"; exit 1; }
 
 $(HANDOFF_DIR)/clocks/%.tsv: flow/handoff_clocks.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_DIR)/xeng_%.spef
 	$(call handoff_run,flow/handoff_clocks.tcl,clocks_$*,HANDOFF_CORNER=$* PNR_SDC=$(HANDOFF_DIR)/model/func.sdc)
@@ -92,12 +107,12 @@ $(HANDOFF_DIR)/xeng_clocks.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DI
 # The models are written from each mode's constraints without their
 # driving cell, which would count into every arc of the model. The shift
 # model also leaves scan_en free (flow/handoff_shift.sdc gives the reason).
-$(HANDOFF_DIR)/model/func.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/model/func.sdc: $(HANDOFF_SOURCES)/func.sdc
 	@mkdir -p $(@D)
 	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
 	@! grep -q -E '^[^#]*set_driving_cell' $@ || { echo "set_driving_cell left in $@"; exit 1; }
 
-$(HANDOFF_DIR)/model/shift.sdc: constraints/shift.sdc flow/handoff_shift.sdc
+$(HANDOFF_DIR)/model/shift.sdc: $(HANDOFF_SOURCES)/shift.sdc flow/handoff_shift.sdc
 	@mkdir -p $(@D)
 	@[ $$(grep -c -E '^[[:space:]]*set_case_analysis 1 \[get_ports scan_en\]' $<) -eq 1 ] || \
 	  { echo "$< does not hold scan_en by one case analysis"; exit 1; }
@@ -116,7 +131,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
 HANDOFF_SLICING = $(addprefix $(HANDOFF_DIR)/slicing/,slicing.tcl common.tcl settings.tcl slicing_sites.tsv)
 
 $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_DIR)/README.txt &: scripts/handoff_manifest.py $(HANDOFF_VIEWS)
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(sort $(HANDOFF_VIEWS) $(HANDOFF_SLICING))
+	python3 scripts/handoff_manifest.py --grade "$(HANDOFF_NAME)" --reset-bound $(HANDOFF_PERIOD) \
+	  $(HANDOFF_DIR) $(sort $(HANDOFF_VIEWS) $(HANDOFF_SLICING))
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/manifest.tsv
 
@@ -177,5 +193,9 @@ handoff-bad-inputs: handoff-checks
 # block's database (flow/trial.mk).
 handoff: handoff-checks
 	@$(MAKE) --no-print-directory handoff-trial
+
+# The views of the 1.25 GHz grade
+handoff-1g25:
+	@$(MAKE) --no-print-directory HANDOFF_GRADE=1g25 handoff
 
 include flow/trial.mk

@@ -68,6 +68,10 @@ close $channel
 set reset_bounds {}
 foreach {line bound ports clock} [regexp -all -inline -line \
     {^\s*set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{([^\}]+)\}\]\s+-to\s+\[get_clocks\s+(\S+)\]} $sdc_text] {
+  # A grade's constraints give the bound as its period variable.
+  if {![string is double -strict $bound]} {
+    set bound [expr [subst -nocommands $bound]]
+  }
   foreach port $ports {
     dict set reset_bounds $port $clock $bound
   }

@@ -13,7 +13,7 @@ TRIAL_RESETS   ?= $(HANDOFF_DIR)/xeng_resets.sdc
 TRIAL_MODELS    = $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(HANDOFF_DIR)/xeng_$(mode)_$(corner).lib))
 TRIAL_LOGS      = $(TRIAL_DIR)/logs
 TRIAL_ENV       = TMPDIR=/tmp LAYOUT_THREADS=$(LAYOUT_THREADS) PNR_BUILD=$(TRIAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-                  TRIAL_DIR=$(TRIAL_DIR)
+                  TRIAL_DIR=$(TRIAL_DIR) TRIAL_PERIOD=$(HANDOFF_PERIOD)
 
 # Each session is stopped after this many seconds, and fails. The route
 # takes seconds, so a long one is a fault to read in its log.
@@ -70,6 +70,6 @@ TRIAL_BAD_DIR ?= $(TRIAL_DIR)/bad
 
 handoff-trial-bad-inputs:
 	@mkdir -p $(TRIAL_BAD_DIR)
-	@timeout 3600 python3 -B scripts/trial_bad_inputs.py $(HANDOFF_DIR) $(TRIAL_BAD_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	@timeout 3600 python3 -B scripts/trial_bad_inputs.py $(HANDOFF_DIR) $(TRIAL_BAD_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_GRADE=$(HANDOFF_GRADE) \
 	  > $(TRIAL_BAD_DIR)/cases.log 2>&1; \
 	  $(call check_verdict,$(TRIAL_BAD_DIR)/cases.log,trial_bad_inputs)

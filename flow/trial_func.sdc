@@ -8,12 +8,13 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-# The chip registers are virtual clocks at time 0. The clock ports reach
+# The chip registers are virtual clocks at time 0. The clk period is the
+# grade's, which flow/trial_timing.tcl sets. The clock ports reach
 # the block's clock pins through the trial's wire, and their source latency
 # brings the edge there early by the block's mean insertion delay.
-create_clock -name clk           -period 1000 [get_ports clk]
+create_clock -name clk           -period $::trial_period [get_ports clk]
 create_clock -name ring_clk      -period 8000 [get_ports ring_clk]
-create_clock -name chip_clk      -period 1000
+create_clock -name chip_clk      -period $::trial_period
 create_clock -name chip_ring_clk -period 8000
 set_propagated_clock [get_clocks {clk ring_clk}]
 trial_insertion clk

@@ -20,9 +20,11 @@ set clock_ports {clk ring_clk}
 set latency_tolerance 0.5
 set budget_tolerance  0.01
 
-# The block bounds each reset pin to this many ps to its synchronizers,
-# with the clock latency ignored and no hold check.
-set reset_bound 1000
+# The grade's functional clk period in ps. The block bounds each reset pin
+# to one period to its synchronizers, with the clock latency ignored and no
+# hold check.
+set ::trial_period [expr {[info exists ::env(TRIAL_PERIOD)] ? $::env(TRIAL_PERIOD) : 1000}]
+set reset_bound $::trial_period
 
 set port_groups {
   station_data   {^st[0-5]_data\[\d+\]$}

@@ -128,6 +128,15 @@ def stale_sdc(text):
     return broken
 
 
+def sourcing_sdc(text):
+    lines = text.split("\n")
+    at = next((index for index, line in enumerate(lines) if line.startswith("create_clock")), None)
+    if at is None:
+        sys.exit("no clock in the functional constraints")
+    lines.insert(at, "source /opt/signoff/sdc.tcl")
+    return "\n".join(lines)
+
+
 CASES = [
     ("buried_pins",    "xeng.lef",          buried_pins,    r"^FAIL trial_pin_access:"),
     ("renamed_pin",    "xeng.lef",          renamed_pin,    r"^FAIL trial_port_order_xeng_lef:"),
@@ -139,6 +148,7 @@ CASES = [
     ("missing_arc",    "xeng_shift_FF.lib", missing_arc,    r"^FAIL trial_station_valid_shift_FF:"),
     ("reset_latency",  "xeng_func_FF.lib",  reset_latency,  r"^FAIL trial_reset_bound_func_FF:"),
     ("stale_sdc",      "sdc/func.sdc",      stale_sdc,      r"^FAIL trial_sdc_func:"),
+    ("sourcing_sdc",   "sdc/func.sdc",      sourcing_sdc,   r"^FAIL trial_sdc_alone_func:"),
     ("no_clocks",      "xeng_clocks.tsv",   None,           r"^FAIL trial_timing_func_SS: TRIAL_CLOCKS"),
 ]
 

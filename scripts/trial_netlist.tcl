@@ -166,6 +166,14 @@ run_checks trial_netlist_[file rootname [file tail $::env(TRIAL_BLOCK_SDC)]] {
   # Block constraints against the netlist
   # ----------------------------------------------------------------------------
 
+  # The chip team reads the block's constraints without this machine's
+  # files, so a constraint file that sources another fails.
+  set channel [open $sdc]
+  set sources [regexp -all -inline -line {^\s*source\s+\S+} [read $channel]]
+  close $channel
+  check trial_sdc_alone_[file rootname [file tail $sdc]] [expr {[llength $sources] == 0}] \
+    "[file tail $sdc] sources [llength $sources] files[expr {[llength $sources] ? ": [lrange $sources 0 2]" : ""}]"
+
   set faults [quiet_run "linking $cell" [list link_design $cell]]
   lappend faults {*}[quiet_run "reading [file tail $sdc]" [list read_sdc $sdc]]
   check trial_sdc_[file rootname [file tail $sdc]] [expr {[llength $faults] == 0 && [llength [all_clocks]] > 0}] \
