@@ -12,7 +12,8 @@ GRADE_PNR       := $(GRADE_DIR)/pnr
 GRADE_CONFIG    := signoff/xeng_1g25.toml
 GRADE_DESIGN    := $(GRADE_DIR)/design.json
 GRADE_DEFINES   :=
-GRADE_PERIOD_NS := 0.8
+GRADE_PERIOD_PS := $(shell awk '$$2 == "::core_period" { print $$3 }' constraints/1g25/period.sdc)
+GRADE_PERIOD_NS := $(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) / 1000 }')
 GRADE_SETTINGS  := flow/settings_1g25.tcl
 GRADE_FUNC_SDC  := $(GRADE_DIR)/func.sdc
 GRADE_SHIFT_SDC := $(GRADE_DIR)/shift.sdc
@@ -23,7 +24,7 @@ GRADE_LAYOUT = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
                PNR_DIR=$(GRADE_PNR) PNR_NETLIST=$(GRADE_SYN)/xeng.v PNR_SDC=$(GRADE_FUNC_SDC) \
                PNR_SETTINGS=$(GRADE_SETTINGS)
 
-.PHONY: grade-source grade-synth grade-place grade-final grade-early grade-eqcheck-placed
+.PHONY: grade-source grade-synth grade-place grade-final grade-ci grade-eqcheck-placed grade-checks
 
 grade-source: $(GRADE_DESIGN)
 
@@ -73,10 +74,34 @@ grade-final: $(GRADE_SYN)/xeng.v $(GRADE_FUNC_SDC)
 
 GRADE_EQP := $(GRADE_DIR)/eqp
 
-grade-eqcheck-placed: $(GRADE_EQP)/xeng.ref.v $(GRADE_PNR)/3_4_detail_place.odb
+grade-eqcheck-placed: $(GRADE_EQP)/xeng.ref.v grade-place
 	$(call equiv_run,$(GRADE_EQP)/eqcheck,$(GRADE_PNR)/3_4_detail_place.v,$(GRADE_EQP)/xeng.ref.v,$(GRADE_SYN)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
 
 $(GRADE_EQP)/xeng.ref.v: $(ECO_DIR)/source.stamp
 	mkdir -p $(@D)
 	$(call reference_run,$@,$(LANES),$(SCAN_OUTPUTS),$(ECO_RTL) $(addprefix -D ,$(GRADE_DEFINES))) > $(GRADE_EQP)/reference.log 2>&1 \
 	  || { tail -30 $(GRADE_EQP)/reference.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks on every landing
+# ----------------------------------------------------------------------------
+
+# The grade's flow runs through placement, its placed netlist is proved
+# equal to the RTL, and sign-off judges its lock, design file and placed
+# database.
+grade-ci: grade-source grade-eqcheck-placed
+	signoff run $(GRADE_CONFIG) --only lock,design --out build/signoff/ci_1g25
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) --out build/signoff/early_1g25
+
+# ----------------------------------------------------------------------------
+# Own checks on the grade's layout
+# ----------------------------------------------------------------------------
+
+# The checks of release 1.1 on the grade's netlist, chains, slicing sites,
+# floorplan and constraints.
+grade-checks: grade-final grade-source
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	  PNR_DIR=$(GRADE_PNR) CHECK_DIR=$(GRADE_DIR)/checks \
+	  CHECK_DEF=$(GRADE_PNR)/final.def CHECK_NETLIST=$(GRADE_PNR)/6_2_final.v \
+	  CHECK_CHAINS=$(GRADE_PNR)/reports/4_1_scan_chains.rpt CHECK_SITES=$(GRADE_PNR)/slicing_sites.tsv \
+	  CHECK_START_DEF=$(GRADE_PNR)/2_1_floorplan.def CHECK_SDC=$(GRADE_FUNC_SDC) RTL_FILES="$(ECO_RTL)"
