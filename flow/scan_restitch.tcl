@@ -61,6 +61,9 @@ proc only_to_port {net port} {
 }
 
 proc scan_out_tail {net port {shared_inverters 0}} {
+  if {$shared_inverters % 2} {
+    error "the way to $port shares an odd number of inverters with other loads"
+  }
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
       return $bterm
@@ -77,9 +80,6 @@ proc scan_out_tail {net port {shared_inverters 0}} {
       continue
     }
     if {[only_to_port $below $port]} {
-      if {$shared_inverters % 2} {
-        error "the way to $port shares an odd number of inverters with other loads"
-      }
       return $iterm
     }
     return [scan_out_tail $below $port [expr {$shared_inverters + [string match INV* $master]}]]
