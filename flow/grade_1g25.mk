@@ -34,7 +34,14 @@ grade-synth: $(GRADE_SYN)/xeng.v
 # Design file and constraints
 # ----------------------------------------------------------------------------
 
-$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+# The defines are written again only when the list changes, so that a
+# change rebuilds the design file, the netlist and the proof's reference.
+$(GRADE_DIR)/defines.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(GRADE_DEFINES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py $(GRADE_DIR)/defines.txt
 	@mkdir -p $(@D)
 	python3 -B scripts/grade_design.py $(ECO_DESIGN) $@ \
 	  $(addprefix --define ,$(GRADE_DEFINES)) --clock clk=$(GRADE_PERIOD_NS) \
@@ -50,7 +57,7 @@ $(GRADE_DIR)/%.sdc: constraints/1g25/period.sdc constraints/1g25/%.sdc
 # Netlist
 # ----------------------------------------------------------------------------
 
-$(GRADE_SYN)/xeng.v: $(ECO_DIR)/source.stamp $(GRADE_FUNC_SDC) tools/synth.tcl
+$(GRADE_SYN)/xeng.v: $(ECO_DIR)/source.stamp $(GRADE_FUNC_SDC) tools/synth.tcl $(GRADE_DIR)/defines.txt
 	rm -rf $(GRADE_SYN)
 	mkdir -p $(GRADE_SYN)
 	SYNTH_DEFINES="$(GRADE_DEFINES)" $(call synth_run,$(GRADE_SYN),$(LANES),$(GRADE_FUNC_SDC),$(ECO_RTL)) \
@@ -77,7 +84,7 @@ GRADE_EQP := $(GRADE_DIR)/eqp
 grade-eqcheck-placed: $(GRADE_EQP)/xeng.ref.v grade-place
 	$(call equiv_run,$(GRADE_EQP)/eqcheck,$(GRADE_PNR)/3_4_detail_place.v,$(GRADE_EQP)/xeng.ref.v,$(GRADE_SYN)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
 
-$(GRADE_EQP)/xeng.ref.v: $(ECO_DIR)/source.stamp
+$(GRADE_EQP)/xeng.ref.v: $(ECO_DIR)/source.stamp $(GRADE_DIR)/defines.txt
 	mkdir -p $(@D)
 	$(call reference_run,$@,$(LANES),$(SCAN_OUTPUTS),$(ECO_RTL) $(addprefix -D ,$(GRADE_DEFINES))) > $(GRADE_EQP)/reference.log 2>&1 \
 	  || { tail -30 $(GRADE_EQP)/reference.log; exit 1; }

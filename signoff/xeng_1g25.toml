@@ -76,6 +76,21 @@ value  = "power_mw - macro_power_mw"
 max    = 28.0
 
 # ----------------------------------------------------------------------------
+# Margins kept at sign-off
+# ----------------------------------------------------------------------------
+
+# Setup keeps 6% of the period at SS and hold keeps 5 ps, beyond the
+# uncertainty of the limits, for the spread between the layout's
+# extraction and the chip's (specification section 10.3).
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.048
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the limits
 # ----------------------------------------------------------------------------
 
