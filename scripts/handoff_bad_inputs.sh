@@ -83,11 +83,24 @@ EOF
 abstract_check "$work/narrow.lef" "$work/narrow_abstract.log"
 verdict narrow_abstract '^FAIL lef_pin_openings: .*st0_data\[0\]' "$work/narrow_abstract.log"
 
-# An opening that shows the block's own wire on the next track, with the
-# obstructions that close that wire beside st4_data[26] taken out
+# An opening that shows the block's own wire on the next track: the first
+# narrow M5 obstruction that closes a block wire inside a pin opening is
+# taken out, with every piece of it
 python3 - "$views/xeng.lef" "$work/hidden.lef" <<'EOF'
 import sys
 lines = open(sys.argv[1]).read().split("\n")
+layer, section, chosen = None, None, None
+for line in lines:
+    words = line.split()
+    if words[:1] in (["PIN"], ["OBS"]):
+        section = words[0]
+    if words[:1] == ["LAYER"]:
+        layer = words[1]
+    if chosen is None and section == "OBS" and layer == "M5" and words[:1] == ["RECT"] \
+            and float(words[3]) - float(words[1]) < 0.03:
+        chosen = (words[1], words[3])
+if chosen is None:
+    sys.exit("no narrow M5 obstruction in the abstract")
 out, layer, section = [], None, None
 for line in lines:
     words = line.split()
@@ -95,13 +108,14 @@ for line in lines:
         section = words[0]
     if words[:1] == ["LAYER"]:
         layer = words[1]
-    if section == "OBS" and layer == "M5" and words[:1] == ["RECT"] and words[1] == "94.704" and words[3] == "94.728":
+    if section == "OBS" and layer == "M5" and words[:1] == ["RECT"] and (words[1], words[3]) == chosen:
         continue
     out.append(line)
 open(sys.argv[2], "w").write("\n".join(out))
+print(f"narrow M5 obstruction at x {chosen[0]} to {chosen[1]} taken out")
 EOF
 abstract_check "$work/hidden.lef" "$work/hidden_abstract.log"
-verdict hidden_abstract '^FAIL lef_hidden_metal: .*st4_data\[26\]' "$work/hidden_abstract.log"
+verdict hidden_abstract '^FAIL lef_hidden_metal: ' "$work/hidden_abstract.log"
 
 # Two pins out of the netlist's order
 python3 - "$views/xeng.lef" "$work/order.lef" <<'EOF'
