@@ -24,7 +24,7 @@ GRADE_LAYOUT = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
                PNR_DIR=$(GRADE_PNR) PNR_NETLIST=$(GRADE_SYN)/xeng.v PNR_SDC=$(GRADE_FUNC_SDC) \
                PNR_SETTINGS=$(GRADE_SETTINGS)
 
-.PHONY: grade-source grade-synth grade-place grade-final grade-ci grade-eqcheck-placed grade-checks
+.PHONY: grade-source grade-synth grade-place grade-final grade-ci grade-eqcheck-placed grade-checks grade-picture
 
 grade-source: $(GRADE_DESIGN)
 
@@ -112,3 +112,11 @@ grade-checks: grade-final grade-source
 	  CHECK_DEF=$(GRADE_PNR)/final.def CHECK_NETLIST=$(GRADE_PNR)/6_2_final.v \
 	  CHECK_CHAINS=$(GRADE_PNR)/reports/4_1_scan_chains.rpt CHECK_SITES=$(GRADE_PNR)/slicing_sites.tsv \
 	  CHECK_START_DEF=$(GRADE_PNR)/2_1_floorplan.def CHECK_SDC=$(GRADE_FUNC_SDC) RTL_FILES="$(ECO_RTL)"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The routed picture of the grade, drawn as that of build/pnr.
+grade-picture: grade-final
+	$(GRADE_LAYOUT) routed_picture
