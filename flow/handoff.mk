@@ -178,8 +178,9 @@ handoff-checks: handoff-views
 	[ $$failed -eq 0 ]
 
 # Each check of the views is run once on a broken copy, and must fail. The
-# model of another layout is release 1.1's, built beside the views.
-HANDOFF_OTHER_DIR := build/handoff_release_1_1
+# model of another layout is release 1.1's, built beside the views with
+# the grade's constraints.
+HANDOFF_OTHER_DIR := $(if $(filter 1g25,$(HANDOFF_GRADE)),build/handoff_1g25_release_1_1,build/handoff_release_1_1)
 
 handoff-bad-inputs: handoff-checks
 	@$(MAKE) --no-print-directory HANDOFF_PNR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_OTHER_DIR) $(HANDOFF_OTHER_DIR)/xeng_func_SS.lib
