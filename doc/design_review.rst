@@ -269,3 +269,123 @@ sound.
      - The row is in the interface description, and the flag unit asserts
        ``no_set_at_clear`` in every bench run.
      - every bench run on the ECO RTL
+
+3 Review of the 1.25 GHz grade
+==============================
+
+The plan of the grade was reviewed twice. Before any work, the plan and its
+limits were read against the requirements, the released records and the
+kit's SS tables (G-1 to G-5). After the trial, the grade as built (the
+specification's section 10, the trial record, the grade's constraints,
+sign-off configuration, settings and make rules, the restitch fix and the
+reports of the grade's first layouts) was read again by a reviewer with no
+part in the plan (G-6 to G-12). Table 3 gives the findings. The second
+review found the port budgets at 0.800 ns, the crossing and reset bounds,
+the reset length, the logic power goal, the shift mode, pulse widths,
+clock slew, region densities, the clock tree, the frozen slot, the hold
+buffer count and the decision to cut no RTL path sound.
+
+.. list-table:: Review findings on the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - The setup budget started from the release 1.0 figure of +98 ps,
+       before the clock gates of release 1.1 raised the skew. Release 1.2
+       signs off at +66.1 ps, so at 0.800 ns with the 6% margin kept the
+       worst path must be 20% faster, where SLVT gives 15 to 16% a stage.
+     - serious
+     - The budget was restated, and synthesis and placement at 0.800 ns came
+       first, with cuts in the RTL reserved for paths left short and
+       selected by a define. The trial left none short (specification
+       section 10.6).
+     - run grade_01, the grade's sign-off slack and its 48 ps setup goal
+   * - G-2
+     - Port budgets scaled with the period would let a chip path of 440 ps,
+       legal in the same slot today, fail while the block signs off, and
+       ``dump_ready`` missed even so.
+     - serious
+     - The budgets stay 450 ps in and 400 ps out in time, and
+       ``dump_ready`` keeps its fan-out inside 320 ps.
+     - sign-off's port budgets, the integration trial's ``dump_ready``
+       slack (+82.4 ps at SS)
+   * - G-3
+     - The power and IR plan scaled only the logic, while the SRAMs' clock
+       energy scales too: about 82 mW at 1.25 GHz and 1.62% of drop on the
+       1.0 GHz grid.
+     - serious
+     - The grid is strengthened (G-6) and the logic goal is 28.0 mW.
+     - sign-off's ir and goals on the grade
+   * - G-4
+     - A locked pending list could block open items.
+     - not a fault
+     - None: a lock run with a row of the grade passed.
+     - the lock check of every configuration
+   * - G-5
+     - The outline was held by area only, so a die of another shape would
+       pass and move every south pin.
+     - minor
+     - The grade's configuration freezes ports, pins, pin order and outline
+       against the routed release 1.1 DEF.
+     - sign-off's frozen check
+   * - G-6
+     - The grade was first built on the 1.0 GHz grid, and sign-off read
+       10.2 mV (1.63%) on ``VDD`` at the north register files and along the
+       top edge, over the 9.45 mV share. Moving the M7 straps would also
+       move the feed points that both grades share.
+     - serious
+     - The M7 straps widen to the deck's largest width about their own
+       centres and the SRAM straps stand twice as dense (specification
+       section 10.5), which keeps the feed points: 8.2 mV on ``VDD``.
+     - sign-off's ir and goals on the grade, ``make grade-checks``
+       (feed points)
+   * - G-7
+     - The specification said that the trial left no path short, while
+       synthesis left ``dump_ready`` at -118.9 ps. The record gave neither
+       the first whole sign-off runs nor the project checks on the grade.
+     - moderate
+     - Section 10.6 gives the synthesis figure and why the layout's
+       +51.1 ps stands in for a cut. The records give every run, and what
+       was not run.
+     - runs grade_01 and grade_03, ``make grade-checks``
+   * - G-8
+     - The restitch fix returned the ``scan_out`` port without the parity
+       test when the port hangs on the output of a shared inverter, so the
+       chain would shift out inverted with no error.
+     - moderate
+     - The parity test now comes first, for every way that leaves shared
+       cells behind.
+     - the scan shift simulation of ``make grade-checks``
+   * - G-9
+     - The grade's design file, netlist and proof reference did not depend
+       on its defines, so a change of them rebuilt nothing.
+     - minor
+     - The defines are written to a file that changes only with them, and
+       all three depend on it.
+     - a rebuild after a change of the list
+   * - G-10
+     - The specification took the grade's margins from a section that does
+       not give them, and nothing failed when they were lost.
+     - minor
+     - Section 10.3 states both, and the grade's configuration holds them
+       as goals (48 ps of setup, 5 ps of hold).
+     - sign-off's goals on the grade
+   * - G-11
+     - The specification said that the power goal keeps SLVT under its cap,
+       while 1.5 mW allows about 20,000 SLVT cells, 44% of the design.
+     - minor
+     - Section 10.4 says that the flow's SLVT check holds the cap.
+     - the SLVT check of ``make grade-checks``
+   * - G-12
+     - Two register files stand 7.7 to 9.2 ps early at SS, inside the
+       window of section 7.4 but inside its 10 ps margin, and their taps lie
+       about 100 um away.
+     - minor
+     - None yet. The clock check holds the window on extracted wires at
+       SS, and reports the FF figures without a bound.
+     - the clock check of ``make grade-checks``

@@ -264,10 +264,11 @@ File                       Mode         Corner       Content and how it is built
 ``xeng_SS.spef``,          both         SS, FF       Extracted from the routed database with the kit's
 ``xeng_FF.spef``                                     RC rules. The rules hold one RC model, so both files
                                                      are the same extraction.
-``sdc/func.sdc``,          func, shift  all          The block's constraints as sign-off reads them. They
-``sdc/shift.sdc``                                    source the sign-off command's helper, which puts the
-                                                     port delays on the mean clock arrival of the
-                                                     registers.
+``sdc/func.sdc``,          func, shift  all          The block's constraints as sign-off reads them, with
+``sdc/shift.sdc``                                    the register nearest the mean clock arrival at SS and
+                                                     FF written in as each clock's reference pin, so that
+                                                     they read without the sign-off command's helper
+                                                     (flow/handoff_sdc.tcl).
 ``xeng_func_SS.lib``,      func         SS, FF       Timing models of the functional mode (5.2).
 ``xeng_func_FF.lib``
 ``xeng_shift_SS.lib``,     shift        SS, FF       Timing models of the scan shift mode (5.2).
@@ -505,9 +506,10 @@ rst_n, ring_rst_n   614.4 / none     794.8 / none     614.4 / none       794.8 /
 
 The trial's wire takes at most 0.7 ps of any budget, and the latest
 required time of a reset path is 943.7 ps at SS against the bound of 1000
-ps. ``make handoff-bad-inputs`` runs the trial on eleven broken copies of
+ps. ``make handoff-bad-inputs`` runs the trial on twelve broken copies of
 the views and holds each to the failing line that it must give, besides
-the ten broken copies of the view checks.
+the ten broken copies of the view checks. One of the twelve is a block
+constraint file that sources another file, which the trial fails.
 
 5.8 Not checked
 ---------------
@@ -523,8 +525,9 @@ the ten broken copies of the view checks.
 - The views' extraction reads the mean ``clk`` insertion at SS 2.9 ps
   earlier than sign-off's own extraction of the same layout (298.2 against
   301.1 ps). The models and the clock table follow the views' extraction.
-- The SDC files source the sign-off command's helper, which a chip team
-  needs beside them.
+- The SDC files name one reference register for each clock, chosen with
+  both corners loaded, where sign-off picks the register nearest the mean
+  at each corner on its own. The two can differ by a few ps of budget.
 - The trial routes signals only. It joins no supply pin, since the chip's
   grid on M8 and M9 meets the block's M7 straps, and it runs no antenna
   check, LVS or GDS merge of the top. Its wires are a few micrometres long,
@@ -556,3 +559,48 @@ bin of the integration's 32 spectra, and all 16 bins of an integration
 carry the same flags. The software that sets the station gains reads them
 from the dump stream. No port, pin, budget or view changes for them, and
 a consumer that ignores these bits sees the dump of release 1.1.
+
+8 The 1.25 GHz grade
+====================
+
+The block is also delivered at a second speed grade, ``xeng-1g25``, with
+``clk`` at 1.25 GHz in the functional mode and the function of release 1.2
+(block specification, section 10). It fills the same slot: the same die,
+the same signal pins in shape, layer, position and order, and the same
+port budgets in time. ``make handoff-1g25`` builds its views into
+build/handoff_1g25 from the grade's routed layout in build/1g25/pnr, with
+the same files, checks and integration trial as section 5, at the grade's
+clock. Its manifest and read-me name the grade.
+
+The table below gives what differs at integration.
+
+.. list-table:: Differences of the 1.25 GHz grade at integration
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.25 GHz grade
+   * - ``clk`` in the functional mode
+     - 1.0 GHz
+     - 1.25 GHz. ``ring_clk`` and the shift mode are unchanged.
+   * - Reset bound of ``xeng_resets.sdc``
+     - 1000 ps
+     - 800 ps, one ``clk`` period. The 40 ns reset length is unchanged.
+   * - Bounds between the clocks in the block constraints
+     - 1 ns
+     - 800 ps
+   * - M7 supply straps
+     - 0.544 um wide
+     - 0.640 um wide, about the same centres, so the feed points of
+       section 4 are unchanged
+   * - Clock insertion delay
+     - section 3
+     - the grade's own tree, in its ``xeng_clocks.tsv`` and below
+   * - Scan chains
+     - section 3.1
+     - the grade's own order, below
+
+The grade's power is about 84 mW on the sign-off workload at SS, so the
+chip's M8 grid must keep its own drop at that current within the other
+1.5% of the limit.

@@ -1273,3 +1273,123 @@ are 40 cycles, far more than its synchronizer, the gate latch and the one
 cycle that clears every valid bit need. The figure holds at the functional
 clock rates, with both clocks running. In the shift mode a reset has no
 effect, because every register then takes its chain input.
+
+10 The 1.25 GHz grade
+=====================
+
+10.1 Clocks and modes
+---------------------
+
+The block is also offered at a second speed grade, sign-off level
+``xeng-1g25``, with the function of release 1.2. Only the core clock of the
+functional mode changes. The table below gives the clocks of the grade.
+
+============  =============  ==============  =================  ================
+Clock         Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
+============  =============  ==============  =================  ================
+``clk``       0.800 ns       10 ns           30 ps              8 ps
+``ring_clk``  8.000 ns       10 ns           200 ps             8 ps
+============  =============  ==============  =================  ================
+
+The grade's constraints take the core period from one file, which both of
+its modes read first. The bounds of section 8.3 on paths between the clocks
+and from the reset pins follow the period and are 800 ps in the grade. The
+reset length of section 9.9 rests on ``ring_clk`` and stays 40 ns.
+
+10.2 Port budgets
+-----------------
+
+The chip's wiring to the slot is the same at either grade, so every port
+keeps its budget outside the block in time, and the time left inside shrinks
+by the 200 ps of the period. The table below gives the budgets of the
+functional mode. The shift mode is that of section 8.2.
+
+=======================================  =========  =========  ==========================================
+Ports                                    Outside    Inside     Path inside
+=======================================  =========  =========  ==========================================
+``stN_data``, ``stN_valid``              450 ps     320 ps     input buffer, wire, pin register setup
+``stN_ready``                            400 ps     370 ps     ready flop, wire, output buffer
+``dump_data``, ``dump_valid``            400 ps     370 ps     output flop, wire, output buffer
+``dump_ready``                           450 ps     320 ps     input buffer, fanout to 70 enables, setup
+``scan_in``, ``scan_out`` (chains 0-6)   450/400 ps 320/370 ps as the station ports
+``ring_in_*``, ``ring_out_*``, chain 7   4.0 ns     3.8 ns     as section 8.2
+=======================================  =========  =========  ==========================================
+
+``dump_ready`` is the tightest. Its 320 ps must cover the input buffer and
+the buffer tree to the 70 load enables of section 8.1, which took about
+200 ps of cells and 12 ps of wire on the grade's first routed layout, so the
+grade keeps the 1.0 GHz structure of that path.
+
+10.3 Margins
+------------
+
+Sign-off must leave margin beyond the uncertainty of section 10.1, for the
+spread between the block's extraction and the chip's. The 1.0 GHz grade
+keeps 60 ps of setup at SS, 6% of its period, and 5 ps of hold at FF. The
+grade keeps the same share of its period, 48 ps of setup at SS, and the
+same 5 ps of hold, because the hold margin covers the spread of extraction
+and not a share of the period. The grade's sign-off configuration holds
+both as goals. Setup repair on the global routes aims at the 48 ps
+itself, where the 1.0 GHz grade aims 15 ps under its margin, because the
+``dump_ready`` path of section 10.2 varied by 18 ps between layouts at the
+scaled aim. Hold repair aims at 9 ps, as at 1.0 GHz.
+
+10.4 Thresholds
+---------------
+
+Synthesis maps to LVT and SLVT as in section 8.3, and the layout moves cells
+up one threshold by the same slack rule. SLVT stands where the critical
+cones need it, mainly the FFT twiddle and butterfly stages, the rotator,
+the requantizer, the cross-multiply accumulators and the corner-turn
+request logic. SLVT leaks about six times as much as LVT at SS, about 75 nW
+for each cell swapped, so the 1.5 mW of the power goal that section 10.5
+sets aside for it covers about 20,000 cells, more than the cap of 35% of
+the cells. The cap itself is held by the flow's SLVT check on the routed
+layout.
+
+10.5 Power, grid and slot
+-------------------------
+
+Logic power on the workload at SS has a goal of 28.0 mW. The logic of
+release 1.2 draws 19.5 mW at 1.0 GHz, which scales to about 24.3 mW at
+1.25 GHz. About 2 mW is allowed for repair cells and about 1.5 mW for SLVT
+leakage. The SRAM figures that sign-off counts include their clock-pin
+energy per cycle, so they scale with the clock too. The block's static drop
+keeps its share of 1.5% of the 3% limit (9.45 mV), judged at the chip's M8
+crossings as in section 6.7.
+
+The block draws about 84 mW at 1.25 GHz against 68 mW at 1.0 GHz, and the
+grid of section 6.7 dropped 10.2 mV on ``VDD``, at the north register files
+and along the top edge, where current runs up to 18 um along the M7 straps
+from the chip's nearest M8 strap. The grade's grid differs from that of
+section 6.7 in two places, given in the table below. Every M7 strap keeps
+its centre, so the chip's feed points are those of the 1.0 GHz grade.
+
+==============  ===============  ===============  ==================================
+Layer           1.0 GHz grade    1.25 GHz grade   Reason
+==============  ===============  ===============  ==================================
+M7 straps       0.544 um wide,   0.640 um wide,   the deck's widest M7 (rule M7.W.2),
+                0.544 um apart   0.448 um apart   about the same centres
+M5 over SRAMs   2.976 um pitch   1.488 um pitch   the register files' supply pins
+==============  ===============  ===============  ==================================
+
+The grade fills the slot of release 1.1 in the chip floorplan: the same die
+(178.308 x 112.320 um), and the same signal pins in shape, layer, position
+and order. Supply pins are not part of the slot, so the M7 straps may
+change, as they do in width. The grade's floorplan, regions, macros and
+tree are those of the 1.0 GHz grade, except that the clip-flag unit of
+release 1.2 joins the dump region (section 6.3), since a fresh placement
+left it without a region.
+
+10.6 RTL
+--------
+
+The grade elaborates the RTL of release 1.2 unchanged. Synthesis at
+0.800 ns left one path far short, ``dump_ready`` into the dump output flops
+at -118.9 ps with ideal clocks, because synthesis leaves the buffer tree of
+its 70 loads to the layout. After placement that path met with 19.1 ps and
+after routing with 51.1 ps, and no other path was more than 5% of the
+period short: the worst at placement missed by 9.4 ps (the pending target
+of the configuration unit), and the worst after routing met the period with
+49.9 ps to spare (run record grade_01). No path is cut, so the grade's
+design description selects no RTL change.

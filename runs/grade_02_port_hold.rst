@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. grade_02_port_hold.rst : hold buffers on the station pins of the grade
+.. ===========================================================================
+
+===================================================
+Run grade_02: station pin registers clocked early
+===================================================
+
+1 Cause
+=======
+
+The station input registers of the grade's first routed layout (run
+grade_01) carry 1,159 hold buffers, about six a bit, against 606 on release
+1.1. The minimum input delay is 0 ps from the mean clock arrival, and the
+budget's reference register and the pin register sit on different branches
+of the tree, so the 5% derate acts on the whole of both clock paths with no
+common part credited. At FF, on the extracted wires::
+
+    reference register clock (early)    160.0 ps
+    pin register clock (late)           188.7 ps
+    uncertainty and library hold         14.9 ps   required 203.6 ps
+    input buffer and reset gate          19.7 ps   arrival 180.4 ps without hold buffers
+
+so each bit needs about 23 ps plus the flow's 9 ps aim, and the six
+buffers that the repair put on it gave 38.7 ps of slack. The pin registers'
+own clock stood 5 ps after the mean at FF.
+
+2 Trial: an early branch for the pin registers
+==============================================
+
+A trial stage of the clock-tree script gave the pin registers of each
+station a buffer of their own, tapped from the tree net that put them a set
+lead ahead of the clk mean, and in later runs gave the skid buffer's clock
+gate a buffer of its own with a smaller lead. Counted on the global routes
+of each run with ``scripts/hold_buffers.py``, and in the last two runs also
+by the register that each hold chain ends on:
+
+================================  ========  ===========  ===========  ===========
+Run                               no lead   pins and     pins 20-30,  pins 12-18,
+                                            skid gate,   skid 8-16    skid 3-8
+                                            15-30 at SS  at FF        at FF
+================================  ========  ===========  ===========  ===========
+all hold buffers                  1,746     2,673        1,716        1,842
+chains to station registers       1,159     2,230        1,106        not read
+  ending on pin registers                                393          575
+  ending on skid, half, word                             378          374
+================================  ========  ===========  ===========  ===========
+
+The first two rows are those of ``scripts/hold_buffers.py``, and the last
+two count each hold cell once by the register at the end of its chain, so
+they do not add up to the second.
+
+In the second run the skid gate moved onto the early buffer delayed its
+whole branch by 100 ps, since the gate had stood high in the tree; the
+later runs read the lead at the registers behind the gate. The pin
+registers then kept 10 to 24 ps of lead at FF, but the mean itself moved by
+13 ps between the tree and the global routes, so the repair still put two
+buffers on most pin bits, and the packer's half and word registers, whose
+hold slack from the pin registers is only 18 to 20 ps at FF, took as many
+again. The total did not fall, and the corner-turn reader registers took
+more (309 and 342 against 182), so the trial stage was taken out of the
+flow again.
+
+3 Left open
+===========
+
+The station input registers still take their hold buffers in the grade.
+Other means were not tried: delay cells in place of buffer chains (the
+platform bars the HB cells), a pin register without the reset gate, or
+hold repair against budgets read on the final wires only.
