@@ -72,9 +72,21 @@ Leakage after the threshold swap was 1.879 mW against 1.917 mW, so the
 aim took no area or leakage. The grade's settings take the grid of run
 grade_03b and the aim of run grade_03c.
 
-4 Not done
+4 Whole sign-off
+================
+
+The layout of run grade_03c (final DEF MD5 b56293fc) was judged by the
+whole sign-off on the working tree at commit 79e47f4 (run g_full3), which
+passed every check but ``record``, since runs/signoff.csv had no row for
+the grade yet::
+
+    SIGNOFF FAIL xeng-1g25 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.069063 hold_slack_ns=0.009161 power_mw=83.68 logic_power_mw=25.52 ir_drop_mv=8.227 ir_drop_pct=1.306
+
+``make grade-checks`` passed 9 of 9 on the same layout.
+
+5 Not done
 ==========
 
 The M5 and M6 core straps were not changed, and no M7 strap was added
-between the pairs, which would add feed points. The drop with the aim of
-run grade_03c is read in the grade's whole sign-off runs.
+between the pairs, which would add feed points.

@@ -73,3 +73,16 @@ signoff_20,whole sign-off of pnr_40 and eco1_01 with the release bars (clean che
 signoff_21,whole sign-off of pnr_40 and eco1_01 for release 1.3 (clean checkout of b9c28f2; recorded),66.1,0.0,7.9,0,0,11544,signoff_21_record.rst
 handoff_05,hand-off views of eco1_01 with shift models and integration trial (checkout of signoff_21),66.1,0.0,7.9,0,0,11544,handoff_05.rst
 signoff_22,whole sign-off of pnr_40 and eco1_01 with the release bars for release 1.3 (clean checkout of b9c28f2),66.1,0.0,7.9,0,0,11544,signoff_22_release.rst
+grade_01a,5_1_global_route (1.25 GHz trial; clip flags without a region; clock skew 150 ps),-219.7,-36183.9,-376.4,,,,grade_01_trial.rst
+grade_01b,6_2_final (1.25 GHz trial; clip flags in the dump region),46.8,0.0,9.0,0,0,11699,grade_01_trial.rst
+g1,sign-off timing checks of grade_01b (working tree),51.0,0.0,8.8,0,0,11699,grade_01_trial.rst
+g_full1,whole sign-off of grade_01b (working tree; equiv and rtl fail: restitch moved functional loads),51.0,0.0,8.8,0,0,11699,grade_01_trial.rst
+grade_01c,6_2_final (restitch mended),49.9,0.0,9.0,0,0,11715,grade_01_trial.rst
+g_full2,whole sign-off of grade_01c (working tree; IR goal missed: 10.2 mV VDD),53.3,0.0,8.9,0,0,11715,grade_03_grid.rst
+grade_02a,5_1_global_route (station pins and skid gate early 15-30 ps at SS),44.5,0.0,9.2,0,,,grade_02_port_hold.rst
+grade_02b,5_1_global_route (station pins 20-30 ps and skid 8-16 ps early at FF),46.3,0.0,9.0,0,,,grade_02_port_hold.rst
+grade_02c,5_1_global_route (station pins 12-18 ps and skid 3-8 ps early at FF),44.7,0.0,9.3,0,,11718,grade_02_port_hold.rst
+grade_03a,6_2_final (M7 straps 0.816 um and SRAM straps 1.488 um; IR 7.64 mV; deck M7.W.2 62 markers),45.4,0.0,9.0,0,62,11717,grade_03_grid.rst
+grade_03b,6_2_final (M7 straps 0.640 um and SRAM straps 1.488 um; IR 8.23 mV),33.5,0.0,9.0,0,0,11740,grade_03_grid.rst
+grade_03c,6_2_final (grade_03b with setup repair aimed at 48 ps; final DEF b56293fc),60.1,0.0,9.3,0,0,11674,grade_03_grid.rst
+g_full3,whole sign-off of grade_03c (working tree at 79e47f4; all pass but record),69.1,0.0,9.2,0,0,11674,grade_03_grid.rst

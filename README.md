@@ -9,7 +9,8 @@ spectra per station, and seven cross-multiply lanes accumulate all 21
 station pairs per bin. Each bin's header carries six clip flags that show
 which stations' requantizers saturated in the integration (release 1.2).
 Configuration arrives on a register ring with its own clock. The block is
-hardened flat on ASAP7 at 1.0 GHz.
+hardened flat on ASAP7 at 1.0 GHz, and as a second speed grade at 1.25 GHz
+in the same slot of the chip floorplan (release 1.4).
 
 ![Routed xeng, run eco1_01](doc/xeng_routed.png)
 
@@ -80,6 +81,45 @@ Release 1.1 (`xeng`, run pnr_40) passed in the same run with the figures of
 its release run signoff_18: setup +66.4 ps, hold +7.9 ps, 1,211 hold
 buffers, 19.50 mW of logic power.
 
+## The 1.25 GHz grade
+
+![Routed xeng, 1.25 GHz grade](doc/xeng_1g25_routed.png)
+
+The grade `xeng-1g25` (signoff/xeng_1g25.toml) runs `clk` at 1.25 GHz in
+the functional mode with the function of release 1.2, in the slot of
+release 1.1: same die, same signal pins, same port budgets in time
+(specification section 10). It is built by the 1.0 GHz flow in build/1g25
+with a settings file of its own (flow/settings_1g25.tcl): the clip flags in
+the dump region, M7 supply straps at 0.640 um about the same centres and
+SRAM straps twice as dense, and setup repair aimed at the 48 ps margin. The
+trial at 0.800 ns left no path to cut, so the grade elaborates the RTL of
+release 1.2 unchanged. The picture is the grade's routed block, drawn by
+`make grade-picture`.
+
+The whole sign-off of the grade's layout on the working tree at commit
+79e47f4 (run g_full3, `signoff run signoff/xeng_1g25.toml -j 8`) passed every
+check but `record`, which needs the grade's row in runs/signoff.csv, and
+`make grade-checks` passed 9 of 9. The table gives the grade's targets
+against its figures from that run.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock 1.25 GHz, setup at SS with 5% OCV | no violation; 48 ps kept (goal) | +69.1 ps | g_full3 slack, goals |
+| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept (goal) | +9.2 ps at FF, +25.0 ps at SS, +14.5 ps at TT | g_full3 slack, goals |
+| Port budgets, same in time as 1.0 GHz | 450/400 ps, 4 ns | met; port registers within 19.5 ps of the mean | g_full3 sdc, clocks |
+| Slot: ports, pins, pin order, outline of release 1.1 | unchanged | unchanged | g_full3 frozen |
+| Static IR drop, block share of 3% | 1.5% (9.45 mV) | 8.23 mV (1.31%) VDD, 5.6 mV VSS, at the chip's M8 crossings of release 1.1 | g_full3 ir, goals |
+| Logic power on the workload at SS | at most 28.0 mW (goal) | 25.52 mW (83.68 mW with the SRAMs) | g_full3 power, goals |
+| SLVT share | at most 35% | 11.9% | `make grade-checks` |
+| Cells | ceiling 94,000 | 45,663 synthesized, 51,604 placed; utilization 60.2% | g_full3 size |
+| Hold buffers | at most 2,500 | 1,333, of them 955 on station input registers and 73 on scan-in pins | `make grade-checks` |
+| SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 8.8 to 41.8 ps at SS; 5.8 to 27.1 ps early at FF, none late | `make grade-checks` |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles | g_full3 bench, goals |
+| Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | g_full3 |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | g_full3 drc, lvs |
+| Hand-off views against the routed block, both modes, SS and FF | 5 ps | 0.5 ps at most | `make handoff-1g25` |
+| Integration trial at 1.25 GHz | no violation, 0 DRC, every net | worst setup +87.7 ps (dump outputs, func SS), worst hold +26.3 ps (station data, func FF) | `make handoff-1g25` |
+
 ## What is closed and what is open
 
 Closed: the specification with its review table (DR-1 to DR-15, R2-1 to
@@ -100,6 +140,19 @@ abstract with obstructions on M1 to M7 and their cuts only and an opening
 at every pin, a manifest and read-me, and the integration trial
 (`make handoff`, doc/integration.rst, section 5). Nothing is open in
 signoff/pending.
+
+The 1.25 GHz grade (release 1.4 in progress) has closed its
+specification (section 10) with its review (G-1 to G-12), the trial at
+0.800 ns with no RTL cut, its constraints, layout, grid and sign-off
+configuration, its views with self-contained constraints for both grades
+(`make handoff-1g25`), and CI through placement with its early sign-off.
+Open for release 1.4: the recorded and the release runs of `make signoff`
+over the three configurations from a clean checkout, and the release note.
+The grade's station input registers still take 955 hold buffers (606 at
+1.0 GHz); an early clock branch for the pin registers was tried and taken
+out again (runs/grade_02_port_hold.rst), so that target of release 1.4 is
+not met. The register-file clock lag at FF of release 1.2 does not recur:
+every SRAM clock pin of the grade leads its unit at FF by 5.8 ps or more.
 
 Seen and left alone:
 
@@ -163,9 +216,8 @@ Seen and left alone:
   which is stricter than the block's bound from the pin.
 - The integration trial routes signals only, with wires a few micrometres
   long; supplies, antennas, LVS and the top's GDS are not tried.
-- The delivered SDC files source the sign-off command's helper, and the
-  views' extraction reads the mean clk insertion at SS 2.9 ps earlier than
-  sign-off's own extraction (298.2 against 301.1 ps).
+- The views' extraction reads the mean clk insertion at SS 2.9 ps earlier
+  than sign-off's own extraction (298.2 against 301.1 ps).
 - The whole sign-off counts the SRAMs' figures as estimates, since the
   kit's SRAM views are typical-only.
 
@@ -191,10 +243,14 @@ Seen and left alone:
   views of release 1.1). `make handoff-trial` runs the trial alone, and
   `make handoff-bad-inputs` runs the checks and the trial on broken copies
   of the views.
+- `make grade-final`, `make grade-checks`, `make grade-picture`: the
+  1.25 GHz grade's layout in build/1g25, its project checks and its
+  picture; `make handoff-1g25` (or `HANDOFF_GRADE=1g25`) gives its views in
+  build/handoff_1g25.
 - `make power_sources`: the sign-off feed points from the routed DEF.
 - `make cases`: regenerate tests/cases from the reference model.
-- `make signoff`: the whole sign-off and the project checks of both
-  layouts (outside CI).
+- `make signoff`: the whole sign-off and the project checks of the three
+  layouts, `xeng`, `xeng-eco1` and `xeng-1g25` (outside CI).
 
 The tools are the installed synthesis, place-and-route, simulation and
 equivalence tools, and the sign-off command `signoff`, which the project
@@ -211,11 +267,11 @@ merge the GDS.
 | model/ | bit-exact reference model and the vector generator |
 | tests/cases/ | generated vectors (by model/gen_cases.py) |
 | tests/unit/ | unit tests of the model and the RTL units |
-| constraints/ | SDC of the functional and shift modes |
+| constraints/ | SDC of the functional and shift modes, and those of the 1.25 GHz grade in constraints/1g25 |
 | flow/ | synthesis, layout and hand-off make fragments and stage scripts |
 | tools/ | everything that names the installed tools |
 | scripts/ | project checks |
-| signoff/ | sign-off configurations of releases 1.1 and 1.2, locked limits, feed points and pending items |
+| signoff/ | sign-off configurations of releases 1.1 and 1.2 and of the 1.25 GHz grade, locked limits, feed points and pending items |
 | eco/ | patches of the clip-flag ECO to the RTL, model and bench, and the model of its clock-gate cell |
 | doc/ | specification, microarchitecture, interface, integration notes, review, release note |
 | runs/ | table of runs and their records |
