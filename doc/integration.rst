@@ -604,3 +604,40 @@ The table below gives what differs at integration.
 The grade's power is about 84 mW on the sign-off workload at SS, so the
 chip's M8 grid must keep its own drop at that current within the other
 1.5% of the limit.
+
+The table below gives the grade's clock insertion delay as its views
+deliver it in ``xeng_clocks.tsv``, read with the views' extraction of the
+grade's layout (final DEF MD5 b56293fc) and with no driving cell on the
+clock pins, as the models are written.
+
+============  ======  ===========  ==============  ============  ===========
+Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
+============  ======  ===========  ==============  ============  ===========
+``clk``       SS      274.7        224.9           318.4         11,280
+``clk``       FF      167.4        131.5           189.1         11,280
+``ring_clk``  SS      152.8        126.8           176.0         293
+``ring_clk``  FF      104.8        86.1            124.5         293
+============  ======  ===========  ==============  ============  ===========
+
+The grade's chains are ordered on its own tree. The table below gives them
+as the project's scan shift simulation traced them on the grade's routed
+netlist. The longest chain holds 1,611 flops, as in release 1.2.
+
+=====  ============  ======  ==========
+Chain  Clock         Flops   Output
+=====  ============  ======  ==========
+0      ``clk``       1,610   true
+1      ``clk``       1,610   true
+2      ``clk``       1,610   true
+3      ``clk``       1,611   inverted
+4      ``clk``       1,610   true
+5      ``clk``       1,610   true
+6      ``clk``       1,611   inverted
+7      ``ring_clk``  293     inverted
+=====  ============  ======  ==========
+
+The integration trial of the grade's views met every budget at the
+grade's clock, with the worst setup at +87.7 ps (dump outputs, functional
+mode, SS) and the worst hold at +26.3 ps (station data, functional mode,
+FF), and its twelve broken copies and the ten of the view checks each
+failed as they must.

@@ -324,3 +324,13 @@ flops of the clip field takes 16 more: an OR in front of each flop's old
 input with a NOR of its header bit, and the beat 10 select shared by all
 six. Slew and hold repair on the new nets is planned at 20 buffers, so 170
 cells are planned in all. The ECO moves no cell of release 1.1.
+
+6 The 1.25 GHz grade
+====================
+
+The grade (specification section 10) has the microarchitecture of release
+1.2 with no change. Its trial at 0.800 ns left no path more than 5% of the
+period short, so no register stage is added and no unit of sections 1 to 5
+differs at either grade. The path nearest its limit is ``dump_ready`` into
+the load enables of the dump output flops (section 3.5), which the grade
+keeps as one cycle from the pin.
