@@ -637,7 +637,7 @@ Chain  Clock         Flops   Output
 =====  ============  ======  ==========
 
 The integration trial of the grade's views met every budget at the
-grade's clock, with the worst setup at +87.7 ps (dump outputs, functional
+grade's clock, with the worst setup at +87.0 ps (``scan_out``, functional
 mode, SS) and the worst hold at +26.3 ps (station data, functional mode,
 FF), and its twelve broken copies and the ten of the view checks each
 failed as they must.

@@ -118,7 +118,7 @@ against its figures from that run.
 | Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | g_full3 |
 | DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | g_full3 drc, lvs |
 | Hand-off views against the routed block, both modes, SS and FF | 5 ps | 0.5 ps at most | `make handoff-1g25` |
-| Integration trial at 1.25 GHz | no violation, 0 DRC, every net | worst setup +87.7 ps (dump outputs, func SS), worst hold +26.3 ps (station data, func FF) | `make handoff-1g25` |
+| Integration trial at 1.25 GHz | no violation, 0 DRC, every net | 0 DRC, 309 of 309 nets; worst setup +87.0 ps (scan_out, func SS), worst hold +26.3 ps (station data, func FF), reset paths at most 711.1 ps against 800 ps | `make handoff-1g25` (handoff_06) |
 
 ## What is closed and what is open
 
