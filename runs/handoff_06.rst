@@ -78,6 +78,9 @@ it must fail.
 
 The trial still routes signals only and does not time the netlist with
 the block constraints. The grade's clock table reads 274.7 ps of mean
-``clk`` insertion at SS with no driving cell on the pin, as its models are
-written, where the project's clock check reads 294.7 ps with the
-constraints' driving cell. The two were not reconciled further.
+``clk`` insertion at SS, with no driving cell on the pin, as its models are
+written. The project's clock check reads 294.7 ps on the same layout with
+the constraints' driving cell, and 280.5 ps when given the models'
+constraints, so 14.2 ps of the gap is the driving cell on the long trunk
+from the ``clk`` pin, and 5.8 ps lies between the two extractions (2.9 ps at
+1.0 GHz). The rest was not traced.
