@@ -61,10 +61,47 @@ again. The total did not fall, and the corner-turn reader registers took
 more (309 and 342 against 182), so the trial stage was taken out of the
 flow again.
 
-3 Left open
+3 Two more attempts
+===================
+
+Two further attempts ran on copies of the grade's release layout (run
+grade_03c) while the release runs of 1.4 were under way, so neither is in
+the released flow. Both are judged by ``scripts/hold_buffers.py`` on their
+routed DEF.
+
+- Station inputs repaired on extracted wires only (run grade_02d). The
+  global-route stage of the flow read the station input paths about 12 ps
+  more pessimistic than the extracted wires (-35 ps at the global routes
+  against -23 ps on the final wires, without hold buffers), and its repair
+  aims 9 ps beyond that. A copy of that stage held the station inputs out
+  of its hold repair with a hold false path, which the next stage does not
+  read, so the repair rounds on the extracted routed wires mended them.
+  Started from the grade's clock-tree database with four threads.
+- Delay cells (run grade_02e). The platform bars every cell with ``xp`` in
+  its name, the HB delay cells among them, so each hold chain is built of
+  BUFx2 cells of about 10 ps at FF. A copy of the grade's settings freed
+  HB1xp67 to HB4xp67 and kept every other ``xp`` cell barred, and the flow
+  ran from the floorplan with four threads.
+
+=====================================  ==========  ===========  ===========
+Run                                    grade_03c   grade_02d    grade_02e
+=====================================  ==========  ===========  ===========
+hold cells in all                      1,333       1,013        670
+chains to station registers            955         687          314
+setup at SS, routed (ps)               60.1        54.4         40.6
+hold at FF, routed (ps)                9.3         9.2          9.0
+=====================================  ==========  ===========  ===========
+
+Delay cells cut the station's hold cells to a third, below the 606 of
+release 1.1, but that run's setup fell under the grade's 48 ps margin,
+partly because the delay cells also served setup repair, and it ran with
+four threads where the flow pins eight. Repair on extracted wires cut them
+by 28% with the margin kept. Neither was judged by sign-off.
+
+4 Left open
 ===========
 
-The station input registers still take their hold buffers in the grade.
-Other means were not tried: delay cells in place of buffer chains (the
-platform bars the HB cells), a pin register without the reset gate, or
-hold repair against budgets read on the final wires only.
+The station input registers of release 1.4 take 955 hold buffers, so the
+target that they should not recur is not met. The two attempts of section
+3, alone or together, with the delay cells held to hold repair, are the
+next step.

@@ -86,3 +86,5 @@ grade_03a,6_2_final (M7 straps 0.816 um and SRAM straps 1.488 um; IR 7.64 mV; de
 grade_03b,6_2_final (M7 straps 0.640 um and SRAM straps 1.488 um; IR 8.23 mV),33.5,0.0,9.0,0,0,11740,grade_03_grid.rst
 grade_03c,6_2_final (grade_03b with setup repair aimed at 48 ps; final DEF b56293fc),60.1,0.0,9.3,0,0,11674,grade_03_grid.rst
 g_full3,whole sign-off of grade_03c (working tree at 79e47f4; all pass but record),69.1,0.0,9.2,0,0,11674,grade_03_grid.rst
+grade_02d,5_2_detail_route (station inputs held out of the global-route hold repair; 4 threads; 1013 hold cells),54.4,0.0,9.2,0,0,,grade_02_port_hold.rst
+grade_02e,6_2_final (HB delay cells freed for repair; 4 threads; 670 hold cells),40.6,0.0,9.0,0,0,,grade_02_port_hold.rst

@@ -149,9 +149,11 @@ configuration, its views with self-contained constraints for both grades
 Open for release 1.4: the recorded and the release runs of `make signoff`
 over the three configurations from a clean checkout, and the release note.
 The grade's station input registers still take 955 hold buffers (606 at
-1.0 GHz); an early clock branch for the pin registers was tried and taken
-out again (runs/grade_02_port_hold.rst), so that target of release 1.4 is
-not met. The register-file clock lag at FF of release 1.2 does not recur:
+1.0 GHz), so that target of release 1.4 is not met. An early clock branch
+for the pin registers was tried and taken out again, and on copies of the
+release layout a repair of those inputs on extracted wires only (687) and
+freed HB delay cells (314, with setup then under the margin) were tried
+(runs/grade_02_port_hold.rst). The register-file clock lag at FF of release 1.2 does not recur:
 every SRAM clock pin of the grade leads its unit at FF by 5.8 ps or more.
 
 Seen and left alone:
