@@ -136,5 +136,5 @@ with the restitch mended               -9.4       +46.1     +49.9      +9.0     
 
 The threshold mix was read per path as above, and not summed per unit.
 The station input registers took 1,159 hold buffers on the first routed
-layout, against 606 on release 1.1; section 5 of run record grade_02
+layout, against 606 on release 1.1; run record grade_02
 gives what was tried.
