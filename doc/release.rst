@@ -6,10 +6,80 @@
 xeng releases
 ================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
+-----------
+
+Release 1.4 adds the 1.25 GHz grade of the block, ``xeng-1g25``, beside
+the 1.0 GHz layouts of releases 1.1 and 1.2, which do not change. The grade
+runs ``clk`` at 1.25 GHz in the functional mode with the function of
+release 1.2, in the slot of release 1.1 (specification section 10). It is
+built in build/1g25 by the 1.0 GHz flow with its own settings and
+constraints, and signed off by its own configuration
+(signoff/xeng_1g25.toml). The synthesized netlist of release 1.1 and the
+final DEFs of releases 1.1 and 1.2 stay byte for byte.
+
+The whole sign-off run signoff_24 judged the three layouts with the
+release bars applied, as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on
+a clean checkout of commit e28652b with build/ empty, in 52 min 44 s::
+
+    SIGNOFF PASS xeng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed 9 of 9 on each layout. Run signoff_23, on
+a clean checkout of commit 79e47f4 with ``--record``, gave the same
+figures and wrote the grade's rows of runs/signoff.csv
+(runs/signoff_23_record.rst). The commits between 79e47f4 and e28652b
+change only documents and records, and e28652b adds those rows. The final
+DEFs are MD5 980f36a3 (release 1.1), 1b44e58c (release 1.2) and b56293fc
+(the 1.25 GHz grade), in both runs.
+
+``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
+grades passed every check on the record checkout (run handoff_06,
+runs/handoff_06.rst). Release 1.4 is rebuilt from commit e28652b, or from
+any later commit with ``make grade-final``.
+
+1.2 Changes
+-----------
+
+- The 1.25 GHz grade: its constraints with the period in one file
+  (constraints/1g25), its design file and netlist from the ECO's patched
+  copy, its layout with the clip flags in the dump region, M7 supply straps
+  at 0.640 um about the same centres, SRAM straps twice as dense and setup
+  repair aimed at its 48 ps margin (flow/settings_1g25.tcl), and its
+  sign-off configuration with the slot frozen against release 1.1 and the
+  margins, IR share and logic power as goals. The trial at 0.800 ns left
+  no path to cut, so the grade's RTL is that of release 1.2 (runs
+  grade_01 to grade_03, review G-1 to G-12).
+- The scan restitch of the flow moves only the part of a chain's way to
+  ``scan_out`` that carries nothing else, and stops where that part would
+  follow an odd number of shared inverters. At 0.800 ns a repair buffer
+  shared between ``scan_out`` and logic had been moved with its functional
+  loads. The 1.0 GHz layouts are unchanged by it.
+- The delivered block constraints of either grade hold each clock's
+  reference register and read without the sign-off command's helper, and
+  the integration trial fails a constraint file that sources another.
+  ``make handoff-1g25`` gives the grade's views, whose manifest names the
+  grade.
+- ``make signoff`` judges the three configurations with the project checks
+  on each layout, and CI takes the grade through placement with its
+  placed proof and early sign-off.
+
+1.3 Open items
+--------------
+
+Nothing is open in signoff/pending. The station input registers of the
+grade take 955 hold buffers against 606 at 1.0 GHz, so the target that
+they should not recur is not met (runs/grade_02_port_hold.rst). The items
+of sections 2.3, 3.4 and 4.4 stand for the 1.0 GHz layouts.
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 delivers new hand-off views of the layouts of release 1.2,
@@ -47,7 +117,7 @@ Release 1.2 is rebuilt from commit 5dd987a and release 1.1 from commit
 8eda3e8, or either from any later commit with ``make eco1`` and ``make
 final``.
 
-1.2 Changes in the views
+2.2 Changes in the views
 ------------------------
 
 - Timing models of the shift mode at SS and FF beside the functional
@@ -73,17 +143,17 @@ final``.
   and times the views at a trial top, and ``make handoff-bad-inputs``
   runs every check on broken copies of the views.
 
-1.3 Open items
+2.3 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of sections 2.4 and 3.4
+Nothing is open in signoff/pending. The items of sections 3.4 and 4.4
 stand, and doc/integration.rst, section 5.8, lists what the views and the
 trial leave unchecked.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 adds the requantizer clip flags to the dump header
@@ -107,9 +177,9 @@ of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
 from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
 
 Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
-``make final`` (section 3).
+``make final`` (section 4).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 - Each requantizer registers a saturation bit, a new unit keeps six clip
@@ -127,7 +197,7 @@ Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
   signoff/xeng_eco1.toml freezes ports, pins, pin order, outline and
   placement against release 1.1 and records the rerouted nets.
 
-2.3 Release 1.1 against release 1.2
+3.3 Release 1.1 against release 1.2
 -----------------------------------
 
 The table below compares the two layouts, from the release run
@@ -159,10 +229,10 @@ bench runs                          11               12
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-2.4 Open items
+3.4 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of section 3.4 stand, and
+Nothing is open in signoff/pending. The items of section 4.4 stand, and
 the ECO adds these:
 
 - The ECO copies the new registers' cones from the netlist of the patched
@@ -176,10 +246,10 @@ the ECO adds these:
   and 108 of control. None lies in the new logic. Numbers differ from
   release 1.1's because the mutants are drawn from the patched design.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of the X-engine partition is commit c08cf9d, which carried
@@ -196,13 +266,13 @@ clean checkout of commit 1bb6822 with build/ empty, which also ran
 the project's own checks (9 of 9 passed). Its figures match the record in
 runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
 checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
-release checkout built and checked the views listed in section 4.2 (run
+release checkout built and checked the views listed in section 5.2 (run
 handoff_03).
 
 Release 1.0 is rebuilt from commit 7582382, and its release note is
-commit 769888a (section 4).
+commit 769888a (section 5).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.1 takes back the area and power that hold repair and free-running
@@ -229,7 +299,7 @@ function are those of release 1.0.
   fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
   logic power to 20.0 mW as a goal.
 
-3.3 Release 1.0 against release 1.1
+4.3 Release 1.0 against release 1.1
 -----------------------------------
 
 The table below compares the two releases, from their release runs
@@ -263,7 +333,7 @@ router violations, DRC beyond stock    0, 0             0, 0
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
@@ -287,10 +357,10 @@ they are:
   has no model.
 - Eight surviving mutants are listed with their reasons in the README.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
@@ -308,7 +378,7 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make handoff`` on the same checkout built the views below from that
@@ -351,7 +421,7 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as

@@ -88,3 +88,6 @@ grade_03c,6_2_final (grade_03b with setup repair aimed at 48 ps; final DEF b5629
 g_full3,whole sign-off of grade_03c (working tree at 79e47f4; all pass but record),69.1,0.0,9.2,0,0,11674,grade_03_grid.rst
 grade_02d,5_2_detail_route (station inputs held out of the global-route hold repair; 4 threads; 1013 hold cells),54.4,0.0,9.2,0,0,,grade_02_port_hold.rst
 grade_02e,6_2_final (HB delay cells freed for repair; 4 threads; 670 hold cells),40.6,0.0,9.0,0,0,,grade_02_port_hold.rst
+signoff_23,whole sign-off of pnr_40 eco1_01 and grade_03c for release 1.4 (clean checkout of 79e47f4; recorded),69.1,0.0,9.2,0,0,11674,signoff_23_record.rst
+handoff_06,hand-off views of eco1_01 and grade_03c (checkout of signoff_23),69.1,0.0,9.2,0,0,11674,handoff_06.rst
+signoff_24,whole sign-off of pnr_40 eco1_01 and grade_03c with the release bars for release 1.4 (clean checkout of e28652b),69.1,0.0,9.2,0,0,11674,signoff_24_release.rst

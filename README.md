@@ -20,28 +20,27 @@ by `make eco1-picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
-The block is signed off as release 1.3, which hands off new views of the
-layouts of release 1.2: timing models of the shift mode, reset pins timed
-as the block bounds them, an abstract that a chip's router can reach, and
-an integration trial that loads the views as the chip will. The layouts
-are those of release 1.2, the clip flags added as a functional ECO on the
-routed database of release 1.1. The whole sign-off run signoff_22 judged
-both layouts with the release bars applied and ended SIGNOFF PASS for each
-configuration, `xeng` (release 1.1, run pnr_40) and `xeng-eco1` (release
-1.2, run eco1_01), and the project's own checks passed 9 of 9 on each
-layout. It ran as `make signoff SIGNOFF_ARGS="-j 8 --release"` on a clean
-checkout of commit b9c28f2 with build/ empty, so both layouts were rebuilt
-from committed files only. Both final DEFs are byte for byte those of
-release 1.2 (MD5 980f36a3 and 1b44e58c), the GDS files equal once the
-writer's time stamps are left out, and the figures match the record of run
-signoff_21 (runs/signoff_21_record.rst).
-`make handoff` on that commit built the views and passed every check, the
-integration trial included (runs/handoff_05.rst). The ECO is recorded in
-runs/eco1_01_clip_flags.rst, and releases 1.0 to 1.3 in doc/release.rst.
-Slack on paths that touch an SRAM, the drop at the SRAM pins and the SRAM
-power rest on the kit's typical-only SRAM views and are estimates. The
-table gives each target of the specification, the ECO's own targets and
-the hand-off checks, against the measured figure of release 1.3.
+The block is signed off as release 1.4, which adds the 1.25 GHz grade
+(next section) beside the layouts of release 1.2 and the hand-off views of
+release 1.3, for both grades. The whole sign-off run signoff_24 judged the
+three layouts with the release bars applied and ended SIGNOFF PASS for each
+configuration, `xeng` (release 1.1, run pnr_40), `xeng-eco1` (release 1.2,
+run eco1_01) and `xeng-1g25` (the 1.25 GHz grade, run grade_03c), and the
+project's own checks passed 9 of 9 on each layout. It ran as
+`make signoff SIGNOFF_ARGS="-j 8 --release"` on a clean checkout of commit
+e28652b with build/ empty, in 52 min 44 s, so every layout was rebuilt from
+committed files only. The final DEFs are MD5 980f36a3, 1b44e58c and
+b56293fc, the first two byte for byte those of releases 1.1 and 1.2, and
+the figures match the record of run signoff_23 (runs/signoff_23_record.rst).
+`make handoff` and `make handoff-1g25` on the record checkout built the
+views of both grades and passed every check, the integration trial
+included (runs/handoff_06.rst). Releases 1.0 to 1.4 are described in
+doc/release.rst. Slack on paths that touch an SRAM, the drop at the SRAM
+pins and the SRAM power rest on the kit's typical-only SRAM views and are
+estimates. The table gives each target of the specification, the ECO's own
+targets and the hand-off checks, against the measured figure of the
+1.0 GHz layout of release 1.2, from run signoff_22 and the hand-off run
+handoff_05, which signoff_24 and handoff_06 repeat.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -96,27 +95,26 @@ trial at 0.800 ns left no path to cut, so the grade elaborates the RTL of
 release 1.2 unchanged. The picture is the grade's routed block, drawn by
 `make grade-picture`.
 
-The whole sign-off of the grade's layout on the working tree at commit
-79e47f4 (run g_full3, `signoff run signoff/xeng_1g25.toml -j 8`) passed every
-check but `record`, which needs the grade's row in runs/signoff.csv, and
-`make grade-checks` passed 9 of 9. The table gives the grade's targets
-against its figures from that run.
+The grade passed the release run signoff_24 (SIGNOFF PASS `xeng-1g25`: 30
+passed), after the recorded run signoff_23, and `make grade-checks` passed 9
+of 9. The table gives the grade's targets against its figures, which the
+working-tree run g_full3, signoff_23 and signoff_24 give alike.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.25 GHz, setup at SS with 5% OCV | no violation; 48 ps kept (goal) | +69.1 ps | g_full3 slack, goals |
-| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept (goal) | +9.2 ps at FF, +25.0 ps at SS, +14.5 ps at TT | g_full3 slack, goals |
-| Port budgets, same in time as 1.0 GHz | 450/400 ps, 4 ns | met; port registers within 19.5 ps of the mean | g_full3 sdc, clocks |
-| Slot: ports, pins, pin order, outline of release 1.1 | unchanged | unchanged | g_full3 frozen |
-| Static IR drop, block share of 3% | 1.5% (9.45 mV) | 8.23 mV (1.31%) VDD, 5.6 mV VSS, at the chip's M8 crossings of release 1.1 | g_full3 ir, goals |
-| Logic power on the workload at SS | at most 28.0 mW (goal) | 25.52 mW (83.68 mW with the SRAMs) | g_full3 power, goals |
+| Core clock 1.25 GHz, setup at SS with 5% OCV | no violation; 48 ps kept (goal) | +69.1 ps | signoff_24 slack, goals |
+| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept (goal) | +9.2 ps at FF, +25.0 ps at SS, +14.5 ps at TT | signoff_24 slack, goals |
+| Port budgets, same in time as 1.0 GHz | 450/400 ps, 4 ns | met; port registers within 19.5 ps of the mean | signoff_24 sdc, clocks |
+| Slot: ports, pins, pin order, outline of release 1.1 | unchanged | unchanged | signoff_24 frozen |
+| Static IR drop, block share of 3% | 1.5% (9.45 mV) | 8.23 mV (1.31%) VDD, 5.6 mV VSS, at the chip's M8 crossings of release 1.1 | signoff_24 ir, goals |
+| Logic power on the workload at SS | at most 28.0 mW (goal) | 25.52 mW (83.68 mW with the SRAMs) | signoff_24 power, goals |
 | SLVT share | at most 35% | 11.9% | `make grade-checks` |
-| Cells | ceiling 94,000 | 45,663 synthesized, 51,604 placed; utilization 60.2% | g_full3 size |
+| Cells | ceiling 94,000 | 45,663 synthesized, 51,604 placed; utilization 60.2% | signoff_24 size |
 | Hold buffers | at most 2,500 | 1,333, of them 955 on station input registers and 73 on scan-in pins | `make grade-checks` |
 | SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 8.8 to 41.8 ps at SS; 5.8 to 27.1 ps early at FF, none late | `make grade-checks` |
-| Throughput | interval / bound at most 1.0 | 88 / 88 cycles | g_full3 bench, goals |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles | signoff_24 bench, goals |
 | Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | g_full3 |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | g_full3 drc, lvs |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_24 drc, lvs |
 | Hand-off views against the routed block, both modes, SS and FF | 5 ps | 0.5 ps at most | `make handoff-1g25` |
 | Integration trial at 1.25 GHz | no violation, 0 DRC, every net | 0 DRC, 309 of 309 nets; worst setup +87.0 ps (scan_out, func SS), worst hold +26.3 ps (station data, func FF), reset paths at most 711.1 ps against 800 ps | `make handoff-1g25` (handoff_06) |
 
@@ -141,13 +139,14 @@ at every pin, a manifest and read-me, and the integration trial
 (`make handoff`, doc/integration.rst, section 5). Nothing is open in
 signoff/pending.
 
-The 1.25 GHz grade (release 1.4 in progress) has closed its
+The 1.25 GHz grade (release 1.4) has closed its
 specification (section 10) with its review (G-1 to G-12), the trial at
 0.800 ns with no RTL cut, its constraints, layout, grid and sign-off
 configuration, its views with self-contained constraints for both grades
 (`make handoff-1g25`), and CI through placement with its early sign-off.
-Open for release 1.4: the recorded and the release runs of `make signoff`
-over the three configurations from a clean checkout, and the release note.
+The recorded and the release runs of `make signoff` over the three
+configurations passed from clean checkouts (signoff_23, signoff_24), and
+doc/release.rst section 1 is the release note.
 The grade's station input registers still take 955 hold buffers (606 at
 1.0 GHz), so that target of release 1.4 is not met. An early clock branch
 for the pin registers was tried and taken out again, and on copies of the
