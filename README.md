@@ -113,7 +113,7 @@ working-tree run g_full3, signoff_23 and signoff_24 give alike.
 | Hold buffers | at most 2,500 | 1,333, of them 955 on station input registers and 73 on scan-in pins | `make grade-checks` |
 | SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 8.8 to 41.8 ps at SS; 5.8 to 27.1 ps early at FF, none late | `make grade-checks` |
 | Throughput | interval / bound at most 1.0 | 88 / 88 cycles | signoff_24 bench, goals |
-| Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | g_full3 |
+| Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | signoff_24 bench, gatesim, equiv, coverage, mutants |
 | DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_24 drc, lvs |
 | Hand-off views against the routed block, both modes, SS and FF | 5 ps | 0.5 ps at most | `make handoff-1g25` |
 | Integration trial at 1.25 GHz | no violation, 0 DRC, every net | 0 DRC, 309 of 309 nets; worst setup +87.0 ps (scan_out, func SS), worst hold +26.3 ps (station data, func FF), reset paths at most 711.1 ps against 800 ps | `make handoff-1g25` (handoff_06) |
