@@ -31,7 +31,13 @@ report_stage_timing 5_1_global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+if {[llength $route_hold_cells]} {
+  unset_dont_use $route_hold_cells
+}
 repair_timing -hold -hold_margin $cts_hold_margin
+if {[llength $route_hold_cells]} {
+  set_dont_use $route_hold_cells
+}
 global_connect
 adopt_free_cells
 detailed_placement

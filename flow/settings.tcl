@@ -305,6 +305,10 @@ set cts_hold_margin        9
 # wires, so the first round's buffers overshot once the routes were known.
 set cts_repair_hold        0
 
+# Cells freed for the hold repair on the global routes alone, none at
+# 1.0 GHz
+set route_hold_cells       {}
+
 # Threshold swap after the repair on the global routes, in ps of setup
 # slack at SS: a cell moves up one threshold when every path through it has
 # more than the swap slack, and the swaps on a path that ends below the

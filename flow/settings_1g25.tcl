@@ -25,6 +25,17 @@ lset regions $dump_pattern {^(u_dump_packer|u_clip_flags)[.]}
 set cts_setup_margin       48
 
 # ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The station inputs need about 30 ps of hold each at FF, which took five
+# BUFx2 or BUFx4 cells a bit (955 in all, run record grade_02). The HB
+# delay cells are freed for the hold repair alone, where one or two of
+# them serve a bit, and stay barred from setup repair, which would spend
+# them on data paths.
+set route_hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
