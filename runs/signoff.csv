@@ -18,21 +18,21 @@ xeng,timed_endpoints,48526
 xeng,wire_length_um,461713
 xeng-1g25,bench_set_interval_bound_cycles,88
 xeng-1g25,bench_set_interval_cycles,88
-xeng-1g25,cell_area_um2,8492.15
+xeng-1g25,cell_area_um2,8434.52
 xeng-1g25,core_area_um2,19404.5
 xeng-1g25,die_area_um2,20027.6
 xeng-1g25,excepted_endpoints,852
 xeng-1g25,exceptions,16
-xeng-1g25,hold_slack_ns,0.009161
-xeng-1g25,logic_power_mw,25.5208
+xeng-1g25,hold_slack_ns,0.007205
+xeng-1g25,logic_power_mw,25.3974
 xeng-1g25,max_delays_ns,0.8
 xeng-1g25,period_ns,0.8
-xeng-1g25,power_mw,83.6845
+xeng-1g25,power_mw,83.561
 xeng-1g25,set_interval_ratio,1
-xeng-1g25,setup_slack_ns,0.069063
+xeng-1g25,setup_slack_ns,0.068857
 xeng-1g25,synth_cells,45663
 xeng-1g25,timed_endpoints,48608
-xeng-1g25,wire_length_um,455444
+xeng-1g25,wire_length_um,456240
 xeng-eco1,bench_set_interval_bound_cycles,88
 xeng-eco1,bench_set_interval_cycles,88
 xeng-eco1,cell_area_um2,8361.78
