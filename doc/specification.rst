@@ -1334,6 +1334,12 @@ itself, where the 1.0 GHz grade aims 15 ps under its margin, because the
 ``dump_ready`` path of section 10.2 varied by 18 ps between layouts at the
 scaled aim. Hold repair aims at 9 ps, as at 1.0 GHz.
 
+The hold repair on the global routes of the grade may also use the kit's
+HB delay cells, which every other repair leaves alone. The station inputs
+need about 30 ps of hold at FF, which took about five buffers a bit, and
+take two or three delay cells a bit instead, so they carry fewer hold
+cells than at 1.0 GHz (run record grade_02).
+
 10.4 Thresholds
 ---------------
 

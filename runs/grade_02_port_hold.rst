@@ -2,9 +2,9 @@
 .. grade_02_port_hold.rst : hold buffers on the station pins of the grade
 .. ===========================================================================
 
-===================================================
-Run grade_02: station pin registers clocked early
-===================================================
+============================================================
+Runs grade_02 and grade_04: hold buffers on the station pins
+============================================================
 
 1 Cause
 =======
@@ -98,10 +98,43 @@ partly because the delay cells also served setup repair, and it ran with
 four threads where the flow pins eight. Repair on extracted wires cut them
 by 28% with the margin kept. Neither was judged by sign-off.
 
-4 Left open
-===========
+4 Fix: delay cells in the hold repair alone
+===========================================
 
-The station input registers of release 1.4 take 955 hold buffers, so the
-target that they should not recur is not met. The two attempts of section
-3, alone or together, with the delay cells held to hold repair, are the
-next step.
+Run grade_02e showed that the delay cells serve the station inputs, and
+that setup fell when setup repair could take them too. The flow therefore
+gained a list of cells that are freed for the hold repair on the global
+routes alone and barred again before the next setup repair
+(``route_hold_cells`` in flow/settings.tcl, empty at 1.0 GHz). The grade
+names HB1xp67 to HB4xp67 in LVT and SLVT (flow/settings_1g25.tcl). The
+repair on the extracted routed wires keeps the buffers of the 1.0 GHz
+flow. Run grade_02f was the flow from the grade's clock-tree database with
+four threads, and run grade_04 was ``make grade-final`` on commit c07d0e3
+with the eight threads of the flow, from the floorplan. Both gave the same
+counts and slack.
+
+The table below sets run grade_04 beside the release layout of 1.4.
+
+=====================================  ==========  ===========
+Run                                    grade_03c   grade_04
+=====================================  ==========  ===========
+hold cells in all                      1,333       772
+chains to station registers            955         467
+chains to scan-in pins                 73          61
+hold cell area (um2)                   110.6       54.9
+setup at SS, global routes (ps)        57.1        57.1
+setup at SS, routed (ps)               60.1        60.5
+hold at FF, routed (ps)                9.3         9.4
+cell area (um2)                        11,674      11,617
+=====================================  ==========  ===========
+
+The hold cells of grade_04 are 354 HB1xp67, 194 HB2xp67, 159 HB3xp67,
+48 HB4xp67 and 17 buffers from the repair on the extracted wires, about
+2.4 cells for each of the 198 station input bits against 4.8 before. The
+station input registers now take fewer hold cells than the 606 of the
+1.0 GHz layout, so that part of the target is met. The global-route view
+of these paths is still about 12 ps more pessimistic than the extracted
+wires (section 3), and the repair still pads them to that view.
+
+The 1.0 GHz flow reads the empty list, and its netlist and final DEFs
+rebuilt byte for byte (MD5 980f36a3 and 1b44e58c) after the change.

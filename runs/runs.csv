@@ -91,3 +91,6 @@ grade_02e,6_2_final (HB delay cells freed for repair; 4 threads; 670 hold cells)
 signoff_23,whole sign-off of pnr_40 eco1_01 and grade_03c for release 1.4 (clean checkout of 79e47f4; recorded),69.1,0.0,9.2,0,0,11674,signoff_23_record.rst
 handoff_06,hand-off views of eco1_01 and grade_03c (checkout of signoff_23),69.1,0.0,9.2,0,0,11674,handoff_06.rst
 signoff_24,whole sign-off of pnr_40 eco1_01 and grade_03c with the release bars for release 1.4 (clean checkout of e28652b),69.1,0.0,9.2,0,0,11674,signoff_24_release.rst
+grade_02f,6_2_final (HB delay cells freed for the global-route hold repair alone; from the clock-tree database of grade_03c; 4 threads; 772 hold cells),60.5,0.0,9.4,0,0,11617,grade_02_port_hold.rst
+grade_04,6_2_final (make grade-final at c07d0e3 with the HB delay cells in the global-route hold repair; 772 hold cells; final DEF 0d551a44),60.5,0.0,9.4,0,0,11617,grade_02_port_hold.rst
+signoff_25,whole sign-off of pnr_40 eco1_01 and grade_04 for release 1.4.1 (clean checkout of c07d0e3; recorded),68.9,0.0,7.2,0,0,11617,signoff_25_record.rst
