@@ -607,16 +607,16 @@ chip's M8 grid must keep its own drop at that current within the other
 
 The table below gives the grade's clock insertion delay as its views
 deliver it in ``xeng_clocks.tsv``, read with the views' extraction of the
-grade's layout (final DEF MD5 b56293fc) and with no driving cell on the
+grade's layout (final DEF MD5 0d551a44) and with no driving cell on the
 clock pins, as the models are written.
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
 ============  ======  ===========  ==============  ============  ===========
-``clk``       SS      274.7        224.9           318.4         11,280
-``clk``       FF      167.4        131.5           189.1         11,280
-``ring_clk``  SS      152.8        126.8           176.0         293
-``ring_clk``  FF      104.8        86.1            124.5         293
+``clk``       SS      273.8        224.1           317.2         11,280
+``clk``       FF      166.6        130.8           188.2         11,280
+``ring_clk``  SS      153.6        128.7           176.3         293
+``ring_clk``  FF      105.5        87.2            124.7         293
 ============  ======  ===========  ==============  ============  ===========
 
 The grade's chains are ordered on its own tree. The table below gives them
@@ -637,7 +637,7 @@ Chain  Clock         Flops   Output
 =====  ============  ======  ==========
 
 The integration trial of the grade's views met every budget at the
-grade's clock, with the worst setup at +87.0 ps (``scan_out``, functional
-mode, SS) and the worst hold at +26.3 ps (station data, functional mode,
-FF), and its twelve broken copies and the ten of the view checks each
-failed as they must.
+grade's clock, with the worst setup at +90.8 ps (``dump_ready``,
+functional mode, SS) and the worst hold at +28.1 ps (``ring_in``,
+functional mode, FF), and its twelve broken copies and the ten of the
+view checks each failed as they must (run handoff_07).
