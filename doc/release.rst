@@ -6,10 +6,79 @@
 xeng releases
 ================
 
-1 Release 1.4
-=============
+1 Release 1.4.1
+===============
 
 1.1 Release
+-----------
+
+Release 1.4.1 changes only the layout of the 1.25 GHz grade. Its hold
+repair on the global routes may now use the kit's HB delay cells, which
+every other repair still leaves alone, and the grade's hold buffers fell
+from 1,333 to 772, of which 467 (955 before) feed station input registers,
+against 606 on the 1.0 GHz layout (runs/grade_02_port_hold.rst, section
+4). The netlists of all three configurations and the final DEFs of
+releases 1.1 and 1.2 are byte for byte those of release 1.4.
+
+The whole sign-off run signoff_26 judged the three layouts with the
+release bars applied, as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on
+a clean checkout of commit bf805ee with build/ empty, in 71 min 52 s::
+
+    SIGNOFF PASS xeng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed 9 of 9 on each layout. Run signoff_25, on
+a clean checkout of commit c07d0e3 with ``--record``, gave the same
+figures and wrote the grade's new rows of runs/signoff.csv
+(runs/signoff_25_record.rst), which commit bf805ee adds. The final DEFs
+are MD5 980f36a3 (release 1.1), 1b44e58c (release 1.2) and 0d551a44 (the
+1.25 GHz grade), in both runs.
+
+``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
+grades passed every check on the record checkout (run handoff_07,
+runs/handoff_07.rst). Release 1.4.1 is rebuilt from commit bf805ee, or
+from any later commit with ``make grade-final``.
+
+1.2 Release 1.4 against release 1.4.1
+-------------------------------------
+
+The table below gives the grade's figures of both releases, from runs
+signoff_24 and signoff_26 and the project's checks.
+
+==============================  ===============  ===============
+Figure                          1.4              1.4.1
+==============================  ===============  ===============
+final DEF                       b56293fc         0d551a44
+setup at SS                     +69.1 ps         +68.9 ps
+hold at FF                      +9.2 ps          +7.2 ps
+logic power at SS               25.52 mW         25.40 mW
+static drop on VDD              8.23 mV          8.23 mV
+placed cells                    51,604           51,043
+utilization                     60.2%            59.9%
+SLVT share                      11.9%            12.1%
+hold buffers                    1,333            772
+on station input registers      955              467
+on scan-in pins                 73               61
+==============================  ===============  ===============
+
+The worst hold at FF moved to a register file's write input, where the
+figure rests on the SRAM's typical-only view and is an estimate. Sign-off
+reads it about 2 ps below the flow's +9.4 ps, as it does at the SRAM
+inputs of the 1.0 GHz grade.
+
+1.3 Open items
+--------------
+
+Nothing is open in signoff/pending. The items of sections 3.3, 4.4 and
+5.4 stand for the 1.0 GHz layouts, and finding G-12 of the review (two
+register files 8.4 ps or more early at SS, inside the 10 ps margin of the
+window) stands for the grade.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 adds the 1.25 GHz grade of the block, ``xeng-1g25``, beside
@@ -39,10 +108,10 @@ DEFs are MD5 980f36a3 (release 1.1), 1b44e58c (release 1.2) and b56293fc
 
 ``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
 grades passed every check on the record checkout (run handoff_06,
-runs/handoff_06.rst). Release 1.4 is rebuilt from commit e28652b, or from
-any later commit with ``make grade-final``.
+runs/handoff_06.rst). Release 1.4 is rebuilt from commit e28652b. Later
+commits build the grade's layout of release 1.4.1 (section 1).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - The 1.25 GHz grade: its constraints with the period in one file
@@ -68,18 +137,19 @@ any later commit with ``make grade-final``.
   on each layout, and CI takes the grade through placement with its
   placed proof and early sign-off.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The station input registers of the
 grade take 955 hold buffers against 606 at 1.0 GHz, so the target that
-they should not recur is not met (runs/grade_02_port_hold.rst). The items
-of sections 2.3, 3.4 and 4.4 stand for the 1.0 GHz layouts.
+they should not recur is not met (runs/grade_02_port_hold.rst). Release
+1.4.1 closes it (section 1). The items
+of sections 3.3, 4.4 and 5.4 stand for the 1.0 GHz layouts.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 delivers new hand-off views of the layouts of release 1.2,
@@ -117,7 +187,7 @@ Release 1.2 is rebuilt from commit 5dd987a and release 1.1 from commit
 8eda3e8, or either from any later commit with ``make eco1`` and ``make
 final``.
 
-2.2 Changes in the views
+3.2 Changes in the views
 ------------------------
 
 - Timing models of the shift mode at SS and FF beside the functional
@@ -143,17 +213,17 @@ final``.
   and times the views at a trial top, and ``make handoff-bad-inputs``
   runs every check on broken copies of the views.
 
-2.3 Open items
+3.3 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of sections 3.4 and 4.4
+Nothing is open in signoff/pending. The items of sections 4.4 and 5.4
 stand, and doc/integration.rst, section 5.8, lists what the views and the
 trial leave unchecked.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 adds the requantizer clip flags to the dump header
@@ -177,9 +247,9 @@ of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
 from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
 
 Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
-``make final`` (section 4).
+``make final`` (section 5).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 - Each requantizer registers a saturation bit, a new unit keeps six clip
@@ -197,7 +267,7 @@ Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
   signoff/xeng_eco1.toml freezes ports, pins, pin order, outline and
   placement against release 1.1 and records the rerouted nets.
 
-3.3 Release 1.1 against release 1.2
+4.3 Release 1.1 against release 1.2
 -----------------------------------
 
 The table below compares the two layouts, from the release run
@@ -229,10 +299,10 @@ bench runs                          11               12
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-3.4 Open items
+4.4 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of section 4.4 stand, and
+Nothing is open in signoff/pending. The items of section 5.4 stand, and
 the ECO adds these:
 
 - The ECO copies the new registers' cones from the netlist of the patched
@@ -246,10 +316,10 @@ the ECO adds these:
   and 108 of control. None lies in the new logic. Numbers differ from
   release 1.1's because the mutants are drawn from the patched design.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of the X-engine partition is commit c08cf9d, which carried
@@ -266,13 +336,13 @@ clean checkout of commit 1bb6822 with build/ empty, which also ran
 the project's own checks (9 of 9 passed). Its figures match the record in
 runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
 checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
-release checkout built and checked the views listed in section 5.2 (run
+release checkout built and checked the views listed in section 6.2 (run
 handoff_03).
 
 Release 1.0 is rebuilt from commit 7582382, and its release note is
-commit 769888a (section 5).
+commit 769888a (section 6).
 
-4.2 Changes
+5.2 Changes
 -----------
 
 Release 1.1 takes back the area and power that hold repair and free-running
@@ -299,7 +369,7 @@ function are those of release 1.0.
   fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
   logic power to 20.0 mW as a goal.
 
-4.3 Release 1.0 against release 1.1
+5.3 Release 1.0 against release 1.1
 -----------------------------------
 
 The table below compares the two releases, from their release runs
@@ -333,7 +403,7 @@ router violations, DRC beyond stock    0, 0             0, 0
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
@@ -357,10 +427,10 @@ they are:
   has no model.
 - Eight surviving mutants are listed with their reasons in the README.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
@@ -378,7 +448,7 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make handoff`` on the same checkout built the views below from that
@@ -421,7 +491,7 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as

@@ -95,3 +95,4 @@ grade_02f,6_2_final (HB delay cells freed for the global-route hold repair alone
 grade_04,6_2_final (make grade-final at c07d0e3 with the HB delay cells in the global-route hold repair; 772 hold cells; final DEF 0d551a44),60.5,0.0,9.4,0,0,11617,grade_02_port_hold.rst
 signoff_25,whole sign-off of pnr_40 eco1_01 and grade_04 for release 1.4.1 (clean checkout of c07d0e3; recorded),68.9,0.0,7.2,0,0,11617,signoff_25_record.rst
 handoff_07,hand-off views of eco1_01 and grade_04 (checkout of signoff_25),68.9,0.0,7.2,0,0,11617,handoff_07.rst
+signoff_26,whole sign-off of pnr_40 eco1_01 and grade_04 with the release bars for release 1.4.1 (clean checkout of bf805ee),68.9,0.0,7.2,0,0,11617,signoff_26_release.rst

@@ -20,27 +20,29 @@ by `make eco1-picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
-The block is signed off as release 1.4, which adds the 1.25 GHz grade
+The block is signed off as release 1.4.1, which adds the 1.25 GHz grade
 (next section) beside the layouts of release 1.2 and the hand-off views of
-release 1.3, for both grades. The whole sign-off run signoff_24 judged the
-three layouts with the release bars applied and ended SIGNOFF PASS for each
-configuration, `xeng` (release 1.1, run pnr_40), `xeng-eco1` (release 1.2,
-run eco1_01) and `xeng-1g25` (the 1.25 GHz grade, run grade_03c), and the
-project's own checks passed 9 of 9 on each layout. It ran as
+release 1.3, for both grades. Release 1.4.1 differs from release 1.4 only
+in the grade's hold repair, which cut its hold buffers from 1,333 to 772.
+The whole sign-off run signoff_26 judged the three layouts with the
+release bars applied and ended SIGNOFF PASS for each configuration, `xeng`
+(release 1.1, run pnr_40), `xeng-eco1` (release 1.2, run eco1_01) and
+`xeng-1g25` (the 1.25 GHz grade, run grade_04), and the project's own
+checks passed 9 of 9 on each layout. It ran as
 `make signoff SIGNOFF_ARGS="-j 8 --release"` on a clean checkout of commit
-e28652b with build/ empty, in 52 min 44 s, so every layout was rebuilt from
+bf805ee with build/ empty, in 71 min 52 s, so every layout was rebuilt from
 committed files only. The final DEFs are MD5 980f36a3, 1b44e58c and
-b56293fc, the first two byte for byte those of releases 1.1 and 1.2, and
-the figures match the record of run signoff_23 (runs/signoff_23_record.rst).
+0d551a44, the first two byte for byte those of releases 1.1 and 1.2, and
+the figures match the record of run signoff_25 (runs/signoff_25_record.rst).
 `make handoff` and `make handoff-1g25` on the record checkout built the
 views of both grades and passed every check, the integration trial
-included (runs/handoff_06.rst). Releases 1.0 to 1.4 are described in
+included (runs/handoff_07.rst). Releases 1.0 to 1.4.1 are described in
 doc/release.rst. Slack on paths that touch an SRAM, the drop at the SRAM
 pins and the SRAM power rest on the kit's typical-only SRAM views and are
 estimates. The table gives each target of the specification, the ECO's own
 targets and the hand-off checks, against the measured figure of the
 1.0 GHz layout of release 1.2, from run signoff_22 and the hand-off run
-handoff_05, which signoff_24 and handoff_06 repeat.
+handoff_05, which signoff_26 and handoff_07 repeat.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -92,31 +94,32 @@ with a settings file of its own (flow/settings_1g25.tcl): the clip flags in
 the dump region, M7 supply straps at 0.640 um about the same centres and
 SRAM straps twice as dense, and setup repair aimed at the 48 ps margin. The
 trial at 0.800 ns left no path to cut, so the grade elaborates the RTL of
-release 1.2 unchanged. The picture is the grade's routed block, drawn by
-`make grade-picture`.
+release 1.2 unchanged. Its hold repair on the global routes may use the
+kit's HB delay cells, which every other repair leaves alone. The picture
+is the grade's routed block, drawn by `make grade-picture`.
 
-The grade passed the release run signoff_24 (SIGNOFF PASS `xeng-1g25`: 30
-passed), after the recorded run signoff_23, and `make grade-checks` passed 9
+The grade passed the release run signoff_26 (SIGNOFF PASS `xeng-1g25`: 30
+passed), after the recorded run signoff_25, and `make grade-checks` passed 9
 of 9. The table gives the grade's targets against its figures, which the
-working-tree run g_full3, signoff_23 and signoff_24 give alike.
+working-tree run grade_04, signoff_25 and signoff_26 give alike.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 1.25 GHz, setup at SS with 5% OCV | no violation; 48 ps kept (goal) | +69.1 ps | signoff_24 slack, goals |
-| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept (goal) | +9.2 ps at FF, +25.0 ps at SS, +14.5 ps at TT | signoff_24 slack, goals |
-| Port budgets, same in time as 1.0 GHz | 450/400 ps, 4 ns | met; port registers within 19.5 ps of the mean | signoff_24 sdc, clocks |
-| Slot: ports, pins, pin order, outline of release 1.1 | unchanged | unchanged | signoff_24 frozen |
-| Static IR drop, block share of 3% | 1.5% (9.45 mV) | 8.23 mV (1.31%) VDD, 5.6 mV VSS, at the chip's M8 crossings of release 1.1 | signoff_24 ir, goals |
-| Logic power on the workload at SS | at most 28.0 mW (goal) | 25.52 mW (83.68 mW with the SRAMs) | signoff_24 power, goals |
-| SLVT share | at most 35% | 11.9% | `make grade-checks` |
-| Cells | ceiling 94,000 | 45,663 synthesized, 51,604 placed; utilization 60.2% | signoff_24 size |
-| Hold buffers | at most 2,500 | 1,333, of them 955 on station input registers and 73 on scan-in pins | `make grade-checks` |
-| SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 8.8 to 41.8 ps at SS; 5.8 to 27.1 ps early at FF, none late | `make grade-checks` |
-| Throughput | interval / bound at most 1.0 | 88 / 88 cycles | signoff_24 bench, goals |
-| Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | signoff_24 bench, gatesim, equiv, coverage, mutants |
-| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_24 drc, lvs |
-| Hand-off views against the routed block, both modes, SS and FF | 5 ps | 0.5 ps at most | `make handoff-1g25` |
-| Integration trial at 1.25 GHz | no violation, 0 DRC, every net | 0 DRC, 309 of 309 nets; worst setup +87.0 ps (scan_out, func SS), worst hold +26.3 ps (station data, func FF), reset paths at most 711.1 ps against 800 ps | `make handoff-1g25` (handoff_06) |
+| Core clock 1.25 GHz, setup at SS with 5% OCV | no violation; 48 ps kept (goal) | +68.9 ps | signoff_26 slack, goals |
+| Hold at FF (and SS, TT), both modes | no violation; 5 ps kept (goal) | +7.2 ps at FF (at a register-file input, estimate), +25.0 ps at SS, +14.6 ps at TT | signoff_26 slack, goals |
+| Port budgets, same in time as 1.0 GHz | 450/400 ps, 4 ns | met; port registers within 19.6 ps of the mean | signoff_26 sdc, clocks |
+| Slot: ports, pins, pin order, outline of release 1.1 | unchanged | unchanged | signoff_26 frozen |
+| Static IR drop, block share of 3% | 1.5% (9.45 mV) | 8.23 mV (1.31%) VDD, 5.62 mV VSS, at the chip's M8 crossings of release 1.1 | signoff_26 ir, goals |
+| Logic power on the workload at SS | at most 28.0 mW (goal) | 25.40 mW (83.56 mW with the SRAMs) | signoff_26 power, goals |
+| SLVT share | at most 35% | 12.1% | `make grade-checks` |
+| Cells | ceiling 94,000 | 45,663 synthesized, 51,043 placed; utilization 59.9% | signoff_26 size |
+| Hold buffers | at most 2,500; station input registers under the 606 of 1.0 GHz | 772, of them 467 on station input registers and 61 on scan-in pins | `make grade-checks` |
+| SRAM clock pins early by 0 to 50 ps at SS | specification section 7.4 | 8.4 to 41.7 ps at SS; 5.3 to 27.1 ps early at FF, none late | `make grade-checks` |
+| Throughput | interval / bound at most 1.0 | 88 / 88 cycles | signoff_26 bench, goals |
+| Equivalence, bench on RTL and netlists (12 runs), coverage, mutants | pass | pass; 99.8% lines, 99.5% branches; 28 of 30 and 15 of 20 mutants | signoff_26 bench, gatesim, equiv, coverage, mutants |
+| DRC and LVS | stock classes only | 0 markers beyond stock; LVS passes | signoff_26 drc, lvs |
+| Hand-off views against the routed block, both modes, SS and FF | 5 ps | 0.8 ps at most | `make handoff-1g25` (handoff_07) |
+| Integration trial at 1.25 GHz | no violation, 0 DRC, every net | 0 DRC, 309 of 309 nets; worst setup +90.8 ps (dump_ready, func SS), worst hold +28.1 ps (ring_in, func FF), reset paths at most 707.8 ps at SS and 755.5 ps at FF against 800 ps | `make handoff-1g25` (handoff_07) |
 
 ## What is closed and what is open
 
@@ -145,15 +148,15 @@ specification (section 10) with its review (G-1 to G-12), the trial at
 configuration, its views with self-contained constraints for both grades
 (`make handoff-1g25`), and CI through placement with its early sign-off.
 The recorded and the release runs of `make signoff` over the three
-configurations passed from clean checkouts (signoff_23, signoff_24), and
-doc/release.rst section 1 is the release note.
-The grade's station input registers still take 955 hold buffers (606 at
-1.0 GHz), so that target of release 1.4 is not met. An early clock branch
-for the pin registers was tried and taken out again, and on copies of the
-release layout a repair of those inputs on extracted wires only (687) and
-freed HB delay cells (314, with setup then under the margin) were tried
-(runs/grade_02_port_hold.rst). The register-file clock lag at FF of release 1.2 does not recur:
-every SRAM clock pin of the grade leads its unit at FF by 5.8 ps or more.
+configurations passed from clean checkouts (signoff_25, signoff_26), and
+doc/release.rst section 1 is the release note of 1.4.1. Neither port
+finding of the 1.0 GHz layout recurs in the grade. Its station input
+registers take 467 hold buffers (606 at 1.0 GHz), since its hold repair on
+the global routes uses the HB delay cells, after an early clock branch for
+the pin registers and a repair of those inputs on extracted wires only had
+each been tried and left out (runs/grade_02_port_hold.rst). Every SRAM
+clock pin of the grade leads its unit at FF by 5.3 ps or more, where the
+1.0 GHz layout has register files that lag by up to 4.6 ps.
 
 Seen and left alone:
 
@@ -221,6 +224,15 @@ Seen and left alone:
   than sign-off's own extraction (298.2 against 301.1 ps).
 - The whole sign-off counts the SRAMs' figures as estimates, since the
   kit's SRAM views are typical-only.
+- In the grade, the global routes read the station input hold paths about
+  12 ps more pessimistic than the extracted wires, and the hold repair
+  still pads them to that view (runs/grade_02_port_hold.rst).
+- The grade's worst hold at FF, +7.2 ps, is at a register file's write
+  input, where sign-off reads about 2 ps below the flow's +9.4 ps. It rests
+  on the typical-only SRAM view.
+- Two register files of the grade lead their unit by as little as 8.4 ps
+  at SS, inside the window of specification section 7.4 but inside its
+  10 ps margin (review G-12), and have no fix.
 
 ## Using the repository
 
