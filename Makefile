@@ -10,7 +10,6 @@ SIGNOFF_CONFIG := signoff/xeng.toml
 include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
-include flow/eco1.mk
 include flow/grade_1g25.mk
 include flow/handoff.mk
 
@@ -26,15 +25,14 @@ help:
 	@echo "make synth     synthesis; make place: layout to detailed placement"
 	@echo "make final     layout to routed DEF and GDS"
 	@echo "make handoff   hand-off views of the routed layout and their checks"
-	@echo "make eco1      the clip-flag ECO of release 1.2 on the release 1.1 layout"
 	@echo "make grade-final  the 1.25 GHz grade's layout in build/1g25"
-	@echo "make signoff   the whole sign-off and the project checks of the three layouts (outside CI)"
+	@echo "make signoff   the whole sign-off and the project checks of both grades (outside CI)"
 
 # ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff unit place layout_check eqcheck-placed ci-early eco1-ci grade-ci
+ci: ci-signoff unit place layout_check eqcheck-placed ci-early grade-ci
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -61,15 +59,13 @@ cases:
 
 SIGNOFF_ARGS ?= -j 8
 
-# Release 1.1, its ECO and the 1.25 GHz grade are judged in turn, each by
-# the command and by the project checks. Every part runs even when one
-# before it fails, so that every miss is seen.
-signoff: final eco1-final eco1-source grade-final grade-source
+# The 1.0 GHz and 1.25 GHz grades are judged in turn, each by the command
+# and by the project checks. Every part runs even when one before it fails,
+# so that every miss is seen.
+signoff: final grade-final grade-source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks-final || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	exit $$status

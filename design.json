@@ -21,6 +21,7 @@
     "rtl/xeng_transpose.sv",
     "rtl/xeng_xmac_lane.sv",
     "rtl/xeng_xmac_array.sv",
+    "rtl/xeng_clip_flags.sv",
     "rtl/xeng_dump_packer.sv",
     "rtl/xeng_ring_node.sv",
     "rtl/xeng_config.sv",
@@ -72,7 +73,8 @@
       "+test=config_steps",
       "+test=tones",
       "+test=extremes",
-      "+test=ring"
+      "+test=ring",
+      "+test=clip_flags"
     ]
   },
   "spec": "doc/specification.rst",

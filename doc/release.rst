@@ -37,8 +37,13 @@ are MD5 980f36a3 (release 1.1), 1b44e58c (release 1.2) and 0d551a44 (the
 
 ``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
 grades passed every check on the record checkout (run handoff_07,
-runs/handoff_07.rst). Release 1.4.1 is rebuilt from commit bf805ee, or
-from any later commit with ``make grade-final``.
+runs/handoff_07.rst). Release 1.4.1 is rebuilt from commit bf805ee or
+from commit 0bbc779, the last commit that holds the release 1.2 ECO stage
+and the patches of eco/, and is judged against the testbench, model and
+vectors of its own time, those of release 1.1 with the patches applied by
+make. Later commits fold the clip flags into the sources and no longer
+build it. Its final DEF digests are 980f36a3 (release 1.1), 1b44e58c
+(release 1.2) and 0d551a44 (the 1.25 GHz grade).
 
 1.2 Release 1.4 against release 1.4.1
 -------------------------------------

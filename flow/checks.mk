@@ -25,7 +25,8 @@ FINAL_NETLIST   ?= $(PNR_DIR)/6_2_final.v
 
 RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LIBERTY_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HAND_MODELS  := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+HAND_MODELS  := tb/models/ICGx1_ASAP7_75t_L.sv tests/models/ICGx3_ASAP7_75t_L.sv \
+                tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 CELL_DIR      = $(CHECK_DIR)/cells/$(notdir $(basename $(CHECK_NETLIST)))
 GATE_FILES    = $(CELL_DIR)/cells.v $(CELL_DIR)/physical.v $(HAND_MODELS) $(CHECK_NETLIST)
 

@@ -2,8 +2,7 @@
 # grade_1g25.mk : the 1.25 GHz grade of xeng
 # ============================================================================
 
-# The grade has the function of release 1.2, so it is built from the
-# ECO's patched copy. Any RTL cut of the grade is selected by a define in
+# The grade is built from the same RTL as the 1.0 GHz grade. Any RTL cut of the grade is selected by a define in
 # GRADE_DEFINES, which its design file and synthesis take; the trial asked
 # for none. The 1.0 GHz netlists and layouts are not touched.
 GRADE_DIR       := build/1g25
@@ -41,9 +40,9 @@ $(GRADE_DIR)/defines.txt: FORCE
 	@echo "$(GRADE_DEFINES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py $(GRADE_DIR)/defines.txt
+$(GRADE_DESIGN): design.json scripts/grade_design.py $(GRADE_DIR)/defines.txt
 	@mkdir -p $(@D)
-	python3 -B scripts/grade_design.py $(ECO_DESIGN) $@ \
+	python3 -B scripts/grade_design.py design.json $@ \
 	  $(addprefix --define ,$(GRADE_DEFINES)) --clock clk=$(GRADE_PERIOD_NS) \
 	  --sdc constraints/1g25/period.sdc --sdc constraints/1g25/func.sdc
 
@@ -57,10 +56,10 @@ $(GRADE_DIR)/%.sdc: constraints/1g25/period.sdc constraints/1g25/%.sdc
 # Netlist
 # ----------------------------------------------------------------------------
 
-$(GRADE_SYN)/xeng.v: $(ECO_DIR)/source.stamp $(GRADE_FUNC_SDC) tools/synth.tcl $(GRADE_DIR)/defines.txt
+$(GRADE_SYN)/xeng.v: $(RTL_FILES) design.json $(GRADE_FUNC_SDC) tools/synth.tcl $(GRADE_DIR)/defines.txt
 	rm -rf $(GRADE_SYN)
 	mkdir -p $(GRADE_SYN)
-	SYNTH_DEFINES="$(GRADE_DEFINES)" $(call synth_run,$(GRADE_SYN),$(LANES),$(GRADE_FUNC_SDC),$(ECO_RTL)) \
+	SYNTH_DEFINES="$(GRADE_DEFINES)" $(call synth_run,$(GRADE_SYN),$(LANES),$(GRADE_FUNC_SDC),$(RTL_FILES)) \
 	  > $(GRADE_SYN)/synth.log 2>&1 || { tail -30 $(GRADE_SYN)/synth.log; exit 1; }
 	@$(call synth_summary,$(GRADE_SYN)/synth.log)
 	@cat $(GRADE_SYN)/cells.rpt
@@ -84,9 +83,9 @@ GRADE_EQP := $(GRADE_DIR)/eqp
 grade-eqcheck-placed: $(GRADE_EQP)/xeng.ref.v grade-place
 	$(call equiv_run,$(GRADE_EQP)/eqcheck,$(GRADE_PNR)/3_4_detail_place.v,$(GRADE_EQP)/xeng.ref.v,$(GRADE_SYN)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
 
-$(GRADE_EQP)/xeng.ref.v: $(ECO_DIR)/source.stamp $(GRADE_DIR)/defines.txt
+$(GRADE_EQP)/xeng.ref.v: $(RTL_FILES) $(GRADE_DIR)/defines.txt
 	mkdir -p $(@D)
-	$(call reference_run,$@,$(LANES),$(SCAN_OUTPUTS),$(ECO_RTL) $(addprefix -D ,$(GRADE_DEFINES))) > $(GRADE_EQP)/reference.log 2>&1 \
+	$(call reference_run,$@,$(LANES),$(SCAN_OUTPUTS),$(RTL_FILES) $(addprefix -D ,$(GRADE_DEFINES))) > $(GRADE_EQP)/reference.log 2>&1 \
 	  || { tail -30 $(GRADE_EQP)/reference.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -111,7 +110,7 @@ grade-checks: grade-final grade-source
 	  PNR_DIR=$(GRADE_PNR) CHECK_DIR=$(GRADE_DIR)/checks \
 	  CHECK_DEF=$(GRADE_PNR)/final.def CHECK_NETLIST=$(GRADE_PNR)/6_2_final.v \
 	  CHECK_CHAINS=$(GRADE_PNR)/reports/4_1_scan_chains.rpt CHECK_SITES=$(GRADE_PNR)/slicing_sites.tsv \
-	  CHECK_START_DEF=$(GRADE_PNR)/2_1_floorplan.def CHECK_SDC=$(GRADE_FUNC_SDC) RTL_FILES="$(ECO_RTL)"
+	  CHECK_START_DEF=$(GRADE_PNR)/2_1_floorplan.def CHECK_SDC=$(GRADE_FUNC_SDC) RTL_FILES="$(RTL_FILES)"
 
 # ----------------------------------------------------------------------------
 # Picture

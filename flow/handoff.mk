@@ -2,23 +2,24 @@
 # handoff.mk : hand-off views of the routed block and their checks
 # ============================================================================
 
-# HANDOFF_GRADE picks the speed grade: 1g00 hands off the layout of the
-# clip-flag ECO of release 1.2 (HANDOFF_PNR=build/pnr gives release 1.1's),
-# and 1g25 the layout of the 1.25 GHz grade. The grade's constraints,
+# HANDOFF_GRADE picks the speed grade: 1g00 hands off the layout of
+# build/pnr, and 1g25 that of the 1.25 GHz grade. The grade's constraints,
 # clock period and folder follow.
 HANDOFF_GRADE    ?= 1g00
 ifeq ($(HANDOFF_GRADE),1g25)
 HANDOFF_DIR      ?= build/handoff_1g25
 HANDOFF_PNR      ?= $(GRADE_PNR)
+HANDOFF_OTHER    := $(PNR_DIR)
 HANDOFF_SOURCES  := $(GRADE_DIR)
 HANDOFF_PERIOD   := $(GRADE_PERIOD_PS)
 HANDOFF_NAME     := 1.25 GHz grade (xeng-1g25)
 else ifeq ($(HANDOFF_GRADE),1g00)
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_PNR      ?= $(ECO_PNR)
+HANDOFF_PNR      ?= $(PNR_DIR)
+HANDOFF_OTHER    := $(GRADE_PNR)
 HANDOFF_SOURCES  := constraints
 HANDOFF_PERIOD   := 1000
-HANDOFF_NAME     := 1.0 GHz grade (xeng-eco1)
+HANDOFF_NAME     := 1.0 GHz grade (xeng)
 else
 $(error HANDOFF_GRADE is 1g00 or 1g25, not $(HANDOFF_GRADE))
 endif
@@ -178,12 +179,12 @@ handoff-checks: handoff-views
 	[ $$failed -eq 0 ]
 
 # Each check of the views is run once on a broken copy, and must fail. The
-# model of another layout is release 1.1's, built beside the views with
-# the grade's constraints.
-HANDOFF_OTHER_DIR := $(if $(filter 1g25,$(HANDOFF_GRADE)),build/handoff_1g25_release_1_1,build/handoff_release_1_1)
+# model of another layout is the other grade's, built beside the views with
+# this grade's constraints.
+HANDOFF_OTHER_DIR := $(if $(filter 1g25,$(HANDOFF_GRADE)),build/handoff_1g25_other,build/handoff_other)
 
 handoff-bad-inputs: handoff-checks
-	@$(MAKE) --no-print-directory HANDOFF_PNR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_OTHER_DIR) $(HANDOFF_OTHER_DIR)/xeng_func_SS.lib
+	@$(MAKE) --no-print-directory HANDOFF_PNR=$(HANDOFF_OTHER) HANDOFF_DIR=$(HANDOFF_OTHER_DIR) $(HANDOFF_OTHER_DIR)/xeng_func_SS.lib
 	@HANDOFF_DIR=$(HANDOFF_DIR) BAD_DIR=build/handoff_bad LAYOUT_RUN="$(call check_layout_run,)" \
 	  TECH_LEF=$(firstword $(GDS_LEFS)) MACRO_LEFS="$(filter %/fakeram_256x64.lef %/fakeregfile_128x64.lef,$(GDS_LEFS))" \
 	  HANDOFF_DEF=$(HANDOFF_PNR)/final.def HANDOFF_DB=$(HANDOFF_DB) OTHER_MODEL=$(HANDOFF_OTHER_DIR)/xeng_func_SS.lib \

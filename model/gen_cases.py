@@ -27,10 +27,14 @@ WIDTH_NAMES = {0: "1x", 1: "2x", 2: "4x", 3: "4x"}
 # ---------------------------------------------------------------------------
 
 class Signal:
-    def __init__(self, noise=0.0, tones=(), pattern=None):
+    def __init__(self, noise=0.0, tones=(), pattern=None, bursts=None):
         self.noise = noise
         self.tones = list(tones)
         self.pattern = pattern
+        self.bursts = dict(bursts) if bursts is not None else {}
+
+    def tone_scale(self, set_number):
+        return self.bursts.get(set_number, 1.0)
 
 
 def clip8(value):
@@ -49,7 +53,7 @@ def pattern_sample(pattern, rng, index):
     raise ValueError(pattern)
 
 
-def block_samples(signal, record, phase, tone_phases, rng):
+def block_samples(signal, record, phase, tone_phases, rng, scale=1.0):
     length = model.block_length(record.width)
     samples = []
     for i in range(length):
@@ -63,8 +67,8 @@ def block_samples(signal, record, phase, tone_phases, rng):
             index = (record.k0 + sub_bin) % length
             cycles = index * i / length + ((phase + i * record.inc) & 0xFFFF) / 65536.0
             angle = start + 2 * math.pi * cycles
-            real += amplitude * math.cos(angle)
-            imag += amplitude * math.sin(angle)
+            real += scale * amplitude * math.cos(angle)
+            imag += scale * amplitude * math.sin(angle)
         samples.append((clip8(real), clip8(imag)))
     return samples
 
@@ -78,7 +82,7 @@ def station_stream(steps, station, signal, sets, tone_rng_seed, noise_seed):
     for set_number in range(sets):
         record = model.record_for_set(steps, station, set_number)
         tone_phases = [tone_rng.uniform(0.0, 2 * math.pi) for _ in signal.tones]
-        samples = block_samples(signal, record, phase, tone_phases, rng)
+        samples = block_samples(signal, record, phase, tone_phases, rng, signal.tone_scale(set_number))
         for i in range(0, len(samples), 2):
             beats.append(model.pack_beat(samples[i], samples[i + 1]))
         phase = (phase + len(samples) * record.inc) & 0xFFFF
@@ -317,8 +321,88 @@ def case_short():
                 steps, noise_and_tones(), 2, 110)
 
 
+# A tone of amplitude A on its kept bin gives a bin value of about 8 A, so
+# with noise of 4 the requantizer saturates at gain g when 8 A g / 256 is
+# above 7.5. The gains and amplitudes below keep a factor of two from it.
+CLIP_WIDTHS = [1, 0, 2, 0, 1, 0]
+CLIP_INCS   = [0x0100, 0x0000, 0xFF80, 0x0040, 0x0210, 0xFFF0]
+CLIP_TONE   = (5, 40.0)
+GAIN_HIGH   = 16
+GAIN_LOW    = 4
+
+
+def clip_records(gains, incs=CLIP_INCS):
+    return uniform_records(CLIP_WIDTHS, [CENTER_K0[w] for w in CLIP_WIDTHS], gains, incs)
+
+
+def case_clip_steps():
+    high = GAIN_HIGH
+    low = GAIN_LOW
+    second_incs = list(CLIP_INCS)
+    second_incs[3] = 0x0C00
+    steps = staged_steps([
+        (0, clip_records([high, low, high, low, high, low]), None),
+        (2, clip_records([low, high, high, low, high, low], second_incs), [60, 62, 61, 64, 63, 60]),
+        (3, clip_records([high, high, low, low, high, low], second_incs), [92, 96, 94, 90, 95, 93]),
+    ])
+    signals = [Signal(noise=4.0, tones=[CLIP_TONE]) for _ in range(model.STATIONS)]
+    signals[3].bursts = {63: 2.5}
+    signals[5].bursts = {64: 2.5}
+    return Case("clip_steps",
+                "Clip flags across gain steps at widths 2x, 1x, 4x, 1x, 2x and 1x. Every station "
+                "carries a tone at sub-band bin 5 with a little noise, which the requantizer "
+                "saturates at gain %d and not at gain %d. Step 1 (bank 2) lowers the gain of "
+                "station 0, raises that of station 1 and changes the phase increment of station 3. "
+                "Step 2 (bank 3) raises station 0 again and lowers station 2. Station 4 saturates "
+                "throughout, and stations 3 and 5 saturate only in a louder set, 63 and 64, the "
+                "last of integration 1 and the first of integration 2." % (high, low),
+                steps, signals, 4, 111)
+
+
+CLIP_RESET_WIDTHS = [0, 2, 1, 0, 0, 1]
+CLIP_RESET_INCS   = [0x0000, 0x0300, 0x0080, 0xFF00, 0x0020, 0x0444]
+CLIP_RESET_GAIN   = 8
+LOUD              = 60.0
+QUIET             = 15.0
+
+
+def clip_reset_records():
+    return uniform_records(CLIP_RESET_WIDTHS, [CENTER_K0[w] for w in CLIP_RESET_WIDTHS],
+                           [CLIP_RESET_GAIN] * model.STATIONS, CLIP_RESET_INCS)
+
+
+def tone_signal(amplitude, bursts=None):
+    return Signal(noise=4.0, tones=[(9, amplitude)], bursts=bursts)
+
+
+def case_clip_reset_a():
+    steps = [model.Step(0, clip_reset_records())]
+    signals = [tone_signal(LOUD), tone_signal(LOUD), tone_signal(QUIET), tone_signal(QUIET),
+               tone_signal(QUIET), tone_signal(QUIET, {33: LOUD / QUIET})]
+    return Case("clip_reset_a",
+                "Traffic before a core reset in mid-traffic for the clip flags, with widths 1x, "
+                "4x, 2x, 1x, 1x and 2x and gain %d at every station. A tone at sub-band bin 9 "
+                "saturates at amplitude %d and not at %d. Stations 0 and 1 are loud, station 5 "
+                "only in set 33, and the others are quiet. The case after the reset is "
+                "clip_reset_b, with the same records." % (CLIP_RESET_GAIN, LOUD, QUIET),
+                steps, signals, 3, 112, FLAG_RESET)
+
+
+def case_clip_reset_b():
+    steps = [model.Step(0, clip_reset_records())]
+    first_integration = {n: LOUD / QUIET for n in range(model.SETS_PER_BANK)}
+    signals = [tone_signal(LOUD), tone_signal(QUIET), tone_signal(QUIET), tone_signal(LOUD),
+               tone_signal(QUIET, first_integration), tone_signal(QUIET)]
+    return Case("clip_reset_b",
+                "Fresh streams after the core reset of clip_reset_a, with the same records. "
+                "Station 1, loud before the reset, is now quiet, station 4 is loud in the first "
+                "integration only, and stations 0 and 3 are loud.",
+                steps, signals, 2, 113)
+
+
 CASES = [case_workload, case_all_1x, case_widest_last, case_gaps, case_reset_a,
-         case_reset_b, case_config_steps, case_tones, case_extremes, case_short]
+         case_reset_b, case_config_steps, case_tones, case_extremes, case_short,
+         case_clip_steps, case_clip_reset_a, case_clip_reset_b]
 
 
 # ---------------------------------------------------------------------------

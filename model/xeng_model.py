@@ -16,7 +16,7 @@ VALUE_MAX     = 2047
 
 PAIRS = [(a, b) for a in range(STATIONS) for b in range(a, STATIONS)]
 
-LaneOutput = namedtuple("LaneOutput", "bin byte position")
+LaneOutput = namedtuple("LaneOutput", "bin byte position clip")
 Record     = namedtuple("Record", "width k0 gain inc")
 
 
@@ -182,6 +182,10 @@ def requantize(value, gain):
     return min(7, max(-7, rha(value * gain, 8)))
 
 
+def saturates(value, gain):
+    return abs(rha(value * gain, 8)) > 7
+
+
 def pack_byte(real, imag):
     return ((imag & 0xF) << 4) | (real & 0xF)
 
@@ -195,7 +199,7 @@ def unpack_byte(byte):
 # ---------------------------------------------------------------------------
 
 def lane_block(samples, width, k0, gain, phase, inc, trace=None):
-    """Return the kept bins of one block as LaneOutput(bin, byte, position) in stream order.
+    """Return the kept bins of one block as LaneOutput(bin, byte, position, clip) in stream order.
 
     A trace dict receives phase, mixer, stage1 to stage6, twiddle1, twiddle2 and fft.
     """
@@ -222,15 +226,22 @@ def lane_block(samples, width, k0, gain, phase, inc, trace=None):
         if kept >= BINS:
             continue
         byte = pack_byte(requantize(real, gain), requantize(imag, gain))
-        outputs.append(LaneOutput(kept, byte, position))
+        clip = saturates(real, gain) or saturates(imag, gain)
+        outputs.append(LaneOutput(kept, byte, position, clip))
     return outputs
 
 
 def lane_spectrum(samples, record, phase):
+    return lane_spectrum_and_clip(samples, record, phase)[0]
+
+
+def lane_spectrum_and_clip(samples, record, phase):
     spectrum = [0] * BINS
+    clip = False
     for output in lane_block(samples, record.width, record.k0, record.gain, phase, record.inc):
         spectrum[output.bin] = output.byte
-    return spectrum
+        clip = clip or output.clip
+    return spectrum, clip
 
 
 # ---------------------------------------------------------------------------
@@ -309,11 +320,17 @@ def check_steps(steps):
 # ---------------------------------------------------------------------------
 
 def station_spectra(beats, steps, station, sets):
+    return station_blocks(beats, steps, station, sets)[0]
+
+
+def station_blocks(beats, steps, station, sets):
+    """Return the spectra of a station's sets and, for each set, whether it saturated."""
     samples = []
     for beat in beats:
         samples.extend(unpack_beat(beat))
 
     spectra = []
+    clips = []
     phase = 0
     start = 0
     for set_number in range(sets):
@@ -322,10 +339,12 @@ def station_spectra(beats, steps, station, sets):
         block = samples[start:start + length]
         if len(block) < length:
             break
-        spectra.append(lane_spectrum(block, record, phase))
+        spectrum, clip = lane_spectrum_and_clip(block, record, phase)
+        spectra.append(spectrum)
+        clips.append(clip)
         phase = (phase + length * record.inc) & 0xFFFF
         start += length
-    return spectra
+    return spectra, clips
 
 
 def complete_sets(beats, steps, station):
@@ -356,13 +375,29 @@ def correlate(spectra, integration, bin_number):
     return products
 
 
-def bin_beats(products, count, bin_number):
+def clip_flags(clips, integration):
+    first = SETS_PER_BANK * integration
+    flags = 0
+    for station in range(STATIONS):
+        if any(clips[station][first:first + SETS_PER_BANK]):
+            flags |= 1 << station
+    return flags
+
+
+def bin_beats(products, count, bin_number, flags=0):
     beats = []
     for m in range(10):
         beats.append((products[2 * m + 1] << 32) | products[2 * m])
-    header = ((count & 0xFFFF) << 16) | (bin_number & 0xF)
+    header = ((count & 0xFFFF) << 16) | ((flags & 0x3F) << 4) | (bin_number & 0xF)
     beats.append((header << 32) | products[20])
     return beats
+
+
+def dump_flags(beats):
+    """Return the clip flags of each integration, read from the header of its bin 0."""
+    per_integration = BINS * BEATS_PER_BIN
+    return [(beats[first + BEATS_PER_BIN - 1] >> 36) & 0x3F
+            for first in range(0, len(beats), per_integration)]
 
 
 def block_model(streams, steps):
@@ -372,13 +407,16 @@ def block_model(streams, steps):
     integrations = sets // SETS_PER_BANK
     sets = integrations * SETS_PER_BANK
 
-    spectra = [station_spectra(streams[s], steps, s, sets) for s in range(STATIONS)]
+    blocks = [station_blocks(streams[s], steps, s, sets) for s in range(STATIONS)]
+    spectra = [spectrum for spectrum, _ in blocks]
+    clips = [clip for _, clip in blocks]
 
     beats = []
     for integration in range(integrations):
+        flags = clip_flags(clips, integration)
         for bin_number in range(BINS):
             products = correlate(spectra, integration, bin_number)
-            beats.extend(bin_beats(products, integration, bin_number))
+            beats.extend(bin_beats(products, integration, bin_number, flags))
     return integrations, beats
 
 

@@ -224,6 +224,8 @@ module xeng #(
   logic [8*LANES-1:0] bin_set;
   logic [4*LANES-1:0] bin_number;
   logic [8*LANES-1:0] bin_byte;
+  logic [LANES-1:0]   bin_clip;
+  logic [LANES-1:0]   bin_bank;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     xeng_rechan_lane u_lane (
@@ -238,8 +240,11 @@ module xeng #(
       .out_station (bin_station[3*lane +: 3]),
       .out_set     (bin_set[8*lane +: 8]),
       .out_bin     (bin_number[4*lane +: 4]),
-      .out_byte    (bin_byte[8*lane +: 8])
+      .out_byte    (bin_byte[8*lane +: 8]),
+      .out_clip    (bin_clip[lane])
     );
+
+    assign bin_bank[lane] = bin_set[8*lane + 5];
   end
 
   // Transposes
@@ -276,6 +281,7 @@ module xeng #(
   logic [3:0]   shadow_bin;
   logic [15:0]  shadow_count;
   logic         shadow_full;
+  logic [5:0]   shadow_clip;
 
   xeng_xmac_array u_xmac_array (
     .clk          (clk),
@@ -294,6 +300,22 @@ module xeng #(
     .shadow_full  (shadow_full)
   );
 
+  xeng_clip_flags #(
+    .LANES (LANES)
+  ) u_clip_flags (
+    .clk         (clk),
+    .reset       (core_reset),
+    .scan_en     (scan_en),
+    .in_valid    (bin_valid),
+    .in_clip     (bin_clip),
+    .in_station  (bin_station),
+    .in_bank     (bin_bank),
+    .shadow_load (shadow_load),
+    .shadow_bin  (shadow_bin),
+    .shadow_bank (shadow_count[0]),
+    .clip        (shadow_clip)
+  );
+
   xeng_dump_packer u_dump_packer (
     .clk          (clk),
     .reset        (core_reset),
@@ -302,6 +324,7 @@ module xeng #(
     .shadow_data  (shadow_data),
     .shadow_bin   (shadow_bin),
     .shadow_count (shadow_count),
+    .shadow_clip  (shadow_clip),
     .shadow_full  (shadow_full),
     .dump_data    (dump_data),
     .dump_valid   (dump_valid),

@@ -11,6 +11,7 @@ module xeng_dump_packer (
   input  logic [671:0] shadow_data,
   input  logic [3:0]   shadow_bin,
   input  logic [15:0]  shadow_count,
+  input  logic [5:0]   shadow_clip,
   output logic         shadow_full,
 
   output logic [63:0]  dump_data,
@@ -26,6 +27,7 @@ module xeng_dump_packer (
   logic [671:0] shadow;
   logic [3:0]   header_bin;
   logic [15:0]  header_count;
+  logic [5:0]   header_clip;
 
   xeng_clock_gate u_clock_gate (
     .clk         (clk),
@@ -47,6 +49,16 @@ module xeng_dump_packer (
     end
   end
 
+  // The clip flags of an integration come with its bin 0 and stay for all
+  // 16 bins, because the flags behind them are cleared by that load.
+  always_ff @(posedge shadow_clk) begin
+    if (reset) begin
+      header_clip <= '0;
+    end else if (shadow_bin == 4'd0) begin
+      header_clip <= shadow_clip;
+    end
+  end
+
   // ==========================================================================
   // Beat select
   // ==========================================================================
@@ -62,7 +74,7 @@ module xeng_dump_packer (
       end
     end
     if (beat == 4'd10) begin
-      beat_data = {header_count, 12'd0, header_bin, shadow[671:640]};
+      beat_data = {header_count, 6'd0, header_clip, header_bin, shadow[671:640]};
     end
   end
 

@@ -14,7 +14,8 @@ module xeng_rechan_lane (
   output logic [2:0]  out_station,
   output logic [7:0]  out_set,
   output logic [3:0]  out_bin,
-  output logic [7:0]  out_byte
+  output logic [7:0]  out_byte,
+  output logic        out_clip
 );
 
   // Cycles from a sample at position p to the output at position p: four in
@@ -228,13 +229,14 @@ module xeng_rechan_lane (
   logic [3:0] level_q;
 
   xeng_requantizer u_requantizer (
-    .clk   (lane_clk),
-    .reset (reset),
-    .in_re (spectrum_re),
-    .in_im (spectrum_im),
-    .gain  (head_gain),
-    .out_i (level_i),
-    .out_q (level_q)
+    .clk      (lane_clk),
+    .reset    (reset),
+    .in_re    (spectrum_re),
+    .in_im    (spectrum_im),
+    .gain     (head_gain),
+    .out_i    (level_i),
+    .out_q    (level_q),
+    .out_clip (out_clip)
   );
 
   logic       kept_1;

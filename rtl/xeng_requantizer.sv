@@ -9,7 +9,8 @@ module xeng_requantizer (
   input  logic signed [11:0] in_im,
   input  logic [7:0]         gain,
   output logic [3:0]         out_i,
-  output logic [3:0]         out_q
+  output logic [3:0]         out_q,
+  output logic               out_clip
 );
 
   // ---------------------------------------------------------------------------
@@ -56,13 +57,19 @@ module xeng_requantizer (
     end
   endfunction
 
+  function automatic logic clips(input logic signed [11:0] level);
+    return (level > 12'sd7) || (level < -12'sd7);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_i <= '0;
-      out_q <= '0;
+      out_i    <= '0;
+      out_q    <= '0;
+      out_clip <= 1'b0;
     end else begin
-      out_i <= saturate(real_level);
-      out_q <= saturate(imag_level);
+      out_i    <= saturate(real_level);
+      out_q    <= saturate(imag_level);
+      out_clip <= clips(real_level) | clips(imag_level);
     end
   end
 

@@ -133,7 +133,7 @@ verdict order_ports '^FAIL port_order_LEF: .*dump_ready' "$work/order_ports.log"
 # Models
 # ----------------------------------------------------------------------------
 
-# A model written from another layout (release 1.1)
+# A model written from another layout (the other grade's)
 : "${OTHER_MODEL:?OTHER_MODEL names a func SS model of another layout}"
 model_check "$OTHER_MODEL" "$work/layout_model.log"
 verdict wrong_layout '^FAIL model_layout_func_SS' "$work/layout_model.log"

@@ -89,6 +89,21 @@ class DirectCurrentTest(unittest.TestCase):
                 self.assertEqual(header, bin_number)
                 self.assertTrue(all(p == (0, 0) for p in products))
 
+    def test_clip_flags_in_the_header(self):
+        # Gain 64 takes bin 8 of station 0 (value 128) to level 32. Station 2
+        # is loud only in the second integration, and no other value clips.
+        records = [(0, 8, 64, 0), (0, 8, 8, 0), (0, 8, 8, 0), (0, 8, 8, 0), (0, 8, 8, 0), (0, 8, 8, 0)]
+        steps = [model.Step(0, records)]
+        streams = list(self.streams)
+        streams[2] = dc_stream((4, 0), 32) + dc_stream((-64, 0), 32)
+        integrations, beats = model.block_model(streams, steps)
+        self.assertEqual(integrations, 2)
+        for integration, flags in enumerate((0b000001, 0b000101)):
+            for bin_number in range(16):
+                _, header = dump_products(beats, integration, bin_number)
+                self.assertEqual(header, (integration << 16) | (flags << 4) | bin_number)
+        self.assertEqual(model.dump_flags(beats), [0b000001, 0b000101])
+
     def test_partial_integration_is_not_dumped(self):
         self.streams[3] = self.streams[3][:-8]
         integrations, beats = model.block_model(self.streams, self.steps)

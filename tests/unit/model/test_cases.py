@@ -21,6 +21,7 @@ REGENERATED = os.path.join(REPOSITORY, "build", "model", "regenerated")
 MINIMUM_INTEGRATIONS = {
     "workload": 8, "all_1x": 6, "widest_last": 6, "gaps": 3, "reset_a": 3,
     "reset_b": 3, "config_steps": 7, "tones": 2, "extremes": 3, "short": 2,
+    "clip_steps": 4, "clip_reset_a": 3, "clip_reset_b": 2,
 }
 
 FIRST_WIDTHS = {
@@ -30,6 +31,9 @@ FIRST_WIDTHS = {
     "reset_a": [2, 0, 0, 0, 0, 0],
     "reset_b": [2, 0, 0, 0, 0, 0],
     "short": [0] * 6,
+    "clip_steps": [1, 0, 2, 0, 1, 0],
+    "clip_reset_a": [0, 2, 1, 0, 0, 1],
+    "clip_reset_b": [0, 2, 1, 0, 0, 1],
 }
 
 FILES = ["st%d.hex" % s for s in range(6)] + ["config.hex", "dump.hex", "meta.hex", "info.txt"]
@@ -115,14 +119,57 @@ class CaseFolderTest(unittest.TestCase):
     def test_flags(self):
         flags = {name: read_case(name)[3][3] for name in MINIMUM_INTEGRATIONS}
         self.assertEqual({n for n, f in flags.items() if f & 1}, {"workload", "all_1x", "widest_last"})
-        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a"})
+        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a", "clip_reset_a"})
         self.assertEqual(read_case("workload")[3][2], 176)
 
     def test_reset_halves_share_their_records(self):
-        first = read_case("reset_a")
-        second = read_case("reset_b")
-        self.assertEqual(first[1][-1].records, second[1][0].records)
-        self.assertNotEqual(first[0], second[0])
+        for first_name, second_name in (("reset_a", "reset_b"), ("clip_reset_a", "clip_reset_b")):
+            first = read_case(first_name)
+            second = read_case(second_name)
+            self.assertEqual(first[1][-1].records, second[1][0].records)
+            self.assertNotEqual(first[0], second[0])
+
+    def test_headers_carry_one_set_of_flags_per_integration(self):
+        for name in MINIMUM_INTEGRATIONS:
+            dump = read_case(name)[2]
+            flags = model.dump_flags(dump)
+            for index in range(10, len(dump), 11):
+                header = dump[index] >> 32
+                integration, bin_number = divmod(index // 11, 16)
+                self.assertEqual(header, (integration << 16) | (flags[integration] << 4) | bin_number, name)
+
+    def test_clip_steps_change_flags_at_the_target_banks(self):
+        _, steps, dump, _ = read_case("clip_steps")
+        flags = model.dump_flags(dump)
+        targets = [step.target for step in steps[1:]]
+        rises = 0
+        falls = 0
+        for station in range(6):
+            gains = [step.records[station].gain for step in steps]
+            bits = [(f >> station) & 1 for f in flags]
+            if len(set(gains)) == 1:
+                continue
+            for integration in range(1, len(bits)):
+                changed = bits[integration] != bits[integration - 1]
+                if integration in targets:
+                    k = targets.index(integration) + 1
+                    self.assertEqual(changed, gains[k] != gains[k - 1], (station, integration))
+                    rises += bits[integration] > bits[integration - 1]
+                    falls += bits[integration] < bits[integration - 1]
+                else:
+                    self.assertFalse(changed, (station, integration))
+        self.assertGreater(rises, 0)
+        self.assertGreater(falls, 0)
+
+        # flags of a single loud set at each side of a bank switch
+        self.assertEqual([(f >> 3) & 1 for f in flags], [0, 1, 0, 0])
+        self.assertEqual([(f >> 5) & 1 for f in flags], [0, 0, 1, 0])
+
+    def test_clip_reset_halves_swap_flags(self):
+        before = model.dump_flags(read_case("clip_reset_a")[2])
+        after = model.dump_flags(read_case("clip_reset_b")[2])
+        self.assertTrue(before[-1] & ~after[0] & 0x3F)
+        self.assertTrue(after[0] & ~(before[0] | before[1] | before[2]) & 0x3F)
 
     def test_config_steps_cover_the_bank_switch(self):
         _, steps, _, _ = read_case("config_steps")

@@ -83,6 +83,29 @@ class RoundingTest(unittest.TestCase):
         self.assertEqual(model.requantize(-208, 8), -7)
         self.assertEqual(model.requantize(-207, 8), -6)
 
+    def test_saturation_is_judged_on_the_rounded_level(self):
+        # 7.5 rounds away from zero to 8, which is outside -7 to +7.
+        self.assertFalse(model.saturates(1919, 1))
+        self.assertTrue(model.saturates(1920, 1))
+        self.assertFalse(model.saturates(-1919, 1))
+        self.assertTrue(model.saturates(-1920, 1))
+        self.assertFalse(model.saturates(-2048, 0))
+        self.assertTrue(model.saturates(-2048, 255))
+        self.assertEqual(model.requantize(1919, 1), 7)
+        self.assertEqual(model.requantize(1920, 1), 7)
+
+    def test_clip_follows_the_kept_bins_only(self):
+        # A tone at FFT index 8 of a 32-point block is dropped at k0 = 9 and kept at k0 = 8.
+        block = tone_block(32, 8, 100.0)
+        kept = model.lane_block(block, 1, 8, 40, 0, 0)
+        dropped = model.lane_block(block, 1, 9, 40, 0, 0)
+        self.assertTrue(any(output.clip for output in kept))
+        self.assertFalse(any(output.clip for output in dropped))
+        for output in kept:
+            real, imag = model.unpack_byte(output.byte)
+            if not output.clip:
+                self.assertLess(max(abs(real), abs(imag)), 8)
+
     def test_byte_packing(self):
         self.assertEqual(model.pack_byte(-7, 7), 0x79)
         self.assertEqual(model.pack_byte(3, -1), 0xF3)

@@ -55,6 +55,7 @@ module tb_tx;
   logic [671:0] shadow_data;
   logic [3:0]   shadow_bin;
   logic [15:0]  shadow_count;
+  logic [5:0]   shadow_clip;
   logic         shadow_full;
   logic [63:0]  dump_data;
   logic         dump_valid;
@@ -106,6 +107,7 @@ module tb_tx;
     .shadow_data  (shadow_data),
     .shadow_bin   (shadow_bin),
     .shadow_count (shadow_count),
+    .shadow_clip  (shadow_clip),
     .shadow_full  (shadow_full),
     .dump_data    (dump_data),
     .dump_valid   (dump_valid),
@@ -365,6 +367,25 @@ module tb_tx;
         default: dump_ready <= 1'b1;
       endcase
     end
+  end
+
+  // ==========================================================================
+  // Clip flags into the packer
+  // ==========================================================================
+
+  // The flags change in every cycle, so every header of an integration must
+  // carry the value seen at the load of its bin 0.
+  logic [5:0] clip_state = 6'h2b;
+
+  assign shadow_clip = clip_state;
+
+  always @(posedge clk) begin
+    if (!reset && shadow_load && shadow_bin == 4'd0 && int'(shadow_count) < INTEGRATIONS) begin
+      for (int bin = 0; bin < 16; bin++) begin
+        expected_beat[11 * (16 * int'(shadow_count) + bin) + 10][41:36] = shadow_clip;
+      end
+    end
+    clip_state <= {clip_state[4:0], clip_state[5] ^ clip_state[4]};
   end
 
   // ==========================================================================

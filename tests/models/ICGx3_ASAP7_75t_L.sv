@@ -1,5 +1,5 @@
 // ===========================================================================
-// ICGx3_ASAP7_75t_L.sv : model of the ECO flag clock gate cell
+// ICGx3_ASAP7_75t_L.sv : model of the spare clock gate cell
 // ===========================================================================
 
 module ICGx3_ASAP7_75t_L (

@@ -20,6 +20,12 @@ by `make eco1-picture` (flow/picture.tcl) and copied to doc/.
 
 ## Targets and results
 
+Release 1.5 is in work: new base layers for both grades with spare-cell
+modules, laid out again from RTL that now holds the clip flags of release
+1.2 (specification section 11). Until it is declared, the figures below
+are those of release 1.4.1, which commit 0bbc779 builds and judges; later
+commits no longer hold the release 1.2 ECO stage or eco/.
+
 The block is signed off as release 1.4.1, which adds the 1.25 GHz grade
 (next section) beside the layouts of release 1.2 and the hand-off views of
 release 1.3, for both grades. Release 1.4.1 differs from release 1.4 only
@@ -237,8 +243,7 @@ Seen and left alone:
 ## Using the repository
 
 - `make ci`: the checks that run on every landing (this is the test
-  command; `.ci/run` calls it), including the ECO configuration's lock,
-  design and bench and the unit tests on the patched copy.
+  command; `.ci/run` calls it).
 - `make unit`: unit tests of the model and of each RTL unit.
 - `make synth`, `make synth-lanes`, `make eqcheck`: synthesis, cell counts
   for LANES 1 to 3 and the equivalence proof.
@@ -247,13 +252,9 @@ Seen and left alone:
 - `make final`, `make routed_picture`: clock trees, routing, fill, DEF and
   GDS, and the routed picture.
 - `make checks-final`: the project's own checks on the routed layout.
-- `make eco1`, `make eco1-checks`, `make eco1-picture`: the clip-flag ECO
-  of release 1.2 on the routed layout of release 1.1 (build/eco1), its
-  project checks and its picture.
-- `make handoff`: the hand-off views of the ECO's routed layout in
+- `make handoff`: the hand-off views of the 1.0 GHz routed layout in
   build/handoff with their manifest and read-me, their checks against that
-  layout, and the integration trial (`HANDOFF_PNR=build/pnr` gives the
-  views of release 1.1). `make handoff-trial` runs the trial alone, and
+  layout, and the integration trial. `make handoff-trial` runs the trial alone, and
   `make handoff-bad-inputs` runs the checks and the trial on broken copies
   of the views.
 - `make grade-final`, `make grade-checks`, `make grade-picture`: the
@@ -262,8 +263,8 @@ Seen and left alone:
   build/handoff_1g25.
 - `make power_sources`: the sign-off feed points from the routed DEF.
 - `make cases`: regenerate tests/cases from the reference model.
-- `make signoff`: the whole sign-off and the project checks of the three
-  layouts, `xeng`, `xeng-eco1` and `xeng-1g25` (outside CI).
+- `make signoff`: the whole sign-off and the project checks of both
+  grades, `xeng` and `xeng-1g25` (outside CI).
 
 The tools are the installed synthesis, place-and-route, simulation and
 equivalence tools, and the sign-off command `signoff`, which the project
@@ -284,7 +285,7 @@ merge the GDS.
 | flow/ | synthesis, layout and hand-off make fragments and stage scripts |
 | tools/ | everything that names the installed tools |
 | scripts/ | project checks |
-| signoff/ | sign-off configurations of releases 1.1 and 1.2 and of the 1.25 GHz grade, locked limits, feed points and pending items |
-| eco/ | patches of the clip-flag ECO to the RTL, model and bench, and the model of its clock-gate cell |
+| signoff/ | sign-off configurations of the 1.0 GHz and 1.25 GHz grades, locked limits, feed points and pending items |
+| tests/models/ | simulation model of the spare clock-gate cell, for the project checks |
 | doc/ | specification, microarchitecture, interface, integration notes, review, release note |
 | runs/ | table of runs and their records |
