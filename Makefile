@@ -13,7 +13,7 @@ include flow/checks.mk
 include flow/grade_1g25.mk
 include flow/handoff.mk
 
-PLACED_DEF     := $(PNR_DIR)/3_4_detail_place.def
+PLACED_DEF     := $(PNR_DIR)/3_5_detail_place.def
 UNIT_TESTS     := model lane ct tx ring
 
 .PHONY: help ci ci-signoff ci-early unit cases signoff

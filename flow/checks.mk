@@ -12,8 +12,8 @@ include tools/checks.mk
 # design, and checks-final points them at the final database.
 PNR_DIR         ?= build/pnr
 CHECK_DIR       := build/checks
-CHECK_NETLIST   ?= $(PNR_DIR)/3_4_detail_place.v
-CHECK_DEF       ?= $(PNR_DIR)/3_4_detail_place.def
+CHECK_NETLIST   ?= $(PNR_DIR)/3_5_detail_place.v
+CHECK_DEF       ?= $(PNR_DIR)/3_5_detail_place.def
 CHECK_START_DEF ?= $(PNR_DIR)/2_1_floorplan.def
 CHECK_CHAINS    ?= $(PNR_DIR)/reports/3_3_scan_chains.rpt
 CHECK_SITES     ?= $(PNR_DIR)/slicing_sites.tsv

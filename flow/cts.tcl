@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_4_detail_place
+load_stage 3_5_detail_place
 set block [ord::get_db_block]
 
 set_routing_layers -signal $place_min_layer-$place_max_layer -clock $cts_clock_layers

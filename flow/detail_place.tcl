@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_3_scan_stitch
+load_stage 3_4_spares
 
 set_routing_layers -signal $place_min_layer-$place_max_layer
 run_hook detail_place
@@ -22,9 +22,9 @@ adopt_free_cells
 
 detailed_placement
 optimize_mirroring
-check_placement -verbose -report_file_name $build_dir/reports/3_4_check_placement.rpt
+check_placement -verbose -report_file_name $build_dir/reports/3_5_check_placement.rpt
 check_macros
-check_supplies 3_4_detail_place
+check_supplies 3_5_detail_place
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -32,7 +32,7 @@ check_supplies 3_4_detail_place
 
 estimate_parasitics -placement
 
-set vt_swap_stage   3_4
+set vt_swap_stage   3_5
 set vt_swap_classes $vt_swap_place_classes
 source [file join [file dirname [info script]] vt_swap.tcl]
 
@@ -47,7 +47,7 @@ set hold_tns  [expr {1e12 * [sta::total_negative_slack_scene_cmd $hold_scene min
 set summary [format "setup %s wns %.1f tns %.1f, hold %s wns %.1f tns %.1f" \
                $setup_corner $setup_wns $setup_tns $hold_corner $hold_wns $hold_tns]
 
-set report_file $build_dir/reports/3_4_timing.rpt
+set report_file $build_dir/reports/3_5_timing.rpt
 set channel [open $report_file w]
 puts $channel $summary
 close $channel
@@ -59,6 +59,6 @@ report_design_area
 puts "timing at placement: $summary"
 
 # Netlist for the equivalence proof
-write_verilog $build_dir/3_4_detail_place.v
+write_verilog $build_dir/3_5_detail_place.v
 
-save_stage 3_4_detail_place
+save_stage 3_5_detail_place

@@ -16,7 +16,7 @@ GRADE_PERIOD_NS := $(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) / 1000 }')
 GRADE_SETTINGS  := flow/settings_1g25.tcl
 GRADE_FUNC_SDC  := $(GRADE_DIR)/func.sdc
 GRADE_SHIFT_SDC := $(GRADE_DIR)/shift.sdc
-GRADE_PLACED    := $(GRADE_PNR)/3_4_detail_place.def
+GRADE_PLACED    := $(GRADE_PNR)/3_5_detail_place.def
 
 # The layout flow of the 1.0 GHz grade, pointed at the grade's folder
 GRADE_LAYOUT = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
@@ -81,7 +81,7 @@ grade-final: $(GRADE_SYN)/xeng.v $(GRADE_FUNC_SDC)
 GRADE_EQP := $(GRADE_DIR)/eqp
 
 grade-eqcheck-placed: $(GRADE_EQP)/xeng.ref.v grade-place
-	$(call equiv_run,$(GRADE_EQP)/eqcheck,$(GRADE_PNR)/3_4_detail_place.v,$(GRADE_EQP)/xeng.ref.v,$(GRADE_SYN)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
+	$(call equiv_run,$(GRADE_EQP)/eqcheck,$(GRADE_PNR)/3_5_detail_place.v,$(GRADE_EQP)/xeng.ref.v,$(GRADE_SYN)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
 
 $(GRADE_EQP)/xeng.ref.v: $(RTL_FILES) $(GRADE_DIR)/defines.txt
 	mkdir -p $(@D)

@@ -34,8 +34,9 @@ $(eval $(call layout_stage,2_6_pdn,pdn,$(PNR_DIR)/2_5_taps.odb))
 $(eval $(call layout_stage,3_1_slicing,slicing,$(PNR_DIR)/2_6_pdn.odb))
 $(eval $(call layout_stage,3_2_global_place,global_place,$(PNR_DIR)/3_1_slicing.odb))
 $(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,$(PNR_DIR)/3_2_global_place.odb flow/scan_enable.tcl))
-$(eval $(call layout_stage,3_4_detail_place,detail_place,$(PNR_DIR)/3_3_scan_stitch.odb flow/vt_swap.tcl))
-$(eval $(call layout_stage,4_1_cts,cts,$(PNR_DIR)/3_4_detail_place.odb flow/scan_restitch.tcl))
+$(eval $(call layout_stage,3_4_spares,spares,$(PNR_DIR)/3_3_scan_stitch.odb))
+$(eval $(call layout_stage,3_5_detail_place,detail_place,$(PNR_DIR)/3_4_spares.odb flow/vt_swap.tcl))
+$(eval $(call layout_stage,4_1_cts,cts,$(PNR_DIR)/3_5_detail_place.odb flow/scan_restitch.tcl))
 $(eval $(call layout_stage,5_1_global_route,global_route,$(PNR_DIR)/4_1_cts.odb flow/vt_swap.tcl))
 $(eval $(call layout_stage,5_2_detail_route,detail_route,$(PNR_DIR)/5_1_global_route.odb))
 $(eval $(call layout_stage,6_1_fill,fill,$(PNR_DIR)/5_2_detail_route.odb))
@@ -49,7 +50,7 @@ $(eval $(call layout_stage,6_2_final,final,$(PNR_DIR)/6_1_fill.odb))
 
 floorplan: $(PNR_DIR)/2_6_pdn.odb
 
-place: $(PNR_DIR)/3_4_detail_place.odb
+place: $(PNR_DIR)/3_5_detail_place.odb
 
 cts: $(PNR_DIR)/4_1_cts.odb
 
@@ -63,7 +64,7 @@ routed_picture: $(PNR_DIR)/xeng_routed.png
 
 # The layout view draws no picture of its own, so the open viewer reads the
 # DEF. Its true-colour image is rewritten with a palette to stay small.
-$(PNR_DIR)/xeng_placed.png: flow/picture.tcl flow/png_palette.py $(PNR_DIR)/3_4_detail_place.odb
+$(PNR_DIR)/xeng_placed.png: flow/picture.tcl flow/png_palette.py $(PNR_DIR)/3_5_detail_place.odb
 	PNR_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
 	python3 flow/png_palette.py $(PNR_DIR)/xeng_placed_full.png $@
@@ -93,7 +94,7 @@ $(PNR_DIR)/final.gds: flow/gds_merge.py $(PNR_DIR)/6_2_final.odb
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" \
 	  > $(PNR_DIR)/logs/gds_merge.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds_merge.log; exit 1; }
 
-layout_check: $(PNR_DIR)/3_4_detail_place.odb
+layout_check: $(PNR_DIR)/3_5_detail_place.odb
 	PNR_BUILD=$(PNR_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
 
 layout_clean:

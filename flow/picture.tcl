@@ -4,7 +4,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir    [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
-set stage        [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_4_detail_place"}]
+set stage        [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_5_detail_place"}]
 set image        [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/xeng_placed_full.png"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -35,4 +35,37 @@ if {[string match 3_* $stage]} {
     lappend options -display_option [list $kind false]
   }
 }
-save_image -width 800 {*}$options $image
+# The picture spans the die exactly, so that die coordinates map onto its
+# pixels. The layout view highlights only in its own window, so the spare
+# modules' boxes go to a file of pixel boxes, which png_palette.py outlines.
+set width  800
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set scale  [expr {double($width) / ([$die xMax] - [$die xMin])}]
+set height [expr {round(([$die yMax] - [$die yMin]) * $scale)}]
+set units  [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> module]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![info exists modules($module)]} {
+    set modules($module) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $modules($module) x0 y0 x1 y1
+  set modules($module) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                             [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set marks [open [file rootname $image].marks w]
+foreach module [lsort [array names modules]] {
+  lassign $modules($module) x0 y0 x1 y1
+  puts $marks [format "%d %d %d %d" [expr {round(($x0 - [$die xMin]) * $scale)}] \
+                 [expr {round(([$die yMax] - $y1) * $scale)}] [expr {round(($x1 - [$die xMin]) * $scale)}] \
+                 [expr {round(([$die yMax] - $y0) * $scale)}]]
+}
+close $marks
+
+save_image -width $width \
+  -area [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+              [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]] \
+  {*}$options $image

@@ -101,5 +101,27 @@ def write_palette_png(path, width, height, channels, rows):
         target.write(chunk(b"IEND", b""))
 
 
+# Boxes of a .marks file beside the picture (left, top, right, bottom in
+# pixels) are outlined in magenta, two pixels out from the box.
+def outline_marks(path, width, height, channels, rows):
+    marks = path.rsplit(".", 1)[0] + ".marks"
+    try:
+        with open(marks) as handle:
+            boxes = [tuple(int(value) for value in line.split()) for line in handle if line.strip()]
+    except FileNotFoundError:
+        return rows
+    rows = [bytearray(row) for row in rows]
+    colour = bytes((255, 0, 255, 255)[:channels])
+    for left, top, right, bottom in boxes:
+        left, top, right, bottom = left - 2, top - 2, right + 2, bottom + 2
+        for y in range(max(top, 0), min(bottom, height - 1) + 1):
+            for x in range(max(left, 0), min(right, width - 1) + 1):
+                if y in (top, top + 1, bottom - 1, bottom) or x in (left, left + 1, right - 1, right):
+                    rows[y][x * channels:(x + 1) * channels] = colour
+    return [bytes(row) for row in rows]
+
+
 if __name__ == "__main__":
-    write_palette_png(sys.argv[2], *read_png(sys.argv[1]))
+    width, height, channels, rows = read_png(sys.argv[1])
+    rows = outline_marks(sys.argv[1], width, height, channels, rows)
+    write_palette_png(sys.argv[2], width, height, channels, rows)

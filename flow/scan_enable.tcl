@@ -13,8 +13,12 @@ set enable_net [[$block findBTerm $scan_enable_port] getNet]
 # Sinks
 # ----------------------------------------------------------------------------
 
+# Spare cells keep their enables tied low.
 set sinks {}
 foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   foreach {pattern pin} $scan_enable_sinks {
     if {[string match $pattern $master]} {

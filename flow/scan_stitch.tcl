@@ -40,7 +40,11 @@ proc clock_port {net} {
   return ""
 }
 
+# Spare flops stay out of the chains until a change uses them.
 foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {$port ni [list $scan_clocks(core) $scan_clocks(ring)]} {

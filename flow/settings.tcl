@@ -115,7 +115,7 @@ set regions {
               {transpose_pair_2 transpose_foot_2}
   xmac        {^u_xmac_array[.]}
               {{0.61 0.36 0.98 0.60}}
-  dump        {^u_dump_packer[.]}
+  dump        {^(u_dump_packer|u_clip_flags)[.]}
               {{0.66 0.00 0.96 0.20}}
 }
 
@@ -179,6 +179,67 @@ set scan_enable_port_inset     1.0
 # layout's timer has read this net about a quarter faster than sign-off,
 # so the aim keeps a quarter of the 320 ps Liberty limit in hand.
 set scan_enable_max_slew       240
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Modules of spare cells for metal-only changes, inserted after the scan
+# stitch and before the clock tree. Each module holds the kinds below (name,
+# LVT master, count), and tie cells for its inputs at no more than
+# spare_tie_loads each. The mix follows the release 1.2 ECO, about one flop
+# for six gates. One module in four also holds a clock gate: on the lattice
+# those whose column plus twice the row is a multiple of four, which
+# staggers them from row to row, and the extra sites marked gate.
+set spare_prefix           spare_
+set spare_kinds {
+  flop   SDFHx1_ASAP7_75t_L    2
+  nand   NAND2xp5_ASAP7_75t_L  3
+  nor    NOR2xp33_ASAP7_75t_L  3
+  inv    INVx1_ASAP7_75t_L     2
+  aoi    AOI22xp5_ASAP7_75t_L  2
+  oai    OAI21xp5_ASAP7_75t_L  1
+  xor    XOR2xp5_ASAP7_75t_L   1
+  buf    BUFx4_ASAP7_75t_L     1
+}
+set spare_gate_master      ICGx3_ASAP7_75t_L
+set spare_gate_every       4
+set spare_tie_master       TIELOx1_ASAP7_75t_L
+set spare_tie_count        5
+set spare_tie_loads        8
+set spare_module_rows      2
+
+# A lattice of columns by rows over the core, and further sites where
+# functional changes land: a point as fractions of the core, or the centre
+# of a region's box by region name and box index. The ring corner takes
+# seven, since only four lattice modules lie within 30 um of its region,
+# and each transpose channel takes one.
+set spare_lattice          {8 4}
+set spare_extra_sites {
+  {0.03 0.03}      {0.09 0.03}      {0.15 0.03}      {0.03 0.10}
+  {0.09 0.10}      {0.15 0.10 gate} {0.21 0.07}
+  {transpose01 0}  {transpose23 0}  {transpose45 0}
+  {control 0 gate} {dump 0 gate}
+}
+
+# A module is kept off the sliced columns by this clearance around each
+# sliced register (um), and moves from its site by at most this distance.
+set spare_slice_clearance  {0.81 0.54}
+set spare_search_radius    12.0
+
+# Limits of the spare check (um, and shares). Every placed cell must lie
+# within spare_reach of a whole module. The modules within
+# spare_capacity_distance of a region must hold an ECO the size of release
+# 1.2's, and every module with flops must stand within spare_leaf_distance
+# of a leaf buffer of the core tree.
+set spare_reach              25.0
+set spare_capacity_distance  30.0
+set spare_capacity_flops     20
+set spare_capacity_gates     1
+set spare_capacity_logic     126
+set spare_leaf_distance      15.0
+set spare_core_share_max     0.01
+set spare_cell_share_max     0.025
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -277,8 +338,10 @@ set cts_ndr                clock_double_space
 # the registers of their own unit. Each SRAM gets a buffer of its own at its
 # clock pins, fed from the nearest tree net above those registers that puts
 # the pins inside this window ahead of the unit's mean arrival at SS, in
-# ps, less the margin at both ends. The margin is left for the change from
-# estimated to extracted wires. The buffer is the smallest of the tree's
+# ps, less the margin at both ends. The margin covers the 10 ps that the
+# specification keeps inside the window and the change from estimated to
+# extracted wires, which moved leads by up to 6 ps (4.2 ps extracted where
+# 10 ps was aimed, release 1.2). The buffer is the smallest of the tree's
 # buffers whose slew at the pins meets the tree's slew aim, since each
 # SRAM clock pin loads its net with 25 fF.
 set cts_sram_clock_pins {
@@ -286,7 +349,7 @@ set cts_sram_clock_pins {
   fakeregfile_128x64  {wclk rclk}
 }
 set cts_sram_early_window  {0 50}
-set cts_sram_early_margin  10
+set cts_sram_early_margin  15
 set cts_sram_strap_net     VDD
 set cts_sram_strap_layer   M5
 
@@ -305,9 +368,11 @@ set cts_hold_margin        9
 # wires, so the first round's buffers overshot once the routes were known.
 set cts_repair_hold        0
 
-# Cells freed for the hold repair on the global routes alone, none at
-# 1.0 GHz
-set route_hold_cells       {}
+# Cells freed for the hold repair on the global routes alone. The HB
+# delay cells cover a station input's hold need with one cell where
+# buffers took three (run grade_02, section 4), and every other repair
+# leaves them alone.
+set route_hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 
 # Threshold swap after the repair on the global routes, in ps of setup
 # slack at SS: a cell moves up one threshold when every path through it has

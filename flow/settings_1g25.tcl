@@ -4,17 +4,6 @@
 # Read after flow/settings.tcl. Only what differs from the 1.0 GHz grade.
 
 # ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-
-# Release 1.2 added the clip flags by ECO on a placed database, so the
-# 1.0 GHz settings give them no region. Placed fresh and unfenced, their
-# cells took the clock trees to 150 ps of skew (run record grade_01), so
-# they join the dump packer that reads them.
-set dump_pattern [expr {[lsearch -exact $regions dump] + 1}]
-lset regions $dump_pattern {^(u_dump_packer|u_clip_flags)[.]}
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -23,17 +12,6 @@ lset regions $dump_pattern {^(u_dump_packer|u_clip_flags)[.]}
 # then came out anywhere from 33.5 to 51.1 ps over four layouts; aimed at
 # 48 ps it met with 60.1 ps for no more area (run record grade_03).
 set cts_setup_margin       48
-
-# ----------------------------------------------------------------------------
-# Global routing
-# ----------------------------------------------------------------------------
-
-# The station inputs need about 30 ps of hold each at FF, which took five
-# BUFx2 or BUFx4 cells a bit (955 in all, run record grade_02). The HB
-# delay cells are freed for the hold repair alone, where one or two of
-# them serve a bit, and stay barred from setup repair, which would spend
-# them on data paths.
-set route_hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -59,10 +59,10 @@ eqcheck: $(SYN_DIR)/xeng.v
 # sides, and the proof holds scan_en at 0.
 EQP_DIR        := build/eqp
 PNR_DIR        ?= build/pnr
-PLACED_NETLIST := $(PNR_DIR)/3_4_detail_place.v
+PLACED_NETLIST := $(PNR_DIR)/3_5_detail_place.v
 SCAN_OUTPUTS   := scan_out
 
-eqcheck-placed: $(EQP_DIR)/xeng.ref.v $(PNR_DIR)/3_4_detail_place.odb
+eqcheck-placed: $(EQP_DIR)/xeng.ref.v $(PNR_DIR)/3_5_detail_place.odb
 	$(call equiv_run,$(EQP_DIR)/eqcheck,$(PLACED_NETLIST),$(EQP_DIR)/xeng.ref.v,$(SYN_DIR)/stages,$(EQUIV_PLACED_WALL_S),$(SCAN_OUTPUTS))
 
 $(EQP_DIR)/xeng.ref.v: $(RTL_FILES) design.json

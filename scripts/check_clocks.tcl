@@ -6,7 +6,18 @@ source [file join [file dirname [info script]] check_lib.tcl]
 
 set port_skew_max_ps  30.0
 set ring_skew_max_ps  30.0
-set sram_early_max_ps 50.0
+
+# SRAM clock pins early on their unit, in ps: the window at SS and the
+# least lead at FF by master. The register files keep the 0 to 50 ps window
+# of specification section 7.4 less its 10 ps margin, and lead at FF too.
+set sram_early_ss_ps {
+  fakeram_256x64      {0.0 50.0}
+  fakeregfile_128x64  {10.0 40.0}
+}
+set sram_early_ff_ps {
+  fakeram_256x64      {-inf inf}
+  fakeregfile_128x64  {0.0 inf}
+}
 set core_inputs       [list {^st[0-5]_data\[\d+\]$} {^st[0-5]_valid$} {^dump_ready$} {^scan_in\[[0-6]\]$}]
 set core_outputs      [list {^st[0-5]_ready$} {^dump_data\[\d+\]$} {^dump_valid$} {^scan_out\[[0-6]\]$}]
 
@@ -274,9 +285,8 @@ run_checks clocks {
        [dict size $latency($clock)] $clock $worst $mean($clock) $worst_name $ring_skew_max_ps]
 
   # SRAM clock pins, early against the mean of their own unit's registers.
-  # The window holds at SS, and the other corners report their figures for
-  # the hold buffers. The unit is the first module instance in the macro's
-  # path.
+  # The unit is the first module instance in the macro's path.
+  set windows [expr {$corner eq [lindex $liberty_corners 0] ? $sram_early_ss_ps : $sram_early_ff_ps}]
   set clock $scan_clocks(core)
   set faults {}
   set offsets {}
@@ -294,6 +304,7 @@ run_checks clocks {
       error "no $clock registers in $unit"
     }
     set unit_mean [lindex [statistics $unit_latencies] 0]
+    lassign [dict get $windows $master_name] allowed_min allowed_max
     foreach pin_name [dict get $cts_sram_clock_pins $master_name] {
       set path $macro/$pin_name
       set arrival [rise_arrival [get_pins [string map {\[ \\\[ \] \\\]} $path]] $clock $corner]
@@ -304,7 +315,7 @@ run_checks clocks {
       set early [expr {$unit_mean - $arrival}]
       lappend offsets $early
       puts [format "sram %-46s early by %6.1f ps at %s (pin %.1f ps, unit mean %.1f ps)" $path $early $corner $arrival $unit_mean]
-      if {$early < 0 || $early > $sram_early_max_ps} {
+      if {$early < $allowed_min || $early > $allowed_max} {
         lappend faults [format "%s early by %.1f ps against %s" $path $early $unit]
       }
     }
@@ -314,9 +325,8 @@ run_checks clocks {
   }
   lassign [statistics $offsets] mean_early least most
   puts [format "FIGURE sram_early_%s_ps min %.1f max %.1f over %d pins" $corner $least $most [llength $offsets]]
-  if {$corner eq [lindex $liberty_corners 0]} {
-    check sram_clock_$corner [expr {[llength $faults] == 0}] \
-      [format "%d SRAM clock pins early by %.1f to %.1f ps, allowed 0 to %.0f%s" [llength $offsets] $least $most \
-         $sram_early_max_ps [expr {[llength $faults] ? ", [llength $faults] outside: [lrange $faults 0 2]" : ""}]]
-  }
+  check sram_clock_$corner [expr {[llength $faults] == 0}] \
+    [format "%d SRAM clock pins early by %.1f to %.1f ps, allowed %s%s" [llength $offsets] $least $most \
+       [join [lmap {master window} $windows { format "%s %s to %s" $master {*}$window }] ", "] \
+       [expr {[llength $faults] ? ", [llength $faults] outside: [lrange $faults 0 2]" : ""}]]
 }

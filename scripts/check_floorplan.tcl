@@ -28,7 +28,7 @@ set slice_distance_max     1.5
 set core_chains            7
 set expected_regions       {ring stations corner_turn control lanes transpose01 transpose23 transpose45 xmac dump}
 
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/3_4_detail_place.def"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/3_5_detail_place.def"}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -426,6 +426,9 @@ set enable_faults {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {![$master isSequential] || [string match ICG* $name] || [regexp {^D[HL]Lx} $name]} {
     continue
   }

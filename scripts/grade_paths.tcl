@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "3_4_detail_place"}]
+set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "3_5_detail_place"}]
 set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 2000}]
 set report [expr {[info exists ::env(PATH_REPORT)] ? $::env(PATH_REPORT) : "$build_dir/reports/${stage}_paths.txt"}]
 
