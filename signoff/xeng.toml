@@ -15,6 +15,17 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
+# Slot
+# ----------------------------------------------------------------------------
+
+# Release 1.5 is a new layout in the slot of release 1.1, whose die, rows
+# and signal pins the slot DEF holds (scripts/slot_def.py).
+[frozen]
+start  = "signoff/xeng_slot.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "every layout takes the slot of release 1.1 in the chip floorplan"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -59,6 +70,20 @@ max    = 1.5
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 20.0
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+# The margins of specification section 8.3 at sign-off: 60 ps of setup at
+# SS and 5 ps of hold at FF.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.060
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the limits

@@ -22,9 +22,9 @@ gds   = "$layout/final.gds"
 # the ports, pin shapes, pin order and outline of release 1.1 stay. Supply
 # pins are not part of the pins, so the grid may add M7 straps.
 [frozen]
-start  = "build/pnr/final.def"
+start  = "signoff/xeng_slot.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade takes the slot of release 1.1 in the chip floorplan"
+reason = "the grade takes the slot of release 1.1 in the chip floorplan, whose die, rows and signal pins the slot DEF holds (scripts/slot_def.py)"
 
 # ----------------------------------------------------------------------------
 # Modes
