@@ -31,7 +31,7 @@ CELL_DIR      = $(CHECK_DIR)/cells/$(notdir $(basename $(CHECK_NETLIST)))
 GATE_FILES    = $(CELL_DIR)/cells.v $(CELL_DIR)/physical.v $(HAND_MODELS) $(CHECK_NETLIST)
 
 CHECK_TARGETS := check-scan check-xcheck check-outline check-slvt check-pins check-slicing check-clocks \
-                 check-sources check-hold
+                 check-sources check-hold check-spares
 
 # A check passes on exit status 0 with at least one PASS line and no FAIL
 # line in its log, so a run that stops early or reports nothing fails.
@@ -43,7 +43,7 @@ if [ $$status -ne 0 ] || grep -q '^FAIL' $(1) || ! grep -q '^PASS' $(1); then \
 fi
 endef
 
-.PHONY: checks checks-final power_sources $(CHECK_TARGETS)
+.PHONY: checks checks-final power_sources check-spares-bad-inputs $(CHECK_TARGETS)
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -161,3 +161,25 @@ check-hold:
 	@python3 -B scripts/hold_buffers.py $(CHECK_DEF) --max-total $(HOLD_BUFFERS_MAX) \
 	  --max-scan-in $(HOLD_BUFFERS_SCAN_IN_MAX) > $(CHECK_DIR)/hold/check.log 2>&1; \
 	  $(call check_verdict,$(CHECK_DIR)/hold/check.log,hold_buffers)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare stage's DEF is the reference for the places of the spares, and
+# the region stage's report gives the unit area of each region.
+CHECK_SPARE_REF ?= $(PNR_DIR)/3_4_spares.def
+CHECK_REGIONS   ?= $(PNR_DIR)/reports/2_3_regions.rpt
+CHECK_SPARE_ENV  = $(CHECK_LAYOUT_ENV) SPARE_REF_DEF=$(CHECK_SPARE_REF) REGION_REPORT=$(CHECK_REGIONS) \
+                   PNR_SETTINGS=$(PNR_SETTINGS)
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_SPARE_ENV) $(call check_layout_run,scripts/check_spares.tcl) > $(CHECK_DIR)/spares.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/spares.log,spares)
+
+# Broken copies of the judged DEF, each of which must fail the spare check
+# with its own line
+check-spares-bad-inputs:
+	@$(CHECK_SPARE_ENV) BAD_DIR=$(CHECK_DIR)/spares_bad LAYOUT_RUN="$(call check_layout_run,)" \
+	  bash scripts/check_spares_bad.sh

@@ -182,7 +182,6 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 set corner [lindex $liberty_corners 0]
-lassign $cts_sram_early_window early_min early_max
 
 set register_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -261,53 +260,126 @@ estimate_parasitics -placement
 # those that put every pin inside the window less its margin the nearest is
 # taken, so that the wire added to the tree stays short. Failing that, the
 # tap that comes closest to the middle is taken.
-set inner_min [expr {$early_min + $cts_sram_early_margin}]
-set inner_max [expr {$early_max - $cts_sram_early_margin}]
-set middle    [expr {($early_min + $early_max) / 2.0}]
-set channel [open $build_dir/reports/4_1_sram_clocks.rpt w]
-dict for {name root} $srams {
-  set pins $sram_clock_pins($name)
-  set buffer $sram_buffer($name)
-  set buffer_input [$buffer findITerm A]
-  lassign [pin_location $buffer_input] buffer_x buffer_y
-  set unit_mean [mean_arrival $sram_unit_clocks($name) $corner]
+lassign $cts_sram_early_aim inner_min inner_max
+set middle [expr {($inner_min + $inner_max) / 2.0}]
 
-  set best ""
+# Best tap for a buffer input, as {net miss distance}; the miss is 0 when
+# every pin lands inside the window less its margin.
+proc best_tap {name input unit_mean} {
+  global sram_clock_pins sram_taps inner_min inner_max middle corner
+  set pins $sram_clock_pins($name)
+  lassign [pin_location $input] input_x input_y
+  set best {}
   dict for {tap_name net} $sram_taps($name) {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $unit_mean - [clock_arrival $driver $corner] < $inner_min} {
       continue
     }
-    $buffer_input disconnect
-    $buffer_input connect $net
+    $input disconnect
+    $input connect $net
     estimate_parasitics -placement
     set leads [sram_leads $pins $unit_mean $corner]
     set least [tcl::mathfunc::min {*}$leads]
     set most  [tcl::mathfunc::max {*}$leads]
     lassign [pin_location $driver] tap_x tap_y
-    set distance [expr {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)}]
+    set distance [expr {abs($tap_x - $input_x) + abs($tap_y - $input_y)}]
     set inside [expr {$least >= $inner_min && $most <= $inner_max}]
     set miss [expr {$inside ? 0 : abs($least - $middle) + abs($most - $middle)}]
-    if {$best eq "" || $miss < $best_miss || ($miss == $best_miss && $distance < $best_distance)} {
-      set best $net
-      set best_miss $miss
-      set best_distance $distance
+    if {$best eq "" || $miss < [lindex $best 1] || ($miss == [lindex $best 1] && $distance < [lindex $best 2])} {
+      set best [list $net $miss $distance]
     }
   }
+  return $best
+}
+
+# The taps of a unit lie some 25 to 30 ps apart in arrival at SS, wider
+# than the window less its margins, so a unit may find none inside (leads
+# of 37.5 ps, 44.8 ps extracted, on register files 4 and 5 at 1.0 GHz). The
+# smallest buffer of the tree is then tried in series ahead of the SRAM's
+# own, which shifts every tap later by its delay, and kept where it lands
+# closer to the middle.
+# Series buffer of an SRAM taken out again, its input net returned
+proc drop_series {series buffer_input} {
+  set net [[$series findITerm A] getNet]
+  set inner_net [[$series findITerm Y] getNet]
+  [$series findITerm A] disconnect
+  [$series findITerm Y] disconnect
+  $buffer_input disconnect
+  odb::dbInst_destroy $series
+  odb::dbNet_destroy $inner_net
+  $buffer_input connect $net
+}
+
+proc hang_sram {name} {
+  global sram_clock_pins sram_buffer sram_unit_clocks sram_series corner cts_buffers block delay_index channel
+  set buffer $sram_buffer($name)
+  set buffer_input [$buffer findITerm A]
+  if {[dict exists $sram_series $name]} {
+    drop_series [dict get $sram_series $name] $buffer_input
+    dict unset sram_series $name
+  }
+  lassign [pin_location $buffer_input] buffer_x buffer_y
+  set unit_mean [mean_arrival $sram_unit_clocks($name) $corner]
+
+  set best [best_tap $name $buffer_input $unit_mean]
   if {$best eq ""} {
     error "no net above the registers of [lindex [split $name .] 0] arrives early enough for $name"
   }
-  $buffer_input disconnect
-  $buffer_input connect $best
+  set series ""
+  if {[lindex $best 1] > 0} {
+    $buffer_input disconnect
+    $buffer_input connect [lindex $best 0]
+    set delay [insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [list [sta_pin $buffer_input]] \
+                 -location [list [microns $buffer_x] [microns $buffer_y]] \
+                 -buffer_name sram_clock_delay_$delay_index -net_name sram_clock_delay_$delay_index]
+    set delay [$block findInst [get_full_name $delay]]
+    [[$delay findITerm Y] getNet] setSigType CLOCK
+    incr delay_index
+    set delayed [best_tap $name [$delay findITerm A] $unit_mean]
+    if {$delayed ne "" && [lindex $delayed 1] < [lindex $best 1]} {
+      set series $delay
+      set best $delayed
+      dict set sram_series $name $delay
+    } else {
+      drop_series $delay $buffer_input
+    }
+  }
+  set tap_input [expr {$series eq "" ? $buffer_input : [$series findITerm A]}]
+  $tap_input disconnect
+  $tap_input connect [lindex $best 0]
   estimate_parasitics -placement
 
   # The hold buffers that follow crowd the channels, and legalizing them
   # would push this buffer away from its pins, so it is held where it is.
+  # A series buffer stands on it until the next legalizing, and is held
+  # after that.
   $buffer setPlacementStatus FIRM
-  puts $channel [format "%-44s %-18s %-22s at %6.1f %6.1f, tap %-30s %5.1f um away" $name [$buffer getName] \
-                   [[$buffer getMaster] getName] [microns $buffer_x] [microns $buffer_y] [$best getName] \
-                   [microns $best_distance]]
+  puts $channel [format "%-44s %-18s %-22s at %6.1f %6.1f, tap %-30s %5.1f um away%s" $name [$buffer getName] \
+                   [[$buffer getMaster] getName] [microns $buffer_x] [microns $buffer_y] [[lindex $best 0] getName] \
+                   [microns [lindex $best 2]] [expr {$series eq "" ? "" : ", behind [$series getName]"}]]
 }
+
+proc sram_inside {name} {
+  global sram_clock_pins sram_unit_clocks corner inner_min inner_max
+  set leads [sram_leads $sram_clock_pins($name) [mean_arrival $sram_unit_clocks($name) $corner] $corner]
+  return [expr {[tcl::mathfunc::min {*}$leads] >= $inner_min && [tcl::mathfunc::max {*}$leads] <= $inner_max}]
+}
+
+# SRAMs that share a tap load it, and move each other's leads. Those left
+# outside the aim once all hang are hung again with the others in place.
+set channel [open $build_dir/reports/4_1_sram_clocks.rpt w]
+set delay_index 0
+set sram_series [dict create]
+foreach name [dict keys $srams] {
+  hang_sram $name
+}
+foreach name [dict keys $srams] {
+  if {![sram_inside $name]} {
+    puts $channel "again: $name"
+    hang_sram $name
+  }
+}
+set sram_series [dict values $sram_series]
 
 # Leads once every SRAM hangs on the tree
 puts $channel ""
@@ -315,9 +387,9 @@ foreach name [dict keys $srams] {
   set pins $sram_clock_pins($name)
   set unit_mean [mean_arrival $sram_unit_clocks($name) $corner]
   foreach iterm $pins lead [sram_leads $pins $unit_mean $corner] {
-    set verdict [expr {$lead >= $early_min && $lead <= $early_max ? "inside" : "outside"}]
-    puts $channel [format "%-44s %-5s early by %6.1f ps at %s, unit mean %6.1f ps, %s %g to %g" $name \
-                     [[$iterm getMTerm] getName] $lead $corner $unit_mean $verdict $early_min $early_max]
+    set verdict [expr {$lead >= $inner_min && $lead <= $inner_max ? "inside" : "outside"}]
+    puts $channel [format "%-44s %-5s early by %6.1f ps at %s, unit mean %6.1f ps, %s the aim of %g to %g" $name \
+                     [[$iterm getMTerm] getName] $lead $corner $unit_mean $verdict $inner_min $inner_max]
   }
 }
 close $channel
@@ -354,6 +426,9 @@ if {$cts_repair_hold} {
 global_connect
 adopt_free_cells
 detailed_placement
+foreach series $sram_series {
+  $series setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/reports/4_1_check_placement.rpt
 check_supplies 4_1_cts

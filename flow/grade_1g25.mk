@@ -92,12 +92,19 @@ $(GRADE_EQP)/xeng.ref.v: $(RTL_FILES) $(GRADE_DIR)/defines.txt
 # Checks on every landing
 # ----------------------------------------------------------------------------
 
+# The grade's inputs of the own checks
+GRADE_CHECK_INPUTS = PNR_DIR=$(GRADE_PNR) CHECK_DIR=$(GRADE_DIR)/checks PNR_SETTINGS=$(GRADE_SETTINGS) \
+                     CHECK_SITES=$(GRADE_PNR)/slicing_sites.tsv CHECK_SPARE_REF=$(GRADE_PNR)/3_4_spares.def \
+                     CHECK_REGIONS=$(GRADE_PNR)/reports/2_3_regions.rpt
+
 # The grade's flow runs through placement, its placed netlist is proved
-# equal to the RTL, and sign-off judges its lock, design file and placed
-# database.
+# equal to the RTL, sign-off judges its lock, design file and placed
+# database, and the spare check its placed database.
 grade-ci: grade-source grade-eqcheck-placed
 	signoff run $(GRADE_CONFIG) --only lock,design --out build/signoff/ci_1g25
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) --out build/signoff/early_1g25
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares $(GRADE_CHECK_INPUTS) \
+	  CHECK_DEF=$(GRADE_PLACED)
 
 # ----------------------------------------------------------------------------
 # Own checks on the grade's layout
@@ -106,10 +113,9 @@ grade-ci: grade-source grade-eqcheck-placed
 # The checks of release 1.1 on the grade's netlist, chains, slicing sites,
 # floorplan and constraints.
 grade-checks: grade-final grade-source
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
-	  PNR_DIR=$(GRADE_PNR) CHECK_DIR=$(GRADE_DIR)/checks \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(GRADE_CHECK_INPUTS) \
 	  CHECK_DEF=$(GRADE_PNR)/final.def CHECK_NETLIST=$(GRADE_PNR)/6_2_final.v \
-	  CHECK_CHAINS=$(GRADE_PNR)/reports/4_1_scan_chains.rpt CHECK_SITES=$(GRADE_PNR)/slicing_sites.tsv \
+	  CHECK_CHAINS=$(GRADE_PNR)/reports/4_1_scan_chains.rpt \
 	  CHECK_START_DEF=$(GRADE_PNR)/2_1_floorplan.def CHECK_SDC=$(GRADE_FUNC_SDC) RTL_FILES="$(RTL_FILES)"
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,7 @@ HANDOFF_OTHER    := $(PNR_DIR)
 HANDOFF_SOURCES  := $(GRADE_DIR)
 HANDOFF_PERIOD   := $(GRADE_PERIOD_PS)
 HANDOFF_NAME     := 1.25 GHz grade (xeng-1g25)
+HANDOFF_SETTINGS := $(GRADE_SETTINGS)
 else ifeq ($(HANDOFF_GRADE),1g00)
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_PNR      ?= $(PNR_DIR)
@@ -20,6 +21,7 @@ HANDOFF_OTHER    := $(GRADE_PNR)
 HANDOFF_SOURCES  := constraints
 HANDOFF_PERIOD   := 1000
 HANDOFF_NAME     := 1.0 GHz grade (xeng)
+HANDOFF_SETTINGS :=
 else
 $(error HANDOFF_GRADE is 1g00 or 1g25, not $(HANDOFF_GRADE))
 endif
@@ -39,10 +41,10 @@ HANDOFF_MODELS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 HANDOFF_VIEWS    := $(HANDOFF_DIR)/xeng.gds $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DIR)/xeng.v \
                     $(HANDOFF_DIR)/xeng_pins.tcl $(HANDOFF_DIR)/slicing/slicing.tcl \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc) \
-                    $(HANDOFF_DIR)/xeng_resets.sdc $(HANDOFF_DIR)/xeng_clocks.tsv \
+                    $(HANDOFF_DIR)/xeng_resets.sdc $(HANDOFF_DIR)/xeng_clocks.tsv $(HANDOFF_DIR)/xeng_spares.tsv \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xeng_$(corner).spef) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff-1g25 handoff-views handoff-checks handoff-bad-inputs FORCE
+.PHONY: handoff handoff-1g25 handoff-views handoff-checks handoff-spares handoff-bad-inputs FORCE
 
 # A view runs the tool that writes it, and keeps the log. A failing run
 # shows the end of its log.
@@ -80,6 +82,9 @@ $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DIR)/xeng.v &: flow/handoff_lef.tcl $(HANDOFF_
 
 $(HANDOFF_DIR)/xeng_pins.tcl: flow/handoff_pins.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	$(call handoff_run,flow/handoff_pins.tcl,pins)
+
+$(HANDOFF_DIR)/xeng_spares.tsv: flow/handoff_spares.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_SETTINGS) $(HANDOFF_DIR)/layout.md5
+	$(call handoff_run,flow/handoff_spares.tcl,spares,PNR_SETTINGS=$(HANDOFF_SETTINGS))
 
 $(HANDOFF_DIR)/slicing/slicing.tcl: flow/slicing.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	@mkdir -p $(@D)
@@ -174,9 +179,22 @@ handoff-checks: handoff-views
 	  MACRO_LEFS="$(filter %/fakeram_256x64.lef %/fakeregfile_128x64.lef,$(GDS_LEFS))" \
 	  timeout $(HANDOFF_TIMEOUT) python3 scripts/check_handoff_abstract.py > $$log 2>&1; \
 	( $(call check_verdict,$$log,handoff_abstract) ) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-spares || failed=$$((failed + 1)); \
 	cat $(HANDOFF_CHECKS)/insertion_func_*.rpt 2>/dev/null; \
 	echo "handoff checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The spare check on the routed layout, which also holds the spare list to
+# the cells that it counts and to their places
+HANDOFF_SPARE_ENV = CHECK_DEF=$(HANDOFF_PNR)/final.def SPARE_REF_DEF=$(HANDOFF_PNR)/3_4_spares.def \
+                    SLICE_SITES=$(HANDOFF_PNR)/slicing_sites.tsv REGION_REPORT=$(HANDOFF_PNR)/reports/2_3_regions.rpt \
+                    PNR_SETTINGS=$(HANDOFF_SETTINGS) SPARE_LIST=$(HANDOFF_DIR)/xeng_spares.tsv TMPDIR=/tmp
+
+handoff-spares: $(HANDOFF_DIR)/xeng_spares.tsv
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(HANDOFF_SPARE_ENV) timeout $(HANDOFF_TIMEOUT) $(call check_layout_run,scripts/check_spares.tcl) \
+	  > $(HANDOFF_CHECKS)/spares.log 2>&1; \
+	  $(call check_verdict,$(HANDOFF_CHECKS)/spares.log,handoff_spares)
 
 # Each check of the views is run once on a broken copy, and must fail. The
 # model of another layout is the other grade's, built beside the views with

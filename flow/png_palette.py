@@ -102,7 +102,8 @@ def write_palette_png(path, width, height, channels, rows):
 
 
 # Boxes of a .marks file beside the picture (left, top, right, bottom in
-# pixels) are outlined in magenta, two pixels out from the box.
+# pixels) are outlined in white, two pixels out from the box, with a black
+# edge around the white so that it stands out over wiring of any colour.
 def outline_marks(path, width, height, channels, rows):
     marks = path.rsplit(".", 1)[0] + ".marks"
     try:
@@ -111,13 +112,14 @@ def outline_marks(path, width, height, channels, rows):
     except FileNotFoundError:
         return rows
     rows = [bytearray(row) for row in rows]
-    colour = bytes((255, 0, 255, 255)[:channels])
-    for left, top, right, bottom in boxes:
-        left, top, right, bottom = left - 2, top - 2, right + 2, bottom + 2
-        for y in range(max(top, 0), min(bottom, height - 1) + 1):
-            for x in range(max(left, 0), min(right, width - 1) + 1):
-                if y in (top, top + 1, bottom - 1, bottom) or x in (left, left + 1, right - 1, right):
-                    rows[y][x * channels:(x + 1) * channels] = colour
+    for grow, colour in ((3, (0, 0, 0, 255)), (2, (255, 255, 255, 255))):
+        colour = bytes(colour[:channels])
+        for left, top, right, bottom in boxes:
+            left, top, right, bottom = left - grow, top - grow, right + grow, bottom + grow
+            for y in range(max(top, 0), min(bottom, height - 1) + 1):
+                for x in range(max(left, 0), min(right, width - 1) + 1):
+                    if y in (top, top + 1, bottom - 1, bottom) or x in (left, left + 1, right - 1, right):
+                        rows[y][x * channels:(x + 1) * channels] = colour
     return [bytes(row) for row in rows]
 
 

@@ -213,18 +213,22 @@ set spare_module_rows      2
 # functional changes land: a point as fractions of the core, or the centre
 # of a region's box by region name and box index. The ring corner takes
 # seven, since only four lattice modules lie within 30 um of its region,
-# and each transpose channel takes one.
+# each transpose channel takes one, and the corner-turn channel one, since
+# nine modules lay within 30 um of it (18 flops).
 set spare_lattice          {8 4}
 set spare_extra_sites {
   {0.03 0.03}      {0.09 0.03}      {0.15 0.03}      {0.03 0.10}
   {0.09 0.10}      {0.15 0.10 gate} {0.21 0.07}
   {transpose01 0}  {transpose23 0}  {transpose45 0}
-  {control 0 gate} {dump 0 gate}
+  {control 0 gate} {dump 0 gate}   {corner_turn 0}
 }
 
 # A module is kept off the sliced columns by this clearance around each
 # sliced register (um), and moves from its site by at most this distance.
+# The search for a site adds the legalize margin to the clearance, since
+# the first legalizing may move a spare by a few sites or a row.
 set spare_slice_clearance  {0.81 0.54}
+set spare_legalize_margin  {1.08 0.54}
 set spare_search_radius    12.0
 
 # Limits of the spare check (um, and shares). Every placed cell must lie
@@ -337,19 +341,18 @@ set cts_ndr                clock_double_space
 # SRAM clock pins are left out of the tree and then hung on the branch of
 # the registers of their own unit. Each SRAM gets a buffer of its own at its
 # clock pins, fed from the nearest tree net above those registers that puts
-# the pins inside this window ahead of the unit's mean arrival at SS, in
-# ps, less the margin at both ends. The margin covers the 10 ps that the
-# specification keeps inside the window and the change from estimated to
-# extracted wires, which moved leads by up to 6 ps (4.2 ps extracted where
-# 10 ps was aimed, release 1.2). The buffer is the smallest of the tree's
-# buffers whose slew at the pins meets the tree's slew aim, since each
-# SRAM clock pin loads its net with 25 fF.
+# the pins inside this aim ahead of the unit's mean arrival at SS, in ps.
+# The aim is the 0 to 50 ps window less the 10 ps margin that the
+# specification keeps at both ends, less the change from estimated to
+# extracted wires, which moved leads by -1 to +8 ps on the first layouts of
+# release 1.5 (44.8 ps extracted where 37.4 ps was estimated). The buffer
+# is the smallest of the tree's buffers whose slew at the pins meets the
+# tree's slew aim, since each SRAM clock pin loads its net with 25 fF.
 set cts_sram_clock_pins {
   fakeram_256x64      {clk}
   fakeregfile_128x64  {wclk rclk}
 }
-set cts_sram_early_window  {0 50}
-set cts_sram_early_margin  15
+set cts_sram_early_aim     {12 31}
 set cts_sram_strap_net     VDD
 set cts_sram_strap_layer   M5
 

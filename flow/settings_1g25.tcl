@@ -14,6 +14,17 @@
 set cts_setup_margin       48
 
 # ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The hold repair on the global routes takes the HB delay cells from HB2xp67
+# up. With HB1xp67 as well it stacked the smallest delay on the station
+# inputs, 585 cells there and 1,015 in all; without it 461 and 745 (run
+# record spares_02).
+set route_hold_cells       {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                            HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

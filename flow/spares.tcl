@@ -124,9 +124,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The search keeps a further margin, which legalizing may take.
 lassign $spare_slice_clearance clear_x clear_y
-set clear_x [dbu $clear_x]
-set clear_y [dbu $clear_y]
+lassign $spare_legalize_margin margin_x margin_y
+set clear_x [dbu [expr {$clear_x + $margin_x}]]
+set clear_y [dbu [expr {$clear_y + $margin_y}]]
 set sliced 0
 set channel [open $slice_site_file]
 while {[gets $channel line] >= 0} {
@@ -452,10 +454,10 @@ foreach region [$block getRegions] {
 # ----------------------------------------------------------------------------
 
 # The spares are legalized together with the logic, and then held. Held
-# through the first legalizing from global placement, they left a placement
-# on which the tree builder put leaf buffers up to 146 um from their
-# registers (115 ps of core skew, 175 ps on the ring clock); legalized here
-# and held after, the trees came out as without spares.
+# while the logic was legalized around them, at the places found above,
+# they led the tree builder to leaf buffers up to 146 um from their
+# registers (run record spares_01); legalized with the logic, they move by
+# a site or a row and the trees come out as without spares.
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match ${spare_prefix}* [$inst getName]]} {

@@ -56,10 +56,17 @@ F           FIRM and dont_touch, no region membership    112.5 ps, 33,130    219
 LOCKED      LOCKED and dont_touch                        112.5 ps, 33,130    219.2 ps
 P           E's placement, then FIRM for the tree        23.1 ps, 14,700 um  11.5 ps
 S           legalized in the spare stage, then FIRM      33.9 ps, 14,862 um  8.8 ps
+T           logic legalized first, then FIRM spares      148.8 ps, 33,766    200.4 ps
+            and a second legalizing
+V, W        logic legalized first, then PLACED spares    113.8 ps, 30,857    204.3 ps
+            and a second legalizing (V with at most
+            5 um by 1 um of displacement), then FIRM
 ==========  ===========================================  ==================  ===============
 
-Held spares harm the tree only when they are held through the first
-legalizing from global placement (B, D, F and LOCKED); held while the tree
+The tree suffers whenever the logic is legalized around spares that
+stand exactly where the spare stage put them (B, D, F, LOCKED, T, V and
+W), and not when the spares were legalized with the logic from global
+placement, which moves them by a site or a row (E, S). Held while the tree
 is built (P) they do no harm. The cause inside the tree builder was not
 found. Without dont_touch the repair before placement gives each spare
 input a tie of its own (A, 3,697 spare names in the DEF), so dont_touch
@@ -73,7 +80,10 @@ The spare stage (flow/spares.tcl) inserts the modules PLACED and
 dont_touch, joins them to their regions by their centres, runs the first
 legalizing itself, and then holds every spare FIRM. Variant S kept all 891
 spares in place from the spare stage through the tree, and its trees match
-the layout without spares. The spare list (spares.tsv) is written after the
+the layout without spares. Legalizing moved some spares into the clearance
+around the sliced columns (20 cells) and spread some modules over up to
+five rows, so the search now keeps a further 1.08 um by 0.54 um
+(spare_legalize_margin) from the sliced registers. The spare list (spares.tsv) is written after the
 legalizing, and the spare check compares later layouts with the spare
 stage's DEF.
 

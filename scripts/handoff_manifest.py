@@ -30,6 +30,7 @@ def classify(name):
         (r"^sdc/(func|shift)\.sdc$", "block constraints", r"\1", "-"),
         (rf"^{CELL}_resets\.sdc$", "chip-top constraints", "func, shift", "-"),
         (rf"^{CELL}_clocks\.tsv$", "clock insertion table", "-", "SS, FF"),
+        (rf"^{CELL}_spares\.tsv$", "spare-cell list", "-", "-"),
         (rf"^{CELL}_(SS|FF)\.spef$", "parasitics", "-", r"\1"),
         (rf"^{CELL}_(func|shift)_(SS|FF)\.lib$", "timing model", r"\1", r"\2"),
     ]
@@ -70,6 +71,25 @@ def reset_arcs(path):
     return arcs
 
 
+def spare_kinds(path):
+    """Cell count and master of each spare kind, and the module count."""
+    kinds = {}
+    modules = set()
+    for line in open(path):
+        if line.startswith("#") or line.startswith("instance\t"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 7:
+            raise SystemExit(f"{GENERATOR}: unread line in {path}: {line.strip()}")
+        name, kind, master = fields[:3]
+        count, masters = kinds.get(kind, (0, set()))
+        kinds[kind] = (count + 1, masters | {master})
+        modules.add(name[:len(name) - len(name.split("_")[-1])])
+    if not kinds:
+        raise SystemExit(f"{GENERATOR}: no spare cell in {path}")
+    return kinds, len(modules)
+
+
 def main():
     arguments = sys.argv[1:]
     options = {}
@@ -106,6 +126,7 @@ def main():
     periods = {(mode, corner): minimum_periods(os.path.join(folder, f"{CELL}_{mode}_{corner}.lib"))
                for mode in ("func", "shift") for corner in ("SS", "FF")}
     arcs = {corner: reset_arcs(os.path.join(folder, f"{CELL}_func_{corner}.lib")) for corner in ("SS", "FF")}
+    spares, modules = spare_kinds(os.path.join(folder, f"{CELL}_spares.tsv"))
 
     lines = [
         f"{CELL} hand-off views" + (f", {grade}" if grade else ""),
@@ -164,7 +185,20 @@ def main():
         f"and VSS are on the M7 straps. Place the block unmirrored (R0). {CELL}_pins.tcl",
         "gives every pin's layer, centre and size.",
         "",
+        "Spare cells",
+        "",
+        f"{CELL}_spares.tsv lists the {sum(count for count, _ in spares.values())} spare cells of the base layers, in {modules} modules.",
+        "A line gives the instance, its kind and master, the lower-left corner in um",
+        "in the block's coordinates, the orientation as in DEF, and the net of each",
+        "connected pin. Every input is tied low by a tie cell of its own module and",
+        "every output is open, so a metal-only change takes a spare by rewiring its",
+        "pins.",
+        "",
+        "  Kind     Cells   Master",
     ]
+    for kind, (count, masters) in spares.items():
+        lines.append(f"  {kind:<8} {count:>5}   {', '.join(sorted(masters))}")
+    lines.append("")
     with open(os.path.join(folder, "README.txt"), "w") as channel:
         channel.write("\n".join(lines))
     print(f"manifest: {len(rows)} views from the layout of final.def {source_md5}")

@@ -11,7 +11,7 @@ from netlist import Netlist
 
 CHAINS = 8
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDF")
 SEARCH_DEPTH = 64
 
