@@ -386,6 +386,94 @@ buffer count and the decision to cut no RTL path sound.
        window of section 7.4 but inside its 10 ps margin, and their taps lie
        about 100 um away.
      - minor
-     - None yet. The clock check holds the window on extracted wires at
-       SS, and reports the FF figures without a bound.
+     - None in release 1.4.1. Release 1.5 takes the window with its
+       margin as the target of both grades, 10 to 40 ps early at SS and
+       none late at FF (specification section 7.4).
      - the clock check of ``make grade-checks``
+
+4 Review of the spare-cell base layers
+======================================
+
+The plan for the base layers of release 1.5, in which both grades are laid
+out again with spare-cell modules and the clip flags in the RTL
+(specification section 11), was read against the requirements, the
+released records and scripts, and the kit's cell sizes by one reviewer
+with no part in it. The module size and count, the lattice reach (24.8 um
+at worst over the 176.148 x 110.160 um core), region density, spare
+leakage (about 74 nW a module at SS), the loading of a clock leaf by a
+joined flop (1 to 4 ps at FF), IR, the SLVT share and the cell ceiling were
+worked and found sound. They hold provided the lattice sites that fall on
+macros or sliced columns move by a few um, each transpose channel gets a
+module, and about seven further modules go to the ring corner, where only
+three or four lattice modules lie within 30 um of the ring region. Table 4
+gives the findings.
+
+.. list-table:: Review findings on the spare-cell base layers
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - A spare ICGx1 driving twelve flops in six modules sees about 5.5 fF
+       of pins and 116 um of wire, about 95 ps of clock slew at TT against
+       the 60 ps limit (run eco1_01 read 83.8 ps on the clip flags). Hung
+       on a leaf, it clocks its flops late enough to fail hold at FF by tens
+       of ps. A metal-only change can neither resize the gate nor add a
+       buffer.
+     - serious
+     - The spare gate is an ICGx3, its module's BUFx4 can be joined behind
+       it, and a gated group takes its clock from a tree net above the
+       leaves (specification section 11.7). The readiness trial drives at
+       least eight spare flops in two or more modules from one spare gate.
+     - run eco_trial_01, clock slew at TT and hold at FF of the gated
+       flops
+   * - S-2
+     - The 1.0 GHz configuration held no setup or hold goal, so a respin at
+       +50 ps of setup and +4 ps of hold passed every check. The grade's
+       ``[frozen]`` table compared with the routed DEF of the build folder,
+       which becomes the respun layout, so a south pin moved by one track
+       in both grades passed both configurations.
+     - serious
+     - Goals of 60 ps setup and 5 ps hold in ``xeng`` and 48 ps and 5 ps in
+       ``xeng-1g25`` (specification sections 8.3 and 10.3). Both
+       ``[frozen]`` tables compare with a slot DEF of the die, rows and
+       signal pins of release 1.1, written once by a committed script
+       (specification section 6.1).
+     - sign-off's goals and frozen check of both configurations
+   * - S-3
+     - The scan stitch stops on a scan flop clocked from neither clock, the
+       scan-enable tree joins every ``SE`` pin to ``scan_en`` and undoes the
+       ties, and the placed-design check reports the spares as unstitched
+       and not driven from ``scan_en``. A change that leaves a used spare
+       flop out of a chain breaks full scan.
+     - moderate
+     - The spares are inserted after the stitch and the scan-enable tree,
+       under the prefix ``spare_``, which the scan scripts and scan checks
+       skip and the spare check counts. Every used spare flop is stitched
+       into a chain by metal (specification section 11.7).
+     - CI's placed-design check (``layout_check``), which skips the prefix,
+       and the scan shift simulation of the readiness trial
+   * - S-4
+     - Applied alone, the patches of the clip flags hold no vectors. They
+       leave the dump files of release 1.1, and the ``clip_flags`` run
+       cannot open ``clip_steps``.
+     - moderate
+     - The fold regenerates the test cases with the patched model, and the
+       lock holds the patched testbench and model, the new vectors and no
+       patches. The commit of release 1.4.1 is judged against the lock of
+       its time.
+     - the lock check, and ``signoff run --only lock,design,bench`` on the
+       folded sources (16 of 16 items, 88/88 cycles)
+   * - S-5
+     - One tie a module breaks the rule of 8 loads a tie. A module has 36
+       inputs, 39 with a gate, so it needs five ties, 20 cells and about
+       1.9 um2, about 880 cells for 44 modules, over a 2% cap at the 45th
+       module.
+     - moderate
+     - Five ties a module, 891 spare cells, and a cap of 2.5% of the cells
+       (specification section 11.3).
+     - the spare check, count by kind and the loads of every tie

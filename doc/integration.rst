@@ -134,13 +134,15 @@ The chip's clock tree must deliver each clock pin early by the block's
 insertion delay, so that the block's registers are clocked in step with
 the chip's. The port budgets of the block specification (section 8.2)
 count from the mean arrival at the block's registers, so the chip should
-balance its tree to the mean. The table below gives the insertion delay
-of the routed layout of run pnr_40 with its extracted parasitics: the mean
-arrival at the registers as the whole sign-off run signoff_18 reads it,
-and the earliest and latest arrival with the early and late derates as
-``make handoff`` reads them (run handoff_03). The views of release 1.3
-deliver the insertion of the ECO layout as ``xeng_clocks.tsv``, read with
-the views' own extraction (section 5.2).
+balance its tree to the mean. The views deliver the insertion delay of the
+layout that they are built from as ``xeng_clocks.tsv``, read with the
+views' own extraction (section 5.2). The table below gives it for the
+routed layout of release 1.1 (run pnr_40) with its extracted parasitics
+(figures of release 1.4.1): the mean arrival at the registers as the whole
+sign-off run signoff_18 reads it, and the earliest and latest arrival with
+the early and late derates as ``make handoff`` reads them (run
+handoff_03). The respun layouts of release 1.5 have trees of their own,
+whose figures their views give.
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
@@ -153,7 +155,7 @@ Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
 
 Every port register lies within 30 ps of its clock's mean arrival at SS
 and FF (largest 9.9 ps in run signoff_18, and 12.0 ps by ``make
-checks-final``).
+checks-final``, figures of release 1.4.1).
 
 3.1 Scan chains and shift
 -------------------------
@@ -163,11 +165,15 @@ Chains 0 to 6 hold the ``clk`` registers and chain 7 the ``ring_clk``
 registers, so no chain crosses a clock domain and none needs a lock-up
 latch. The kit's scan flop has only an inverted output, so a chain of an
 odd length inverts. Each clock's registers are ordered on the built clock
-tree, so the order follows the clock leaves rather than the rows. The
-table below gives the chains of release 1.2 (the ECO layout eco1_01) as
-the project's scan shift simulation traced them, with those of release 1.1
-(run pnr_40) beside them. The ECO's 20 flops joined the chains by quota,
-so a chain that took an odd number of them changed its output.
+tree, so the order follows the clock leaves rather than the rows. From
+release 1.5 the 20 flops of the clip flags are stitched with the rest of
+the core, so chains 0 to 6 hold 1,610 or 1,611 flops on every layout, and
+the two chains of 1,611 invert. Which chains they are depends on the
+layout's tree, and the scan shift simulation of each layout traces them
+(measured in run ...). The spare flops are in no chain. The table below
+gives the chains of the release 1.2 layout (run eco1_01), where the 20
+flops joined the chains by quota, with those of release 1.1 (run pnr_40)
+beside them (figures of release 1.4.1).
 
 =====  ============  ===========  ==========  ===========  ==========
 Chain  Clock         Flops (1.2)  Output      Flops (1.1)  Output
@@ -184,10 +190,11 @@ Chain  Clock         Flops (1.2)  Output      Flops (1.1)  Output
 
 To shift, the chip stops both clocks, raises ``scan_en``, runs both clocks
 at 100 MHz from their own pins for as many cycles as the longest chain
-(1,611 in release 1.2, 1,608 in release 1.1), and stops them before ``scan_en`` falls. A capture cycle is one
-functional clock edge with ``scan_en`` low. The scan pins have the 4 ns
-budgets of the shift mode, and the station budgets (chains 0 to 6) or the
-ring budgets (chain 7) in the functional mode.
+(1,611 from release 1.2 on, 1,608 in release 1.1), and stops them before
+``scan_en`` falls. A capture cycle is one functional clock edge with
+``scan_en`` low. The scan pins have the 4 ns budgets of the shift mode, and
+the station budgets (chains 0 to 6) or the ring budgets (chain 7) in the
+functional mode.
 
 4 Power
 =======
@@ -227,12 +234,13 @@ VSS    1.5% (9.45 mV)       1.01% (6.36 mV)
 =====  ===================  ===================
 
 The figures come from the whole sign-off run signoff_18 on run pnr_40, at
-the power of the sign-off workload at SS (68.2 mW). Sign-off counts each
-SRAM at its Liberty power plus the fixed figure above, 48.7 mW for the
-eight against the 10 mW of the fixed figures alone, so the drop is an upper
-bound, and the SRAM views are typical-only, so the drop at their pins is an
-estimate. The chip's grid must keep its own drop, from the bumps to the M8
-crossings, within the other 1.5%.
+the power of the sign-off workload at SS (68.2 mW), and are figures of
+release 1.4.1. The respun layout keeps the same grid and limit (measured in
+run ...). Sign-off counts each SRAM at its Liberty power plus the fixed
+figure above, 48.7 mW for the eight against the 10 mW of the fixed figures
+alone, so the drop is an upper bound, and the SRAM views are typical-only,
+so the drop at their pins is an estimate. The chip's grid must keep its own
+drop, from the bumps to the M8 crossings, within the other 1.5%.
 
 5 Views
 =======
@@ -240,16 +248,18 @@ crossings, within the other 1.5%.
 5.1 View list
 -------------
 
-The block is handed to chip integration as the views below.
-``make handoff`` builds them into build/handoff from the routed database,
-DEF and GDS that the clip-flag ECO (``make eco1``) left in build/eco1/pnr,
-and ``make handoff HANDOFF_PNR=build/pnr`` gives those of
-release 1.1 from the layout that ``make final`` left in build/pnr. It never
-rebuilds either layout. It records the layout's checksums in
-``layout.md5``, and writes ``manifest.tsv``, which gives every view with its
-kind, mode, corner, MD5 and source layout, and ``README.txt``, a short
-read-me for integration. Both are generated by scripts/handoff_manifest.py.
-The table below gives each view and how it is built.
+The block is handed to chip integration as the views below. ``make
+handoff`` builds them into build/handoff from the routed database, DEF and
+GDS that the layout flow (``make final``) left in build/pnr, which from
+release 1.5 is the respun 1.0 GHz layout with its spare cells. The views of
+release 1.4.1, whose 1.0 GHz layout was the clip-flag change to the layout
+of release 1.1, are built from the commit of that release (see the release
+notes). ``make handoff`` never rebuilds a layout. It records the layout's
+checksums in ``layout.md5``, and writes ``manifest.tsv``, which gives every
+view with its kind, mode, corner, MD5 and source layout, and
+``README.txt``, a short read-me for integration. Both are generated by
+scripts/handoff_manifest.py. The table below gives each view and how it is
+built.
 
 =========================  ===========  ===========  ==================================================
 File                       Mode         Corner       Content and how it is built
@@ -282,6 +292,8 @@ File                       Mode         Corner       Content and how it is built
 ``slicing/``               both         all          The script that places the sliced registers, with
                                                      the settings that it sources and the sites that it
                                                      placed.
+``xeng_spares.tsv``        both         all          The spare-cell list, written from the routed layout
+                                                     (9.1).
 =========================  ===========  ===========  ==================================================
 
 5.2 Timing models
@@ -321,7 +333,7 @@ clock edge at the clock pin, with no driving cell on the inputs and 4 fF on
 the outputs. The check compares every port's setup and hold slack, every
 output's early and late slack, each reset pin's bound to each clock domain,
 and the minimum period of each clock pin. The table below gives the worst
-difference of each model in run handoff_05.
+difference of each model in run handoff_05 (figures of release 1.4.1).
 
 =====================  ======  ======  ==========================  ==========
 Model                  Mode    Corner  Ports judged                Worst (ps)
@@ -353,7 +365,7 @@ the 400 ps budget, exactly as the block's insertion delay makes them. Once
 the chip's tree delivers the pin early by the mean insertion of
 ``xeng_clocks.tsv``, the chip's own timing with the models gives back the
 budgets of section 2. The table below gives that insertion, as the views'
-extraction reads it.
+extraction reads it (figures of release 1.4.1).
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
@@ -393,7 +405,7 @@ bound, with the clock latency left out at both ends, and no hold. The
 chip's path to the pin counts inside the bound, which is stricter than the
 block specification's bound from the pin. It leaves the chip 1000 ps less
 the largest arc, 614.6 ps at SS. The table below gives the arcs at zero
-input transition, the larger of rise and fall.
+input transition, the larger of rise and fall (figures of release 1.4.1).
 
 =================  ============  ===========  ===========
 Pin                Clock         SS (ps)      FF (ps)
@@ -414,15 +426,15 @@ same bound, in both modes and at both corners. The two slacks agree within
 
 In the shift mode the chip drives ``clk`` and ``ring_clk`` at 100 MHz from
 its own tree, the same tree as in the functional mode, so each pin must be
-delivered early by the same mean insertion (5.2). The shift models give
-the shortest period at which the block's own paths close, 940.2 ps for
-``clk`` and 1,303.7 ps for ``ring_clk`` at SS, far below the 10 ns of the
-shift clock. Every shift port has the 4 ns budget on each side, from the
-edge at the registers' mean arrival, ``scan_en`` against both clocks. The
-clock pins accept a transition of up to 319 ps at SS, the limit in the
-models. The two clocks stay asynchronous to each other, and ``scan_en``
-may change only while both clocks run at the shift rate or are stopped
-(section 6).
+delivered early by the same mean insertion (5.2). The shift models give the
+shortest period at which the block's own paths close, 940.2 ps for ``clk``
+and 1,303.7 ps for ``ring_clk`` at SS (figures of release 1.4.1), far below
+the 10 ns of the shift clock. Every shift port has the 4 ns budget on each
+side, from the edge at the registers' mean arrival, ``scan_en`` against
+both clocks. The clock pins accept a transition of up to 319 ps at SS, the
+limit in the models. The two clocks stay asynchronous to each other, and
+``scan_en`` may change only while both clocks run at the shift rate or are
+stopped (section 6).
 
 5.5 Abstract
 ------------
@@ -486,7 +498,8 @@ block's pin: a first pass measures the trial's wire of every port, and the
 port delay is set to the budget less that wire, so the wire counts on the
 chip's side. Outputs carry the 4 fF that the budgets assume. The reset pins
 are bounded by ``xeng_resets.sdc``. The table below gives the worst setup
-and hold slack of each port group in run handoff_05.
+and hold slack of each port group in run handoff_05 (figures of release
+1.4.1).
 
 ==================  ===============  ===============  =================  =================
 Port group          func SS (ps)     func FF (ps)     shift SS (ps)      shift FF (ps)
@@ -519,12 +532,14 @@ constraint file that sources another file, which the trial fails.
   cell libraries of their corner.
 - The SRAM views are typical-only, so any arc through an SRAM would be an
   estimate. None of the present models has one.
-- At FF the clock pins of register files 0 and 3 lag their unit's
-  registers by up to 4.6 ps (section 3), outside the specification's window,
-  which is judged at SS only.
-- The views' extraction reads the mean ``clk`` insertion at SS 2.9 ps
+- On the layout of release 1.1 the clock pins of register files 0 and 3
+  lagged their unit's registers by up to 4.6 ps at FF. Release 1.5 allows
+  no register-file clock pin to lag at FF (block specification, section
+  7.4).
+- The views' extraction read the mean ``clk`` insertion at SS 2.9 ps
   earlier than sign-off's own extraction of the same layout (298.2 against
-  301.1 ps). The models and the clock table follow the views' extraction.
+  301.1 ps, figures of release 1.4.1). The models and the clock table
+  follow the views' extraction.
 - The SDC files name one reference register for each clock, chosen with
   both corners loaded, where sign-off picks the register nearest the mean
   at each corner on its own. The two can differ by a few ps of budget.
@@ -564,13 +579,14 @@ a consumer that ignores these bits sees the dump of release 1.1.
 ====================
 
 The block is also delivered at a second speed grade, ``xeng-1g25``, with
-``clk`` at 1.25 GHz in the functional mode and the function of release 1.2
-(block specification, section 10). It fills the same slot: the same die,
-the same signal pins in shape, layer, position and order, and the same
-port budgets in time. ``make handoff-1g25`` builds its views into
-build/handoff_1g25 from the grade's routed layout in build/1g25/pnr, with
-the same files, checks and integration trial as section 5, at the grade's
-clock. Its manifest and read-me name the grade.
+``clk`` at 1.25 GHz in the functional mode and the same function as the
+1.0 GHz grade (block specification, section 10). It fills the same slot:
+the same die, the same signal pins in shape, layer, position and order,
+and the same port budgets in time. ``make handoff-1g25`` builds its views
+into build/handoff_1g25 from the grade's routed layout in build/1g25/pnr,
+which from release 1.5 is the grade's respun layout with its spare cells,
+with the same files, checks and integration trial as section 5, at the
+grade's clock. Its manifest and read-me name the grade.
 
 The table below gives what differs at integration.
 
@@ -607,8 +623,9 @@ chip's M8 grid must keep its own drop at that current within the other
 
 The table below gives the grade's clock insertion delay as its views
 deliver it in ``xeng_clocks.tsv``, read with the views' extraction of the
-grade's layout (final DEF MD5 0d551a44) and with no driving cell on the
-clock pins, as the models are written.
+grade's layout of release 1.4.1 (final DEF MD5 0d551a44) and with no
+driving cell on the clock pins, as the models are written (figures of
+release 1.4.1).
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
@@ -621,7 +638,8 @@ Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
 
 The grade's chains are ordered on its own tree. The table below gives them
 as the project's scan shift simulation traced them on the grade's routed
-netlist. The longest chain holds 1,611 flops, as in release 1.2.
+netlist (figures of release 1.4.1). The longest chain holds 1,611 flops, as
+in every layout from release 1.2 on.
 
 =====  ============  ======  ==========
 Chain  Clock         Flops   Output
@@ -640,4 +658,95 @@ The integration trial of the grade's views met every budget at the
 grade's clock, with the worst setup at +90.8 ps (``dump_ready``,
 functional mode, SS) and the worst hold at +28.1 ps (``ring_in``,
 functional mode, FF), and its twelve broken copies and the ten of the
-view checks each failed as they must (run handoff_07).
+view checks each failed as they must (run handoff_07, figures of release
+1.4.1).
+
+9 Metal-only changes
+====================
+
+From release 1.5 the layouts of both grades carry 44 modules of spare
+cells (block specification, section 11), so that a fix found after
+tape-out can be made by a change of metal alone. Such a change keeps the
+base layers, the die, the pins and the pin order, and may alter M1 and
+every layer above it with their vias. The chip then makes new masks from
+M1 up only.
+
+9.1 Spare-cell list
+-------------------
+
+The hand-off lists every spare cell in ``xeng_spares.tsv``, which the
+manifest names. It is written from the routed layout that the views come
+from. The table below gives its columns.
+
+=================  ==================================================================
+Column             Content
+=================  ==================================================================
+instance           cell name, such as ``spare_07_flop1``
+kind               flop, nand, nor, inv, aoi, oai, xor, buf, gate or tie
+master             the kit's cell (block specification, section 11.1)
+x, y               lower left corner of the cell in um from the lower left corner of the die
+orientation        the cell's orientation in its row
+tie nets           each input pin with the tie net that holds it low, or, for a tie,
+                   the net that it drives
+=================  ==================================================================
+
+9.2 How a change reaches the spares
+-----------------------------------
+
+A change is made by the block team on the routed database of the layout
+that was handed off. It takes the spares nearest the logic that it alters
+from the list, and reconnects them by metal:
+
+- Each input of a spare cell that the change uses leaves its tie net and
+  joins its new net, and the cell's output joins its loads.
+- A spare flop takes its ``CLK`` from the nearest leaf net of its clock,
+  which delays that leaf by 1 to 4 ps at FF.
+- A group of flops that loads under an enable takes its clock from a spare
+  ICGx3 whose ``CLK`` joins a tree net above the leaves, with the module's
+  BUFx4 behind the gate for a wider group.
+- Every used spare flop is stitched into a scan chain by metal, with its
+  ``SE`` on the scan-enable tree, and the chain table of section 3.1 is
+  updated with the new lengths and output polarities.
+
+Cells and nets that the change leaves unused stay in place. A used flop
+lengthens its chain, so the chip's shift must run as many cycles as the
+new longest chain. The change is judged by a sign-off configuration of its
+own that holds the base layers of the layout that it changes, with
+equivalence to the changed RTL and timing and clock slew in both modes at
+SS, TT and FF.
+
+9.3 Deliveries
+--------------
+
+The table below gives what each side delivers for a metal-only change.
+
+.. list-table:: Deliveries of a metal-only change
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Item
+     - From
+     - Content
+   * - Block GDS
+     - block team
+     - The changed layout, with the base layers of the layout that it
+       replaces unchanged and every change on M1 and above.
+   * - Views
+     - block team
+     - Every view of section 5.1 built again from the changed layout by
+       ``make handoff``, the spare list among them, and the chain table of
+       section 3.1 brought up to date. The LEF keeps the die, the pins and
+       the pin order.
+   * - Chip layout
+     - chip team
+     - The new block GDS merged into the chip in place of the old one, at
+       the same place and orientation in every instance, and new masks for
+       M1 and the layers above it.
+   * - Chip timing
+     - chip team
+     - The chip's top-level timing run again with the new netlist, SPEF,
+       models and ``xeng_clocks.tsv`` in both modes at SS and FF, because a
+       joined flop moves its leaf's arrival and the models change with it.
+   * - Shift length
+     - chip team
+     - The shift cycle count of section 3.1 set to the new longest chain.

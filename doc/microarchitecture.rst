@@ -216,13 +216,14 @@ The slicing script finds its registers by these names, which the RTL keeps:
 - ``xeng_xmac_lane``: the operands ``operand_a`` and ``operand_b`` and the
   accumulators ``acc_i`` and ``acc_q`` (arrays of three pairs).
 
-5 Clip flags (release 1.2)
-==========================
+5 Clip flags
+============
 
-Release 1.2 adds the clip flags of specification section 4.9 to the dump
-header as a functional ECO on the routed database of release 1.1. The RTL
-of release 1.1 stays as released, and the change is a patch that the build
-applies to a copy (``eco/``).
+The clip flags of specification section 4.9 fill six bits of the dump
+header. They came in release 1.2 as a change to the routed layout of
+release 1.1, and from release 1.5 on they are part of the RTL sources of
+both grades, which synthesize, place and stitch them like every other
+unit.
 
 5.1 Logic
 ---------
@@ -247,18 +248,18 @@ station in bank ``out_set[5]``. The load of bin 0 into the dump shadow
 in the same cycle the packer loads those flags into a header register,
 ``header_clip``, which beat 10 of all 16 bins then carries.
 
-=====================  ===  ====  ==================================================
-Port                   Dir  Bits  Meaning
-=====================  ===  ====  ==================================================
-``in_valid``           in   LANES lane outputs
+=====================  ===  =======  ==================================================
+Port                   Dir  Bits     Meaning
+=====================  ===  =======  ==================================================
+``in_valid``           in   LANES    lane outputs
 ``in_clip``            in   LANES
 ``in_station``         in   3 LANES
-``in_bank``            in   LANES ``out_set[5]`` of each lane
-``shadow_load``        in   1     from the array
+``in_bank``            in   LANES    ``out_set[5]`` of each lane
+``shadow_load``        in   1        from the array
 ``shadow_bin``         in   4
-``shadow_bank``        in   1     ``shadow_count[0]``
-``clip``               out  6     flags of bank ``shadow_bank``
-=====================  ===  ====  ==================================================
+``shadow_bank``        in   1        ``shadow_count[0]``
+``clip``               out  6        flags of bank ``shadow_bank``
+=====================  ===  =======  ==================================================
 
 5.2 Alignment at the bank switch
 --------------------------------
@@ -292,15 +293,13 @@ of the flag unit fails in simulation.
 ---------------------------------
 
 The core reset clears the saturation bits, the flags and ``header_clip``.
-The ring reset does not reach them. Every new register is a scan flop on
-one of chains 0 to 6. Each chain takes a share of the new flops that keeps
-the chain lengths within one of each other, and each new flop joins the
-nearest chain that still has room, ahead of that chain's nearest flop.
-Every new register is clocked like its neighbours: the saturation
-bits on the lane's gated clock, ``header_clip`` on the packer's shadow
-clock (whose enable is ``shadow_load``), and the twelve flags behind a
-clock gate of their own, enabled by any lane output with ``out_clip`` or by
-the clear, and held open by the reset like every gate of the block.
+The ring reset does not reach them. Each of these registers is a scan flop
+on one of chains 0 to 6, stitched with the rest of the core domain, and is
+clocked like its neighbours: the saturation bits on the lane's gated clock,
+``header_clip`` on the packer's shadow clock (whose enable is
+``shadow_load``), and the twelve flags behind a clock gate of their own,
+enabled by any lane output with ``out_clip`` or by the clear, and held open
+by the reset like every gate of the block.
 
 5.4 Timing
 ----------
@@ -309,28 +308,100 @@ Every new path starts and ends at a register within one ``clk`` cycle, and
 none has an exception. The saturation bit is decoded from the requantizer's
 level registers in parallel with the saturation of the nibbles. The set
 path runs from the lane output registers, through a station decode and an
-OR of the lanes, into the flags. The longest new wire runs from the flags,
-which stand beside the lanes, to ``header_clip`` in the dump region, about
-150 um, with a whole cycle for it. ``header_clip`` reaches the dump output
-flops through the beat 10 select, next to the existing header bits.
+OR of the lanes, into the flags. The flags are placed in the dump region
+with the packer (specification section 6.3), so the longest new wires are
+the set paths from the lane outputs across the core, each with a whole
+cycle. In the release 1.2 layout the flags stood beside the lanes, and the
+long wire, about 150 um, ran from them to ``header_clip``. ``header_clip`` reaches the dump
+output flops through the beat 10 select, next to the existing header bits.
 
-5.5 Planned cells
------------------
+5.5 Cells of the change
+-----------------------
 
-The patch adds 20 flops (two saturation bits, twelve flags and six header
-bits) and one clock gate. Synthesis of the patched RTL gives 110 logic
-cells in the cones of these registers. The splice of the six dump output
-flops of the clip field takes 16 more: an OR in front of each flop's old
-input with a NOR of its header bit, and the beat 10 select shared by all
-six. Slew and hold repair on the new nets is planned at 20 buffers, so 170
-cells are planned in all. The ECO moves no cell of release 1.1.
+As a change to the layout of release 1.1, the flags took 20 flops (two
+saturation bits, twelve flags and six header bits) and one clock gate.
+Synthesis gave 110 logic cells in the cones of these registers, and the
+splice of the six dump output flops of the clip field took 16 more: an OR
+in front of each flop's old input with a NOR of its header bit, and the
+beat 10 select shared by all six. Slew and hold repair on the new nets was
+planned at 20 buffers, so 170 cells were planned in all. These counts set
+the mix of the spare modules (section 7).
 
 6 The 1.25 GHz grade
 ====================
 
-The grade (specification section 10) has the microarchitecture of release
-1.2 with no change. Its trial at 0.800 ns left no path more than 5% of the
+The grade (specification section 10) has the microarchitecture of the
+1.0 GHz grade with no change. Its trial at 0.800 ns left no path more than 5% of the
 period short, so no register stage is added and no unit of sections 1 to 5
 differs at either grade. The path nearest its limit is ``dump_ready`` into
 the load enables of the dump output flops (section 3.5), which the grade
 keeps as one cycle from the pin.
+
+7 Spare modules
+===============
+
+The layout of both grades adds 44 modules of spare cells for later changes
+of metal alone (specification section 11). No RTL module holds them. They
+are leaf cells at the top of the layout's netlist and DEF, and the
+hand-off lists each of them with its master, place and tie nets
+(integration notes, section 9).
+
+7.1 Names
+---------
+
+Modules are named ``spare_00_`` to ``spare_43_``. A cell is named by its
+module, its kind and its index within the kind (``spare_07_nand2``), and a
+tie net by its module and the index of its tie (``spare_07_low3``). Eleven
+modules hold a clock gate (specification section 11.2), which the spare
+list shows by their ``gate0`` cell. The prefix ``spare_`` belongs to these
+cells alone.
+
+7.2 Cells and pins
+------------------
+
+The table below gives the cells of one module with their pins. Every input
+is on one of the module's tie nets, and every output is open.
+
+========================  ========================  ==========================  ========
+Cells                     Master                    Inputs                      Output
+========================  ========================  ==========================  ========
+``flop0``, ``flop1``      ``SDFHx1_ASAP7_75t_L``    ``D``, ``SI``, ``SE``,      ``QN``
+                                                    ``CLK``
+``nand0`` to ``nand2``    ``NAND2xp5_ASAP7_75t_L``  ``A``, ``B``                ``Y``
+``nor0`` to ``nor2``      ``NOR2xp33_ASAP7_75t_L``  ``A``, ``B``                ``Y``
+``inv0``, ``inv1``        ``INVx1_ASAP7_75t_L``     ``A``                       ``Y``
+``aoi0``, ``aoi1``        ``AOI22xp5_ASAP7_75t_L``  ``A1``, ``A2``, ``B1``,     ``Y``
+                                                    ``B2``
+``oai0``                  ``OAI21xp5_ASAP7_75t_L``  ``A1``, ``A2``, ``B``       ``Y``
+``xor0``                  ``XOR2xp5_ASAP7_75t_L``   ``A``, ``B``                ``Y``
+``buf0``                  ``BUFx4_ASAP7_75t_L``     ``A``                       ``Y``
+``gate0``                 ``ICGx3_ASAP7_75t_L``     ``CLK``, ``ENA``, ``SE``    ``GCLK``
+``tie0`` to ``tie4``      ``TIELOx1_ASAP7_75t_L``   none                        ``L``
+========================  ========================  ==========================  ========
+
+The flop has only the inverted output, like every scan flop of the block,
+so a change that needs the stored value takes ``QN`` through an inverter
+or folds the inversion into the logic that reads it.
+
+7.3 Tie nets
+------------
+
+Each tie drives one net, ``spare_NN_lowK`` from ``tieK``, with at most
+eight inputs of its own module. An input is joined to the tie nearest to
+it along the module that still has room. The split of the inputs among the
+five nets is therefore the same in every module with a gate and in every
+module without one, and the spare list gives it pin by pin. A change moves
+an input from its tie net to the new net by metal. A tie that loses all of
+its loads stays in place and drives nothing.
+
+7.4 What a change sees
+----------------------
+
+The spare flops are in no scan chain and on no clock net, and the spare
+gates are not reached by ``scan_en``. Equivalence sees the flops as
+registers that nothing reads, and the structure checks see cells with tied
+inputs and open outputs, so the spares need no entry of their own in the
+sign-off configurations. A change that uses a flop joins its ``CLK`` to a
+leaf of the tree or to the ``GCLK`` of a spare gate, and stitches it into a
+chain by ``SI`` and ``QN``, with ``SE`` on the scan-enable tree
+(specification section 11.7).

@@ -514,8 +514,9 @@ bits 31:0 and the header in bits 63:32. Each product is ``{Q[15:0],
 I[15:0]}``. The header is ``{count[15:0], 6'b0, clip[5:0], bin[3:0]}``, where
 count is the integration number i modulo 2^16, zero for the first
 integration after the core reset, and clip holds the clip flags of
-integration i (section 4.9). In release 1.1 the header is ``{count[15:0],
-12'b0, bin[3:0]}``, which the release 1.1 build still gives.
+integration i (section 4.9). Release 1.1 drove the clip field low. The
+flags came in release 1.2 as a change to its routed layout, and from
+release 1.5 on they are part of the RTL of both grades.
 
 A beat is transferred in a cycle where ``dump_valid`` and ``dump_ready`` are
 both high. The output flops load the next beat when ``dump_ready`` is high
@@ -584,6 +585,19 @@ fixes the core at 176.148 x 110.160 um (19,404 um2, aspect 1.599) and the
 die at 178.308 x 112.320 um (20,028 um2). Since the freeze, an RTL change
 needs a reason from a report, a review or a failing test.
 
+The die and the signal pins are the block's slot in the chip floorplan.
+They stay those of release 1.1 in every later layout of either grade, in
+shape, layer, position and order. The sign-off configuration of each grade
+holds them in a ``[frozen]`` table (ports, pins, pin order and outline)
+against the slot DEF (signoff/xeng_slot.def). That file holds the die, rows
+and signal pins of release 1.1, and also its eight SRAM macros, because the
+sign-off command reads a start DEF only with a cell in it. None of the
+frozen items compares the macros. The slot DEF was written once from the
+layout of release 1.1 by scripts/slot_def.py and is committed with it. The
+routed DEF in the build folder is now a respun layout, and against it a pin
+moved in both grades would pass. Supply pins are not part of the slot, so
+the M7 straps may change.
+
 6.2 Macros
 ----------
 
@@ -635,15 +649,16 @@ cells. The regions follow the data flow in a loop that never crosses itself.
 The stations lie along the south edge, the corner turn above them, the lanes
 west and north-west, the transposes north-east, the cross-multiply array
 under the transposes, the scheduler and configuration east of the corner
-turn, and the dump packer south-east above its pins. A cell that matches no
-unit joins the unit of the registers that it feeds, and a cell that feeds
-registers of more than one unit stays free.
+turn, and the dump packer with the clip flags south-east above its pins. A
+cell that matches no unit joins the unit of the registers that it feeds,
+and a cell that feeds registers of more than one unit stays free.
 
 Each region is sized from its unit's synthesized area at no more than 65%
 local density, which leaves room for scan, the clock tree and hold buffers.
 The layout flow measures the density at the regions step and stops when a
-region is above 65%. Cells of no region, the clock tree and repair buffers
-may be placed anywhere.
+region is above 65%. It measures it again with the spare cells that join
+each region (section 11.5). Cells of no region, the clock tree and repair
+buffers may be placed anywhere.
 
 The table below gives each region at the first outline. Boxes are fractions
 of the core (x0 y0 x1 y1), and the free area excludes the macro halos. The
@@ -936,6 +951,14 @@ files 0 and 3 lag their unit's registers by up to 4.6 ps. Hold repair
 left 1,211 buffers, 256 of them in chains that end at SRAM inputs, within
 the 2,500 of the plan.
 
+From release 1.5 the register-file clock pins are held inside the window
+with its margin, in both grades. Each ``wclk`` and ``rclk`` pin must lead
+the mean arrival at its unit's registers by 10 to 40 ps at SS on extracted
+wires, and no pin may lag them at FF. The layouts of release 1.4.1 read
+their SRAM clock pins 4.2 to 42.6 ps early at 1.0 GHz and 8.4 to 41.7 ps
+early at 1.25 GHz, inside the window but not inside its margin. The
+corner-turn SRAMs keep the window above.
+
 7.5 Clock routing
 -----------------
 
@@ -963,11 +986,9 @@ No chain mixes the two clocks, so the chains need no lock-up latches. No
 chain ends on the first stage of a synchronizer, so no ``scan_out`` pin is
 driven by a flop that can go metastable. The kit's scan flop has only an
 inverted output, so each flop passes its value to the next one inverted.
-Chains 0 to 6 hold 1,607 or 1,608 flops and chain 7 holds 293 (run
-pnr_40), and 32 hold buffers end on scan inputs. The clip-flag ECO of
-release 1.2 shares its 20 new flops out so that the lengths still differ
-by at most one: chains 0 to 6 then hold 1,610 or 1,611 flops, each new flop
-standing just ahead of the nearest flop of its chain.
+The core domain holds 11,272 scan flops with the 20 of the clip flags, so
+chains 0 to 6 hold 1,610 or 1,611 flops, and chain 7 holds 293. Spare
+flops (section 11) are in no chain until a change uses them.
 
 7.7 Scan-enable tree
 --------------------
@@ -976,7 +997,8 @@ standing just ahead of the nearest flop of its chain.
 every clock gate, about 11,600 pins and 12.2 pF of pin load at SS. It is
 quasi-static, so its tree is built for slew alone and is not balanced. The
 tree is built once the chains are stitched, from the placed sinks, and is
-left alone by every later repair.
+left alone by every later repair. The spare flops and spare clock gates are
+not its sinks and keep their enables tied low (section 11.4).
 
 A port buffer stands at the ``scan_en`` pin. One trunk runs from it into
 each placement region, along the south edge and then north to the region's
@@ -1132,6 +1154,20 @@ routes. Clock-tree cells, clock gates and the scan-enable tree keep their
 threshold. RVT XOR2, XNOR2 and HAxp5 are never used, because their FF
 views carry an arc that their SS views lack.
 
+Sign-off must leave margin beyond the uncertainties of section 2.1, for
+the spread between the block's extraction and the chip's. The block keeps
+60 ps of setup at SS, 6% of the period, and 5 ps of hold at FF. From
+release 1.5 the layout is new, so the sign-off configuration ``xeng``
+holds both margins as goals.
+
+Hold is repaired once, on the global routes, with an aim of 9 ps at FF.
+From release 1.5 that repair may use the kit's HB delay cells in both
+grades, and every other repair leaves them alone. A station input needs
+about 30 ps of hold at FF, which took about five buffers a bit and takes
+two or three delay cells a bit instead (run record grade_02). The 1.0 GHz
+layout must therefore feed its station input registers through fewer than
+the 606 hold buffers of release 1.4.1.
+
 The timing exceptions are few, and each has its reason written beside it
 in the constraints:
 
@@ -1281,8 +1317,9 @@ effect, because every register then takes its chain input.
 ---------------------
 
 The block is also offered at a second speed grade, sign-off level
-``xeng-1g25``, with the function of release 1.2. Only the core clock of the
-functional mode changes. The table below gives the clocks of the grade.
+``xeng-1g25``, with the same function as the 1.0 GHz grade. Only the core
+clock of the functional mode changes. The table below gives the clocks of
+the grade.
 
 ============  =============  ==============  =================  ================
 Clock         Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
@@ -1304,16 +1341,16 @@ keeps its budget outside the block in time, and the time left inside shrinks
 by the 200 ps of the period. The table below gives the budgets of the
 functional mode. The shift mode is that of section 8.2.
 
-=======================================  =========  =========  ==========================================
-Ports                                    Outside    Inside     Path inside
-=======================================  =========  =========  ==========================================
-``stN_data``, ``stN_valid``              450 ps     320 ps     input buffer, wire, pin register setup
-``stN_ready``                            400 ps     370 ps     ready flop, wire, output buffer
-``dump_data``, ``dump_valid``            400 ps     370 ps     output flop, wire, output buffer
-``dump_ready``                           450 ps     320 ps     input buffer, fanout to 70 enables, setup
-``scan_in``, ``scan_out`` (chains 0-6)   450/400 ps 320/370 ps as the station ports
-``ring_in_*``, ``ring_out_*``, chain 7   4.0 ns     3.8 ns     as section 8.2
-=======================================  =========  =========  ==========================================
+=======================================  ==========  ==========  ==========================================
+Ports                                    Outside     Inside      Path inside
+=======================================  ==========  ==========  ==========================================
+``stN_data``, ``stN_valid``              450 ps      320 ps      input buffer, wire, pin register setup
+``stN_ready``                            400 ps      370 ps      ready flop, wire, output buffer
+``dump_data``, ``dump_valid``            400 ps      370 ps      output flop, wire, output buffer
+``dump_ready``                           450 ps      320 ps      input buffer, fanout to 70 enables, setup
+``scan_in``, ``scan_out`` (chains 0-6)   450/400 ps  320/370 ps  as the station ports
+``ring_in_*``, ``ring_out_*``, chain 7   4.0 ns      3.8 ns      as section 8.2
+=======================================  ==========  ==========  ==========================================
 
 ``dump_ready`` is the tightest. Its 320 ps must cover the input buffer and
 the buffer tree to the 70 load enables of section 8.1, which took about
@@ -1323,22 +1360,17 @@ grade keeps the 1.0 GHz structure of that path.
 10.3 Margins
 ------------
 
-Sign-off must leave margin beyond the uncertainty of section 10.1, for the
-spread between the block's extraction and the chip's. The 1.0 GHz grade
-keeps 60 ps of setup at SS, 6% of its period, and 5 ps of hold at FF. The
-grade keeps the same share of its period, 48 ps of setup at SS, and the
-same 5 ps of hold, because the hold margin covers the spread of extraction
-and not a share of the period. The grade's sign-off configuration holds
-both as goals. Setup repair on the global routes aims at the 48 ps
-itself, where the 1.0 GHz grade aims 15 ps under its margin, because the
-``dump_ready`` path of section 10.2 varied by 18 ps between layouts at the
-scaled aim. Hold repair aims at 9 ps, as at 1.0 GHz.
+As at 1.0 GHz (section 8.3), sign-off must leave margin beyond the
+uncertainty of section 10.1. The grade keeps the same share of its period,
+48 ps of setup at SS, and the same 5 ps of hold at FF, because the hold
+margin covers the spread of extraction and not a share of the period. The
+grade's sign-off configuration ``xeng-1g25`` holds both as goals.
 
-The hold repair on the global routes of the grade may also use the kit's
-HB delay cells, which every other repair leaves alone. The station inputs
-need about 30 ps of hold at FF, which took about five buffers a bit, and
-take two or three delay cells a bit instead, so they carry fewer hold
-cells than at 1.0 GHz (run record grade_02).
+Setup repair on the global routes of the grade aims at the 48 ps itself,
+where the 1.0 GHz grade aims 15 ps under its margin, because the
+``dump_ready`` path of section 10.2 varied by 18 ps between layouts at the
+scaled aim. Hold repair aims at 9 ps and may use the HB delay cells in both
+grades (section 8.3).
 
 10.4 Thresholds
 ---------------
@@ -1379,18 +1411,17 @@ M7 straps       0.544 um wide,   0.640 um wide,   the deck's widest M7 (rule M7.
 M5 over SRAMs   2.976 um pitch   1.488 um pitch   the register files' supply pins
 ==============  ===============  ===============  ==================================
 
-The grade fills the slot of release 1.1 in the chip floorplan: the same die
-(178.308 x 112.320 um), and the same signal pins in shape, layer, position
-and order. Supply pins are not part of the slot, so the M7 straps may
-change, as they do in width. The grade's floorplan, regions, macros and
-tree are those of the 1.0 GHz grade, except that the clip-flag unit of
-release 1.2 joins the dump region (section 6.3), since a fresh placement
-left it without a region.
+The grade fills the slot of section 6.1, the die (178.308 x 112.320 um)
+and signal pins of release 1.1, and its M7 straps change in width only.
+The grade's floorplan, regions, macros, tree and spare modules are those of
+the 1.0 GHz grade. In both grades the clip-flag unit joins the dump region
+(section 6.3), since a fresh placement left it without a region and its
+cells took the clock trees to 150 ps of skew (run record grade_01).
 
 10.6 RTL
 --------
 
-The grade elaborates the RTL of release 1.2 unchanged. Synthesis at
+The grade elaborates the RTL of the 1.0 GHz grade unchanged. Synthesis at
 0.800 ns left one path far short, ``dump_ready`` into the dump output flops
 at -118.9 ps with ideal clocks, because synthesis leaves the buffer tree of
 its 70 loads to the layout. After placement that path met with 19.1 ps and
@@ -1399,3 +1430,224 @@ period short: the worst at placement missed by 9.4 ps (the pending target
 of the configuration unit), and the worst after routing met the period with
 49.9 ps to spare (run record grade_01). No path is cut, so the grade's
 design description selects no RTL change.
+
+11 Spare cells (release 1.5)
+============================
+
+From release 1.5 both grades carry spare-cell modules, so that a later fix
+can be made by a change of metal alone. A module is a small group of cells
+placed together in two rows, with every input tied low through a tie cell
+of the same module and every output left open. A change uses a spare cell
+by moving its inputs from the tie net to new nets and joining its output
+to its loads. It may alter M1 and every layer above it with their vias.
+The layers below M1, the die, the pins and the pin order stay as built.
+
+11.1 Spare module
+-----------------
+
+The mix of a module follows the only functional change that the block has
+had. The clip flags of release 1.2 took 20 flops, one clock gate and about
+126 logic cells (110 in the cones of the new registers and 16 to splice the
+dump output flops), close to one flop for six gates. A module therefore
+holds two scan flops and 13 logic cells, 6.5 gates a flop, and one module
+in four also holds a clock gate. Every spare is LVT, because a metal-only
+change cannot alter a threshold and SLVT leaks about six times as much at
+SS.
+
+The table below gives the cells of one module. Areas are those of the
+kit's cell views.
+
+========  ========================  ============  ==========================  ==========
+Kind      Master                    Count         Inputs                      Area (um2)
+========  ========================  ============  ==========================  ==========
+flop      ``SDFHx1_ASAP7_75t_L``    2             ``D``, ``SI``, ``SE``,      0.3645
+                                                  ``CLK``
+nand      ``NAND2xp5_ASAP7_75t_L``  3             ``A``, ``B``                0.0583
+nor       ``NOR2xp33_ASAP7_75t_L``  3             ``A``, ``B``                0.0583
+inv       ``INVx1_ASAP7_75t_L``     2             ``A``                       0.0437
+aoi       ``AOI22xp5_ASAP7_75t_L``  2             ``A1``, ``A2``, ``B1``,     0.0875
+                                                  ``B2``
+oai       ``OAI21xp5_ASAP7_75t_L``  1             ``A1``, ``A2``, ``B``       0.0729
+xor       ``XOR2xp5_ASAP7_75t_L``   1             ``A``, ``B``                0.1312
+buf       ``BUFx4_ASAP7_75t_L``     1             ``A``                       0.1021
+tie       ``TIELOx1_ASAP7_75t_L``   5             none                        0.0437
+gate      ``ICGx3_ASAP7_75t_L``     1 in every    ``CLK``, ``ENA``, ``SE``    0.2916
+                                    fourth
+========  ========================  ============  ==========================  ==========
+
+A module without a gate thus has 36 inputs and 1.866 um2 of cells, and a
+module with one has 39 inputs and 2.158 um2. At no more than 8 loads on a
+tie, 39 inputs need five ties, which take 40. A module stands about 4 um
+wide and 0.54 um high. The microarchitecture gives the instance names and
+pins that a change works with.
+
+The spare gate is an ICGx3 and its module's BUFx4 can be joined behind it,
+because a metal-only change can neither resize a gate nor add a buffer. The
+ICGx1 of the release 1.2 change drove twelve flags at 83.8 ps of clock slew
+at TT, against the limit of 60 ps, and an ICGx3 in its place met the limit
+with 44.9 ps (run record eco1_01).
+
+11.2 Lattice and sites
+----------------------
+
+The modules stand on a lattice of 8 columns by 4 rows over the core and on
+12 further sites where functional changes land. A lattice site is the
+centre of its cell of the lattice, at a pitch of 22.02 um east to west and
+27.54 um south to north. Every point of the core therefore lies within
+11.01 + 13.77 = 24.78 um (Manhattan) of a lattice site, inside the reach of
+section 11.6 before any module moves.
+
+The table below gives the further sites. Points are fractions of the core
+from its lower left corner.
+
+=====================  =====  ===============================================================
+Sites                  Count  Place
+=====================  =====  ===============================================================
+ring corner            7      (0.03, 0.03), (0.09, 0.03), (0.15, 0.03), (0.03, 0.10),
+                              (0.09, 0.10), (0.15, 0.10) and (0.21, 0.07)
+transpose channels     3      centre of the channel of each register-file pair
+control                1      centre of the control region
+dump                   1      centre of the dump region
+=====================  =====  ===============================================================
+
+Only four lattice modules lie within 30 um of the ring region, too few for
+the capacity of section 11.6, so the ring corner takes seven. Each
+transpose channel holds the write ports, group counters and read registers
+of its pair between two macros, and takes a module of its own.
+
+Modules are numbered from ``spare_00`` in the order of their sites: the
+lattice row by row from the south-west, west to east, then the further
+sites in the order of the table. A lattice module holds a gate when its
+column plus twice its row is a multiple of four, which staggers the gates
+from row to row (columns 0 and 4 in rows 0 and 2, columns 2 and 6 in rows 1
+and 3), and three further sites hold one: the ring-corner site at (0.15,
+0.10), the control site and the dump site. That gives 11 gates in 44
+modules.
+
+11.3 Sizes
+----------
+
+The table below derives the count and area of the spares for both grades.
+The cell count of the design is that of synthesis of the RTL with the clip
+flags, 45,064 cells at 1.0 GHz (run record eco1_01) and 45,663 at 1.25 GHz.
+
+===============================  ==========================================  ================  ===============
+Figure                           Derivation                                  Value             Limit
+===============================  ==========================================  ================  ===============
+modules                          8 x 4 lattice sites and 12 further sites    44
+modules with a gate              8 on the lattice and 3 further sites       11
+cells a module                   15 cells and 5 ties, and the gate in one    20 (21 with the
+                                 module of four                              gate)
+spare cells                      44 x 20 + 11                                891
+share of the cells               891 / (45,064 + 891) at 1.0 GHz,            1.9%              2.5%
+                                 891 / (45,663 + 891) at 1.25 GHz
+spare area                       44 x 1.866 + 11 x 0.2916 um2                85.3 um2
+share of the core                85.3 / (176.148 x 110.160 um)               0.44%             1%
+tie loads                        36 or 39 inputs on 5 ties                   at most 8         8 a tie
+===============================  ==========================================  ================  ===============
+
+The spares take no power beyond their leakage, because every input is tied
+and every output is open. The logic power goals of both grades count that
+leakage.
+
+11.4 Ties, tie-offs and names
+-----------------------------
+
+Every input of a spare cell is tied low by a tie of its own module, the
+nearest tie with fewer than eight loads, and every output is left open. A
+tie drives only cells of its module. The flops' ``D``, ``SI``, ``SE`` and
+``CLK`` are tied low, so a spare flop is off the clock tree and in no scan
+chain, and the gate's ``CLK``, ``ENA`` and ``SE`` are tied low too.
+
+Every spare cell is named with the prefix ``spare_``, which no other
+instance of the design carries. A cell is named by its module, kind and
+index (``spare_07_flop1``), and a tie net by its module and the index of
+its tie (``spare_07_low1``). The scan stitch, the scan-enable tree and the
+scan checks skip the prefix, and the spare check counts it.
+
+11.5 Placement
+--------------
+
+The spares are inserted after the scan stitch and the scan-enable tree and
+before detailed placement and the clock tree. The sites are found by query
+from the region boxes and the lattice of the layout settings. A module is
+placed at the free position nearest its site on the row and site grid,
+with both of its rows present and within 12 um (Manhattan) of the site.
+Its cells take the orientation of their row. A position is free when no
+cell of the module overlaps any of the following:
+
+- a macro with its halo (section 6.2)
+- a fixed cell, which includes the well taps and the sliced registers
+- a sliced register grown by 0.81 um east and west and 0.54 um north and
+  south, half a column pitch and two rows, so that no module stands inside
+  the sliced columns
+- a module placed before it
+
+The layout stops when a module finds no free position. A region takes as
+members the spare cells whose centres lie in its boxes, so a fence never
+shuts a module out. Each region's density with its spares must stay under
+0.65, and the layout stops otherwise. The spare stage then legalizes the
+spares together with the logic, which moves a spare by at most a few sites,
+and holds every spare FIRM and dont_touch from there on, so no later
+legalizing or repair resizes, moves or removes one. The spares are not held
+through that first legalizing, because a placement legalized around held
+spares led the tree builder to leaf buffers up to 146 um from their
+registers (run record spares_01). The same cells stand in the same places
+from the spare stage to the final layout.
+
+11.6 Reach and capacity
+-----------------------
+
+A change must find spares close to the logic that it alters. The rules
+below hold on the placed and on the routed layout of both grades, except
+where one says otherwise.
+
+- Reach. Every placed standard cell lies within 25 um (Manhattan) of a whole
+  module.
+- Capacity. The modules that lie within 30 um of any unit's region hold a
+  change the size of release 1.2's: 20 flops, one clock gate and 126 logic
+  cells. That takes ten modules (20 flops and 130 logic cells) with a gate
+  among them.
+- Leaf distance. Every module lies within 15 um of a leaf buffer of the
+  core clock tree, so a spare flop's clock wire stays short. This holds
+  on the routed layout, once the tree is built.
+
+The project's spare check (``make check-spares``) measures these on each
+layout, with the count of spares by kind, the ties and their loads, and the
+region densities. The table below gives its figures.
+
+==============================  ====================  ======================  ======================
+Figure                          Target                1.0 GHz grade           1.25 GHz grade
+==============================  ====================  ======================  ======================
+spare cells, area               891, 85.3 um2         measured in run ...     measured in run ...
+reach, worst cell               at most 25 um         measured in run ...     measured in run ...
+capacity, least near a region   20 flops, 1 gate,     measured in run ...     measured in run ...
+                                126 logic cells
+leaf distance, worst module     at most 15 um         measured in run ...     measured in run ...
+region density with spares      under 0.65            measured in run ...     measured in run ...
+loads on a tie, most            at most 8             measured in run ...     measured in run ...
+==============================  ====================  ======================  ======================
+
+11.7 Use by a metal-only change
+-------------------------------
+
+A spare flop that a change uses has its ``CLK`` joined by metal to the
+nearest leaf net of its clock. The pin and its wire delay that leaf by 1 to
+4 ps at FF, which moves the arrival at the leaf's registers by as much, and
+the change must time them at every corner.
+
+A group of flops that loads under an enable is clocked from a spare ICGx3
+whose ``CLK`` joins a net of the tree above the leaves, as the clip-flag
+gate of release 1.2 was, and whose ``GCLK`` drives the group. A wider
+group takes the module's BUFx4 behind ``GCLK``. A gate hung on a leaf would
+clock its group late enough to fail hold at FF. The gate's ``SE`` joins the
+scan-enable tree, like that of every clock gate of the block.
+
+Every spare flop that a change uses is stitched into a scan chain by
+metal, so the block stays full scan. Its ``SI`` takes the output of the
+chain flop before it, its ``QN`` feeds the ``SI`` of the flop after it, and
+its ``SE`` joins the scan-enable tree. The chain table of the integration
+notes is updated with the new lengths and output polarities. The change is
+judged like a new layout, with clock slew at TT and hold at FF on its gated
+nets, and its configuration holds the base layers of the layout that it
+changes.
