@@ -664,7 +664,7 @@ view checks each failed as they must (run handoff_07, figures of release
 9 Metal-only changes
 ====================
 
-From release 1.5 the layouts of both grades carry 44 modules of spare
+From release 1.5 the layouts of both grades carry 45 modules of spare
 cells (block specification, section 11), so that a fix found after
 tape-out can be made by a change of metal alone. Such a change keeps the
 base layers, the die, the pins and the pin order, and may alter M1 and

@@ -340,7 +340,7 @@ keeps as one cycle from the pin.
 7 Spare modules
 ===============
 
-The layout of both grades adds 44 modules of spare cells for later changes
+The layout of both grades adds 45 modules of spare cells for later changes
 of metal alone (specification section 11). No RTL module holds them. They
 are leaf cells at the top of the layout's netlist and DEF, and the
 hand-off lists each of them with its master, place and tie nets
@@ -349,7 +349,7 @@ hand-off lists each of them with its master, place and tie nets
 7.1 Names
 ---------
 
-Modules are named ``spare_00_`` to ``spare_43_``. A cell is named by its
+Modules are named ``spare_00_`` to ``spare_44_``. A cell is named by its
 module, its kind and its index within the kind (``spare_07_nand2``), and a
 tie net by its module and the index of its tie (``spare_07_low3``). Eleven
 modules hold a clock gate (specification section 11.2), which the spare

@@ -1491,7 +1491,7 @@ with 44.9 ps (run record eco1_01).
 ----------------------
 
 The modules stand on a lattice of 8 columns by 4 rows over the core and on
-12 further sites where functional changes land. A lattice site is the
+13 further sites where functional changes land. A lattice site is the
 centre of its cell of the lattice, at a pitch of 22.02 um east to west and
 27.54 um south to north. Every point of the core therefore lies within
 11.01 + 13.77 = 24.78 um (Manhattan) of a lattice site, inside the reach of
@@ -1508,12 +1508,16 @@ ring corner            7      (0.03, 0.03), (0.09, 0.03), (0.15, 0.03), (0.03, 0
 transpose channels     3      centre of the channel of each register-file pair
 control                1      centre of the control region
 dump                   1      centre of the dump region
+corner-turn channel    1      centre of the channel between the corner-turn SRAMs
 =====================  =====  ===============================================================
 
 Only four lattice modules lie within 30 um of the ring region, too few for
 the capacity of section 11.6, so the ring corner takes seven. Each
 transpose channel holds the write ports, group counters and read registers
-of its pair between two macros, and takes a module of its own.
+of its pair between two macros, and takes a module of its own. The
+corner-turn channel takes one as well, since only nine modules, 18 flops,
+lay within 30 um of its region on the first layout (run record
+spares_01).
 
 Modules are numbered from ``spare_00`` in the order of their sites: the
 lattice row by row from the south-west, west to east, then the further
@@ -1529,20 +1533,20 @@ modules.
 
 The table below derives the count and area of the spares for both grades.
 The cell count of the design is that of synthesis of the RTL with the clip
-flags, 45,064 cells at 1.0 GHz (run record eco1_01) and 45,663 at 1.25 GHz.
+flags, 45,072 cells at 1.0 GHz and 45,671 at 1.25 GHz.
 
 ===============================  ==========================================  ================  ===============
 Figure                           Derivation                                  Value             Limit
 ===============================  ==========================================  ================  ===============
-modules                          8 x 4 lattice sites and 12 further sites    44
+modules                          8 x 4 lattice sites and 13 further sites    45
 modules with a gate              8 on the lattice and 3 further sites       11
 cells a module                   15 cells and 5 ties, and the gate in one    20 (21 with the
                                  module of four                              gate)
-spare cells                      44 x 20 + 11                                891
-share of the cells               891 / (45,064 + 891) at 1.0 GHz,            1.9%              2.5%
-                                 891 / (45,663 + 891) at 1.25 GHz
-spare area                       44 x 1.866 + 11 x 0.2916 um2                85.3 um2
-share of the core                85.3 / (176.148 x 110.160 um)               0.44%             1%
+spare cells                      45 x 20 + 11                                911
+share of the cells               911 / (45,072 + 911) at 1.0 GHz,            2.0%              2.5%
+                                 911 / (45,671 + 911) at 1.25 GHz
+spare area                       45 x 1.866 + 11 x 0.2916 um2                87.2 um2
+share of the core                87.2 / (176.148 x 110.160 um)               0.45%             1%
 tie loads                        36 or 39 inputs on 5 ties                   at most 8         8 a tie
 ===============================  ==========================================  ================  ===============
 
@@ -1619,7 +1623,7 @@ region densities. The table below gives its figures.
 ==============================  ====================  ======================  ======================
 Figure                          Target                1.0 GHz grade           1.25 GHz grade
 ==============================  ====================  ======================  ======================
-spare cells, area               891, 85.3 um2         measured in run ...     measured in run ...
+spare cells, area               911, 87.2 um2         measured in run ...     measured in run ...
 reach, worst cell               at most 25 um         measured in run ...     measured in run ...
 capacity, least near a region   20 flops, 1 gate,     measured in run ...     measured in run ...
                                 126 logic cells

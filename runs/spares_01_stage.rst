@@ -83,7 +83,17 @@ spares in place from the spare stage through the tree, and its trees match
 the layout without spares. Legalizing moved some spares into the clearance
 around the sliced columns (20 cells) and spread some modules over up to
 five rows, so the search now keeps a further 1.08 um by 0.54 um
-(spare_legalize_margin) from the sliced registers. The spare list (spares.tsv) is written after the
+(spare_legalize_margin) from the sliced registers. The spare check on
+those layouts also found only nine modules, 18 flops and 117 logic cells,
+within 30 um of the corner-turn region, against 20 flops and 126 cells, so
+a module was added at the centre of the corner-turn channel: 45 modules,
+911 cells, 87.2 um2.
+
+The layouts built so (commit ce5236a, 7 threads each) pass the spare check
+on both grades: worst reach 23.73 um (1.0 GHz) and 24.33 um (1.25 GHz), at
+least 10 modules, 20 flops, 2 gates and 130 logic cells within 30 um of
+every region, no module within the clearance of the sliced columns, and
+every flop module within 15 um of a leaf buffer of the core tree. The spare list (spares.tsv) is written after the
 legalizing, and the spare check compares later layouts with the spare
 stage's DEF.
 
