@@ -33,20 +33,3 @@ xeng-1g25,setup_slack_ns,0.068857
 xeng-1g25,synth_cells,45663
 xeng-1g25,timed_endpoints,48608
 xeng-1g25,wire_length_um,456240
-xeng-eco1,bench_set_interval_bound_cycles,88
-xeng-eco1,bench_set_interval_cycles,88
-xeng-eco1,cell_area_um2,8361.78
-xeng-eco1,core_area_um2,19404.5
-xeng-eco1,die_area_um2,20027.6
-xeng-eco1,excepted_endpoints,852
-xeng-eco1,exceptions,16
-xeng-eco1,hold_slack_ns,0.007854
-xeng-eco1,logic_power_mw,19.5178
-xeng-eco1,max_delays_ns,1
-xeng-eco1,period_ns,1
-xeng-eco1,power_mw,68.2555
-xeng-eco1,set_interval_ratio,1
-xeng-eco1,setup_slack_ns,0.066143
-xeng-eco1,synth_cells,45064
-xeng-eco1,timed_endpoints,48608
-xeng-eco1,wire_length_um,465035
