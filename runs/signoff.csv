@@ -1,35 +1,35 @@
 name,figure,value
 xeng,bench_set_interval_bound_cycles,88
 xeng,bench_set_interval_cycles,88
-xeng,cell_area_um2,8340.87
+xeng,cell_area_um2,8368.26
 xeng,core_area_um2,19404.5
 xeng,die_area_um2,20027.6
 xeng,excepted_endpoints,852
 xeng,exceptions,16
-xeng,hold_slack_ns,0.007905
-xeng,logic_power_mw,19.4959
+xeng,hold_slack_ns,0.006471
+xeng,logic_power_mw,19.379
 xeng,max_delays_ns,1
 xeng,period_ns,1
-xeng,power_mw,68.2336
+xeng,power_mw,68.1164
 xeng,set_interval_ratio,1
-xeng,setup_slack_ns,0.066386
-xeng,synth_cells,45179
-xeng,timed_endpoints,48526
-xeng,wire_length_um,461713
+xeng,setup_slack_ns,0.080896
+xeng,synth_cells,45064
+xeng,timed_endpoints,48608
+xeng,wire_length_um,485620
 xeng-1g25,bench_set_interval_bound_cycles,88
 xeng-1g25,bench_set_interval_cycles,88
-xeng-1g25,cell_area_um2,8434.52
+xeng-1g25,cell_area_um2,8543.12
 xeng-1g25,core_area_um2,19404.5
 xeng-1g25,die_area_um2,20027.6
 xeng-1g25,excepted_endpoints,852
 xeng-1g25,exceptions,16
-xeng-1g25,hold_slack_ns,0.007205
-xeng-1g25,logic_power_mw,25.3974
+xeng-1g25,hold_slack_ns,0.007754
+xeng-1g25,logic_power_mw,25.653
 xeng-1g25,max_delays_ns,0.8
 xeng-1g25,period_ns,0.8
-xeng-1g25,power_mw,83.561
+xeng-1g25,power_mw,83.8166
 xeng-1g25,set_interval_ratio,1
-xeng-1g25,setup_slack_ns,0.068857
+xeng-1g25,setup_slack_ns,0.059326
 xeng-1g25,synth_cells,45663
 xeng-1g25,timed_endpoints,48608
-xeng-1g25,wire_length_um,456240
+xeng-1g25,wire_length_um,482216
