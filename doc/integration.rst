@@ -169,22 +169,21 @@ tree, so the order follows the clock leaves rather than the rows. From
 release 1.5 the 20 flops of the clip flags are stitched with the rest of
 the core, so chains 0 to 6 hold 1,610 or 1,611 flops on every layout, and
 the two chains of 1,611 invert. Which chains they are depends on the
-layout's tree, and the scan shift simulation of each layout traces them
-(measured in run ...). The spare flops are in no chain. The table below
-gives the chains of the release 1.2 layout (run eco1_01), where the 20
-flops joined the chains by quota, with those of release 1.1 (run pnr_40)
-beside them (figures of release 1.4.1).
+layout's tree, and the scan shift simulation of each layout traces them.
+The spare flops are in no chain. The table below gives the chains of both
+grades' layouts of release 1.5 (run signoff_27), which came out alike, with
+those of release 1.1 (run pnr_40) beside them.
 
 =====  ============  ===========  ==========  ===========  ==========
-Chain  Clock         Flops (1.2)  Output      Flops (1.1)  Output
+Chain  Clock         Flops (1.5)  Output      Flops (1.1)  Output
 =====  ============  ===========  ==========  ===========  ==========
 0      ``clk``       1,610        true        1,607        inverted
 1      ``clk``       1,610        true        1,607        inverted
-2      ``clk``       1,611        inverted    1,608        true
-3      ``clk``       1,610        true        1,607        inverted
-4      ``clk``       1,611        inverted    1,608        true
+2      ``clk``       1,610        true        1,608        true
+3      ``clk``       1,611        inverted    1,607        inverted
+4      ``clk``       1,610        true        1,608        true
 5      ``clk``       1,610        true        1,607        inverted
-6      ``clk``       1,610        true        1,608        true
+6      ``clk``       1,611        inverted    1,608        true
 7      ``ring_clk``  293          inverted    293          inverted
 =====  ============  ===========  ==========  ===========  ==========
 

@@ -1618,18 +1618,19 @@ where one says otherwise.
 
 The project's spare check (``make check-spares``) measures these on each
 layout, with the count of spares by kind, the ties and their loads, and the
-region densities. The table below gives its figures.
+region densities. The table below gives its figures on the layouts of the
+recorded run signoff_27.
 
 ==============================  ====================  ======================  ======================
 Figure                          Target                1.0 GHz grade           1.25 GHz grade
 ==============================  ====================  ======================  ======================
-spare cells, area               911, 87.2 um2         measured in run ...     measured in run ...
-reach, worst cell               at most 25 um         measured in run ...     measured in run ...
-capacity, least near a region   20 flops, 1 gate,     measured in run ...     measured in run ...
-                                126 logic cells
-leaf distance, worst module     at most 15 um         measured in run ...     measured in run ...
-region density with spares      under 0.65            measured in run ...     measured in run ...
-loads on a tie, most            at most 8             measured in run ...     measured in run ...
+spare cells, area               911, 87.2 um2         911, 87.2 um2           911, 87.2 um2
+reach, worst cell               at most 25 um         23.73 um                24.33 um
+capacity, least near a region   20 flops, 1 gate,     10 modules: 20 flops,   10 modules: 20 flops,
+                                126 logic cells       2 gates, 130 cells      2 gates, 130 cells
+leaf distance, worst module     at most 15 um         10.39 um                11.47 um
+region density with spares      under 0.65            0.608 (lanes)           0.616 (lanes)
+loads on a tie, most            at most 8             8                       8
 ==============================  ====================  ======================  ======================
 
 11.7 Use by a metal-only change
