@@ -99,4 +99,4 @@ signoff_26,whole sign-off of pnr_40 eco1_01 and grade_04 with the release bars f
 spares_01,5_1_global_route (stopped: spares held through the first legalizing; leaf buffers up to 146 um from their registers; commit bad2519),-325.6,-24883.6,-282.1,0,,12145,spares_01_stage.rst
 spares_02a,6_2_final (1.0 GHz at ce5236a: 45 spare modules legalized with the logic; SRAM taps with series buffers; 618 hold cells; final DEF dca654e9),71.4,0.0,9.1,0,0,11551,spares_02_ports.rst
 spares_02b,6_2_final (1.25 GHz at ce5236a with HB2xp67 and larger in the hold repair; 780 hold cells; final DEF fe15f75c),53.7,0.0,9.0,0,0,11725,spares_02_ports.rst
-signoff_27,whole sign-off of both grades with their spare modules for release 1.5 (clean checkout of 7a3df48; recorded; final DEFs dca654e9 and fe15f75c),80.9,0.0,6.5,0,0,8368,signoff_27_record.rst
+signoff_27,whole sign-off of both grades with their spare modules for release 1.5 (clean checkout of 7a3df48; recorded; final DEFs dca654e9 and fe15f75c),80.9,0.0,6.5,0,0,11551,signoff_27_record.rst
