@@ -137,25 +137,22 @@ count from the mean arrival at the block's registers, so the chip should
 balance its tree to the mean. The views deliver the insertion delay of the
 layout that they are built from as ``xeng_clocks.tsv``, read with the
 views' own extraction (section 5.2). The table below gives it for the
-routed layout of release 1.1 (run pnr_40) with its extracted parasitics
-(figures of release 1.4.1): the mean arrival at the registers as the whole
-sign-off run signoff_18 reads it, and the earliest and latest arrival with
-the early and late derates as ``make handoff`` reads them (run
-handoff_03). The respun layouts of release 1.5 have trees of their own,
-whose figures their views give.
+routed 1.0 GHz layout of release 1.5 (run signoff_27, final DEF MD5
+dca654e9) as its views give it (run handoff_08): the mean, earliest and
+latest arrival at the registers with the early and late derates.
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
 ============  ======  ===========  ==============  ============  ===========
-``clk``       SS      312.5        240.7           352.4         11,260
-``clk``       FF      194.4        150.6           218.4         11,260
-``ring_clk``  SS      202.9        130.4           164.5         293
-``ring_clk``  FF      122.1        88.0            112.0         293
+``clk``       SS      269.8        232.1           320.9         11,280
+``clk``       FF      164.4        142.8           194.0         11,280
+``ring_clk``  SS      144.6        126.2           161.9         293
+``ring_clk``  FF      101.5        89.1            113.8         293
 ============  ======  ===========  ==============  ============  ===========
 
 Every port register lies within 30 ps of its clock's mean arrival at SS
-and FF (largest 9.9 ps in run signoff_18, and 12.0 ps by ``make
-checks-final``, figures of release 1.4.1).
+and FF (largest 22.2 ps at SS by ``make checks-final`` in run
+signoff_27).
 
 3.1 Scan chains and shift
 -------------------------
@@ -622,22 +619,22 @@ chip's M8 grid must keep its own drop at that current within the other
 
 The table below gives the grade's clock insertion delay as its views
 deliver it in ``xeng_clocks.tsv``, read with the views' extraction of the
-grade's layout of release 1.4.1 (final DEF MD5 0d551a44) and with no
-driving cell on the clock pins, as the models are written (figures of
-release 1.4.1).
+grade's layout of release 1.5 (run signoff_27, final DEF MD5 fe15f75c) and
+with no driving cell on the clock pins, as the models are written (run
+handoff_08).
 
 ============  ======  ===========  ==============  ============  ===========
 Clock         Corner  Mean (ps)    Earliest (ps)   Latest (ps)   Registers
 ============  ======  ===========  ==============  ============  ===========
-``clk``       SS      273.8        224.1           317.2         11,280
-``clk``       FF      166.6        130.8           188.2         11,280
-``ring_clk``  SS      153.6        128.7           176.3         293
-``ring_clk``  FF      105.5        87.2            124.7         293
+``clk``       SS      293.5        257.7           345.5         11,280
+``clk``       FF      177.6        153.5           211.4         11,280
+``ring_clk``  SS      145.0        127.4           161.6         293
+``ring_clk``  FF      100.0        88.5            111.3         293
 ============  ======  ===========  ==============  ============  ===========
 
 The grade's chains are ordered on its own tree. The table below gives them
 as the project's scan shift simulation traced them on the grade's routed
-netlist (figures of release 1.4.1). The longest chain holds 1,611 flops, as
+netlist (run signoff_27). The longest chain holds 1,611 flops, as
 in every layout from release 1.2 on.
 
 =====  ============  ======  ==========
@@ -654,11 +651,10 @@ Chain  Clock         Flops   Output
 =====  ============  ======  ==========
 
 The integration trial of the grade's views met every budget at the
-grade's clock, with the worst setup at +90.8 ps (``dump_ready``,
-functional mode, SS) and the worst hold at +28.1 ps (``ring_in``,
+grade's clock, with the worst setup at +74.6 ps (``scan_out[3]``,
+functional mode, SS) and the worst hold at +21.3 ps (``dump_ready``,
 functional mode, FF), and its twelve broken copies and the ten of the
-view checks each failed as they must (run handoff_07, figures of release
-1.4.1).
+view checks each failed as they must (run handoff_08).
 
 9 Metal-only changes
 ====================
