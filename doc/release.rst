@@ -6,10 +6,101 @@
 xeng releases
 ================
 
-1 Release 1.4.1
-===============
+1 Release 1.5
+=============
 
 1.1 Release
+-----------
+
+Release 1.5 lays both grades out again from the RTL, with new base layers
+that carry 45 modules of spare cells for later changes of metal alone
+(specification section 11). The function, the die, the signal pins, the
+pin order and every target of the specification stay as released. The
+clip flags of release 1.2 are now part of the RTL, the model, the
+testbench and the vectors, so both grades synthesize the same sources and
+the ECO stage of release 1.2 is retired. The 1.0 GHz grade takes the
+grade's hold repair with the HB delay cells, and the register-file clock
+pins of both grades lead their units by 10 to 40 ps at SS and lead them at
+FF (specification section 7.4).
+
+The whole sign-off run signoff_28 judged both layouts with the release
+bars applied, as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
+checkout of commit 6f54fed with build/ empty, in 43 min 36 s::
+
+    SIGNOFF PASS xeng: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's ten checks passed on each layout. Run signoff_27, on a clean
+checkout of commit 7a3df48 with ``--record``, gave the same figures and
+wrote both configurations' rows of runs/signoff.csv
+(runs/signoff_27_record.rst), which commit 6f54fed adds. The final DEFs are
+MD5 dca654e9 (1.0 GHz) and fe15f75c (1.25 GHz), and the GDS files with
+their time stamps zeroed 16fcddb1 and d221480f, in both runs.
+
+``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
+grades passed every check on the record checkout (run handoff_08,
+runs/handoff_08.rst). Release 1.5 is rebuilt from commit 6f54fed, or from
+any later commit with ``make final`` and ``make grade-final``. Release
+1.4.1 is rebuilt and judged by commit 0bbc779 (section 2.1).
+
+1.2 Release 1.4.1 against release 1.5
+-------------------------------------
+
+The table below gives the figures of both grades in both releases, from
+runs signoff_26 and signoff_28 and the project's checks.
+
+========================  ==========  ==========  ==========  ==========
+Figure                    1.0 GHz     1.0 GHz     1.25 GHz    1.25 GHz
+                          1.4.1       1.5         1.4.1       1.5
+========================  ==========  ==========  ==========  ==========
+final DEF                 1b44e58c    dca654e9    0d551a44    fe15f75c
+setup at SS               +66.1 ps    +80.9 ps    +68.9 ps    +59.3 ps
+hold at FF                +7.9 ps     +6.5 ps     +7.2 ps     +7.8 ps
+logic power at SS         19.52 mW    19.38 mW    25.40 mW    25.65 mW
+static drop on VDD        8.48 mV     8.48 mV     8.23 mV     8.22 mV
+SLVT share                1.8%        2.9%        12.1%       11.6%
+hold cells                1,225       618         772         780
+station-input hold cells  606         394         467         463
+register files, SS lead   4.2 to      12.0 to     8.4 to      14.9 to
+                          42.6 ps     21.4 ps     41.7 ps     25.8 ps
+spare cells               none        911         none        911
+========================  ==========  ==========  ==========  ==========
+
+The 1.0 GHz figures of release 1.4.1 are those of the release 1.2 layout
+(run signoff_22), which release 1.4.1 shipped at 1.0 GHz.
+
+1.3 Changes
+-----------
+
+- The spare stage (flow/spares.tcl) places 45 modules of 20 or 21 LVT cells
+  after the scan stitch and before the clock tree, legalizes them with the
+  logic and holds them (run records spares_01 and spares_02).
+- The clock stage hangs each SRAM on a tap aimed at 12 to 31 ps ahead of
+  its unit, with a series buffer where no tap lands in the aim.
+- Both configurations hold their margins as goals and the slot of release
+  1.1 against a slot DEF (signoff/xeng_slot.def, written by
+  scripts/slot_def.py).
+- The project's checks gain a tenth, the spare check, which CI runs on the
+  placed layouts of both grades.
+- The hand-off gains the spare-cell list (xeng_spares.tsv) and the
+  integration notes say how a metal-only change reaches the spares
+  (section 9).
+
+1.4 Open items
+--------------
+
+Nothing is open in signoff/pending. The README lists what was seen and left
+alone: the cause inside the tree builder of the trees that held spares
+upset (runs/spares_01_stage.rst), the leaf room near the modules that the
+tree does not reserve, the SRAM macros in the slot DEF, the small leads at
+FF (1.0 and 1.4 ps), and the estimates that rest on the typical-only SRAM
+views. The readiness trial of a metal-only change on these base layers is
+recorded in runs/eco_trial_01.rst and is not part of the release.
+
+2 Release 1.4.1
+===============
+
+2.1 Release
 -----------
 
 Release 1.4.1 changes only the layout of the 1.25 GHz grade. Its hold
@@ -45,7 +136,7 @@ make. Later commits fold the clip flags into the sources and no longer
 build it. Its final DEF digests are 980f36a3 (release 1.1), 1b44e58c
 (release 1.2) and 0d551a44 (the 1.25 GHz grade).
 
-1.2 Release 1.4 against release 1.4.1
+2.2 Release 1.4 against release 1.4.1
 -------------------------------------
 
 The table below gives the grade's figures of both releases, from runs
@@ -72,18 +163,18 @@ figure rests on the SRAM's typical-only view and is an estimate. Sign-off
 reads it about 2 ps below the flow's +9.4 ps, as it does at the SRAM
 inputs of the 1.0 GHz grade.
 
-1.3 Open items
+2.3 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of sections 3.3, 4.4 and
-5.4 stand for the 1.0 GHz layouts, and finding G-12 of the review (two
+Nothing is open in signoff/pending. The items of sections 4.3, 5.4 and
+6.4 stand for the 1.0 GHz layouts, and finding G-12 of the review (two
 register files 8.4 ps or more early at SS, inside the 10 ps margin of the
 window) stands for the grade.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 adds the 1.25 GHz grade of the block, ``xeng-1g25``, beside
@@ -114,9 +205,9 @@ DEFs are MD5 980f36a3 (release 1.1), 1b44e58c (release 1.2) and b56293fc
 ``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
 grades passed every check on the record checkout (run handoff_06,
 runs/handoff_06.rst). Release 1.4 is rebuilt from commit e28652b. Later
-commits build the grade's layout of release 1.4.1 (section 1).
+commits build the grade's layout of release 1.4.1 (section 2).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 - The 1.25 GHz grade: its constraints with the period in one file
@@ -142,19 +233,19 @@ commits build the grade's layout of release 1.4.1 (section 1).
   on each layout, and CI takes the grade through placement with its
   placed proof and early sign-off.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The station input registers of the
 grade take 955 hold buffers against 606 at 1.0 GHz, so the target that
 they should not recur is not met (runs/grade_02_port_hold.rst). Release
-1.4.1 closes it (section 1). The items
+1.4.1 closes it (section 2). The items
 of sections 3.3, 4.4 and 5.4 stand for the 1.0 GHz layouts.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 delivers new hand-off views of the layouts of release 1.2,
@@ -192,7 +283,7 @@ Release 1.2 is rebuilt from commit 5dd987a and release 1.1 from commit
 8eda3e8, or either from any later commit with ``make eco1`` and ``make
 final``.
 
-3.2 Changes in the views
+4.2 Changes in the views
 ------------------------
 
 - Timing models of the shift mode at SS and FF beside the functional
@@ -218,17 +309,17 @@ final``.
   and times the views at a trial top, and ``make handoff-bad-inputs``
   runs every check on broken copies of the views.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items of sections 4.4 and 5.4
 stand, and doc/integration.rst, section 5.8, lists what the views and the
 trial leave unchecked.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 adds the requantizer clip flags to the dump header
@@ -252,9 +343,9 @@ of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
 from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
 
 Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
-``make final`` (section 5).
+``make final`` (section 6).
 
-4.2 Changes
+5.2 Changes
 -----------
 
 - Each requantizer registers a saturation bit, a new unit keeps six clip
@@ -272,7 +363,7 @@ Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
   signoff/xeng_eco1.toml freezes ports, pins, pin order, outline and
   placement against release 1.1 and records the rerouted nets.
 
-4.3 Release 1.1 against release 1.2
+5.3 Release 1.1 against release 1.2
 -----------------------------------
 
 The table below compares the two layouts, from the release run
@@ -304,10 +395,10 @@ bench runs                          11               12
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-4.4 Open items
+5.4 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of section 5.4 stand, and
+Nothing is open in signoff/pending. The items of section 6.4 stand, and
 the ECO adds these:
 
 - The ECO copies the new registers' cones from the netlist of the patched
@@ -321,10 +412,10 @@ the ECO adds these:
   and 108 of control. None lies in the new logic. Numbers differ from
   release 1.1's because the mutants are drawn from the patched design.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 of the X-engine partition is commit c08cf9d, which carried
@@ -341,13 +432,13 @@ clean checkout of commit 1bb6822 with build/ empty, which also ran
 the project's own checks (9 of 9 passed). Its figures match the record in
 runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
 checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
-release checkout built and checked the views listed in section 6.2 (run
+release checkout built and checked the views listed in section 7.2 (run
 handoff_03).
 
 Release 1.0 is rebuilt from commit 7582382, and its release note is
-commit 769888a (section 6).
+commit 769888a (section 7).
 
-5.2 Changes
+6.2 Changes
 -----------
 
 Release 1.1 takes back the area and power that hold repair and free-running
@@ -374,7 +465,7 @@ function are those of release 1.0.
   fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
   logic power to 20.0 mW as a goal.
 
-5.3 Release 1.0 against release 1.1
+6.3 Release 1.0 against release 1.1
 -----------------------------------
 
 The table below compares the two releases, from their release runs
@@ -408,7 +499,7 @@ router violations, DRC beyond stock    0, 0             0, 0
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
@@ -432,10 +523,10 @@ they are:
   has no model.
 - Eight surviving mutants are listed with their reasons in the README.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
@@ -453,7 +544,7 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-6.2 Views
+7.2 Views
 ---------
 
 ``make handoff`` on the same checkout built the views below from that
@@ -496,7 +587,7 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
