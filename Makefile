@@ -12,6 +12,7 @@ include flow/layout.mk
 include flow/checks.mk
 include flow/grade_1g25.mk
 include flow/handoff.mk
+include flow/eco_metal.mk
 
 PLACED_DEF     := $(PNR_DIR)/3_5_detail_place.def
 UNIT_TESTS     := model lane ct tx ring
@@ -26,6 +27,7 @@ help:
 	@echo "make final     layout to routed DEF and GDS"
 	@echo "make handoff   hand-off views of the routed layout and their checks"
 	@echo "make grade-final  the 1.25 GHz grade's layout in build/1g25"
+	@echo "make eco-final a metal-only change (eco/ECO_NAME) on a copy of the routed layout"
 	@echo "make signoff   the whole sign-off and the project checks of both grades (outside CI)"
 
 # ----------------------------------------------------------------------------

@@ -1644,7 +1644,11 @@ the change must time them at every corner.
 A group of flops that loads under an enable is clocked from a spare ICGx3
 whose ``CLK`` joins a net of the tree above the leaves, as the clip-flag
 gate of release 1.2 was, and whose ``GCLK`` drives the group. A wider
-group takes the module's BUFx4 behind ``GCLK``. A gate hung on a leaf would
+group takes the module's BUFx4 behind ``GCLK``, and a group spread over
+more than about 20 um takes a BUFx4 of a second module as well: on the
+readiness trial, eight flops over 47 um saw 81 ps of clock slew at SS from
+the gate alone and 73 ps with one BUFx4, and 41 ps with two, each driving
+four flops (run record eco_trial_01). A gate hung on a leaf would
 clock its group late enough to fail hold at FF. The gate's ``SE`` joins the
 scan-enable tree, like that of every clock gate of the block.
 

@@ -102,3 +102,4 @@ spares_02b,6_2_final (1.25 GHz at ce5236a with HB2xp67 and larger in the hold re
 signoff_27,whole sign-off of both grades with their spare modules for release 1.5 (clean checkout of 7a3df48; recorded; final DEFs dca654e9 and fe15f75c),80.9,0.0,6.5,0,0,11551,signoff_27_record.rst
 handoff_08,hand-off views of both grades of release 1.5 (checkout of signoff_27; spare-cell lists; 22 of 22 broken copies caught each),80.9,0.0,6.5,0,0,11551,handoff_08.rst
 signoff_28,whole sign-off of both grades with the release bars for release 1.5 (clean checkout of 6f54fed; final DEFs dca654e9 and fe15f75c),80.9,0.0,6.5,0,0,11551,signoff_28_release.rst
+eco_trial_01,eco_metal final (clip-window trial on a copy of spares_02a: 54 spare cells joined by metal; no cell added or moved; final DEF fec5663d; not released),61.0,0.0,7.3,0,0,11551,eco_trial_01.rst
