@@ -280,8 +280,8 @@ and ``make handoff-bad-inputs`` saw each check fail on its broken copy
 (run handoff_05, runs/handoff_05.rst).
 
 Release 1.2 is rebuilt from commit 5dd987a and release 1.1 from commit
-8eda3e8, or either from any later commit with ``make eco1`` and ``make
-final``.
+8eda3e8, or either from any later commit up to 0bbc779 with ``make eco1``
+and ``make final``.
 
 4.2 Changes in the views
 ------------------------
@@ -342,8 +342,8 @@ configurations in runs/signoff.csv comes from run signoff_19 on a clean checkout
 of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
 from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
 
-Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit with
-``make final`` (section 6).
+Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit up to
+0bbc779 with ``make final`` (section 6).
 
 5.2 Changes
 -----------
