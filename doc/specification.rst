@@ -959,6 +959,16 @@ their SRAM clock pins 4.2 to 42.6 ps early at 1.0 GHz and 8.4 to 41.7 ps
 early at 1.25 GHz, inside the window but not inside its margin. The
 corner-turn SRAMs keep the window above.
 
+To hold the margin, each SRAM buffer's tap is aimed at 12 to 31 ps on
+placement estimates, the window less its margin and less the -1 to +8 ps
+by which extraction moved the leads. The taps of one unit lie 25 to 30 ps
+apart in arrival, so where no tap lands inside the aim the smallest tree
+buffer stands in series ahead of the SRAM's own and shifts every tap by
+its delay, and SRAMs that share a tap are hung once more after all hang.
+On the layouts of release 1.5 (run signoff_27) the register files lead by
+12.0 to 21.4 ps at SS and 1.0 to 13.4 ps at FF at 1.0 GHz, and by 14.9 to
+25.8 ps and 1.4 to 13.6 ps at 1.25 GHz (run record spares_02).
+
 7.5 Clock routing
 -----------------
 
