@@ -1549,7 +1549,7 @@ flags, 45,072 cells at 1.0 GHz and 45,671 at 1.25 GHz.
 Figure                           Derivation                                  Value             Limit
 ===============================  ==========================================  ================  ===============
 modules                          8 x 4 lattice sites and 13 further sites    45
-modules with a gate              8 on the lattice and 3 further sites       11
+modules with a gate              8 on the lattice and 3 further sites        11
 cells a module                   15 cells and 5 ties, and the gate in one    20 (21 with the
                                  module of four                              gate)
 spare cells                      45 x 20 + 11                                911
