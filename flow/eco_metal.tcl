@@ -187,6 +187,11 @@ proc nearest_of {nets place} {
 #   connect INSTANCE PIN NET   a spare pin leaves its tie (or opens) and joins NET
 #   move    INSTANCE PIN NET   a pin of the start design leaves its net for NET
 #   scan    INSTANCE           a spare flop is stitched into a chain near it
+#   scan    INSTANCE MEMBER    a spare flop is stitched just ahead of MEMBER,
+#                              whose scan input it then drives
+#   scan    INSTANCE MEMBER NET  the same, with MEMBER's scan input on NET, a
+#                              net of the change that buffers or inverters
+#                              drive from the flop's QN
 # NET is one of:
 #   new:NAME          a net of the change
 #   pin:INSTANCE/PIN  the start's net on that pin
@@ -199,6 +204,8 @@ proc nearest_of {nets place} {
 #                     the arrival at the registers around the instance
 set edits {}
 set scan_flops {}
+set scan_ahead {}
+set scan_through {}
 set channel [open $::env(ECO_PATCH)]
 set line_number 0
 while {[gets $channel line] >= 0} {
@@ -216,10 +223,19 @@ while {[gets $channel line] >= 0} {
       lappend edits [list $line_number $kind $name $pin $reference]
     }
     scan {
-      if {[llength $fields] != 2} {
-        error "line $line_number of $::env(ECO_PATCH) wants two fields: $line"
+      if {[llength $fields] ni {2 3 4}} {
+        error "line $line_number of $::env(ECO_PATCH) wants two to four fields: $line"
       }
       lappend scan_flops $name
+      if {[llength $fields] >= 3} {
+        dict set scan_ahead $name $pin
+      }
+      if {[llength $fields] == 4} {
+        if {![regexp {^new:(.+)$} $reference -> through]} {
+          error "line $line_number: a scan hop runs through a net of the change, not $reference"
+        }
+        dict set scan_through $name $through
+      }
     }
     default {
       error "unparsed line $line_number of $::env(ECO_PATCH): $line"
@@ -298,8 +314,9 @@ foreach edit $edits {
       set target [list net [nearest_of $leaves $place]]
     }
     {^tree:(.+)$} {
+      # The port's own net has no cell to drive it, so it is no choice.
       set branches [lmap net [copies_of [start_net port:[lindex $parts 1]]] {
-        expr {[above_leaves $net] ? $net : [continue]}
+        expr {[above_leaves $net] && [llength [$net getBTerms]] == 0 ? $net : [continue]}
       }]
       if {[llength $branches] == 0} {
         error "line $line_number: the tree of [lindex $parts 1] has no net above its leaves"
@@ -381,7 +398,7 @@ dict for {name net} $new_nets {
       incr loads
     }
   }
-  if {[llength $drivers] != 1 || $loads == 0} {
+  if {[llength $drivers] != 1 || ($loads == 0 && $name ni [dict values $scan_through])} {
     error "new net $name has [llength $drivers] drivers and $loads loads"
   }
   set driver [lindex $drivers 0]
@@ -591,6 +608,62 @@ if {[info exists tree_pins]} {
 
 # Joins each gate's CLK to the best net on the present parasitics and
 # returns the shift of the gate's input arrival at the hold corner.
+# A gate's clock pin loads the tree net that it joins and so delays every
+# register below that net. Nets above registers whose data pins hold by
+# less than eco_gate_hold_room at FF are left out where another is in
+# reach: at 1.25 GHz the header gate of release 1.6 on the branch of the
+# dump output flops, which held by 9.8 ps, took them to 5.0 ps at sign-off.
+proc data_pins_below {net} {
+  set pins {}
+  set frontier [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          set output [[$inst findITerm GCLK] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_spare $inst]} {
+          foreach name {D SI} {
+            set data [$inst findITerm $name]
+            if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+              lappend pins $data
+            }
+          }
+        }
+        if {$output ne "" && $output ne "NULL" && ![dict exists $seen [$output getName]]} {
+          dict set seen [$output getName] 1
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+proc hold_room {net} {
+  if {![dict exists $::hold_rooms [$net getName]]} {
+    set worst 1e9
+    foreach pin [data_pins_below $net] {
+      foreach path [find_timing_paths -to [sta_pin $pin] -path_delay min -scenes $::hold_corner] {
+        set worst [expr {min($worst, 1e12 * [$path slack])}]
+      }
+    }
+    dict set ::hold_rooms [$net getName] $worst
+  }
+  return [dict get $::hold_rooms [$net getName]]
+}
+set hold_rooms {}
+
 proc choose_gate_clocks {stage} {
   set shifts {}
   foreach choice $::gate_choices {
@@ -599,6 +672,10 @@ proc choose_gate_clocks {stage} {
     set gate_in [clock_arrival $iterm $::hold_corner]
     set group [mean_of [lmap sink [gated_sinks $gate] { clock_arrival $sink $::hold_corner }]]
     set current [driver_of [$iterm getNet]]
+    set roomy [lmap net $reachable { expr {[hold_room $net] >= $::eco_gate_hold_room ? $net : [continue]} }]
+    if {[llength $roomy]} {
+      set reachable $roomy
+    }
     set best ""
     foreach net $reachable {
       set driver [driver_of $net]
@@ -613,9 +690,9 @@ proc choose_gate_clocks {stage} {
     if {$best ne [$iterm getNet]} {
       rewire $iterm $best
     }
-    puts [format "clock gate %s on %s, %s: group at %.1f ps against %.1f ps for its neighbours at %s, gate and buffer %.1f ps" \
+    puts [format "clock gate %s on %s, %s: group at %.1f ps against %.1f ps for its neighbours at %s, gate and buffer %.1f ps, hold below the net %.1f ps at the start" \
             [plain [$gate getName]] [$best getName] $stage [expr {$group + $best_shift}] $target $::hold_corner \
-            [expr {$group - $gate_in}]]
+            [expr {$group - $gate_in}] [hold_room $best]]
     dict set shifts [$gate getName] $best_shift
   }
   return $shifts
@@ -698,7 +775,7 @@ proc next_scan_input {net port {depth 64}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       set found [next_scan_input [[$inst findITerm Y] getNet] $port [expr {$depth - 1}]]
       if {$found ne ""} {
         return $found
@@ -764,7 +841,7 @@ dict for {chain length} $start_lengths {
 # A gated group is clocked apart from the leaves around it, and a scan hop
 # between the two is wired flop to flop with no logic to hold it. So the
 # members nearest the flop (up to 200) are tried in turn, and the first is
-# taken whose two new hops both hold by the flow's hold margin at FF on
+# taken whose two new hops both hold by eco_scan_hold_margin at FF on
 # the extracted wires of the first round. Skew read from latencies alone
 # misjudged these hops by up to 30 ps, because the common part of the two
 # clock paths differs from hop to hop. The flops already stitched are
@@ -827,8 +904,24 @@ foreach name $scan_flops {
     rewire [$flop findITerm QN] $output
   }
 
+  # A flop named with its member goes just ahead of it, whatever the
+  # chain's room, since the member takes the flop's output as data. It
+  # takes that room, so flops stitched later go to other chains.
   set ranked {}
-  foreach group [list $members $spare_members] {
+  if {[dict exists $scan_ahead $name]} {
+    set forced [find_instance [dict get $scan_ahead $name]]
+    set chain ""
+    foreach item $members {
+      if {[lindex $item 0] eq $forced} {
+        set chain [lindex $item 1]
+      }
+    }
+    if {$chain eq ""} {
+      error "[dict get $scan_ahead $name] is not a member of a core chain"
+    }
+    lappend ranked [list [distance [centre_of $forced] $here] $forced $chain]
+  }
+  foreach group [expr {[llength $ranked] ? {} : [list $members $spare_members]}] {
     set group_ranked [lsort -integer -index 0 [lmap item $group {
       lassign $item member chain
       expr {[dict get $quota $chain] > 0 ? [list [distance [centre_of $member] $here] $member $chain] : [continue]}
@@ -843,20 +936,50 @@ foreach name $scan_flops {
     set chain_net [$member_input getNet]
     set kept $touched
     rewire $scan_input $chain_net
-    rewire $member_input $output
+    if {[dict exists $scan_through $name]} {
+      rewire $member_input [dict get $new_nets [dict get $scan_through $name]]
+    } else {
+      rewire $member_input $output
+    }
     set slack [expr {min([hold_slack $scan_input], [hold_slack $member_input])}]
-    if {$slack >= $cts_hold_margin} {
+    if {[dict exists $scan_ahead $name]} {
+      puts [format "scan: %s ahead of %s, its own hop holding by %.1f ps, the member's by %.1f ps" \
+              $name [dict get $scan_ahead $name] [hold_slack $scan_input] [hold_slack $member_input]]
+    }
+    if {$slack >= $eco_scan_hold_margin} {
       set chosen $item
       break
     }
-    set best [expr {max($best, $slack)}]
+    if {$slack > $best} {
+      set best $slack
+      set best_item $item
+    }
     rewire $member_input $chain_net
     rewire $scan_input $tie
     set touched $kept
   }
+
+  # Where no hop reaches the margin, the best one is taken if it holds by
+  # the repair margin of the layout.
+  if {$chosen eq "" && $best >= $cts_hold_margin} {
+    set chosen $best_item
+    lassign $chosen cost member chain
+    set member_input [$member findITerm SI]
+    rewire $scan_input [$member_input getNet]
+    if {[dict exists $scan_through $name]} {
+      rewire $member_input [dict get $new_nets [dict get $scan_through $name]]
+    } else {
+      rewire $member_input $output
+    }
+    set slack $best
+  }
+  if {$chosen eq "" && [dict exists $scan_ahead $name]} {
+    error [format "%s ahead of %s: its hops hold by %.1f ps at best, under %s ps" \
+             $name [dict get $scan_ahead $name] $best $eco_scan_hold_margin]
+  }
   if {$chosen eq ""} {
     error [format "no chain member among the %d nearest %s, nor a flop stitched before it, holds its hops by %s ps (best %.1f ps; room by chain: %s)" \
-             $scan_candidates $name $cts_hold_margin $best $quota]
+             $scan_candidates $name $eco_scan_hold_margin $best $quota]
   }
   dict incr quota $chain -1
   lappend spare_members [list $flop $chain]

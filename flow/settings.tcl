@@ -417,3 +417,19 @@ set fill_cells {
 }
 set extraction_rules       $platform_dir/rcx_patterns.rules
 set final_def              $build_dir/final.def
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# A spare flop is stitched at the nearest chain member where both new scan
+# hops hold by this much at FF on the first round's extracted wires, else
+# at the best hop if that holds by the repair margin. Hops into the gated
+# tag groups of release 1.6 read up to 9 ps less on the final wires than at
+# the stitch, since a gate's clock pin moves to its final tree net after
+# the first round and is routed with the second.
+set eco_scan_hold_margin   16
+
+# A spare gate's clock pin joins no tree net above registers whose data
+# pins hold by less than this at FF, where another net is in reach.
+set eco_gate_hold_room     10
