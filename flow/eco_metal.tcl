@@ -148,7 +148,8 @@ proc sinks_named {net pin_name} {
   return $sinks
 }
 
-# A net of a buffer tree above its leaves drives buffers alone.
+# A net of a buffer tree above its leaves drives buffers and clock gates
+# alone, as the nets that the design's own gates hang on do.
 proc above_leaves {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -156,7 +157,7 @@ proc above_leaves {net} {
       continue
     }
     incr loads
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       return 0
     }
   }
@@ -486,8 +487,19 @@ proc driver_of {net} {
   return ""
 }
 
-# Register clock pins behind a gate, through the buffers behind it
+# Register clock pins behind a gate, through the buffers behind it. A
+# buffer ahead of gates stands for all of them.
 proc gated_sinks {gate} {
+  if {[string match BUF* [[$gate getMaster] getName]]} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend sinks {*}[gated_sinks $inst]
+      }
+    }
+    return $sinks
+  }
   set sinks {}
   set frontier [list [[$gate findITerm GCLK] getNet]]
   while {[llength $frontier]} {
@@ -574,8 +586,10 @@ if {[info exists tree_pins]} {
   foreach entry $tree_pins {
     lassign $entry iterm branches
     set gate [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match ICG* [[$gate getMaster] getName]]} {
-      error "tree: serves the CLK pin of a clock gate, not [plain [$gate getName]]/[[$iterm getMTerm] getName]"
+    set master [[$gate getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {!(($pin eq "CLK" && [string match ICG* $master]) || ($pin eq "A" && [string match BUF* $master]))} {
+      error "tree: serves the CLK pin of a clock gate or the input of a buffer ahead of gates, not [plain [$gate getName]]/$pin"
     }
     if {[llength [gated_sinks $gate]] == 0} {
       error "clock gate [plain [$gate getName]] clocks no register"
@@ -601,7 +615,9 @@ if {[info exists tree_pins]} {
     set neighbours [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$gate_neighbours - 1}]] {
       [lindex $item 1] findITerm CLK
     }]
-    lappend gates $gate
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      lappend gates $gate
+    }
     lappend gate_choices [list $gate $iterm $reachable $neighbours]
   }
 }
@@ -653,7 +669,9 @@ proc data_pins_below {net} {
 proc hold_room {net} {
   if {![dict exists $::hold_rooms [$net getName]]} {
     set worst 1e9
-    foreach pin [data_pins_below $net] {
+    set pins [data_pins_below $net]
+    dict set ::cone_sizes [$net getName] [llength $pins]
+    foreach pin $pins {
       foreach path [find_timing_paths -to [sta_pin $pin] -path_delay min -scenes $::hold_corner] {
         set worst [expr {min($worst, 1e12 * [$path slack])}]
       }
@@ -663,6 +681,16 @@ proc hold_room {net} {
   return [dict get $::hold_rooms [$net getName]]
 }
 set hold_rooms {}
+set cone_sizes {}
+
+# Joining a net reroutes it whole, so a net high in the tree, whose new
+# route can move the clock of thousands of registers, is left out where a
+# smaller one is in reach: at 1.0 GHz the three gates of release 1.6 on
+# one such net moved the dump port registers 12 ps later at SS.
+proc cone_size {net} {
+  hold_room $net
+  return [dict get $::cone_sizes [$net getName]]
+}
 
 proc choose_gate_clocks {stage} {
   set shifts {}
@@ -672,6 +700,17 @@ proc choose_gate_clocks {stage} {
     set gate_in [clock_arrival $iterm $::hold_corner]
     set group [mean_of [lmap sink [gated_sinks $gate] { clock_arrival $sink $::hold_corner }]]
     set current [driver_of [$iterm getNet]]
+    if {$stage eq "estimated wires"} {
+      foreach net $reachable {
+        puts [format "clock gate %s: candidate %s, driver %.1f um away, %d data pins below holding by %.1f ps" \
+                [plain [$gate getName]] [$net getName] [microns [distance [driver_place $net] [centre_of $gate]]] \
+                [cone_size $net] [hold_room $net]]
+      }
+    }
+    set small [lmap net $reachable { expr {[cone_size $net] <= $::eco_gate_cone_pins ? $net : [continue]} }]
+    if {[llength $small]} {
+      set reachable $small
+    }
     set roomy [lmap net $reachable { expr {[hold_room $net] >= $::eco_gate_hold_room ? $net : [continue]} }]
     if {[llength $roomy]} {
       set reachable $roomy
@@ -693,9 +732,19 @@ proc choose_gate_clocks {stage} {
     puts [format "clock gate %s on %s, %s: group at %.1f ps against %.1f ps for its neighbours at %s, gate and buffer %.1f ps, hold below the net %.1f ps at the start" \
             [plain [$gate getName]] [$best getName] $stage [expr {$group + $best_shift}] $target $::hold_corner \
             [expr {$group - $gate_in}] [hold_room $best]]
+    puts [format "clock gate %s: %d data pins below the net" [plain [$gate getName]] [cone_size $best]]
     dict set shifts [$gate getName] $best_shift
   }
   return $shifts
+}
+
+# A gate whose clock pin joins a leaf has no choice to make, but its group's
+# slews are reported with the others.
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [string match ICG* [[$inst getMaster] getName]] && $inst ni $gates &&
+      [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
 }
 
 estimate_parasitics -placement

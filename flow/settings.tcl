@@ -433,3 +433,6 @@ set eco_scan_hold_margin   16
 # A spare gate's clock pin joins no tree net above registers whose data
 # pins hold by less than this at FF, where another net is in reach.
 set eco_gate_hold_room     10
+
+# Nor does it join a net with more register data pins than this below it.
+set eco_gate_cone_pins     600
