@@ -27,8 +27,10 @@ help:
 	@echo "make final     layout to routed DEF and GDS"
 	@echo "make handoff   hand-off views of the routed layout and their checks"
 	@echo "make grade-final  the 1.25 GHz grade's layout in build/1g25"
-	@echo "make eco-final a metal-only change (eco/ECO_NAME) on a copy of the routed layout"
-	@echo "make signoff   the whole sign-off and the project checks of both grades (outside CI)"
+	@echo "make eco-final the metal-only change of eco/tag on a copy of the routed 1.0 GHz layout"
+	@echo "make eco-final-1g25  the same change on a copy of the 1.25 GHz grade's layout"
+	@echo "make eco-checks, eco-checks-1g25  the project checks on the changed layouts"
+	@echo "make signoff   sign-off and project checks of both grades and both changes (outside CI)"
 
 # ----------------------------------------------------------------------------
 # Checks on every landing
@@ -61,13 +63,27 @@ cases:
 
 SIGNOFF_ARGS ?= -j 8
 
-# The 1.0 GHz and 1.25 GHz grades are judged in turn, each by the command
-# and by the project checks. Every part runs even when one before it fails,
-# so that every miss is seen.
+# The 1.0 GHz and 1.25 GHz grades of release 1.5 and the change of each
+# are judged in turn, each by the command and by the project checks. Every
+# part runs even when one before it fails, so that every miss is seen. A
+# change whose build fails is not judged, so that no older layout of it
+# can pass in its place.
 signoff: final grade-final grade-source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks-final || status=1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
+	if $(MAKE) eco-source eco-synth eco-final; then \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-checks || status=1; \
+	else \
+	  echo "FAIL $(ECO_CONFIG): the change of the 1.0 GHz layout was not built"; status=1; \
+	fi; \
+	if $(MAKE) eco-source-1g25 eco-synth-1g25 eco-final-1g25; then \
+	  signoff run $(ECO_GRADE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-checks-1g25 || status=1; \
+	else \
+	  echo "FAIL $(ECO_GRADE_CONFIG): the change of the 1.25 GHz layout was not built"; status=1; \
+	fi; \
 	exit $$status
