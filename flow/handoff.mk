@@ -2,29 +2,70 @@
 # handoff.mk : hand-off views of the routed block and their checks
 # ============================================================================
 
-# HANDOFF_GRADE picks the speed grade: 1g00 hands off the layout of
-# build/pnr, and 1g25 that of the 1.25 GHz grade. The grade's constraints,
+# HANDOFF_GRADE picks the speed grade and HANDOFF_RELEASE the masks. Release
+# 1.6 is the configuration-tag change, made by metal alone on the routed
+# layout of release 1.5 in the change's folder, with its patch list and the
+# final DEF that it started from. Release 1.5 is the routed spare-cell
+# layout of build/pnr, or of the 1.25 GHz grade. The grade's constraints,
 # clock period and folder follow.
 HANDOFF_GRADE    ?= 1g00
+HANDOFF_RELEASE  ?= 1.6
 ifeq ($(HANDOFF_GRADE),1g25)
-HANDOFF_DIR      ?= build/handoff_1g25
-HANDOFF_PNR      ?= $(GRADE_PNR)
-HANDOFF_OTHER    := $(PNR_DIR)
+HANDOFF_BASE     := $(GRADE_PNR)
+HANDOFF_CHANGE   ?= $(GRADE_DIR)/eco_tag
+HANDOFF_LIST     := eco/tag/patch_1g25.tsv
+HANDOFF_FOLDER   := build/handoff_1g25
 HANDOFF_SOURCES  := $(GRADE_DIR)
 HANDOFF_PERIOD   := $(GRADE_PERIOD_PS)
-HANDOFF_NAME     := 1.25 GHz grade (xeng-1g25)
 HANDOFF_SETTINGS := $(GRADE_SETTINGS)
+HANDOFF_GRADE_NAME := 1.25 GHz grade
+HANDOFF_CONFIG   := xeng-1g25
 else ifeq ($(HANDOFF_GRADE),1g00)
-HANDOFF_DIR      ?= build/handoff
-HANDOFF_PNR      ?= $(PNR_DIR)
-HANDOFF_OTHER    := $(GRADE_PNR)
+HANDOFF_BASE     := $(PNR_DIR)
+HANDOFF_CHANGE   ?= build/eco_tag
+HANDOFF_LIST     := eco/tag/patch.tsv
+HANDOFF_FOLDER   := build/handoff
 HANDOFF_SOURCES  := constraints
 HANDOFF_PERIOD   := 1000
-HANDOFF_NAME     := 1.0 GHz grade (xeng)
 HANDOFF_SETTINGS :=
+HANDOFF_GRADE_NAME := 1.0 GHz grade
+HANDOFF_CONFIG   := xeng
 else
 $(error HANDOFF_GRADE is 1g00 or 1g25, not $(HANDOFF_GRADE))
 endif
+
+# Folders and inputs by release. The bad-input cases take the model of the
+# layout that the change started from as that of another layout, and for
+# release 1.5 the other grade's.
+ifeq ($(HANDOFF_RELEASE),1.6)
+HANDOFF_DIR       ?= $(HANDOFF_FOLDER)
+HANDOFF_PNR       ?= $(HANDOFF_CHANGE)/pnr
+HANDOFF_PATCH     ?= $(HANDOFF_LIST)
+HANDOFF_START_DEF ?= $(HANDOFF_CHANGE)/start/final.def
+HANDOFF_SPARE_REF ?= $(HANDOFF_CHANGE)/start/3_4_spares.def
+HANDOFF_REGIONS   ?= $(HANDOFF_CHANGE)/start/reports/2_3_regions.rpt
+HANDOFF_NAME      := $(HANDOFF_GRADE_NAME) ($(HANDOFF_CONFIG)-eco2)
+HANDOFF_OTHER     := $(HANDOFF_BASE)
+HANDOFF_OTHER_DIR := $(HANDOFF_FOLDER)_release_1_5
+HANDOFF_OTHER_ARGS := HANDOFF_RELEASE=1.5
+else ifeq ($(HANDOFF_RELEASE),1.5)
+HANDOFF_DIR       ?= $(HANDOFF_FOLDER)_release_1_5
+HANDOFF_PNR       ?= $(HANDOFF_BASE)
+HANDOFF_PATCH     :=
+HANDOFF_START_DEF :=
+HANDOFF_NAME      := $(HANDOFF_GRADE_NAME) ($(HANDOFF_CONFIG))
+HANDOFF_OTHER     := $(if $(filter 1g25,$(HANDOFF_GRADE)),$(PNR_DIR),$(GRADE_PNR))
+HANDOFF_OTHER_DIR := $(HANDOFF_FOLDER)_other
+HANDOFF_OTHER_ARGS :=
+else
+$(error HANDOFF_RELEASE is 1.6 or 1.5, not $(HANDOFF_RELEASE))
+endif
+
+# The spare check reads the spare stage's DEF and the region report of the
+# layout of release 1.5, which a change takes from its start.
+HANDOFF_SPARE_REF ?= $(HANDOFF_PNR)/3_4_spares.def
+HANDOFF_REGIONS   ?= $(HANDOFF_PNR)/reports/2_3_regions.rpt
+
 HANDOFF_CORNERS  := SS FF
 HANDOFF_DB       := $(HANDOFF_PNR)/6_2_final.odb
 HANDOFF_LAYOUT   := $(HANDOFF_DB) $(HANDOFF_PNR)/final.def $(HANDOFF_PNR)/final.gds
@@ -57,12 +98,12 @@ handoff_run = @mkdir -p $(HANDOFF_LOGS); \
 # Routed layout
 # ----------------------------------------------------------------------------
 
-# The views are built from whatever layout build/pnr holds, and never
+# The views are built from whatever layout HANDOFF_PNR holds, and never
 # rebuild it, because they must come from the layout that sign-off judged.
 # The checksum file changes only when that layout does.
 $(HANDOFF_DIR)/layout.md5: FORCE
 	@for file in $(HANDOFF_LAYOUT); do \
-	  [ -f $$file ] || { echo "no $$file: run make final first"; exit 1; }; \
+	  [ -f $$file ] || { echo "no $$file: build the layout of release $(HANDOFF_RELEASE) first"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
 	@md5sum $(HANDOFF_LAYOUT) > $@.new
@@ -83,8 +124,9 @@ $(HANDOFF_DIR)/xeng.lef $(HANDOFF_DIR)/xeng.v &: flow/handoff_lef.tcl $(HANDOFF_
 $(HANDOFF_DIR)/xeng_pins.tcl: flow/handoff_pins.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	$(call handoff_run,flow/handoff_pins.tcl,pins)
 
-$(HANDOFF_DIR)/xeng_spares.tsv: flow/handoff_spares.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_SETTINGS) $(HANDOFF_DIR)/layout.md5
-	$(call handoff_run,flow/handoff_spares.tcl,spares,PNR_SETTINGS=$(HANDOFF_SETTINGS))
+$(HANDOFF_DIR)/xeng_spares.tsv: flow/handoff_spares.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_SETTINGS) $(HANDOFF_PATCH) \
+                                $(HANDOFF_DIR)/layout.md5
+	$(call handoff_run,flow/handoff_spares.tcl,spares,PNR_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_PATCH=$(HANDOFF_PATCH))
 
 $(HANDOFF_DIR)/slicing/slicing.tcl: flow/slicing.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/layout.md5
 	@mkdir -p $(@D)
@@ -137,7 +179,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
 HANDOFF_SLICING = $(addprefix $(HANDOFF_DIR)/slicing/,slicing.tcl common.tcl settings.tcl slicing_sites.tsv)
 
 $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_DIR)/README.txt &: scripts/handoff_manifest.py $(HANDOFF_VIEWS)
-	python3 scripts/handoff_manifest.py --grade "$(HANDOFF_NAME)" --reset-bound $(HANDOFF_PERIOD) \
+	python3 scripts/handoff_manifest.py --grade "$(HANDOFF_NAME)" --release $(HANDOFF_RELEASE) --reset-bound $(HANDOFF_PERIOD) \
 	  $(HANDOFF_DIR) $(sort $(HANDOFF_VIEWS) $(HANDOFF_SLICING))
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/manifest.tsv
@@ -185,25 +227,25 @@ handoff-checks: handoff-views
 	[ $$failed -eq 0 ]
 
 # The spare check on the routed layout, which also holds the spare list to
-# the cells that it counts and to their places
-HANDOFF_SPARE_ENV = CHECK_DEF=$(HANDOFF_PNR)/final.def SPARE_REF_DEF=$(HANDOFF_PNR)/3_4_spares.def \
-                    SLICE_SITES=$(HANDOFF_PNR)/slicing_sites.tsv REGION_REPORT=$(HANDOFF_PNR)/reports/2_3_regions.rpt \
-                    PNR_SETTINGS=$(HANDOFF_SETTINGS) SPARE_LIST=$(HANDOFF_DIR)/xeng_spares.tsv TMPDIR=/tmp
+# the cells that it counts, to their places and use, and to the free
+# capacity of each region. A changed layout is judged against its patch
+# list and the layout that it started from.
+HANDOFF_SPARE_ENV = CHECK_DEF=$(HANDOFF_PNR)/final.def SPARE_REF_DEF=$(HANDOFF_SPARE_REF) \
+                    SLICE_SITES=$(HANDOFF_PNR)/slicing_sites.tsv REGION_REPORT=$(HANDOFF_REGIONS) \
+                    SPARE_PATCH=$(HANDOFF_PATCH) SPARE_START_DEF=$(HANDOFF_START_DEF) \
+                    PNR_SETTINGS=$(HANDOFF_SETTINGS) TMPDIR=/tmp
 
 handoff-spares: $(HANDOFF_DIR)/xeng_spares.tsv
 	@mkdir -p $(HANDOFF_CHECKS)
-	@$(HANDOFF_SPARE_ENV) timeout $(HANDOFF_TIMEOUT) $(call check_layout_run,scripts/check_spares.tcl) \
-	  > $(HANDOFF_CHECKS)/spares.log 2>&1; \
+	@$(HANDOFF_SPARE_ENV) SPARE_LIST=$(HANDOFF_DIR)/xeng_spares.tsv timeout $(HANDOFF_TIMEOUT) \
+	  $(call check_layout_run,scripts/check_spares.tcl) > $(HANDOFF_CHECKS)/spares.log 2>&1; \
 	  $(call check_verdict,$(HANDOFF_CHECKS)/spares.log,handoff_spares)
 
-# Each check of the views is run once on a broken copy, and must fail. The
-# model of another layout is the other grade's, built beside the views with
-# this grade's constraints.
-HANDOFF_OTHER_DIR := $(if $(filter 1g25,$(HANDOFF_GRADE)),build/handoff_1g25_other,build/handoff_other)
-
+# Each check of the views is run once on a broken copy, and must fail.
 handoff-bad-inputs: handoff-checks
-	@$(MAKE) --no-print-directory HANDOFF_PNR=$(HANDOFF_OTHER) HANDOFF_DIR=$(HANDOFF_OTHER_DIR) $(HANDOFF_OTHER_DIR)/xeng_func_SS.lib
-	@HANDOFF_DIR=$(HANDOFF_DIR) BAD_DIR=build/handoff_bad LAYOUT_RUN="$(call check_layout_run,)" \
+	@$(MAKE) --no-print-directory $(HANDOFF_OTHER_ARGS) HANDOFF_PNR=$(HANDOFF_OTHER) HANDOFF_DIR=$(HANDOFF_OTHER_DIR) \
+	  $(HANDOFF_OTHER_DIR)/xeng_func_SS.lib
+	@$(HANDOFF_SPARE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) BAD_DIR=build/handoff_bad LAYOUT_RUN="$(call check_layout_run,)" \
 	  TECH_LEF=$(firstword $(GDS_LEFS)) MACRO_LEFS="$(filter %/fakeram_256x64.lef %/fakeregfile_128x64.lef,$(GDS_LEFS))" \
 	  HANDOFF_DEF=$(HANDOFF_PNR)/final.def HANDOFF_DB=$(HANDOFF_DB) OTHER_MODEL=$(HANDOFF_OTHER_DIR)/xeng_func_SS.lib \
 	  bash scripts/handoff_bad_inputs.sh

@@ -5,7 +5,8 @@
 # Each case copies the DEF of CHECK_DEF, breaks one spare rule, and passes
 # only when the spare check fails with the expected line, which the copy
 # as given must not show. Run from make check-spares-bad-inputs, which
-# passes the tool command in LAYOUT_RUN and the check's inputs.
+# passes the tool command in LAYOUT_RUN and the check's inputs. A changed
+# layout, with SPARE_PATCH and SPARE_START_DEF set, gets four more cases.
 
 set -u
 : "${LAYOUT_RUN:?LAYOUT_RUN names the layout tool command}"
@@ -149,33 +150,93 @@ EOF
 spare_check "$CHECK_DEF" "$work/given.log"
 grep -E '^(PASS|FAIL|note)' "$work/given.log" | cut -c 1-160
 
+# Modules that the patch list names are in use, so a case of the base
+# layers takes the first free module in place of one of them.
+patch=${SPARE_PATCH:-}
+used_modules=""
+if [ -n "$patch" ]; then
+  used_modules=$(grep -v '^#' "$patch" | grep -o -E '\bspare_[0-9]+_' | sort -u | tr '\n' ' ')
+fi
+all_modules=$(grep -o -E '^ *- spare_[0-9]+_' "$CHECK_DEF" | sed 's/^ *- //' | sort -u)
+
+# $1 preferred module, such as spare_07
+free_module() {
+  local module
+  for module in "$1_" $all_modules; do
+    case " $used_modules " in
+      *" $module "*) ;;
+      *) echo "${module%_}"; return ;;
+    esac
+  done
+  echo "no free module in $CHECK_DEF" >&2
+  exit 1
+}
+
 # A spare moved by one site
-break_copy moved move spare_07_nand1 54
-verdict moved '^FAIL spare_places: .*spare_07_nand1 at'
+module=$(free_module spare_07)
+break_copy moved move ${module}_nand1 54
+verdict moved "^FAIL spare_places: .*${module}_nand1 at"
 
 # A spare removed
-break_copy removed remove spare_05_xor0
-verdict removed '^FAIL spare_kinds: .*spare_05_xor0'
+module=$(free_module spare_05)
+break_copy removed remove ${module}_xor0
+verdict removed "^FAIL spare_kinds: .*${module}_xor0"
 
 # A ninth load on a tie that feeds eight
-break_copy ninth_load connect spare_00_nand0 A spare_00_low0
-verdict ninth_load '^FAIL spare_tie_loads: .*spare_00_low0 of spare_00_tie0 has 9 loads'
+module=$(free_module spare_00)
+break_copy ninth_load connect ${module}_nand0 A ${module}_low0
+verdict ninth_load "^FAIL spare_tie_loads: .*${module}_low0 of ${module}_tie0 has 9 loads"
 
 # A spare output joined to a logic net
-break_copy output_used connect spare_07_nand0 Y @logic
-verdict output_used "^FAIL spare_outputs_open: .*spare_07_nand0/Y drives"
+module=$(free_module spare_07)
+break_copy output_used connect ${module}_nand0 Y @logic
+verdict output_used "^FAIL spare_outputs_open: .*${module}_nand0/Y drives"
 
 # A spare flop clocked from the clock port
-break_copy flop_clocked connect spare_07_flop0 CLK clk
-verdict flop_clocked '^FAIL spare_off_clock_scan: .*spare_07_flop0/CLK on clk'
+module=$(free_module spare_07)
+break_copy flop_clocked connect ${module}_flop0 CLK clk
+verdict flop_clocked "^FAIL spare_off_clock_scan: .*${module}_flop0/CLK on clk"
 
 # A whole module removed, which leaves cells out of reach
-break_copy module_removed remove 'spare_16_\S+'
+module=$(free_module spare_16)
+break_copy module_removed remove "${module}_\S+"
 verdict module_removed '^FAIL spare_reach: [1-9]'
 
 # A module moved onto a sliced register
-break_copy module_sliced onto 'spare_07_\S+' "$SLICE_SITES"
-verdict module_sliced '^FAIL spare_slicing: .*spare_07 over'
+module=$(free_module spare_07)
+break_copy module_sliced onto "${module}_\S+" "$SLICE_SITES"
+verdict module_sliced "^FAIL spare_slicing: .*${module} over"
+
+# ----------------------------------------------------------------------------
+# Changed layout
+# ----------------------------------------------------------------------------
+
+if [ -n "$patch" ]; then
+  # A free spare taken into use outside the patch list: one input leaves its
+  # tie for a logic net
+  module=$(free_module spare_07)
+  break_copy unlisted_use connect ${module}_nand0 A @logic
+  verdict unlisted_use "^FAIL spare_inputs_tied: .*${module}_nand0/A on"
+
+  # A listed connection left undone: the first input of the list stays on
+  # a tie of its module
+  read -r inst pin < <(awk -F '\t' '$1 == "connect" && $3 ~ /^(A|B|A1|A2|B1|B2|D|ENA)$/ {print $2, $3; exit}' "$patch")
+  tie=$(echo "$inst" | grep -o -E '^spare_[0-9]+_')low0
+  break_copy listed_missing connect "$inst" "$pin" "$tie"
+  verdict listed_missing "^FAIL spare_patch: .*$inst/$pin is on $tie"
+
+  # A stitched flop whose SE stays tied
+  inst=$(awk -F '\t' '$1 == "scan" {print $2; exit}' "$patch")
+  tie=$(echo "$inst" | grep -o -E '^spare_[0-9]+_')low0
+  break_copy scan_enable_tied connect "$inst" SE "$tie"
+  verdict scan_enable_tied "^FAIL spare_scan: .*$inst/SE is not on the nearest leaf"
+
+  # A cell of the base layers moved by one site
+  cell=$(awk '/^COMPONENTS / {inside = 1; next} /^END COMPONENTS/ {exit}
+              inside && $2 ~ /^[A-Za-z0-9_]+$/ && $2 !~ /^spare_/ && $3 !~ /^(FILLER|TAPCELL|DECAP)/ {print $2; exit}' "$CHECK_DEF")
+  break_copy base_moved move "$cell" 54
+  verdict base_moved "^FAIL spare_base_layers: .*$cell at"
+fi
 
 echo "spare check on broken copies: $caught caught, $missed missed"
 [ $missed -eq 0 ]

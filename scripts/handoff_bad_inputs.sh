@@ -4,7 +4,8 @@
 # ============================================================================
 # Each case copies one view, breaks it, runs the check that must catch it,
 # and passes only if that check fails with the expected line. Run after
-# make handoff, with the tool commands of make in LAYOUT_RUN.
+# make handoff, with the tool commands of make in LAYOUT_RUN and the spare
+# check's inputs.
 
 set -u
 views=${HANDOFF_DIR:-build/handoff}
@@ -174,6 +175,38 @@ HANDOFF_DIR=$views HANDOFF_DB=$HANDOFF_DB HANDOFF_MODE=func HANDOFF_CORNER=SS HA
   HANDOFF_CLOCKS=$work/clocks.tsv HANDOFF_PORT_TIMING=$work/routed.tsv HANDOFF_INSERTION=$work/insertion.rpt TMPDIR=/tmp \
   timeout 900 $LAYOUT_RUN scripts/check_handoff_routed.tcl > "$work/clocks_routed.log" 2>&1
 verdict clock_table '^FAIL clock_table_SS: .*clk mean' "$work/clocks_routed.log"
+
+# ----------------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------------
+
+# The spare check reads the layout as make handoff-spares gives it, from
+# the environment.
+spare_list_check() {
+  SPARE_LIST=$1 timeout 600 $LAYOUT_RUN scripts/check_spares.tcl > "$2" 2>&1
+}
+
+# The first used spare of the list marked free, or on a list with none in
+# use the first spare marked used
+spare=$(awk -F '\t' '$1 ~ /^spare_/ && $7 == "used" {print $1; exit}' "$views/xeng_spares.tsv")
+status=free
+if [ -z "$spare" ]; then
+  spare=$(awk -F '\t' '$1 ~ /^spare_/ {print $1; exit}' "$views/xeng_spares.tsv")
+  status=used
+fi
+awk -v spare="$spare" -v status=$status 'BEGIN {FS = OFS = "\t"}
+  $1 == spare {$7 = status; $8 = (status == "used" ? "Y=new:unlisted" : "-")} {print}' \
+  "$views/xeng_spares.tsv" > "$work/status.tsv"
+spare_list_check "$work/status.tsv" "$work/status_spares.log"
+verdict spare_status "^FAIL spare_list: .*$spare listed as" "$work/status_spares.log"
+
+# One free flop more near the first region than the layout has
+capacity='^#[[:space:]]+[a-z_0-9]+[[:space:]]+[0-9]+[[:space:]]+[0-9]+[[:space:]]+[0-9]+[[:space:]]+[0-9]+$'
+region=$(awk -v pattern="$capacity" '$0 ~ pattern {print $2; exit}' "$views/xeng_spares.tsv")
+awk -v pattern="$capacity" -v region="$region" '$0 ~ pattern && $2 == region {$4 = $4 + 1; $0 = "#   " $2 "  " $3 "  " $4 "  " $5 "  " $6} {print}' \
+  "$views/xeng_spares.tsv" > "$work/capacity.tsv"
+spare_list_check "$work/capacity.tsv" "$work/capacity_spares.log"
+verdict spare_capacity "^FAIL spare_list: .*region $region listed with" "$work/capacity_spares.log"
 
 echo "bad inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
