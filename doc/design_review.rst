@@ -477,3 +477,99 @@ gives the findings.
      - Five ties a module, 891 spare cells, and a cap of 2.5% of the cells
        (specification section 11.3).
      - the spare check, count by kind and the loads of every tie
+
+5 Review of the configuration-tag change
+========================================
+
+The plan for the configuration tag of release 1.6, a change of metal
+alone to the release 1.5 layouts of both grades (specification sections
+4.8, 4.10 and 11.8, microarchitecture section 8), was read by one reviewer
+with no part in it against the requirements, the specification, the RTL
+of the scheduler, the configuration unit, the clip flags and the packer,
+the model and the record of the readiness trial. The timing of the
+activation against the scheduler's choice of record, the bank alignment
+for integrations i and i + 2, refused and discarded sets, a ring reset
+alone, core resets with a set pending or during a transfer, the free
+header bits and the wrap at 64, power and IR, the spare mix in the
+south-east (four gates and 26 flops) and the digest check of the layout
+that the change starts from were worked and found sound. Table 5 gives
+the findings.
+
+.. list-table:: Review findings on the configuration-tag change
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T-1
+     - Bits 47:42 hold beat 9 while ``dump_valid`` is high and
+       ``dump_ready`` low, so a splice after the hold select must read the
+       load enable, the root of the ``dump_ready`` cone of 70 endpoints.
+       That cone holds the worst path of the 1.25 GHz grade, +59.3 ps at
+       sign-off against its 48 ps goal. The trial's best splice lost
+       10.4 ps in the flow at 1.0 GHz, and a variant on the port buffer
+       21 ps at sign-off, which would leave about 38 to 43 ps.
+     - serious
+     - The splice takes the select from the net of the load-enable tree
+       that drives the six flops' own hold logic, never from its root.
+       The netlist has no hold select ahead of which the tag could join,
+       so the tag enters through each output flop's scan input and the
+       flop's data logic keeps its timing (microarchitecture section 8.5).
+       The grade's splice was routed first on a copy of its database.
+     - the grade's rehearsal (run tag_01), setup at SS of every
+       ``dump_ready`` endpoint before and after, and the goals of
+       ``xeng-1g25-eco2`` (run tag_02)
+   * - T-2
+     - The plan loaded a bank's tag with the count plus one where the
+       released block took the pending record. Every release into a bank
+       writes its tag again, and the last release into bank T always
+       follows the promotion of its set, two cycles after the last release
+       below 32T, whose station still has its 32 blocks of bank T to
+       release. With a width change no block of the bank is released before
+       the promotion. The pending term never reaches the header, so its
+       incrementer is logic with no function whose mutants cannot be
+       killed.
+     - serious
+     - Every release into a bank loads ``activation_count[5:0]``
+       (microarchitecture section 8.2).
+     - the bench case of an apply without a width change during traffic,
+       the assertion that the last release into a bank comes after the
+       activation of its set, and the mutants of the tag logic
+       (run tag_03)
+   * - T-3
+     - After a core reset the re-sent set becomes active (count 1). A
+       second apply before the first beat gets target 0 and is promoted at
+       once, so integration 0 carries 2, where the plan gave 1. A second
+       set committed after a promotion with no traffic past the boundary
+       gets the same target, and bank T carries the count plus two. A
+       model written from the plan's fixed values disagrees with one
+       written from its general rule.
+     - serious
+     - The specification states the general rule alone, and both values
+       follow from it (specification section 4.10).
+     - the bench cases with two applies before the first beat (tag 2)
+       and with 64 applies before traffic (tag 0, the wrap within CI)
+   * - T-4
+     - Within 30 um of the dump region stand 10 modules with 20 flops. The
+       change needs 18 flops, at least 12 of them there, so the capacity
+       rule of release 1.5 fails when it counts free spares, and checks
+       nothing when it counts them all.
+     - serious
+     - On a changed layout the spare check holds the base cells unmoved,
+       every used spare connected as the patch list gives and every free
+       spare tied and open. Reach and capacity stay rules of the base
+       layers, and the hand-off spare list gives the free capacity of each
+       region (specification section 11.8).
+     - the spare check on both changed layouts (run tag_02), and its
+       broken copy that uses a spare not in the patch list
+
+One risk was raised without a failing case. The 1.0 GHz layout holds
++6.5 ps of hold at FF against its 5 ps goal, and a flop joined to a clock
+leaf delays that leaf by 1 to 4 ps at FF. No path near its limit was found
+on the leaves that the change would use. The change clocks its 18 tag
+flops from spare gates. Its three release flops join clock leaves, whose
+hold the stage and sign-off read, and the hold goal of ``xeng-eco2`` holds
+the margin (run tag_02).

@@ -50,8 +50,7 @@ The table below lists every port of the top module ``xeng``.
      - south
      - ``clk``
      - dump beat; zero while ``dump_valid`` is low. Beat 10 carries the
-       header, which holds the clip flags of the integration from release
-       1.2 on (specification sections 4.8 and 4.9)
+       header (section 2)
    * - ``dump_valid``
      - out
      - 1
@@ -100,7 +99,59 @@ activation rules and dump format are defined in the block specification,
 sections 3 and 4. Resets and their minimum length are defined in its section
 2.2.
 
-2 Requests that meet on one resource
+2 Dump header
+=============
+
+Beat 10 of every bin carries pair 20 in bits 31:0 and the header in bits
+63:32. The table below gives the fields of the header of release 1.6 and
+what release 1.5 drives in the same bits. Their meaning is defined in the
+block specification, sections 4.8 to 4.10.
+
+.. list-table:: Dump header, beat 10
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - ``dump_data``
+     - Field
+     - Release 1.6
+     - Release 1.5
+   * - 63:48
+     - count
+     - integration number modulo 2^16
+     - the same
+   * - 47:42
+     - tag
+     - configuration tag of the integration
+     - zero
+   * - 41:36
+     - clip
+     - clip flags of the integration
+     - the same
+   * - 35:32
+     - bin
+     - bin number, 0 to 15
+     - the same
+
+The software learns from the tag which configuration set an integration
+used. ACTIVATIONS alone cannot tell it, because the count moves when a set
+becomes active at its target bank in the corner turn (block
+specification, section 3.4), while the array may still integrate the
+banks before it. The tag of an integration is ACTIVATIONS modulo 64 as it
+read once the integration's set had become active, and it stays fixed for
+all 16 bins.
+
+For each set that it applies and that is neither refused nor discarded,
+the software therefore reads ACTIVATIONS once ``STATUS.core_pending`` is
+low and keeps the value modulo 64. The first integration that carries
+that value is the first to use the set, and every later one carries it
+until the next set is used. A set followed by another before any block
+used it is counted but never used, so no integration carries its value.
+After a core reset the count field restarts at 0 and the tag counts from
+the set that the ring re-sends. A tag identifies a set as long as fewer
+than 64 sets become active between its activation and the dump of its
+last integration.
+
+3 Requests that meet on one resource
 ====================================
 
 The table below gives the outcome wherever two requests can meet on one
@@ -160,3 +211,16 @@ address or resource, or states that their order is free.
    * - A core reset during an apply transfer
      - The set is lost. The ring ends the transfer and re-sends the set when
        it sees the core reset end.
+   * - A release into a bank and the activation of the set that the bank
+       uses, in one cycle (release 1.6)
+     - The bank's tag takes the count from before the activation. Later
+       releases into the bank load it again, and the last release into a
+       bank always follows the activation of its set, so the header carries
+       the count after it.
+   * - A release into a bank and the load of that bank's tag into the
+       header with bin 0 (release 1.6)
+     - Cannot happen. Every block of the integration being dumped has been
+       released, and no block of the next integration of that bank has
+       been released yet. If it did, the header would take the tag from
+       before the release, and the ordering assertions of the top level
+       would fail in simulation.

@@ -405,3 +405,178 @@ sign-off configurations. A change that uses a flop joins its ``CLK`` to a
 leaf of the tree or to the ``GCLK`` of a spare gate, and stitches it into a
 chain by ``SI`` and ``QN``, with ``SE`` on the scan-enable tree
 (specification section 11.7).
+
+8 Configuration tag
+===================
+
+The configuration tag of specification section 4.10 fills bits 47:42 of
+the dump header from release 1.6. It is made as a change of metal alone to
+the release 1.5 layouts of both grades, and its RTL is a patch to the
+release 1.5 sources that the build applies to a copy. The patch adds one
+unit, ``xeng_config_tag``, and a header register in the packer.
+
+8.1 Logic
+---------
+
+``xeng_config_tag`` holds a six-bit tag for each transpose bank. A block
+that the scheduler releases is taken one cycle later into
+``release_lane_q`` (the release and its lane) and ``release_bank_q``
+(bit 5 of its set, ``release_desc[8]``), because both are decided late in
+the cycle. In the next cycle the bank's clock gate opens and the bank's
+tag loads ``activation_count[5:0]`` of the configuration unit. The packer
+loads the tag of bank ``shadow_count[0]`` into its header register with
+bin 0 of the shadow, in the same way as ``header_clip``, and beat 10 of all
+16 bins of the integration carries it. The bank tags and the header
+register hold the complement of the tag (``bank0_tag_n``, ``bank1_tag_n``
+and ``header_tag_n``), the form in which the spare flops of the layout
+hold it.
+
+The table below gives the ports of the unit. The packer gains one input,
+``shadow_tag_n``, driven by ``tag_n``.
+
+=====================  ===  =====  ================================================
+Port                   Dir  Bits   Meaning
+=====================  ===  =====  ================================================
+``release_valid``      in   1      the scheduler releases a block in this cycle
+``release_lane``       in   LANES  lane of the released block
+``release_bank``       in   1      bank of the released block, ``release_desc[8]``
+``activation_count``   in   6      low bits of the configuration unit's count
+``shadow_bank``        in   1      ``shadow_count[0]``
+``tag_n``              out  6      complement of the tag of bank ``shadow_bank``
+=====================  ===  =====  ================================================
+
+8.2 No pending term
+-------------------
+
+A bank's tag takes the count at every release into the bank, so the
+header holds the count at the last release into it. That release always
+follows the activation of the set that the bank uses, and the tag needs
+no term for a pending set:
+
+- Without a width change, a set pending for bank T is promoted two cycles
+  after the last release of a set below 32T, and the count moves in the
+  cycle after, so three cycles after that release. The tag of the bank of
+  that release loads one cycle after it and so still takes the old count. The station that made that release still has all 32 of its
+  blocks of bank T to release, at most one a cycle, so its last release
+  into bank T comes later. The blocks of bank T released before the
+  promotion take the pending record and the old count, which the later
+  releases overwrite. A set committed after the last release below 32T is
+  promoted within three cycles, before any block of bank T can be
+  complete, since no word of bank T had been written when it took its
+  target.
+- With a width change, the corner turn takes no word of set 32T or later
+  until the set has become active, so no block of bank T is released
+  before it.
+- A set that becomes active at once after the core reset comes before
+  every release, because no station is ready until a set is active.
+- A second set committed after that promotion and before any station has
+  written a word of bank T also targets bank T and is promoted at once,
+  so bank T uses it and no block of bank T has been released before. A set
+  committed after such a word targets bank T + 1 or later, and its
+  promotion waits for the last release below 32(T + 1), so it never
+  reaches the tag of bank T.
+
+8.3 Alignment at the bank switch
+--------------------------------
+
+The header takes the tag of a bank with bin 0 of the integration that the
+bank holds, so no release into that bank may fall between the last block
+of integration i and bin 0 of integration i. The argument of section 5.2
+carries over with the release in place of the flag set:
+
+- Every block of integration i is released before bin 0 of integration i
+  is in the shadow. The array reads bin 0 only when all six stations have
+  filled its groups, and a block's bins leave its lane more than 83 cycles
+  after its release.
+- No block of integration i + 2 is released before bin 0 of integration i
+  is in the shadow. Such a block is released only into a group that
+  accepts its round, which happens when the array has read bin 15 of the
+  group, and that read comes after bin 0 of integration i has been loaded.
+- Releases of integration i + 1 go to the other bank and never write this
+  bank's tag.
+
+A release into the bank in the cycle of the load of bin 0 would mean a
+broken schedule, and the header would then take the tag from before that
+release. The checks that the patch adds to the top level assert all three
+orderings in every bench run, the third as the last release into each
+bank coming after the activation of the set that the bank uses.
+
+8.4 Resets, scan and clock gating
+---------------------------------
+
+Each bank's tag loads through a clock gate of its own, whose enable is a
+release into that bank one cycle before. ``header_tag_n`` is on the
+packer's shadow clock and loads when ``shadow_bin`` is 0. The release
+registers take all-ones lanes and bank 0 in reset. None of the 18 tag
+registers has a reset branch: the core reset holds every gate open and
+clears the count, so the bank tags are clear after two reset cycles and
+``header_tag_n`` after three (specification section 4.10). The ring reset
+does not reach them. Each of the 21 registers is a scan flop on one of
+chains 0 to 6.
+
+8.5 Implementation in metal
+---------------------------
+
+The change is made on the routed release 1.5 layout of each grade through
+spare cells alone, by the metal-only stage of the readiness trial, with a
+patch list of spare connections for each grade (eco/tag/patch.tsv and
+eco/tag/patch_1g25.tsv, which eco/tag/patch_lists.py writes). The gates
+and flops of specification section 11.1 build the logic of sections 8.1
+to 8.4 as follows.
+
+- Release registers. Three spare flops beside the corner-turn readers take
+  the readers' gate enables ((release and lane) or reset) and the ``D`` net
+  of ``desc_next[8]`` (bank bit and not reset), with no gate ahead, since
+  those nets arrive late. Their clock joins the nearest leaf of the core
+  tree, and their hold at FF is read by the stage and by sign-off.
+- Bank gates. One spare ICGx3 a bank, its ``CLK`` on a tree net above the
+  leaves that the stage chooses so that the group is clocked with the 30
+  registers nearest the gate. Two NAND2 a bank make the enable, (released
+  and the bank bit) or reset, from the release flops. Each gate drives two
+  of its bank's modules through their BUFx4.
+- Bank tags. Twelve spare flops take the complement of the count at ``D``
+  from the count flops' ``QN``, so their own ``QN`` gives the tag.
+- Header multiplexer and register. Six AOI22 take the tags of both banks
+  with ``shadow_count[0]`` and its inverse and give the complement of the
+  tag of bank ``shadow_count[0]``. Six spare flops hold it behind a third
+  ICGx3, whose enable is the packer gate's own enable (``shadow_load`` or
+  the reset) with ``shadow_bin`` at 0, so that the register loads in
+  exactly the cycles in which ``header_tag_n`` loads in the RTL.
+- Splice. The data logic of the six output flops of bits 47:42 ends the
+  ``dump_ready`` path and leaves no hold select ahead of which the tag
+  could join. The splice therefore uses each output flop's scan input:
+  header flop k is stitched just ahead of output flop 42 + k, so that the
+  tag bit at its ``QN`` reaches the output flop's ``SI`` through two
+  spare inverters, and the output flops' ``SE`` becomes ``scan_en`` or
+  (L and g). L is the load enable or reset, read at the net of the
+  load-enable tree that drives these flops' own hold logic, never at the
+  ``dump_ready`` input, and g is a full shadow at beat 10 outside reset,
+  from the packer's flops. In the shift mode ``SE`` is ``scan_en`` and the
+  chains are unchanged. The data input of every output flop keeps its
+  release 1.5 timing. The 1.25 GHz grade's splice was routed first on a
+  copy of its database, with the setup at SS of every ``dump_ready``
+  endpoint read before and after (run tag_01).
+- Scan. Every used flop is stitched into one of chains 0 to 6, the header
+  flops ahead of their output flops and the others at a place whose two
+  new hops hold at FF on the extracted wires, and its ``SE`` and the
+  gates' ``SE`` join the scan-enable tree. Chain 6 takes the six header
+  flops and so runs longer than the others (section 7.6 of the
+  specification).
+
+The table below gives the cells and figures of the change in each grade.
+The ``dump_ready`` rows give the worst setup slack over every endpoint of
+that port's cone.
+
+===============================================  ======================  ======================
+Figure                                           1.0 GHz grade           1.25 GHz grade
+===============================================  ======================  ======================
+spare flops                                      21                      21
+spare clock gates                                (figure from run NAME)  (figure from run NAME)
+spare logic cells and buffers                    (figure from run NAME)  (figure from run NAME)
+spare modules used                               (figure from run NAME)  (figure from run NAME)
+``dump_ready`` setup at SS, before the change    (figure from run NAME)  (figure from run NAME)
+``dump_ready`` setup at SS, after the change     (figure from run NAME)  (figure from run NAME)
+setup at SS, sign-off                            (figure from run NAME)  (figure from run NAME)
+hold at FF, sign-off                             (figure from run NAME)  (figure from run NAME)
+clock slew of the gated groups at TT, worst pin  (figure from run NAME)  (figure from run NAME)
+===============================================  ======================  ======================

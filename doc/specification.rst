@@ -69,7 +69,9 @@ through their data input. Its output is a synchronous reset, because the
 kit's scan flops have no asynchronous reset. Every register that holds
 state is reset by its domain's synchronous reset, and every clock gate is
 held open while that reset is asserted, so one reset cycle clears every
-register from any start state.
+register from any start state. The registers of the configuration tag of
+release 1.6 are the one exception, and are clear after three reset cycles
+(section 4.10).
 
 The internal reset of a domain is asserted two or three cycles of its clock
 after the pin falls and released two or three cycles after the pin rises.
@@ -511,12 +513,22 @@ before the next bin only while the shadow is still full.
 A bin is dumped as 11 beats on ``dump_data``. Beat m (0 to 9) carries pair
 2m in bits 31:0 and pair 2m + 1 in bits 63:32. Beat 10 carries pair 20 in
 bits 31:0 and the header in bits 63:32. Each product is ``{Q[15:0],
-I[15:0]}``. The header is ``{count[15:0], 6'b0, clip[5:0], bin[3:0]}``, where
-count is the integration number i modulo 2^16, zero for the first
-integration after the core reset, and clip holds the clip flags of
-integration i (section 4.9). Release 1.1 drove the clip field low. The
-flags came in release 1.2 as a change to its routed layout, and from
-release 1.5 on they are part of the RTL of both grades.
+I[15:0]}``. From release 1.6 the header is
+
+    {count[15:0], tag[5:0], clip[5:0], bin[3:0]}
+
+where count is the integration number i modulo 2^16, zero for the first
+integration after the core reset, tag is the configuration tag of
+integration i (section 4.10), clip holds the clip flags of integration i
+(section 4.9) and bin is the bin number. The tag thus occupies
+``dump_data[47:42]`` of beat 10.
+
+Release 1.5 has no tag and drives those bits low, so its header is
+``{count[15:0], 6'b0, clip[5:0], bin[3:0]}``. Release 1.1 drove the clip
+field low as well. The flags came in release 1.2 as a change to its routed
+layout, and from release 1.5 on they are part of the RTL of both grades.
+The tag comes in release 1.6 as a change of metal alone to the release 1.5
+layouts of both grades (section 11.8).
 
 A beat is transferred in a cycle where ``dump_valid`` and ``dump_ready`` are
 both high. The output flops load the next beat when ``dump_ready`` is high
@@ -541,6 +553,60 @@ can change them. Every bin of one integration carries the same flags.
 
 The core reset clears the flags, so the first integration after it carries
 only its own. A ring reset alone does not change them.
+
+4.10 Configuration tag
+----------------------
+
+The configuration tag tells the software which configuration set each
+integration used. The tag of integration i is the number of sets made
+active since the core reset, modulo 64, up to and including the set that
+integration i uses. It equals ACTIVATIONS modulo 64 (section 3.1) as that
+register reads once that set has become active. Every bin of integration
+i carries the same tag.
+
+Both kinds of activation count (section 3.4), whether or not the records
+of the set differ from the old ones. Integrations that use the same set
+carry the same tag. A set that becomes active and is followed by another
+before any block uses it is counted too, so the tag can step by more than
+one from one integration to the next.
+
+The table below gives the cases that follow from the rule.
+
+.. list-table:: Configuration tag in particular cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Tag
+   * - An apply refused because a set is pending (section 3.3)
+     - Unchanged. The set never becomes active.
+   * - A copy discarded because it overlapped a ring reset
+     - Unchanged. The set never becomes active.
+   * - A ring reset alone
+     - Unchanged. The core keeps its sets and its count.
+   * - A core reset
+     - The count restarts at 0. The set that the ring re-sends becomes
+       active at once, so integration 0 carries 1 when no other set
+       becomes active before it.
+   * - A set that changes a width, with the hold of section 3.4
+     - The set counts when it becomes active at the end of the hold, and
+       the integration of its target bank T is the first to carry the new
+       count.
+   * - k sets committed after the core reset before any station has
+       written a word
+     - The first becomes active at once, and each later one targets bank 0
+       and becomes active at once. Integration 0 carries k modulo 64, so
+       two sets give 2 and 64 sets give 0.
+   * - A second set committed after the first has become active for bank
+       T and before any station has written a word of bank T
+     - The second set also targets bank T and becomes active at once.
+       Integration T uses it and carries two more than integration T - 1.
+
+The core reset clears the count. The tag registers have no reset of their
+own. The reset holds their clock gates open, so they load the cleared
+count and are clear after three reset cycles. No tag from before a reset
+can reach the port, because every integration loads its tag again from
+its own blocks before its bin 0 is dumped.
 
 5 Throughput
 ============
@@ -1007,8 +1073,10 @@ flops (section 11) are in no chain until a change uses them.
 every clock gate, about 11,600 pins and 12.2 pF of pin load at SS. It is
 quasi-static, so its tree is built for slew alone and is not balanced. The
 tree is built once the chains are stitched, from the placed sinks, and is
-left alone by every later repair. The spare flops and spare clock gates are
-not its sinks and keep their enables tied low (section 11.4).
+left alone by every later repair. The free spare flops and spare clock
+gates are not its sinks and keep their enables tied low (section 11.4). A
+change joins the ``SE`` pin of each spare that it uses to a buffer of this
+tree (section 11.7).
 
 A port buffer stands at the ``scan_en`` pin. One trunk runs from it into
 each placement region, along the south edge and then north to the region's
@@ -1309,7 +1377,8 @@ Section 2.2 requires each reset pin to be held low for at least 40 ns. The
 figure comes from the synchronizers and the slower clock. A reset
 synchronizer asserts its domain's reset two or three cycles after the pin
 falls, and one cycle of internal reset then clears every register, gated
-ones included, because the gate's latch has already taken the open enable.
+ones included (three for the configuration tag of release 1.6), because
+the gate's latch has already taken the open enable.
 The other domain samples each reset pin through a two-flop synchronizer
 too. For the ring to see a core reset and end any handshake, the pin must
 stay low for three ``ring_clk`` cycles until the ring's copy is seen, one
@@ -1451,6 +1520,9 @@ of the same module and every output left open. A change uses a spare cell
 by moving its inputs from the tie net to new nets and joining its output
 to its loads. It may alter M1 and every layer above it with their vias.
 The layers below M1, the die, the pins and the pin order stay as built.
+A spare that a change uses is called used, and every other spare is
+free. The layout of release 1.5 is the base of every such change, and
+release 1.6 is the first (section 11.8).
 
 11.1 Spare module
 -----------------
@@ -1567,11 +1639,13 @@ leakage.
 11.4 Ties, tie-offs and names
 -----------------------------
 
-Every input of a spare cell is tied low by a tie of its own module, the
-nearest tie with fewer than eight loads, and every output is left open. A
-tie drives only cells of its module. The flops' ``D``, ``SI``, ``SE`` and
-``CLK`` are tied low, so a spare flop is off the clock tree and in no scan
-chain, and the gate's ``CLK``, ``ENA`` and ``SE`` are tied low too.
+Every input of a free spare cell is tied low by a tie of its own module,
+the nearest tie with fewer than eight loads, and every output is left open.
+A tie drives only cells of its module. The flops' ``D``, ``SI``, ``SE`` and
+``CLK`` are tied low, so a free spare flop is off the clock tree and in no
+scan chain, and the gate's ``CLK``, ``ENA`` and ``SE`` are tied low too. A
+used spare leaves its tie nets for the nets that the change gives it, and
+a tie whose loads have all left stays in place and drives nothing.
 
 Every spare cell is named with the prefix ``spare_``, which no other
 instance of the design carries. A cell is named by its module, kind and
@@ -1613,8 +1687,9 @@ from the spare stage to the final layout.
 -----------------------
 
 A change must find spares close to the logic that it alters. The rules
-below hold on the placed and on the routed layout of both grades, except
-where one says otherwise.
+below are rules of the base layers. They hold on the placed and on the
+routed layout of release 1.5 in both grades, except where one says
+otherwise, and a changed layout is judged by section 11.8 instead.
 
 - Reach. Every placed standard cell lies within 25 um (Manhattan) of a whole
   module.
@@ -1670,3 +1745,44 @@ notes is updated with the new lengths and output polarities. The change is
 judged like a new layout, with clock slew at TT and hold at FF on its gated
 nets, and its configuration holds the base layers of the layout that it
 changes.
+
+11.8 Changed layouts
+--------------------
+
+A change starts from the routed layout of release 1.5 of its grade, which
+the build makes again from the release sources and which must equal the
+released one (final DEF digests dca654e9 at 1.0 GHz and fe15f75c at
+1.25 GHz). Each grade has a patch list of its own that names every spare
+the change uses and every net that it joins. The changed layout keeps
+every target of release 1.5, the margins of sections 8.3 and 10.3
+included, and adds, removes, moves and resizes no base cell.
+
+The reach and capacity rules of section 11.6 are judged on the base
+layers, because a change uses the spares nearest the logic that it alters
+and leaves too few free there for the capacity rule. The change of release
+1.6 uses 21 flops, and the ten modules within 30 um of the dump region
+hold 20. On a changed layout the spare check holds these rules instead:
+
+- Every base cell, fill included, stands in its place with its master and
+  orientation.
+- Every used spare is connected as the patch list gives, and every spare
+  that the list names is used.
+- Every free spare is tied and open as section 11.4 gives, with at most
+  eight loads on a tie.
+
+The hand-off spare list marks every spare used or free and gives, for each
+region, the free flops, gates and logic cells within 30 um of it, which is
+what a later change can still use.
+
+The table below gives the spares that the change of release 1.6 uses
+(run tag_02).
+
+===========================================  ======================  ======================
+Spares used                                  1.0 GHz grade           1.25 GHz grade
+===========================================  ======================  ======================
+flops                                        21                      21
+clock gates (ICGx3)                          3                       3
+logic cells and buffers                      50                      50
+modules                                      14                      14
+free flops within 30 um of the dump region   6                       6
+===========================================  ======================  ======================

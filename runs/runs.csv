@@ -103,3 +103,6 @@ signoff_27,whole sign-off of both grades with their spare modules for release 1.
 handoff_08,hand-off views of both grades of release 1.5 (checkout of signoff_27; spare-cell lists; 22 of 22 broken copies caught each),80.9,0.0,6.5,0,0,11551,handoff_08.rst
 signoff_28,whole sign-off of both grades with the release bars for release 1.5 (clean checkout of 6f54fed; final DEFs dca654e9 and fe15f75c),80.9,0.0,6.5,0,0,11551,signoff_28_release.rst
 eco_trial_01,eco_metal final (clip-window trial on a copy of spares_02a: 54 spare cells joined by metal; no cell added or moved; final DEF fec5663d; not released),61.0,0.0,7.3,0,0,11551,eco_trial_01.rst
+tag_01,eco_metal final (splice rehearsal of the configuration tag on a copy of the 1.25 GHz release 1.5 layout; seven variants; kept splice through the output flops' scan inputs; not released),44.9,0.0,9.0,0,0,11725,tag_01_rehearsal.rst
+tag_02a,eco_metal final (configuration tag by metal alone on the 1.0 GHz release 1.5 layout; 74 spares in 14 modules; final DEF 05898320; sign-off setup +80.7 hold +6.5),68.5,0.0,9.1,0,0,11551,tag_02_change.rst
+tag_02b,eco_metal final (configuration tag by metal alone on the 1.25 GHz release 1.5 layout; 74 spares in 14 modules; final DEF fef1c912; sign-off setup +51.0 hold +7.8),44.9,0.0,7.8,0,0,11725,tag_02_change.rst
