@@ -21,7 +21,6 @@ ECO_GRADE_CONFIG := signoff/xeng_1g25_eco2.toml
 
 # Patches of each change, in the order in which they are applied
 ECO_PATCHES_tag   := rtl checks model bench
-ECO_PATCHES_trial := rtl
 ECO_PATCHES       := $(foreach patch,$(ECO_PATCHES_$(ECO_NAME)),$(ECO_CHANGE)/$(patch).patch)
 ifeq ($(ECO_PATCHES),)
 $(error no patches are listed for the change $(ECO_NAME))
