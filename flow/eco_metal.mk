@@ -57,7 +57,7 @@ ECO_START        := $(ECO_DIR)/start
 ECO_DESIGN       := $(ECO_DIR)/design.json
 ECO_RTL           = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_COPY_DESIGN)'))['files']))")
 
-.PHONY: eco-source eco-synth eco-start eco-final eco-checks eco-scan eco-unit eco-ci
+.PHONY: eco-source eco-synth eco-start eco-final eco-checks eco-scan eco-unit eco-ci eco-picture
 
 eco-source: $(ECO_DESIGN)
 
@@ -68,7 +68,7 @@ eco-start: $(ECO_START)/start.stamp
 eco-final: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds
 
 # The same targets for the 1.25 GHz grade
-ECO_GRADE_TARGETS := eco-source eco-synth eco-start eco-final eco-checks eco-scan
+ECO_GRADE_TARGETS := eco-source eco-synth eco-start eco-final eco-checks eco-scan eco-picture
 
 .PHONY: $(addsuffix -1g25,$(ECO_GRADE_TARGETS))
 
@@ -201,6 +201,16 @@ $(ECO_PNR)/6_2_final.odb: flow/eco_metal.tcl $(ECO_PATCH) $(ECO_START)/start.sta
 	cp $(ECO_START)/slicing_sites.tsv $(ECO_START)/xeng_pins.tcl $(ECO_PNR)/
 
 $(ECO_PNR)/final.def: $(ECO_PNR)/6_2_final.odb
+
+# The routed picture of the changed layout, drawn as that of build/pnr,
+# with the spare modules that the change uses outlined in yellow.
+eco-picture: $(ECO_PNR)/xeng_routed.png
+
+$(ECO_PNR)/xeng_routed.png: flow/picture.tcl flow/png_palette.py $(ECO_PNR)/6_2_final.odb
+	PNR_BUILD=$(ECO_PNR) PICTURE_STAGE=6_2_final PICTURE_FILE=$(ECO_PNR)/xeng_routed_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(ECO_PNR)/logs/picture_routed.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/picture_routed.log; exit 1; }
+	python3 flow/png_palette.py $(ECO_PNR)/xeng_routed_full.png $@
 
 $(ECO_PNR)/final.gds: flow/gds_merge.py $(ECO_PNR)/6_2_final.odb
 	klayout -zz -r flow/gds_merge.py -rd top=xeng -rd platform=$(PLATFORM_DIR) \

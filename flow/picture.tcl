@@ -37,7 +37,8 @@ if {[string match 3_* $stage]} {
 }
 # The picture spans the die exactly, so that die coordinates map onto its
 # pixels. The layout view highlights only in its own window, so the spare
-# modules' boxes go to a file of pixel boxes, which png_palette.py outlines.
+# modules' boxes go to a file of pixel boxes, which png_palette.py outlines,
+# those of modules that a change uses marked as such.
 set width  800
 set block  [ord::get_db_block]
 set die    [$block getDieArea]
@@ -47,6 +48,14 @@ set units  [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_\d+)_} [$inst getName] -> module]} {
     continue
+  }
+  # A module is in use once one of its cells drives a net of a change.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1 &&
+        ![string match spare_*_low* [$net getName]]} {
+      set used($module) 1
+    }
   }
   set box [$inst getBBox]
   if {![info exists modules($module)]} {
@@ -59,9 +68,9 @@ foreach inst [$block getInsts] {
 set marks [open [file rootname $image].marks w]
 foreach module [lsort [array names modules]] {
   lassign $modules($module) x0 y0 x1 y1
-  puts $marks [format "%d %d %d %d" [expr {round(($x0 - [$die xMin]) * $scale)}] \
+  puts $marks [format "%d %d %d %d%s" [expr {round(($x0 - [$die xMin]) * $scale)}] \
                  [expr {round(([$die yMax] - $y1) * $scale)}] [expr {round(($x1 - [$die xMin]) * $scale)}] \
-                 [expr {round(([$die yMax] - $y0) * $scale)}]]
+                 [expr {round(([$die yMax] - $y0) * $scale)}] [expr {[info exists used($module)] ? " used" : ""}]]
 }
 close $marks
 

@@ -104,17 +104,19 @@ def write_palette_png(path, width, height, channels, rows):
 # Boxes of a .marks file beside the picture (left, top, right, bottom in
 # pixels) are outlined in white, two pixels out from the box, with a black
 # edge around the white so that it stands out over wiring of any colour.
+# A box marked "used" is outlined in yellow instead.
 def outline_marks(path, width, height, channels, rows):
     marks = path.rsplit(".", 1)[0] + ".marks"
     try:
         with open(marks) as handle:
-            boxes = [tuple(int(value) for value in line.split()) for line in handle if line.strip()]
+            lines = [line.split() for line in handle if line.strip()]
     except FileNotFoundError:
         return rows
+    boxes = [(tuple(int(value) for value in fields[:4]), fields[4:] == ["used"]) for fields in lines]
     rows = [bytearray(row) for row in rows]
-    for grow, colour in ((3, (0, 0, 0, 255)), (2, (255, 255, 255, 255))):
-        colour = bytes(colour[:channels])
-        for left, top, right, bottom in boxes:
+    for grow, free, used in ((3, (0, 0, 0, 255), (0, 0, 0, 255)), (2, (255, 255, 255, 255), (255, 224, 0, 255))):
+        for (left, top, right, bottom), in_use in boxes:
+            colour = bytes((used if in_use else free)[:channels])
             left, top, right, bottom = left - grow, top - grow, right + grow, bottom + grow
             for y in range(max(top, 0), min(bottom, height - 1) + 1):
                 for x in range(max(left, 0), min(right, width - 1) + 1):
