@@ -25,7 +25,7 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth     synthesis; make place: layout to detailed placement"
 	@echo "make final     layout to routed DEF and GDS"
-	@echo "make handoff   hand-off views of the routed layout and their checks"
+	@echo "make handoff   hand-off views of the release 1.6 masks and their checks (HANDOFF_RELEASE=1.5 for 1.5)"
 	@echo "make grade-final  the 1.25 GHz grade's layout in build/1g25"
 	@echo "make eco-final the metal-only change of eco/tag on a copy of the routed 1.0 GHz layout"
 	@echo "make eco-final-1g25  the same change on a copy of the 1.25 GHz grade's layout"

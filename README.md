@@ -11,7 +11,9 @@ which stations' requantizers saturated in the integration. Configuration
 arrives on a register ring with its own clock. The block is hardened flat
 on ASAP7 at 1.0 GHz (`xeng`), and as a second speed grade at 1.25 GHz
 (`xeng-1g25`) in the same slot of the chip floorplan. From release 1.5 both
-layouts carry 45 modules of spare cells for later changes of metal alone.
+layouts carry 45 modules of spare cells for later changes of metal alone,
+and release 1.6, now under way, uses them to put a six-bit configuration
+tag into the dump header of both grades.
 
 ![Routed xeng with its spare modules, release 1.5](doc/xeng_routed.png)
 
@@ -111,32 +113,55 @@ fe15f75c, run signoff_28).
 | Hand-off checks and trial on broken views | each fails | 22 of 22 | `make handoff-bad-inputs HANDOFF_GRADE=1g25` (handoff_08) |
 
 
-## ECO readiness trial
+## Release 1.6: configuration tag by metal alone
 
-The metal-only ECO stage that release 1.6 will use (flow/eco_metal.tcl,
-`make eco-final`) was tried once on a copy of the routed 1.0 GHz layout of
-release 1.5 (run eco_trial_01, not released). The trial change
-(eco/trial/rtl.patch) adds a clip window to the dump packer, carried in
-the six reserved bits of the header, and is made by metal alone from 54
-spare cells in seven modules (eco/trial/patch.tsv): one spare ICGx3 drives
-eight spare flops in four modules through two BUFx4, and every used flop
-is stitched into a scan chain. The trial configuration
-signoff/xeng_eco_trial.toml (outside `make signoff`) passed, group by
-group:
+![Routed xeng of release 1.6, spare modules in use outlined in yellow](doc/xeng_eco2_routed.png)
 
-| Check | Result |
-|---|---|
-| Base layers, ports, pins, pin order, outline | no cell added, removed, moved or resized; 398 nets routed again |
-| Equivalence to the trial RTL | 11,573 of 11,573 registers proved; the release netlist fails on the six new header bits |
-| Setup at SS, hold at FF, both modes, SS, TT, FF | +80.9 ps and +6.2 ps |
-| Clock slew | gated group 40.7 ps at SS; worst pin at TT 35.7 ps, against 60 ps |
-| Scan shift through every chain | 8 of 8 (chains of 1,613, 1,613, 1,610, 1,611, 1,610, 1,610, 1,613 and 293 flops) |
-| Routing, DRC, LVS | 0 router violations; DRC (on 44 of the die's 216 windows) and LVS pass |
+Release 1.6 puts a configuration tag into the free header bits
+(`dump_data[47:42]` of beat 10) of both grades, as a change of metal alone
+to the release 1.5 masks through their spare cells (specification sections
+4.8, 4.10 and 11.8, microarchitecture section 8, review rows T-1 to T-4).
+The RTL change is eco/tag/rtl.patch; eco/tag/patch_lists.py writes the
+spare connections of each grade (eco/tag/patch.tsv, eco/tag/patch_1g25.tsv).
+`make eco-final` and `make eco-final-1g25` start only from a rebuilt
+release 1.5 database whose final DEF has the released MD5, run the metal
+stage flow/eco_metal.tcl on a copy, and `make eco-checks`,
+`make eco-checks-1g25` run the ten project checks on the result. The
+picture is the changed 1.0 GHz layout (`make eco-picture`), with the 14
+spare modules in use outlined in yellow; doc/xeng_1g25_eco2_routed.png is
+the grade's.
 
-What failed on the way is recorded: the gate with one BUFx4 left 73 ps of
-clock slew on flops 47 um apart, and a splice on the `dump_ready` port path
-lost up to 122 ps of setup until its gates moved next to the output flops.
-The bench, power and IR were not run on the trial.
+The tag enters the six output flops through their scan inputs, so that
+their data logic, the end of the `dump_ready` path and the 1.25 GHz
+grade's worst path, keeps its timing: the splice was rehearsed first on a
+copy of the grade's layout in seven variants (runs/tag_01_rehearsal.rst).
+The table gives the figures of the changed layouts (final DEF 05898320 at
+1.0 GHz and fef1c912 at 1.25 GHz, run tag_02 on commit cfbd090, sign-off
+groups frozen, equiv, slack, clocks, electrical and routing; hand-off run
+handoff_09). Figures at SRAM paths are estimates.
+
+| Target | 1.0 GHz (`xeng-eco2`) | 1.25 GHz (`xeng-1g25-eco2`) | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | tag_02 frozen, goals |
+| Setup at SS (goal 60 / 48 ps) | +80.7 ps | +51.0 ps | tag_02 slack |
+| Hold at FF (goal 5 ps) | +6.5 ps | +7.8 ps | tag_02 slack |
+| `dump_ready` endpoints, flow extraction, before and after | +83.8 and +77.8 ps | +53.7 and +45.5 ps | tag_01, tag_02 |
+| Nets routed again | 802 | 800 | tag_02 |
+| Spares used | 74 in 14 modules: 21 flops, 3 ICGx3, 50 logic cells and buffers | the same | `make eco-checks` (spares) |
+| Free spares within 30 um of the dump region | 6 flops, 1 gate, 84 logic cells | the same | `make eco-checks` (spares) |
+| Clock slew, worst clock pin at TT; gated groups at SS | 39.8 ps; 67.0 ps | 38.8 ps; 64.4 ps | tag_02 clocks, stage |
+| Port skew at SS (limit 30 ps), register-file pins (10 to 40 ps early) | +28.0 ps; 12.0 to 22.5 ps | +21.3 ps; 15.1 to 25.8 ps | `make eco-checks` |
+| Scan chains, shift through every chain | 1,610 to 1,617 flops, 8 of 8 | the same | `make eco-checks` (scan) |
+| Equivalence to the patched RTL (with `scan_en` at 0) | 6 of 6 items | 6 of 6 items | tag_02 equiv |
+| Hand-off views, models against the routed block | 0.7 ps at most; 24 of 24 broken copies caught | 0.9 ps at most; 24 of 24 | handoff_09 |
+
+Not yet run on the changes: the bench with the tag cases, gate-level
+simulation, mutants, coverage, power, IR, DRC and LVS, and the whole
+`make signoff` of four configurations. The patched model, testbench and
+ordering assertions (eco/tag/model.patch, bench.patch, checks.patch) are
+still being written, so CI does not run the patched bench yet. The
+readiness trial that tried the stage is retired; its record stays
+(runs/eco_trial_01.rst).
 
 ## What is closed and what is open
 
@@ -152,7 +177,8 @@ the spare-cell list and their checks (`make handoff`, `make handoff-1g25`),
 and the release notes (doc/release.rst). Release 1.4.1 is built and judged
 by commit 0bbc779 against the testbench, model and vectors of its time; its
 final DEFs are 980f36a3, 1b44e58c and 0d551a44. Nothing is open in
-signoff/pending.
+signoff/pending. Open: release 1.6 (the section above) is laid out, checked
+and handed off on both grades but not yet signed off as a whole.
 
 Seen and left alone:
 
@@ -203,9 +229,12 @@ Seen and left alone:
   which is stricter than the block's bound from the pin.
 - The integration trial routes signals only, with wires a few micrometres
   long; supplies, antennas, LVS and the top's GDS are not tried.
-- The readiness trial used 12 of the 13 logic cells of the module beside
-  the dump output flops; a wider splice on that port path would need cells
-  from further away, where setup ran short (runs/eco_trial_01.rst).
+- Release 1.6: the tag's six SE endpoints are the 1.25 GHz grade's worst
+  paths, 3 ps above its 48 ps goal at sign-off (+51.0 ps). Chain 6 takes the
+  six header flops ahead of their output flops and runs to 1,617 flops, six
+  shift cycles more than release 1.5. The three release flops of each
+  change join clock leaves. The equivalence proof holds `scan_en` at 0, so
+  the shift through the header flops is seen only by the scan check.
 
 ## Using the repository
 
@@ -233,12 +262,18 @@ Seen and left alone:
   build/handoff_1g25.
 - `make power_sources`: the sign-off feed points from the routed DEF.
 - `make cases`: regenerate tests/cases from the reference model.
-- `make eco-final ECO_NAME=trial`, `make eco-scan`: the metal-only change
-  of eco/trial on a copy of the routed 1.0 GHz layout in build/eco_trial,
-  and its scan shift check; `signoff run signoff/xeng_eco_trial.toml --only
-  GROUPS` judges it.
-- `make signoff`: the whole sign-off and the project checks of both
-  grades, `xeng` and `xeng-1g25` (outside CI).
+- `make eco-source`, `make eco-synth` (and `-1g25`): the patched copy of the
+  sources in build/eco_tag/src and synthesis of the patched RTL for each
+  grade, the equivalence reference.
+- `make eco-final`, `make eco-final-1g25`: the release 1.6 change on a copy
+  of each grade's release 1.5 layout, in build/eco_tag/pnr and
+  build/1g25/eco_tag/pnr; `make eco-checks`, `make eco-checks-1g25`: the
+  ten project checks on them; `make eco-picture`: their pictures.
+- `make handoff`, `make handoff-1g25` hand off the release 1.6 masks;
+  `HANDOFF_RELEASE=1.5` gives those of release 1.5.
+- `make signoff`: the whole sign-off and the project checks of both grades
+  of release 1.5, `xeng` and `xeng-1g25`, and of both changes of release
+  1.6, `xeng-eco2` and `xeng-1g25-eco2` (outside CI).
 
 The tools are the installed synthesis, place-and-route, simulation and
 equivalence tools, and the sign-off command `signoff`, which the project
@@ -259,7 +294,8 @@ merge the GDS.
 | flow/ | synthesis, layout and hand-off make fragments and stage scripts |
 | tools/ | everything that names the installed tools |
 | scripts/ | project checks |
-| signoff/ | sign-off configurations of the 1.0 GHz and 1.25 GHz grades, the slot DEF of release 1.1, locked limits, feed points and pending items |
+| signoff/ | sign-off configurations of the 1.0 GHz and 1.25 GHz grades and of their release 1.6 changes, the slot DEF of release 1.1, locked limits, feed points and pending items |
+| eco/tag/ | the release 1.6 change: RTL patch, patch lists of both grades and their generator, released digests |
 | tests/models/ | simulation model of the spare clock-gate cell, for the project checks |
 | doc/ | specification, microarchitecture, interface, integration notes, review, release note |
 | runs/ | table of runs and their records |
