@@ -36,7 +36,7 @@ help:
 # Checks on every landing
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff unit place layout_check check-spares eqcheck-placed ci-early grade-ci
+ci: ci-signoff unit place layout_check check-spares eqcheck-placed ci-early grade-ci eco-ci
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -20,7 +20,7 @@ ECO_CONFIG       := signoff/xeng_eco2.toml
 ECO_GRADE_CONFIG := signoff/xeng_1g25_eco2.toml
 
 # Patches of each change, in the order in which they are applied
-ECO_PATCHES_tag   := rtl checks model bench
+ECO_PATCHES_tag   := rtl checks model bench unit
 ECO_PATCHES       := $(foreach patch,$(ECO_PATCHES_$(ECO_NAME)),$(ECO_CHANGE)/$(patch).patch)
 ifeq ($(ECO_PATCHES),)
 $(error no patches are listed for the change $(ECO_NAME))
