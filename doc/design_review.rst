@@ -550,8 +550,9 @@ the findings.
      - serious
      - The specification states the general rule alone, and both values
        follow from it (specification section 4.10).
-     - the bench cases with two applies before the first beat (tag 2)
-       and with 64 applies before traffic (tag 0, the wrap within CI)
+     - the bench cases tag_steps, with two applies before the first beat
+       (tag 2), and tag_wrap, with 64 applies before traffic (tag 0, the
+       wrap within CI) (run tag_03)
    * - T-4
      - Within 30 um of the dump region stand 10 modules with 20 flops. The
        change needs 18 flops, at least 12 of them there, so the capacity

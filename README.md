@@ -155,13 +155,20 @@ handoff_09). Figures at SRAM paths are estimates.
 | Equivalence to the patched RTL (with `scan_en` at 0) | 6 of 6 items | 6 of 6 items | tag_02 equiv |
 | Hand-off views, models against the routed block | 0.7 ps at most; 24 of 24 broken copies caught | 0.9 ps at most; 24 of 24 | handoff_09 |
 
-Not yet run on the changes: the bench with the tag cases, gate-level
-simulation, mutants, coverage, power, IR, DRC and LVS, and the whole
-`make signoff` of four configurations. The patched model, testbench and
-ordering assertions (eco/tag/model.patch, bench.patch, checks.patch) are
-still being written, so CI does not run the patched bench yet. The
-readiness trial that tried the stage is retired; its record stays
-(runs/eco_trial_01.rst).
+The patched model, vectors, testbench and ordering assertions
+(eco/tag/model.patch, bench.patch, checks.patch, with unit.patch for a
+unit test) give 16 of 16 bench items on the patched RTL, with new cases
+for two sets before the first beat (tag 2), 64 sets before traffic (the
+wrap to 0), applies during traffic with and without a width change, a
+discarded copy and a core reset with a set pending; each assertion fired
+on a broken copy, and the mutant draw catches 27 of 30 and 15 of 20 with no
+survivor in the tag logic (runs/tag_03_bench.rst). CI runs this bench
+(`make eco-ci`). Not yet run on the changes: gate-level simulation,
+coverage, power and IR, and the whole `make signoff` of four
+configurations; the rest of the 1.25 GHz change's sign-off groups (size,
+rtl, structure, crossings, placement, macros, grid, DRC, LVS, corners,
+parasitics, SDC, constrained, exceptions) passed. The readiness trial that
+tried the stage is retired; its record stays (runs/eco_trial_01.rst).
 
 ## What is closed and what is open
 
