@@ -33,3 +33,37 @@ xeng-1g25,setup_slack_ns,0.059326
 xeng-1g25,synth_cells,45663
 xeng-1g25,timed_endpoints,48608
 xeng-1g25,wire_length_um,482216
+xeng-1g25-eco2,bench_set_interval_bound_cycles,88
+xeng-1g25-eco2,bench_set_interval_cycles,88
+xeng-1g25-eco2,cell_area_um2,8543.12
+xeng-1g25-eco2,core_area_um2,19404.5
+xeng-1g25-eco2,die_area_um2,20027.6
+xeng-1g25-eco2,excepted_endpoints,852
+xeng-1g25-eco2,exceptions,16
+xeng-1g25-eco2,hold_slack_ns,0.007827
+xeng-1g25-eco2,logic_power_mw,25.6758
+xeng-1g25-eco2,max_delays_ns,0.8
+xeng-1g25-eco2,period_ns,0.8
+xeng-1g25-eco2,power_mw,83.8394
+xeng-1g25-eco2,set_interval_ratio,1
+xeng-1g25-eco2,setup_slack_ns,0.050959
+xeng-1g25-eco2,synth_cells,45742
+xeng-1g25-eco2,timed_endpoints,48704
+xeng-1g25-eco2,wire_length_um,485405
+xeng-eco2,bench_set_interval_bound_cycles,88
+xeng-eco2,bench_set_interval_cycles,88
+xeng-eco2,cell_area_um2,8368.26
+xeng-eco2,core_area_um2,19404.5
+xeng-eco2,die_area_um2,20027.6
+xeng-eco2,excepted_endpoints,852
+xeng-eco2,exceptions,16
+xeng-eco2,hold_slack_ns,0.00647
+xeng-eco2,logic_power_mw,19.3944
+xeng-eco2,max_delays_ns,1
+xeng-eco2,period_ns,1
+xeng-eco2,power_mw,68.1317
+xeng-eco2,set_interval_ratio,1
+xeng-eco2,setup_slack_ns,0.080732
+xeng-eco2,synth_cells,45120
+xeng-eco2,timed_endpoints,48704
+xeng-eco2,wire_length_um,488860
