@@ -12,8 +12,10 @@ Run handoff_09: hand-off views of both changes
 In the working tree of commit cac6aa1, on the changed layouts of run
 tag_02 (final DEFs 05898320 and fef1c912), ``make handoff``,
 ``make handoff-1g25`` and ``make handoff-bad-inputs`` for each grade ran
-one after another, beside a compilation of the bench on 4 other cores.
-The hand-off now builds the views of the release 1.6 masks by default
+one after another. They ran again on the record checkout of run
+signoff_29 (commit 880a5b9, the same final DEFs) with 4 layout threads, in
+6 min 9 s beside the release run, and gave the same figures. The
+hand-off now builds the views of the release 1.6 masks by default
 (``HANDOFF_RELEASE=1.5`` gives those of release 1.5). Every check passed
 and every broken copy failed with its expected line.
 
@@ -56,6 +58,5 @@ three settings of the metal stage.
 4 Not checked
 =============
 
-The views were built in the working tree, not on a clean checkout, and
-before the bench patches of release 1.6 existed, which do not change the
-layout.
+The supplies, antennas, LVS and GDS of a top are not tried by the
+integration trial, as for release 1.5.

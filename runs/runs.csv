@@ -106,6 +106,6 @@ eco_trial_01,eco_metal final (clip-window trial on a copy of spares_02a: 54 spar
 tag_01,eco_metal final (splice rehearsal of the configuration tag on a copy of the 1.25 GHz release 1.5 layout; seven variants; kept splice through the output flops' scan inputs; not released),44.9,0.0,9.0,0,0,11725,tag_01_rehearsal.rst
 tag_02a,eco_metal final (configuration tag by metal alone on the 1.0 GHz release 1.5 layout; 74 spares in 14 modules; final DEF 05898320; sign-off setup +80.7 hold +6.5),68.5,0.0,9.1,0,0,11551,tag_02_change.rst
 tag_02b,eco_metal final (configuration tag by metal alone on the 1.25 GHz release 1.5 layout; 74 spares in 14 modules; final DEF fef1c912; sign-off setup +51.0 hold +7.8),44.9,0.0,7.8,0,0,11725,tag_02_change.rst
-handoff_09,hand-off views of both grades of release 1.6 (working tree of cac6aa1 on the layouts of tag_02; 74 spares used; 24 of 24 broken copies caught each),80.7,0.0,6.5,0,0,11551,handoff_09.rst
+handoff_09,hand-off views of both grades of release 1.6 (working tree of cac6aa1 and record checkout of signoff_29 on the layouts of tag_02; 74 spares used; 24 of 24 broken copies caught each),80.7,0.0,6.5,0,0,11551,handoff_09.rst
 tag_03,bench of the patched copy (16 of 16 items; four ordering assertions each seen to fire; mutants 27 of 30 and 15 of 20; no survivor in the tag logic),,,,,,,tag_03_bench.rst
 signoff_29,whole sign-off of four configurations: release 1.5 of both grades and their release 1.6 changes (clean checkout of 880a5b9; recorded; final DEFs dca654e9 fe15f75c 05898320 fef1c912),51.0,0.0,6.5,0,0,11551,signoff_29_record.rst

@@ -144,7 +144,7 @@ on all four layouts. The release run with `--release` has not yet been
 made on these figures, so release 1.6 is signed off by a recorded run but
 not declared. The table gives the figures of the changed layouts (final DEF
 05898320 at 1.0 GHz and fef1c912 at 1.25 GHz, byte for byte in run tag_02
-and in signoff_29; hand-off run handoff_09). Figures at SRAM paths are
+and in signoff_29; hand-off run handoff_09, repeated on the record checkout). Figures at SRAM paths are
 estimates.
 
 | Target | 1.0 GHz (`xeng-eco2`) | 1.25 GHz (`xeng-1g25-eco2`) | Source |
