@@ -6,10 +6,109 @@
 xeng releases
 ================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Release
+-----------
+
+Release 1.6 puts a six-bit configuration tag into the free header bits
+(``dump_data[47:42]`` of beat 10) of both grades, so that the software can
+tell which configuration set each integration used (specification sections
+4.8 and 4.10). It is made on the masks of release 1.5 by metal alone,
+through the spare cells of both grades: no base-layer cell is added,
+removed, moved or resized. The RTL, model, testbench and unit-test changes
+are patches in eco/tag that the build applies to a copy of the release 1.5
+sources, and a patch list for each grade names the spares used and the
+nets joined (microarchitecture section 8, specification section 11.8).
+
+The whole sign-off run signoff_30 judged four configurations with the
+release bars applied, as ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on
+a clean checkout of commit 30d38b6 with build/ empty, in 68 min 45 s::
+
+    SIGNOFF PASS xeng: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeng-1g25-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's ten checks passed on each layout. Run signoff_29, on a clean
+checkout of commit 880a5b9 with ``--record``, gave the same figures and
+wrote the rows of both changes in runs/signoff.csv. Each change starts
+only from a rebuilt release 1.5 database with the released final DEF
+(dca654e9, fe15f75c). The changed final DEFs are MD5 05898320 (1.0 GHz)
+and fef1c912 (1.25 GHz), and the GDS files with their time stamps zeroed
+22d69e8f and bc2e56c5, in both runs and in the working tree.
+
+``make handoff`` and ``make handoff-1g25`` now hand off the release 1.6
+masks (``HANDOFF_RELEASE=1.5`` those of release 1.5). Both, with their
+bad-input runs, passed every check on the record checkout (run
+handoff_09). Release 1.5 is rebuilt and judged from the same commit, by
+the first two configurations of ``make signoff``.
+
+1.2 Release 1.5 against release 1.6
+-----------------------------------
+
+The table below gives the figures of both grades in both releases, from
+runs signoff_28 and signoff_30, the project's checks and the flow's own
+extraction of the ``dump_ready`` endpoints (runs tag_01 and tag_02).
+
+=============================  ==========  ==========  ==========  ==========
+Figure                         1.0 GHz     1.0 GHz     1.25 GHz    1.25 GHz
+                               1.5         1.6         1.5         1.6
+=============================  ==========  ==========  ==========  ==========
+final DEF                      dca654e9    05898320    fe15f75c    fef1c912
+setup at SS                    +80.9 ps    +80.7 ps    +59.3 ps    +51.0 ps
+hold at FF                     +6.5 ps     +6.5 ps     +7.8 ps     +7.8 ps
+``dump_ready`` worst, flow     +83.8 ps    +77.8 ps    +53.7 ps    +45.5 ps
+logic power at SS              19.38 mW    19.39 mW    25.65 mW    25.68 mW
+static drop                    1.35%       1.35%       1.31%       1.31%
+spares used                    none        74 of 911   none        74 of 911
+nets routed again              (base)      802         (base)      800
+longest scan chain             1,611       1,617       1,611       1,617
+=============================  ==========  ==========  ==========  ==========
+
+1.3 Changes
+-----------
+
+- The tag: ``xeng_config_tag`` keeps a tag for each transpose bank, loaded
+  with the low bits of the activation count one cycle after every release
+  into the bank, and the packer loads the tag of the bank being dumped
+  with bin 0, as it does the clip flags. Both are held inverted.
+- The change: 21 spare flops, 3 spare ICGx3 and 50 spare logic cells and
+  buffers in 14 modules of each grade. The tag enters the six output flops
+  through their scan inputs, so that their data logic, the end of the
+  ``dump_ready`` path, keeps its timing (rehearsal run tag_01, change run
+  tag_02).
+- The metal stage (flow/eco_metal.tcl) stitches a flop ahead of a named
+  chain member through a net of the change, follows clock inverters on
+  the chains, joins gates to nets that drive buffers and clock gates alone
+  with hold room and a small cone below, and stitches other flops at
+  16 ps of hold with a fallback to the repair margin.
+- The spare check judges a changed layout against its patch list and start
+  DEF, and the hand-off's spare list marks used and free cells with each
+  region's free capacity.
+- The testbench checks the tag in every header and against ACTIVATIONS,
+  with new cases for two sets before the first beat, 64 sets before
+  traffic, applies during traffic, a discarded copy and a core reset with a
+  set pending, and four RTL assertions hold the release order around the
+  bank switch (run tag_03). CI runs this bench on the patched copy.
+- The readiness trial and its configuration are retired.
+
+1.4 Open items
+--------------
+
+Nothing is open in signoff/pending. The six SE endpoints of the tag are
+the 1.25 GHz grade's worst paths, 3 ps above its 48 ps goal. Chain 6 runs
+to 1,617 flops, six shift cycles over release 1.5. The equivalence proof
+holds ``scan_en`` at 0, so the shift through the header flops is seen only
+by the project's scan check. Mutant survivors 23 and 27 of the patched RTL
+(a register file's read enable and a bit of a rotator's block increment
+held at 1) lie outside the tag logic and have no better test yet.
+
+2 Release 1.5
+=============
+
+2.1 Release
 -----------
 
 Release 1.5 lays both grades out again from the RTL, with new base layers
@@ -41,9 +140,9 @@ their time stamps zeroed 16fcddb1 and d221480f, in both runs.
 grades passed every check on the record checkout (run handoff_08,
 runs/handoff_08.rst). Release 1.5 is rebuilt from commit 6f54fed, or from
 any later commit with ``make final`` and ``make grade-final``. Release
-1.4.1 is rebuilt and judged by commit 0bbc779 (section 2.1).
+1.4.1 is rebuilt and judged by commit 0bbc779 (section 3.1).
 
-1.2 Release 1.4.1 against release 1.5
+2.2 Release 1.4.1 against release 1.5
 -------------------------------------
 
 The table below gives the figures of both grades in both releases, from
@@ -69,7 +168,7 @@ spare cells               none        911         none        911
 The 1.0 GHz figures of release 1.4.1 are those of the release 1.2 layout
 (run signoff_22), which release 1.4.1 shipped at 1.0 GHz.
 
-1.3 Changes
+2.3 Changes
 -----------
 
 - The spare stage (flow/spares.tcl) places 45 modules of 20 or 21 LVT cells
@@ -86,7 +185,7 @@ The 1.0 GHz figures of release 1.4.1 are those of the release 1.2 layout
   integration notes say how a metal-only change reaches the spares
   (section 9).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The README lists what was seen and left
@@ -97,10 +196,10 @@ FF (1.0 and 1.4 ps), and the estimates that rest on the typical-only SRAM
 views. The readiness trial of a metal-only change on these base layers is
 recorded in runs/eco_trial_01.rst and is not part of the release.
 
-2 Release 1.4.1
+3 Release 1.4.1
 ===============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4.1 changes only the layout of the 1.25 GHz grade. Its hold
@@ -136,7 +235,7 @@ make. Later commits fold the clip flags into the sources and no longer
 build it. Its final DEF digests are 980f36a3 (release 1.1), 1b44e58c
 (release 1.2) and 0d551a44 (the 1.25 GHz grade).
 
-2.2 Release 1.4 against release 1.4.1
+3.2 Release 1.4 against release 1.4.1
 -------------------------------------
 
 The table below gives the grade's figures of both releases, from runs
@@ -163,18 +262,18 @@ figure rests on the SRAM's typical-only view and is an estimate. Sign-off
 reads it about 2 ps below the flow's +9.4 ps, as it does at the SRAM
 inputs of the 1.0 GHz grade.
 
-2.3 Open items
+3.3 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of sections 4.3, 5.4 and
-6.4 stand for the 1.0 GHz layouts, and finding G-12 of the review (two
+Nothing is open in signoff/pending. The items of sections 5.3, 6.4 and
+7.4 stand for the 1.0 GHz layouts, and finding G-12 of the review (two
 register files 8.4 ps or more early at SS, inside the 10 ps margin of the
 window) stands for the grade.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 adds the 1.25 GHz grade of the block, ``xeng-1g25``, beside
@@ -205,9 +304,9 @@ DEFs are MD5 980f36a3 (release 1.1), 1b44e58c (release 1.2) and b56293fc
 ``make handoff``, ``make handoff-1g25`` and the bad-input runs of both
 grades passed every check on the record checkout (run handoff_06,
 runs/handoff_06.rst). Release 1.4 is rebuilt from commit e28652b. Later
-commits build the grade's layout of release 1.4.1 (section 2).
+commits build the grade's layout of release 1.4.1 (section 3).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 - The 1.25 GHz grade: its constraints with the period in one file
@@ -233,19 +332,19 @@ commits build the grade's layout of release 1.4.1 (section 2).
   on each layout, and CI takes the grade through placement with its
   placed proof and early sign-off.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The station input registers of the
 grade take 955 hold buffers against 606 at 1.0 GHz, so the target that
 they should not recur is not met (runs/grade_02_port_hold.rst). Release
-1.4.1 closes it (section 2). The items
+1.4.1 closes it (section 3). The items
 of sections 3.3, 4.4 and 5.4 stand for the 1.0 GHz layouts.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 delivers new hand-off views of the layouts of release 1.2,
@@ -283,7 +382,7 @@ Release 1.2 is rebuilt from commit 5dd987a and release 1.1 from commit
 8eda3e8, or either from any later commit up to 0bbc779 with ``make eco1``
 and ``make final``.
 
-4.2 Changes in the views
+5.2 Changes in the views
 ------------------------
 
 - Timing models of the shift mode at SS and FF beside the functional
@@ -309,17 +408,17 @@ and ``make final``.
   and times the views at a trial top, and ``make handoff-bad-inputs``
   runs every check on broken copies of the views.
 
-4.3 Open items
+5.3 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of sections 4.4 and 5.4
+Nothing is open in signoff/pending. The items of sections 6.4 and 7.4
 stand, and doc/integration.rst, section 5.8, lists what the views and the
 trial leave unchecked.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 adds the requantizer clip flags to the dump header
@@ -343,9 +442,9 @@ of commit 75adcf6 (runs/signoff_19_eco1.rst). ``make handoff`` built the views
 from the ECO's layout and checked them (run handoff_04, runs/handoff_04.rst).
 
 Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit up to
-0bbc779 with ``make final`` (section 6).
+0bbc779 with ``make final`` (section 7).
 
-5.2 Changes
+6.2 Changes
 -----------
 
 - Each requantizer registers a saturation bit, a new unit keeps six clip
@@ -363,7 +462,7 @@ Release 1.1 is rebuilt from commit 8eda3e8, or from any later commit up to
   signoff/xeng_eco1.toml freezes ports, pins, pin order, outline and
   placement against release 1.1 and records the rerouted nets.
 
-5.3 Release 1.1 against release 1.2
+6.3 Release 1.1 against release 1.2
 -----------------------------------
 
 The table below compares the two layouts, from the release run
@@ -395,10 +494,10 @@ bench runs                          11               12
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-5.4 Open items
+6.4 Open items
 --------------
 
-Nothing is open in signoff/pending. The items of section 6.4 stand, and
+Nothing is open in signoff/pending. The items of section 7.4 stand, and
 the ECO adds these:
 
 - The ECO copies the new registers' cones from the netlist of the patched
@@ -412,10 +511,10 @@ the ECO adds these:
   and 108 of control. None lies in the new logic. Numbers differ from
   release 1.1's because the mutants are drawn from the patched design.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 of the X-engine partition is commit c08cf9d, which carried
@@ -432,13 +531,13 @@ clean checkout of commit 1bb6822 with build/ empty, which also ran
 the project's own checks (9 of 9 passed). Its figures match the record in
 runs/signoff.csv, which run signoff_17 wrote on the same layout from a clean
 checkout of 8eda3e8 (runs/signoff_17_full.rst). ``make handoff`` on the
-release checkout built and checked the views listed in section 7.2 (run
+release checkout built and checked the views listed in section 8.2 (run
 handoff_03).
 
 Release 1.0 is rebuilt from commit 7582382, and its release note is
-commit 769888a (section 7).
+commit 769888a (section 8).
 
-6.2 Changes
+7.2 Changes
 -----------
 
 Release 1.1 takes back the area and power that hold repair and free-running
@@ -465,7 +564,7 @@ function are those of release 1.0.
   fails above 2,500, or above 400 on scan-in pins. Sign-off holds the
   logic power to 20.0 mW as a goal.
 
-6.3 Release 1.0 against release 1.1
+7.3 Release 1.0 against release 1.1
 -----------------------------------
 
 The table below compares the two releases, from their release runs
@@ -499,7 +598,7 @@ router violations, DRC beyond stock    0, 0             0, 0
 Figures that rest on the SRAM views (slack at SRAM pins, SRAM power, the
 drop at their pins) are estimates, since the views are typical-only.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as
@@ -523,10 +622,10 @@ they are:
   has no model.
 - Eight surviving mutants are listed with their reasons in the README.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of the X-engine partition is the commit that carries this
@@ -544,7 +643,7 @@ run signoff_14 wrote on the same layout, and its record is
 runs/signoff_15_release.rst. The figures in the README's table of targets
 were compared with both runs and come from them.
 
-7.2 Views
+8.2 Views
 ---------
 
 ``make handoff`` on the same checkout built the views below from that
@@ -587,7 +686,7 @@ No port arc of the models passes through an SRAM. Slack on internal paths
 that touch an SRAM rests on the typical-only SRAM views and is an
 estimate.
 
-7.3 Open items
+8.3 Open items
 --------------
 
 Nothing is open in signoff/pending. The items below were seen and left as

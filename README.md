@@ -12,8 +12,8 @@ arrives on a register ring with its own clock. The block is hardened flat
 on ASAP7 at 1.0 GHz (`xeng`), and as a second speed grade at 1.25 GHz
 (`xeng-1g25`) in the same slot of the chip floorplan. From release 1.5 both
 layouts carry 45 modules of spare cells for later changes of metal alone,
-and release 1.6, now under way, uses them to put a six-bit configuration
-tag into the dump header of both grades.
+and release 1.6 uses them to put a six-bit configuration tag into the
+dump header of both grades.
 
 ![Routed xeng with its spare modules, release 1.5](doc/xeng_routed.png)
 
@@ -135,23 +135,24 @@ The tag enters the six output flops through their scan inputs, so that
 their data logic, the end of the `dump_ready` path and the 1.25 GHz
 grade's worst path, keeps its timing: the splice was rehearsed first on a
 copy of the grade's layout in seven variants (runs/tag_01_rehearsal.rst).
-The recorded whole sign-off run signoff_29 (`make signoff
-SIGNOFF_ARGS="-j 8 --record"` on a clean checkout of commit 880a5b9 with
-build/ empty, 71 min 39 s) judged all four configurations and ended
-SIGNOFF PASS for each, `xeng`, `xeng-1g25`, `xeng-eco2` and
-`xeng-1g25-eco2` (29 passed each), with the project's ten checks passing
-on all four layouts. The release run with `--release` has not yet been
-made on these figures, so release 1.6 is signed off by a recorded run but
-not declared. The table gives the figures of the changed layouts (final DEF
-05898320 at 1.0 GHz and fef1c912 at 1.25 GHz, byte for byte in run tag_02
-and in signoff_29; hand-off run handoff_09, repeated on the record checkout). Figures at SRAM paths are
-estimates.
+Release 1.6 is signed off. The whole sign-off run signoff_30 judged four
+configurations with the release bars applied, as `make signoff
+SIGNOFF_ARGS="-j 8 --release"` on a clean checkout of commit 30d38b6 with
+build/ empty, in 68 min 45 s, and ended SIGNOFF PASS for each: `xeng`,
+`xeng-1g25` (release 1.5), `xeng-eco2` and `xeng-1g25-eco2` (release 1.6),
+30 passed each, with the project's ten checks passing on all four
+layouts. The recorded run signoff_29 (commit 880a5b9, `--record`) gave the
+same figures. The table gives the figures of the changed layouts (final
+DEF 05898320 at 1.0 GHz and fef1c912 at 1.25 GHz, byte for byte in runs
+tag_02, signoff_29 and signoff_30; hand-off run handoff_09 on the record
+checkout). doc/release.rst section 1 is the release note. Figures at SRAM
+paths are estimates.
 
 | Target | 1.0 GHz (`xeng-eco2`) | 1.25 GHz (`xeng-1g25-eco2`) | Source |
 |---|---|---|---|
 | Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | tag_02 frozen, goals |
-| Setup at SS (goal 60 / 48 ps) | +80.7 ps | +51.0 ps | signoff_29 slack, goals |
-| Hold at FF (goal 5 ps) | +6.5 ps | +7.8 ps | signoff_29 slack, goals |
+| Setup at SS (goal 60 / 48 ps) | +80.7 ps | +51.0 ps | signoff_30 slack, goals |
+| Hold at FF (goal 5 ps) | +6.5 ps | +7.8 ps | signoff_30 slack, goals |
 | `dump_ready` endpoints, flow extraction, before and after | +83.8 and +77.8 ps | +53.7 and +45.5 ps | tag_01, tag_02 |
 | Nets routed again | 802 | 800 | tag_02 |
 | Spares used | 74 in 14 modules: 21 flops, 3 ICGx3, 50 logic cells and buffers | the same | `make eco-checks` (spares) |
@@ -159,12 +160,12 @@ estimates.
 | Clock slew, worst clock pin at TT; gated groups at SS | 39.8 ps; 67.0 ps | 38.8 ps; 64.4 ps | tag_02 clocks, stage |
 | Port skew at SS (limit 30 ps), register-file pins (10 to 40 ps early) | +28.0 ps; 12.0 to 22.5 ps | +21.3 ps; 15.1 to 25.8 ps | `make eco-checks` |
 | Scan chains, shift through every chain | 1,610 to 1,617 flops, 8 of 8 | the same | `make eco-checks` (scan) |
-| Equivalence to the patched RTL (with `scan_en` at 0) | 6 of 6 items | 6 of 6 items | signoff_29 equiv |
-| Logic power at SS (goal 20.0 / 28.0 mW); with the SRAMs | 19.39 mW; 68.13 mW | 25.68 mW; 83.84 mW | signoff_29 power, goals |
-| IR drop, block share 1.5% | 1.35% (8.48 mV) | 1.31% (8.22 mV) | signoff_29 ir, goals |
-| Bench on the patched RTL and both netlists, tag in every header | 16 of 16 items, gatesim 24 of 24, 88 / 88 cycles | the same | signoff_29 bench, gatesim |
-| Coverage; mutants | 99.8% lines, 99.5% branches; 27 of 30, 15 of 20 | the same | signoff_29 coverage, mutants |
-| DRC, LVS | stock classes only; pass | the same | signoff_29 drc, lvs |
+| Equivalence to the patched RTL (with `scan_en` at 0) | 6 of 6 items | 6 of 6 items | signoff_30 equiv |
+| Logic power at SS (goal 20.0 / 28.0 mW); with the SRAMs | 19.39 mW; 68.13 mW | 25.68 mW; 83.84 mW | signoff_30 power, goals |
+| IR drop, block share 1.5% | 1.35% (8.48 mV) | 1.31% (8.22 mV) | signoff_30 ir, goals |
+| Bench on the patched RTL and both netlists, tag in every header | 16 of 16 items, gatesim 24 of 24, 88 / 88 cycles | the same | signoff_30 bench, gatesim |
+| Coverage; mutants | 99.8% lines, 99.5% branches; 27 of 30, 15 of 20 | the same | signoff_30 coverage, mutants |
+| DRC, LVS | stock classes only; pass | the same | signoff_30 drc, lvs |
 | Hand-off views, models against the routed block | 0.7 ps at most; 24 of 24 broken copies caught | 0.9 ps at most; 24 of 24 | handoff_09 |
 
 The patched model, vectors, testbench and ordering assertions
@@ -193,10 +194,9 @@ the spare-cell list and their checks (`make handoff`, `make handoff-1g25`),
 and the release notes (doc/release.rst). Release 1.4.1 is built and judged
 by commit 0bbc779 against the testbench, model and vectors of its time; its
 final DEFs are 980f36a3, 1b44e58c and 0d551a44. Nothing is open in
-signoff/pending. Open: release 1.6 (the section above) passed its
-recorded sign-off (signoff_29) and hand-off (handoff_09, in the working
-tree), but the run with the release bars, the hand-off on the record
-checkout and its release note are still to come.
+signoff/pending. Release 1.6 (the section above) is signed off (run
+signoff_30) and handed off (run handoff_09); release 1.5 is rebuilt and
+judged from the same commit.
 
 Seen and left alone:
 
