@@ -344,7 +344,8 @@ disjoint, because every lane has the same fixed latency, so each transpose
 write port receives at most one byte a cycle and needs no queue. With
 ``LANES`` at most 2 it costs no throughput, because the longest block is
 never longer than the set interval: max L is at most 64, and the sum of L is
-then at least 64 + 5 x 16 = 144, whose half is 72.
+then at least 64 + 5 x 16 = 144, whose half is 72. With three lanes a
+64-point block may share, as section 12.1 gives.
 
 At release, the block takes its station's 16-bit phase register as its
 start phase, and the register advances by L times the block's phase
@@ -1347,7 +1348,8 @@ bubble shows in the measured interval. The rule that keeps two lanes off one
 station costs no throughput with two lanes (section 4.3). With three lanes
 the all-1x interval stays at 48 cycles with the lanes 67% busy, but a mix
 such as five stations at 1x and one at 4x is held to 64 cycles against a
-bound of 48.
+bound of 48 unless 64-point blocks share lanes, as they do in the
+three-lane derivative (section 12).
 
 9.7 Lane descriptor queue
 -------------------------
@@ -1786,3 +1788,183 @@ logic cells and buffers                      50                      50
 modules                                      14                      14
 free flops within 30 um of the dump region   6                       6
 ===========================================  ======================  ======================
+
+12 Three-lane derivative
+========================
+
+The derivative ``xeng-l3`` is the block at ``LANES`` = 3, for chips whose
+stations sit mostly at 2x and 4x. It has the ports, clocks, modes and
+function of release 1.6, the configuration tag included, runs at 1.0 GHz
+only and has an outline of its own. Its sources are those of the two-lane
+grades with the patches of the configuration-tag change applied, built with
+the define ``XENG_LANES`` = 3, which sets the default of ``LANES``. The logic
+of this section exists only where ``LANES`` is above 2, so the two-lane
+grades synthesize as released.
+
+12.1 Lane sharing
+-----------------
+
+With three lanes the third rule of section 4.3 would hold a station to one
+block every L cycles, and a 4x station would then hold the interval at 64
+cycles whenever sum(L) is below 192. At ``LANES`` = 3 the third rule is
+therefore applied by block length:
+
+- A block of 16 or 32 points keeps the rule of section 4.3. No lane other
+  than the chosen one may still be receiving samples of an earlier block of
+  its station.
+- A block of 64 points may take any free lane while at most one lane is
+  still receiving samples of an earlier block of its station. With two such
+  lanes it may only follow on one of those two, once that one is free.
+
+A lane is receiving samples of a block from the cycle after its release to
+the cycle in which its last sample is shown. Three lanes therefore never
+share a station: the scheduler masks the station that it released in the
+previous cycle, and from the second cycle on its first stage sees the new
+lane among the receiving ones.
+
+A 64-point block never shares with a shorter block of its station. Within a
+bank every block of a station has the same length, and the corner turn
+lays out a new width only when every station has had the last read of
+every block before the target set issued (section 3.4). A lane then has at
+most two words and its prefetch left to show, about 12 cycles, while the
+first block in the new layout needs 32 cycles to be written.
+
+Phase continuity is kept, because a block takes its station's phase at
+release and the phase register advances by L times the increment in the
+same cycle (section 4.3).
+
+12.2 Transpose write queue
+--------------------------
+
+Two lanes that carry 64-point blocks of one station can each deliver a kept
+byte to that station's transpose in the same cycle. The transpose writes
+one byte a cycle, so each station's write path holds a queue of eight
+entries. An entry holds the byte, its bin and the low six bits of its set
+(18 bits).
+
+The write path of a station acts in each cycle as the table below gives.
+
+=====================  ===================================================
+Bytes from the lanes   Write in this cycle
+=====================  ===================================================
+none                   the oldest queued byte, if the queue holds one
+one                    that byte; the queue holds still
+two                    the byte of the earlier block; the byte of the
+                       later block (set later modulo 256) enters the queue
+=====================  ===================================================
+
+The core reset empties every queue.
+
+The occupancy never exceeds 6, which the following argument shows. Let
+a_t be the number of kept bytes that reach the station in cycle t. The
+occupancy q follows q(t+1) = max(0, q(t) + a_t - 1), so q(t) is the largest
+sum of (a_u - 1) over a window of cycles that ends at t. A 64-point block
+keeps output position p when (bitrev6(p) - k0) mod 64 < 16. The 16 values
+k0 to k0 + 15 modulo 64 take at most two values of bits 5:4, so the kept
+positions take at most two values of p mod 4, and any w consecutive
+positions of one block hold at most 2 x ceil(w / 4) <= w / 2 + 1.5 kept
+bytes. At most two blocks of a station overlap (section 12.1), so their
+output windows fall on two streams of non-overlapping blocks. Over a
+window of w cycles a stream gives at most w / 2 + 1.5 from each block that
+the window cuts, of which there are at most two, and 16 from each whole
+block of 64 cycles, so at most w / 2 + 3. Two streams give at most w + 6,
+and q is at most 6. The output of a 16 or 32 point block overlaps no other
+block of its station, so its cycles add a_t - 1 <= 0. The queue has two
+entries to spare.
+
+A search over both streams (``model/queue_bound.py``) finds much less: with
+blocks back to back on both lanes, every k0 of the first block, every k0 of
+the later ones and every offset of the second lane, and with 20,000 random
+gap patterns, the occupancy reaches 2 and a byte waits at most 3 cycles.
+The wait is not bounded by proof for every gap pattern. Verification holds
+it to 16 cycles, the delay that the group rule allows for (section 12.3).
+
+12.3 Ordering rules with sharing
+--------------------------------
+
+The rules below were argued for one lane per station. They hold with
+sharing for the following reasons.
+
+Group rule. A group is full only when all 128 bytes of each station are
+written, so the array never reads a group while one of its bytes waits in a
+queue. A waiting byte delays its group's completion by its wait. With five
+stations at 1x and one at 4x, the loop through the group rule has about 76
+cycles of slack in two banks, against a wait of a few cycles.
+
+Slot-free rule. A slot is free once the block that last used it has had the
+read of its last word issued, and the scheduler counts last reads for each
+station (section 4.2). A later block on another lane can issue its last read
+a few cycles before the earlier block does, and the count then frees the
+earlier block's slot first. That block then has at most its last two
+words to read, within about 8 cycles, while its station needs 2 cycles a
+word to write and so reaches word 14 of the slot no earlier than 28 cycles
+later. The last word of a 64-point block has an odd address, so two last
+reads of one station never fall in one cycle and none is lost.
+
+Bank-switch alignment. The regions are laid out again only when every
+station has had the last read of every block before the target set issued,
+whether the blocks shared lanes or not. A width change while two lanes
+share a station waits for both of its blocks, and the station's first block
+in the new layout is a new release.
+
+Configuration tag. The argument of section 4.10 rests on release times, and
+sharing changes only which lane a block takes and when its bytes are
+written. The tag of a bank is loaded on every release into it, and bin 0
+of an integration reaches the shadow only after every byte of that
+integration is written.
+
+Resets. A core reset clears the queues, the lanes and the scheduler in the
+same cycle, so no byte of a shared block survives it. A ring reset alone
+leaves the core domain and every sharing in progress untouched. The minimum
+reset lengths of section 9.9 are unchanged, because a queue clears in one
+cycle with its clock gate held open by the reset.
+
+12.4 Set interval and lane use
+------------------------------
+
+The interval is max(48, sum(L) / 3) (section 5), with the lanes busy
+sum(L) / (3 x interval), the array 48 / interval and the corner-turn ports
+sum(L) / (4 x interval) of the time. The table below gives the figures for
+``LANES`` = 3.
+
+==========================  ======  ========  ==========  ==========  ===========
+Widths                      sum(L)  Interval  Lanes       Array       Corner-turn
+                                    (cycles)  busy        busy        ports busy
+==========================  ======  ========  ==========  ==========  ===========
+all 1x                      96      48        67%         100%        50%
+five 1x, one 4x             144     48        100%        100%        75%
+workload (1x 2x 1x 4x 1x 2x) 176     58.7      100%        82%         75%
+all 2x                      192     64        100%        75%         75%
+all 4x                      384     128       100%        38%         75%
+==========================  ======  ========  ==========  ==========  ===========
+
+12.5 Signals seen by verification
+---------------------------------
+
+The checks of the sharing rules observe the signals below through bind.
+Widths and bit fields are those of the RTL.
+
+==========================================  ==========================================================
+Signal                                      Meaning
+==========================================  ==========================================================
+``release_valid``, ``release_lane``          a release in this cycle, one-hot lane
+``release_desc``                             [2:0] station, [10:3] set, [12:11] width code
+``lane_holds``                               bit 6l + n: lane l is receiving samples of station n
+``bin_valid``, ``bin_station``, ``bin_set``  kept byte of each lane into the transposes, with its
+``bin_number``, ``bin_byte``                 station, set, bin and value (8, 3, 8, 4, 8 bits a lane)
+``queue_count``, ``queue_push``,             occupancy (0 to 8), entry and exit of the write queue,
+``queue_pop``                                in ``g_transpose[n].u_transpose.g_queue``
+``write_valid``, ``write_address``,          register-file write of the transpose, one cycle after the
+``write_mask``, ``write_byte``               byte is chosen, in ``g_transpose[n].u_transpose``
+==========================================  ==========================================================
+
+12.6 Logic power budget
+-----------------------
+
+On the workload every lane is busy at either lane count, so the lanes draw
+1.5 times their two-lane power, about 18.2 mW against about 12.2 mW (plan
+estimate). The rest of the logic follows the set rate, which rises by
+88 / 58.7 = 1.5, except about 2 mW of leakage and ungated clock tree. From
+the 19.4 mW of release 1.6 this gives 18.2 + 1.5 x 5.2 + 2.0 = 28.0 mW. The
+write queues, which load only when two bytes meet, and the longer clock and
+signal wires of the larger core add about 1.5 mW. The budget is 30.0 mW.
