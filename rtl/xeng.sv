@@ -2,8 +2,14 @@
 // xeng.sv : Bakuriani-XENG X-engine partition top
 // ===========================================================================
 
+// Lane count of the build: 2 for both grades, 3 for the three-lane
+// derivative, whose design file defines XENG_LANES.
+`ifndef XENG_LANES
+`define XENG_LANES 2
+`endif
+
 module xeng #(
-  parameter int LANES = 2
+  parameter int LANES = `XENG_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

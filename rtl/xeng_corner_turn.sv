@@ -169,10 +169,32 @@ module xeng_corner_turn #(
   // Assertions
   // -------------------------------------------------------------------------
 
-  for (genvar a = 0; a < LANES; a++) begin : g_lane_pairs
-    for (genvar c = a + 1; c < LANES; c++) begin : g_other
-      one_lane_per_station : assert property (@(posedge clk) disable iff (reset)
-        (lane_holds[6*a +: 6] & lane_holds[6*c +: 6]) == 6'd0);
+  if (LANES > 2) begin : g_share_checks
+    for (genvar n = 0; n < STATIONS; n++) begin : g_station
+      logic [LANES-1:0] holding;
+      logic [LANES-1:0] last_read;
+
+      always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+          holding[l]   = lane_holds[6*l + n];
+          last_read[l] = lane_read_last[l] & (read_station[l] == 3'(n));
+        end
+      end
+
+      at_most_two_lanes_hold : assert property (@(posedge clk) disable iff (reset)
+        $countones(holding) <= 2);
+
+      // The last word of a 64-point block is odd, so two last reads of one
+      // station never share a cycle and read_last counts each of them.
+      one_last_read : assert property (@(posedge clk) disable iff (reset)
+        $onehot0(last_read));
+    end
+  end else begin : g_lane_pairs_checks
+    for (genvar a = 0; a < LANES; a++) begin : g_lane_pairs
+      for (genvar c = a + 1; c < LANES; c++) begin : g_other
+        one_lane_per_station : assert property (@(posedge clk) disable iff (reset)
+          (lane_holds[6*a +: 6] & lane_holds[6*c +: 6]) == 6'd0);
+      end
     end
   end
 

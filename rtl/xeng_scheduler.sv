@@ -276,8 +276,30 @@ module xeng_scheduler #(
       for (int l = 0; l < LANES; l++) begin
         holding_lanes[n][l] = lane_holds[6*l + n];
       end
-      allowed_lanes[n] = (|holding_lanes[n]) ? (holding_lanes[n] & lane_free) : lane_free;
       use_pending[n]   = pending_valid & at_or_after(read_set[n], target_set);
+    end
+  end
+
+  // With three lanes a 64-point block may start on a second lane while the
+  // station's earlier 64-point block still streams on one other lane. Its
+  // bytes can then meet the earlier block's at the transpose, whose write
+  // queue takes the later one.
+  if (LANES > 2) begin : g_share
+    logic [5:0] shares;
+    logic [5:0] one_holder;
+
+    always_comb begin
+      for (int n = 0; n < STATIONS; n++) begin
+        one_holder[n]    = (holding_lanes[n] & (holding_lanes[n] - 1'b1)) == '0;
+        shares[n]        = (layout_size[n] == 2'd2) & one_holder[n];
+        allowed_lanes[n] = ((|holding_lanes[n]) & ~shares[n]) ? (holding_lanes[n] & lane_free) : lane_free;
+      end
+    end
+  end else begin : g_single
+    always_comb begin
+      for (int n = 0; n < STATIONS; n++) begin
+        allowed_lanes[n] = (|holding_lanes[n]) ? (holding_lanes[n] & lane_free) : lane_free;
+      end
     end
   end
 

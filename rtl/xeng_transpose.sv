@@ -34,20 +34,142 @@ module xeng_transpose #(
   logic [3:0]       select_bin;
   logic [7:0]       select_byte;
 
-  always_comb begin
-    select_valid = 1'b0;
-    select_set   = '0;
-    select_bin   = '0;
-    select_byte  = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_match[lane] = in_valid[lane] & (in_station[3*lane +: 3] == 3'(STATION));
-      if (lane_match[lane]) begin
-        select_valid = 1'b1;
-        select_set   = select_set  | in_set[8*lane +: 6];
-        select_bin   = select_bin  | in_bin[4*lane +: 4];
-        select_byte  = select_byte | in_byte[8*lane +: 8];
+  if (LANES > 2) begin : g_queue
+
+    // ------------------------------------------------------------------------
+    // Write queue
+    // ------------------------------------------------------------------------
+
+    // Two lanes can carry 64-point blocks of this station at once. The byte
+    // of the earlier block is written at once and the later block's byte
+    // waits here; the queue drains in a cycle with no direct byte. The
+    // occupancy never exceeds 6, as the specification proves.
+    localparam int DEPTH = 8;
+
+    logic        first_valid;
+    logic [7:0]  first_set;
+    logic [17:0] first_entry;
+    logic        second_valid;
+    logic [7:0]  second_set;
+    logic [17:0] second_entry;
+    logic [7:0]  set_difference;
+    logic        second_later;
+    logic [17:0] direct_entry;
+    logic [17:0] queued_entry;
+    logic [17:0] queue_entry [DEPTH];
+    logic [17:0] queue_head;
+    logic [2:0]  queue_write_pointer;
+    logic [2:0]  queue_read_pointer;
+    logic [3:0]  queue_count;
+    logic        queue_push;
+    logic        queue_pop;
+    logic        queue_clk;
+
+    always_comb begin
+      first_valid  = 1'b0;
+      first_set    = '0;
+      first_entry  = '0;
+      second_valid = 1'b0;
+      second_set   = '0;
+      second_entry = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_match[lane] = in_valid[lane] & (in_station[3*lane +: 3] == 3'(STATION));
+        if (lane_match[lane] & first_valid) begin
+          second_valid = 1'b1;
+          second_set   = in_set[8*lane +: 8];
+          second_entry = {in_set[8*lane +: 6], in_bin[4*lane +: 4], in_byte[8*lane +: 8]};
+        end else if (lane_match[lane]) begin
+          first_valid  = 1'b1;
+          first_set    = in_set[8*lane +: 8];
+          first_entry  = {in_set[8*lane +: 6], in_bin[4*lane +: 4], in_byte[8*lane +: 8]};
+        end
       end
     end
+
+    // Sets of one station compare modulo 256.
+    assign set_difference = second_set - first_set;
+    assign second_later   = ~set_difference[7];
+    assign direct_entry   = (second_valid & ~second_later) ? second_entry : first_entry;
+    assign queued_entry   = second_later ? second_entry : first_entry;
+    assign queue_push     = second_valid;
+    assign queue_pop      = ~first_valid & (queue_count != 4'd0);
+    assign queue_head     = queue_entry[queue_read_pointer];
+
+    always_comb begin
+      select_valid = first_valid | queue_pop;
+      if (first_valid) begin
+        {select_set, select_bin, select_byte} = direct_entry;
+      end else begin
+        {select_set, select_bin, select_byte} = queue_head;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_write_pointer <= 3'd0;
+        queue_read_pointer  <= 3'd0;
+        queue_count         <= 4'd0;
+      end else begin
+        if (queue_push) begin
+          queue_write_pointer <= queue_write_pointer + 3'd1;
+          queue_count         <= queue_count + 4'd1;
+        end
+        if (queue_pop) begin
+          queue_read_pointer <= queue_read_pointer + 3'd1;
+          queue_count        <= queue_count - 4'd1;
+        end
+      end
+    end
+
+    xeng_clock_gate u_queue_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .enable      (queue_push),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (reset) begin
+        for (int index = 0; index < DEPTH; index++) begin
+          queue_entry[index] <= '0;
+        end
+      end else begin
+        queue_entry[queue_write_pointer] <= queued_entry;
+      end
+    end
+
+    // A push and a pop never meet, because a push needs a direct byte.
+    queue_no_overflow: assert property (
+      @(posedge clk) disable iff (reset) queue_push |-> (queue_count != 4'(DEPTH))
+    );
+
+    at_most_two_lanes: assert property (
+      @(posedge clk) disable iff (reset) $countones(lane_match) <= 2
+    );
+
+  end else begin : g_direct
+
+    always_comb begin
+      select_valid = 1'b0;
+      select_set   = '0;
+      select_bin   = '0;
+      select_byte  = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_match[lane] = in_valid[lane] & (in_station[3*lane +: 3] == 3'(STATION));
+        if (lane_match[lane]) begin
+          select_valid = 1'b1;
+          select_set   = select_set  | in_set[8*lane +: 6];
+          select_bin   = select_bin  | in_bin[4*lane +: 4];
+          select_byte  = select_byte | in_byte[8*lane +: 8];
+        end
+      end
+    end
+
+    one_lane_per_station: assert property (
+      @(posedge clk) disable iff (reset) $onehot0(lane_match)
+    );
+
   end
 
   // ==========================================================================
@@ -186,10 +308,6 @@ module xeng_transpose #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
-
-  one_lane_per_station: assert property (
-    @(posedge clk) disable iff (reset) $onehot0(lane_match)
-  );
 
   no_write_into_full_group: assert property (
     @(posedge clk) disable iff (reset) write_valid |-> !group_full[write_group]
