@@ -1927,16 +1927,16 @@ sum(L) / (3 x interval), the array 48 / interval and the corner-turn ports
 sum(L) / (4 x interval) of the time. The table below gives the figures for
 ``LANES`` = 3.
 
-==========================  ======  ========  ==========  ==========  ===========
-Widths                      sum(L)  Interval  Lanes       Array       Corner-turn
-                                    (cycles)  busy        busy        ports busy
-==========================  ======  ========  ==========  ==========  ===========
-all 1x                      96      48        67%         100%        50%
-five 1x, one 4x             144     48        100%        100%        75%
-workload (1x 2x 1x 4x 1x 2x) 176     58.7      100%        82%         75%
-all 2x                      192     64        100%        75%         75%
-all 4x                      384     128       100%        38%         75%
-==========================  ======  ========  ==========  ==========  ===========
+==============================  ======  ========  ==========  ==========  ===========
+Widths                          sum(L)  Interval  Lanes       Array       Corner-turn
+                                        (cycles)  busy        busy        ports busy
+==============================  ======  ========  ==========  ==========  ===========
+all 1x                          96      48        67%         100%        50%
+five 1x, one 4x                 144     48        100%        100%        75%
+workload (1x 2x 1x 4x 1x 2x)    176     58.7      100%        82%         75%
+all 2x                          192     64        100%        75%         75%
+all 4x                          384     128       100%        38%         75%
+==============================  ======  ========  ==========  ==========  ===========
 
 12.5 Signals seen by verification
 ---------------------------------
@@ -1944,19 +1944,19 @@ all 4x                      384     128       100%        38%         75%
 The checks of the sharing rules observe the signals below through bind.
 Widths and bit fields are those of the RTL.
 
-==========================================  ==========================================================
-Signal                                      Meaning
-==========================================  ==========================================================
+===========================================  =========================================================
+Signal                                       Meaning
+===========================================  =========================================================
 ``release_valid``, ``release_lane``          a release in this cycle, one-hot lane
 ``release_desc``                             [2:0] station, [10:3] set, [12:11] width code
 ``lane_holds``                               bit 6l + n: lane l is receiving samples of station n
-``bin_valid``, ``bin_station``, ``bin_set``  kept byte of each lane into the transposes, with its
-``bin_number``, ``bin_byte``                 station, set, bin and value (8, 3, 8, 4, 8 bits a lane)
+``bin_valid``, ``bin_station``,              kept byte of each lane into the transposes, with its
+``bin_set``, ``bin_number``, ``bin_byte``    station, set, bin and value (1, 3, 8, 4, 8 bits a lane)
 ``queue_count``, ``queue_push``,             occupancy (0 to 8), entry and exit of the write queue,
 ``queue_pop``                                in ``g_transpose[n].u_transpose.g_queue``
 ``write_valid``, ``write_address``,          register-file write of the transpose, one cycle after the
 ``write_mask``, ``write_byte``               byte is chosen, in ``g_transpose[n].u_transpose``
-==========================================  ==========================================================
+===========================================  =========================================================
 
 12.6 Logic power budget
 -----------------------
