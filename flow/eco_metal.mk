@@ -16,6 +16,7 @@ ECO_SRC          := $(ECO_COPY_DIR)/src
 ECO_COPY_DESIGN  := $(ECO_COPY_DIR)/design.json
 ECO_COPIED       := rtl tb model tests tools design.json
 ECO_RELEASE      := eco/tag/release_1_5.md5
+ECO_RESULT       := eco/tag/release_1_6.md5
 ECO_CONFIG       := signoff/xeng_eco2.toml
 ECO_GRADE_CONFIG := signoff/xeng_1g25_eco2.toml
 
@@ -65,7 +66,7 @@ eco-synth: $(ECO_SYN)/xeng.v
 
 eco-start: $(ECO_START)/start.stamp
 
-eco-final: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds
+eco-final: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_PNR)/release.ok
 
 # The same targets for the 1.25 GHz grade
 ECO_GRADE_TARGETS := eco-source eco-synth eco-start eco-final eco-checks eco-scan eco-picture
@@ -201,6 +202,22 @@ $(ECO_PNR)/6_2_final.odb: flow/eco_metal.tcl $(ECO_PATCH) $(ECO_START)/start.sta
 	cp $(ECO_START)/slicing_sites.tsv $(ECO_START)/xeng_pins.tcl $(ECO_PNR)/
 
 $(ECO_PNR)/final.def: $(ECO_PNR)/6_2_final.odb
+
+# The change was shipped as release 1.6, so its layout must come out as
+# released: the build stops on any other final DEF.
+$(ECO_PNR)/release.ok: $(ECO_PNR)/final.def $(ECO_RESULT)
+	@released=$$(awk '$$1 == "$(ECO_GRADE)" { print $$2 }' $(ECO_RESULT)); \
+	digest=$$(md5sum < $(ECO_PNR)/final.def | cut -d ' ' -f 1); \
+	if [ -z "$$released" ]; then \
+	  echo "$(ECO_RESULT) holds no digest of grade $(ECO_GRADE)"; exit 1; \
+	elif [ "$$digest" != "$$released" ]; then \
+	  echo "$(ECO_PNR)/final.def is not the release 1.6 layout of grade $(ECO_GRADE):"; \
+	  echo "  MD5 $$digest, released $$released ($(ECO_RESULT))"; \
+	  echo "The shipped masks can no longer be rebuilt, so the build stops here."; \
+	  rm -f $@; exit 1; \
+	fi; \
+	echo "$(ECO_PNR)/final.def is the release 1.6 layout of grade $(ECO_GRADE) (MD5 $$digest)"; \
+	touch $@
 
 # The routed picture of the changed layout, drawn as that of build/pnr,
 # with the spare modules that the change uses outlined in yellow.
