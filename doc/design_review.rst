@@ -574,3 +574,91 @@ on the leaves that the change would use. The change clocks its 18 tag
 flops from spare gates. Its three release flops join clock leaves, whose
 hold the stage and sign-off read, and the hold goal of ``xeng-eco2`` holds
 the margin (run tag_02).
+
+6 Review of the three-lane derivative
+=====================================
+
+The plan for the derivative ``xeng-l3`` at ``LANES`` = 3 (specification
+section 12) was read by one reviewer with no part in it against the
+requirements, the specification's corner turn, scheduler, lane latency,
+transpose and throughput sections, the scheduler, transpose and
+corner-turn RTL and the configuration-tag patch, with small block-level
+models of the schedule and of the write queue. Found sound were the rule
+that three lanes never share a station, the rule that a queued byte cannot
+reach a group that the array has already read, the tag's ordering argument
+(which rests on release times), and the block-level schedule, which reaches
+58.7 cycles on the workload, 48 on five 1x with one 4x and 128 on all 4x
+(corner-turn SRAM conflicts not modelled). Table 6 gives the findings.
+
+.. list-table:: Review findings on the three-lane derivative
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - With every station at 1x, a station whose source pauses about 200
+       cycles falls a set behind, holds the oldest set and wins every
+       release. If 16-point blocks could share, they would go to two lanes
+       in turn, each taking the next block as soon as it is free, and from
+       about 95 cycles after the first release the transpose would receive
+       two bytes a cycle (every position of a 16-point block is kept) and
+       write one. The queue grows by one a cycle, to 64 entries for a lag
+       of 200 cycles.
+     - serious
+     - Only a 64-point block may take a second lane of its station; 16-
+       and 32-point blocks keep the rule of section 4.3, which costs them
+       nothing because they are never longer than the 48-cycle minimum
+       interval. One stream of kept bytes is then a 64-point block with at
+       most two kept positions in four, and the queue holds at most 6 of
+       its 8 entries (specification section 12.2; the search of
+       ``model/queue_bound.py`` reaches 2).
+     - the bench case of a lagging 1x station at ``LANES`` = 3, the
+       checks that only 64-point blocks share and that no queue
+       overflows, and the RTL assertions ``queue_no_overflow`` and
+       ``at_most_two_lanes``
+   * - L-2
+     - Folding the tag patches into the sources and laying both two-lane
+       grades out again would leave the head unable to rebuild the release
+       1.5 databases and the release 1.6 changes, so a later metal-only fix
+       of the shipped silicon could not start from the head, and the rule
+       that an ECO's frozen RTL and scripts still rebuild its database
+       would be broken.
+     - serious
+     - The two-lane sources, scripts and eco2 configurations stay. The
+       derivative takes the tag through its own build from the patched
+       copy, and the sharing logic sits in generate blocks for ``LANES``
+       above 2, which leaves the netlist at ``LANES`` = 2 byte for byte
+       (394d2d64).
+     - make's digest stops on the release 1.5 start layouts and the
+       release 1.6 final layouts (dca654e9, fe15f75c, 05898320,
+       fef1c912), and ``make signoff`` judging five configurations
+   * - L-3
+     - Three lanes need 6,427 um2 of cells, 9,888 um2 at 65%. At about
+       195 x 122 um with the corner-turn pair centred at 0.45, the west box
+       gives 2,691 um2 and the north-west band up to the transpose row
+       6,558 um2, so 9,248 um2 at a density of 0.695, above the limit of
+       0.65 before spares. Lane 0's write path to the easternmost transpose
+       channel is about 150 um.
+     - moderate
+     - The corner-turn pair and the control move east (pair centre near
+       0.49), lane 0 takes the west box beside the pair, lanes 1 and 2
+       stand side by side in the north-west band, each with its own FFT
+       slicing box, and lane 0's write path is timed at placement.
+     - the region density check at the regions step and the placed
+       timing of the derivative's first pass
+   * - L-4
+     - On the workload every lane is busy at either lane count, so the
+       lanes go from about 12.2 to 18.2 mW, and the rest of the logic
+       follows the set rate, 1.5 times higher. That gives 28.5 to 29 mW
+       before the queues against the first estimate of 28 mW, and about
+       83 mW with the SRAMs, close to the 84 mW of the 1.25 GHz grade,
+       which needed the denser grid.
+     - moderate
+     - The logic power budget is derived from the rate, 30.0 mW
+       (specification section 12.6), and the derivative's grid starts from
+       the 1.25 GHz grade's strap pitches.
+     - the logic power goal and the IR figure of ``xeng-l3``
