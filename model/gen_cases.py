@@ -400,9 +400,115 @@ def case_clip_reset_b():
                 steps, signals, 2, 113)
 
 
+# ---------------------------------------------------------------------------
+# Lane sharing cases
+# ---------------------------------------------------------------------------
+
+def case_all_2x():
+    widths = [1] * 6
+    incs = [0x0020, 0x0000, 0xFFE0, 0x0140, 0x0808, 0xF000]
+    steps = [model.Step(0, centered_records(widths, incs))]
+    return Case("all_2x",
+                "A throughput run with every station at 2x, so the set interval bound is 64 "
+                "cycles at three lanes and 96 at two, with noise plus two shared tones.",
+                steps, noise_and_tones(), 6, 120, FLAG_THROUGHPUT)
+
+
+def case_all_4x():
+    widths = [2] * 6
+    incs = [0x0000, 0x0300, 0xFD00, 0x0011, 0x4000, 0xFFF0]
+    steps = [model.Step(0, centered_records(widths, incs))]
+    return Case("all_4x",
+                "A throughput run with every station at 4x, so the set interval bound is 128 "
+                "cycles at three lanes and 192 at two, with noise plus two shared tones.",
+                steps, noise_and_tones(), 6, 121, FLAG_THROUGHPUT)
+
+
+def case_widest_first():
+    widths = [2, 0, 0, 0, 0, 0]
+    incs = [0x0500, 0x0010, 0x0000, 0xFF10, 0x0220, 0x0033]
+    steps = [model.Step(0, centered_records(widths, incs))]
+    return Case("widest_first",
+                "A throughput run with widths 4x, 1x, 1x, 1x, 1x and 1x, so that at three lanes "
+                "the 64-point blocks of station 0 take two lanes at once to meet the bound of 48 "
+                "cycles, with noise plus two shared tones.",
+                steps, noise_and_tones(), 6, 122, FLAG_THROUGHPUT)
+
+
+def case_lag_1x():
+    widths = [0] * 6
+    incs = [0x0100, 0x0000, 0x0030, 0xFFD0, 0x0777, 0x0010]
+    steps = [model.Step(0, centered_records(widths, incs))]
+    return Case("lag_1x",
+                "Every station at 1x, for a run in which the testbench holds station 0 for "
+                "several hundred cycles while the others run 30 sets ahead, so that station 0 "
+                "then holds the oldest set and wins every release.",
+                steps, noise_and_tones(), 3, 123)
+
+
+def case_collide():
+    widths = [0, 0, 0, 2, 0, 0]
+    incs = [0x0010, 0x0000, 0x0100, 0x0040, 0xFF80, 0x0303]
+    records = centered_records(widths, incs)
+    records[3] = (2, 40, 26, 0x0040)
+    steps = [model.Step(0, records)]
+    return Case("collide",
+                "Kept bytes of two 64-point blocks of station 3 (4x, k0 40) on two lanes that "
+                "reach the transpose in the same cycle. At k0 40, 8 of the 16 kept bytes of the "
+                "later block meet one of the earlier block when their streams are 2 or 32 cycles "
+                "apart. The testbench runs station 3 ahead until four of its blocks wait for "
+                "their group's next round and holds the others near set 60 until the first "
+                "integration is dumped, so that two of those blocks start 2 cycles apart.",
+                steps, noise_and_tones(), 3, 127)
+
+
+SHARE_WIDTHS = [0, 0, 0, 0, 0, 2]
+SHARE_INCS = [0x0000, 0x0120, 0xFF00, 0x0040, 0x0003, 0x0280]
+
+
+def case_share_steps():
+    first = centered_records(SHARE_WIDTHS, SHARE_INCS)
+    widths = [0, 0, 2, 0, 0, 1]
+    second = uniform_records(widths, [9, 8, 50, 7, 8, 26], [14, 12, 24, 13, 11, 19],
+                             [0x0000, 0x0120, 0x0100, 0x0040, 0x0003, 0xFE00])
+    steps = staged_steps([
+        (0, first, None),
+        (2, second, [40, 40, 40, 40, 40, 34]),
+    ])
+    return Case("share_steps",
+                "A width change at the switch to bank 2 while two lanes share station 5. The "
+                "first set has widths 1x, 1x, 1x, 1x, 1x and 4x. The second, for bank 2, widens "
+                "station 2 to 4x and narrows station 5 to 2x, with new offsets and gains. "
+                "Station 5 pauses six sets behind the others, so its 64-point blocks are "
+                "released two lanes at a time as it catches up to the boundary.",
+                steps, noise_and_tones(), 4, 124)
+
+
+def case_share_reset_a():
+    steps = [model.Step(0, centered_records(SHARE_WIDTHS, SHARE_INCS))]
+    return Case("share_reset_a",
+                "Traffic before a core reset that comes while two lanes share station 5, with "
+                "widths 1x, 1x, 1x, 1x, 1x and 4x and three integrations of noise plus tones. "
+                "The testbench holds station 5 while the others run ahead and resets the core "
+                "while it catches up. The case after the reset is share_reset_b, which has the "
+                "same records.",
+                steps, noise_and_tones(), 3, 125, FLAG_RESET)
+
+
+def case_share_reset_b():
+    steps = [model.Step(0, centered_records(SHARE_WIDTHS, SHARE_INCS))]
+    return Case("share_reset_b",
+                "Fresh streams after the core reset of share_reset_a, with the same records and "
+                "two integrations compared exactly. The ring reset run uses the same streams "
+                "and resets the ring while two lanes share station 5.",
+                steps, noise_and_tones(), 2, 126)
+
+
 CASES = [case_workload, case_all_1x, case_widest_last, case_gaps, case_reset_a,
          case_reset_b, case_config_steps, case_tones, case_extremes, case_short,
-         case_clip_steps, case_clip_reset_a, case_clip_reset_b]
+         case_clip_steps, case_clip_reset_a, case_clip_reset_b, case_all_2x,
+         case_all_4x, case_widest_first, case_lag_1x, case_collide, case_share_steps,
+         case_share_reset_a, case_share_reset_b]
 
 
 # ---------------------------------------------------------------------------

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS")
     parser.add_argument("--sdc", action="append", default=[])
+    parser.add_argument("--plusargs", help="JSON list of the bench runs, in place of the source's")
     options = parser.parse_args()
 
     with open(options.source) as handle:
@@ -34,6 +35,13 @@ def main():
     if options.sdc:
         design["flow"]["sdc"] = options.sdc
     design["defines"] = sorted(set(design.get("defines", []) + options.define))
+    # A patched copy names its own vectors with +cases on every run, which
+    # the new runs keep.
+    if options.plusargs:
+        with open(options.plusargs) as handle:
+            runs = json.load(handle)
+        cases = [word for word in design["bench"]["plusargs"][0].split() if word.startswith("+cases=")]
+        design["bench"]["plusargs"] = [" ".join([run] + cases) for run in runs]
     with open(options.target, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

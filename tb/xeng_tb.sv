@@ -4,14 +4,18 @@
 
 `timescale 1ns/1ps
 
+`ifndef XENG_LANES
+`define XENG_LANES 2
+`endif
+
 module xeng_tb;
 
   // =========================================================================
   // Sizes and constants
   // =========================================================================
 
-  // Must equal the LANES parameter of the design.
-  localparam int LANES = 2;
+  // The design takes its LANES parameter from the same define.
+  localparam int LANES = `XENG_LANES;
 
   localparam int STATIONS       = 6;
   localparam int BINS           = 16;
@@ -1208,6 +1212,21 @@ module xeng_tb;
   int phase_total;
   int phase_sets [PHASE_DEPTH][STATIONS];
 
+  // The stations may also stay at the last phase's limits until this many
+  // dump beats have been taken.
+  int phase_hold_beats;
+
+  // A reset of a sharing run comes once the held station has sent this
+  // many beats, while it catches up on two lanes.
+  int held_station;
+  int held_station_beats;
+
+  task automatic wait_held_station();
+    while (station_epoch != traffic_epoch || station_sent[held_station] < held_station_beats) begin
+      @(posedge clk);
+    end
+  endtask
+
   function automatic void set_phase_limits(int phase);
     for (int s = 0; s < STATIONS; s++) begin
       int limit = phase_sets[phase][s] * block_length(step_record[0][s][1:0]) / 2;
@@ -1226,6 +1245,9 @@ module xeng_tb;
                phase_sets[p][0], phase_sets[p][1], phase_sets[p][2],
                phase_sets[p][3], phase_sets[p][4], phase_sets[p][5]);
       core_wait(100);
+    end
+    if (phase_hold_beats > 0) begin
+      wait_dumps(phase_hold_beats, "the dump beats that end the held phase");
     end
     set_limits(1);
   endtask
@@ -1298,17 +1320,19 @@ module xeng_tb;
     check_burst();
   endtask
 
-  task automatic check_interval(bit must_meet);
+  // Every throughput case prints its interval and bound under its own
+  // name. The workload's pair is also the throughput goal of sign-off.
+  task automatic check_interval();
     real interval = measured_interval();
     real bound    = interval_bound(step_length_sum(0));
-    if (must_meet) begin
-      $display("set interval %0.3f cycles, bound %0.3f cycles", interval, bound);
-      if (interval > bound) begin
-        report_error($sformatf("set interval %0.3f cycles exceeds the bound of %0.3f", interval, bound));
-      end
-    end else begin
+    $display("FIGURE interval_%s_cycles %0.3f", case_name, interval);
+    $display("FIGURE interval_%s_bound_cycles %0.3f", case_name, bound);
+    if (case_name == "workload") begin
       $display("FIGURE set_interval_cycles %0.3f", interval);
       $display("FIGURE set_interval_bound_cycles %0.3f", bound);
+    end
+    if (interval > bound) begin
+      report_error($sformatf("set interval %0.3f cycles of %s exceeds the bound of %0.3f", interval, case_name, bound));
     end
   endtask
 
@@ -1403,10 +1427,21 @@ module xeng_tb;
     expect_dumps(1'b1);
     rewind_traffic();
     set_limits(1);
+    if (phase_total > 0) begin
+      set_phase_limits(0);
+    end
     traffic_state = TRAFFIC_RUN;
+    if (phase_total > 0) begin
+      run_phases();
+    end
 
-    // Mid-traffic, in the middle of a dump
-    wait_dumps(reset_beat, $sformatf("the second integration of %s", first));
+    // Mid-traffic, in the middle of a dump or while the held station
+    // catches up
+    if (held_station >= 0) begin
+      wait_held_station();
+    end else begin
+      wait_dumps(reset_beat, $sformatf("the second integration of %s", first));
+    end
     running = 1'b0;
     for (int s = 0; s < STATIONS; s++) begin
       running |= (station_sent[s] < beat_total[s]);
@@ -1542,6 +1577,81 @@ module xeng_tb;
 
   task automatic test_core_reset();
     core_reset_case("reset_a", "reset_b", BEATS_PER_DUMP + 40, 1'b0);
+  endtask
+
+  // =========================================================================
+  // Lane sharing runs
+  // =========================================================================
+
+  // Station 5 (4x) is held at set 8 while the others run on to set 30. It
+  // then holds the oldest set, and each of its 64-point blocks is released
+  // while the one before still streams, so two lanes share it until it
+  // catches up. The reset point lies halfway through its fifth block after
+  // it resumes.
+  function automatic void hold_wide_station();
+    phase_total        = 2;
+    phase_sets[0]      = '{8, 8, 8, 8, 8, 8};
+    phase_sets[1]      = '{30, 30, 30, 30, 30, 8};
+    held_station       = 5;
+    held_station_beats = 25 * block_length(2'd2) / 4;
+  endfunction
+
+  task automatic test_share_core_reset();
+    hold_wide_station();
+    core_reset_case("share_reset_a", "share_reset_b", 0, 1'b0);
+  endtask
+
+  // Ring reset while two lanes share station 5, with a ring write in the
+  // first ring cycle after it. The core keeps its set, so the dump stays
+  // exact.
+  task automatic test_share_ring_reset();
+    int         index;
+    logic [7:0] value;
+
+    if (!load_case("share_reset_b")) begin
+      finish_run();
+    end
+    watchdog_cycle = core_cycle + 8 * case_cycles() + 40000;
+    hold_wide_station();
+
+    apply_step(0);
+    expect_dumps(1'b1);
+    rewind_traffic();
+    set_limits(1);
+    set_phase_limits(0);
+    traffic_state = TRAFFIC_RUN;
+    run_phases();
+    wait_held_station();
+
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.3);
+    ring_suspend = 1'b1;
+    ring_rst_n   = 1'b0;
+    #(RESET_MIN_NS);
+    ring_rst_n   = 1'b1;
+    forget_staged(1'b1);
+    $display("ring reset after %0d beats of station %0d", station_sent[held_station], held_station);
+
+    // First-cycle ring write
+    @(posedge ring_clk);
+    index = ring_send(8'd0, random_command(OP_WRITE), 8'h2a, 8'h5c, 4, 12);
+    staged_known[42] = 1'b0;
+    ring_wait(18);
+    #(RING_PERIOD_NS * 0.3);
+    ring_flush++;
+    ring_suspend = 1'b0;
+    ring_wait(2);
+    ring_read(8'h2a, value);
+    if (value !== 8'h00 && value !== 8'h5c) begin
+      report_error($sformatf("the write in the first ring cycle after the reset left %h", value));
+    end
+    expect_status((8'h1 << STATUS_ACTIVE) | (8'h1 << STATUS_APPLIED) | (8'h1 << STATUS_BUSY),
+                  8'h1 << STATUS_ACTIVE, "after a ring reset while two lanes share a station");
+    expect_register(ADDRESS_ACTIVATIONS, 8'(activations), "activations after a ring reset while two lanes share a station");
+    expect_register(ADDRESS_DISCARDED, 8'd0, "discarded copies after a ring reset while two lanes share a station");
+
+    wait_dumps(dump_total, "the dumps of share_reset_b across a ring reset");
+    finish_traffic();
   endtask
 
   // Flags against the steps of the case. A station's flag may change only
@@ -2178,6 +2288,8 @@ module xeng_tb;
     activations       = 0;
     wide_code_alias   = 1'b0;
     phase_total       = 0;
+    phase_hold_beats  = 0;
+    held_station      = -1;
     burst_check_on    = 1'b0;
     ring_in_frame     = 1'b0;
     ring_in_data      = 8'h00;
@@ -2208,7 +2320,10 @@ module xeng_tb;
       end
     end
 
-    // Both resets from time zero
+    // Both resets from time zero. The design's assertions are held off
+    // until the reset synchronizers have been clocked, because a four-state
+    // simulator starts them unknown.
+    $assertoff;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     test_name  = "";
@@ -2216,20 +2331,46 @@ module xeng_tb;
       abort_run("no +test=NAME given");
     end
     $display("test %s, clk period %0.3f ns, ring_clk period %0.3f ns, LANES %0d", test_name, clk_period_ns, RING_PERIOD_NS, LANES);
-    #(2.0 * reset_length_ns());
+    core_wait(5);
+    ring_wait(3);
+    $asserton;
+    #(2.0 * reset_length_ns() - $realtime);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     ring_wait(12);
 
     case (test_name)
-      "workload": begin
-        stream_case("workload");
-        check_interval(1'b0);
-      end
-      "all_1x", "widest_last": begin
+      "workload", "all_1x", "widest_last", "all_2x", "all_4x", "widest_first": begin
         stream_case(test_name);
-        check_interval(1'b1);
+        check_interval();
       end
+      "lag_1x": begin
+        // Station 0 stops for several hundred cycles after ten sets while
+        // the others run 30 sets ahead. It then holds the oldest set and
+        // wins every release, and its 16-point blocks must still take one
+        // lane at a time.
+        phase_total   = 2;
+        phase_sets[0] = '{10, 10, 10, 10, 10, 10};
+        phase_sets[1] = '{10, 40, 40, 40, 40, 40};
+        stream_case("lag_1x");
+      end
+      "collide": begin
+        // Station 3 (4x) runs 64 sets ahead, until four of its blocks wait
+        // for the next round of their group. The others stop between sets
+        // 58 and 63 until the first integration has been dumped, after
+        // which two blocks of station 3 start on two lanes 2 cycles apart.
+        phase_total      = 3;
+        phase_sets[0]    = '{2, 2, 2, 2, 2, 2};
+        phase_sets[1]    = '{2, 2, 2, 68, 2, 2};
+        phase_sets[2]    = '{58, 60, 63, 68, 60, 61};
+        phase_hold_beats = BEATS_PER_DUMP;
+        stream_case("collide");
+      end
+      "share_steps": begin
+        stream_case("share_steps");
+      end
+      "share_core_reset": test_share_core_reset();
+      "share_ring_reset": test_share_ring_reset();
       "gaps": begin
         traffic_gaps      = 1'b1;
         dump_ready_random = 1'b1;

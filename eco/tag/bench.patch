@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 20:10:53.973770994 +0000
-+++ b/design.json	2026-12-25 20:10:53.978495852 +0000
+--- a/design.json	2026-12-26 00:57:59.207422374 +0000
++++ b/design.json	2026-12-26 00:57:59.209772605 +0000
 @@ -68,13 +68,13 @@
        "+test=all_1x",
        "+test=widest_last",
@@ -19,9 +19,9 @@ diff -ruN a/design.json b/design.json
      ]
    },
 diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
---- a/tb/xeng_tb.sv	2026-12-25 20:10:53.964502628 +0000
-+++ b/tb/xeng_tb.sv	2026-12-25 20:10:53.969308407 +0000
-@@ -21,10 +21,10 @@
+--- a/tb/xeng_tb.sv	2026-12-26 00:57:59.218370787 +0000
++++ b/tb/xeng_tb.sv	2026-12-26 00:57:59.220780169 +0000
+@@ -25,10 +25,10 @@
  
    localparam int BEAT_DEPTH     = 32768;
    localparam int DUMP_DEPTH     = 8192;
@@ -35,7 +35,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    localparam int INTEGRATION_DEPTH = 64;
  
    localparam int TX_DEPTH       = 4096;
-@@ -50,6 +50,14 @@
+@@ -54,6 +54,14 @@
    localparam int STATUS_REFUSED    = 4;
    localparam int STATUS_CORE_RESET = 5;
  
@@ -50,7 +50,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    localparam logic [1:0] OP_READ  = 2'd0;
    localparam logic [1:0] OP_WRITE = 2'd1;
    localparam logic [1:0] OP_APPLY = 2'd2;
-@@ -185,6 +193,7 @@
+@@ -189,6 +197,7 @@
    int          step_target [STEP_DEPTH];
    int          step_pause  [STEP_DEPTH][STATIONS];
    logic [31:0] step_record [STEP_DEPTH][STATIONS];
@@ -58,7 +58,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
    function automatic int block_length(logic [1:0] width);
      return (width == 2'd0) ? 16 : (width == 2'd1) ? 32 : 64;
-@@ -271,6 +280,7 @@
+@@ -275,6 +284,7 @@
          step_pause[k][s]  = int'(config_memory[2 + STEP_WORDS * k + s]);
          step_record[k][s] = config_memory[8 + STEP_WORDS * k + s];
        end
@@ -66,7 +66,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
  
      most_beats = 0;
-@@ -303,6 +313,12 @@
+@@ -307,6 +317,12 @@
      if (step_target[0] != 0) begin
        report_error($sformatf("case %s: step 0 targets bank %0d", name, step_target[0]));
      end
@@ -79,7 +79,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      for (int k = 0; k < step_total; k++) begin
        for (int s = 0; s < STATIONS; s++) begin
          if ((k == 0 && step_pause[k][s] != 0) || step_pause[k][s] > beat_total[s] ||
-@@ -483,6 +499,12 @@
+@@ -487,6 +503,12 @@
    int     auto_power [STATIONS][BINS];
    logic [5:0] clip_seen [INTEGRATION_DEPTH];
    int     clip_bins [INTEGRATION_DEPTH];
@@ -92,7 +92,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
    // Auto pairs (s, s) in row-major upper-triangle order
    function automatic int auto_pair(int station);
-@@ -493,34 +515,50 @@
+@@ -497,34 +519,50 @@
      int          integration = index / BEATS_PER_DUMP;
      int          bin         = (index % BEATS_PER_DUMP) / BEATS_PER_BIN;
      int          position    = index % BEATS_PER_BIN;
@@ -150,7 +150,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
  
      if (index % BEATS_PER_DUMP == 0 && integration < INTEGRATION_DEPTH) begin
-@@ -992,11 +1030,44 @@
+@@ -996,11 +1034,44 @@
      end
    endfunction
  
@@ -195,7 +195,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
    function automatic logic [7:0] record_register(logic [31:0] record, int field);
      case (field)
-@@ -1064,13 +1135,17 @@
+@@ -1068,13 +1139,17 @@
      abort_run($sformatf("step %0d: the set is neither pending nor active", step));
    endtask
  
@@ -216,7 +216,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      ring_apply(status, refused);
      if (refused) begin
        report_error($sformatf("step %0d: apply refused, STATUS %h", step, status));
-@@ -1084,9 +1159,13 @@
+@@ -1088,9 +1163,13 @@
      if (step == 0) begin
        wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the first set to become active", status);
        expect_register(ADDRESS_ACTIVATIONS, 8'(activations), "first activation");
@@ -230,15 +230,15 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    endtask
  
    // Activation count
-@@ -1125,10 +1204,53 @@
+@@ -1129,12 +1208,57 @@
      return length;
    endfunction
  
-+  // Beats before the target boundary of a step, in the records of the
-+  // steps before it
++  // Beats before the last set ahead of the target boundary of a step, in
++  // the records of the steps before it
 +  function automatic int boundary_beats(int step, int station);
 +    int beats = 0;
-+    for (int n = 0; n < SETS_PER_BANK * step_target[step]; n++) begin
++    for (int n = 0; n < SETS_PER_BANK * step_target[step] - 1; n++) begin
 +      int used = 0;
 +      for (int k = 0; k < step; k++) begin
 +        if (n >= SETS_PER_BANK * step_target[k]) begin
@@ -250,8 +250,10 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    return beats;
 +  endfunction
 +
-+  // Stations stop at the pause points of the step, or run on to its
-+  // boundary when it is applied in traffic.
++  // Stations stop at the pause points of the step. When it is applied in
++  // traffic they run on to the last set before its boundary and send that
++  // set only after the refused apply, so that the set is still pending
++  // then however fast the lanes drain the bank.
    function automatic void set_limits(int step);
      for (int s = 0; s < STATIONS; s++) begin
 -      station_limit[s] = (step < step_total) ? step_pause[step][s] : beat_total[s];
@@ -263,9 +265,9 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      end else begin
 +        station_limit[s] = step_pause[step][s];
 +      end
-+    end
-+  endfunction
-+
+     end
+   endfunction
+ 
 +  function automatic bit stations_past_pauses(int step);
 +    for (int s = 0; s < STATIONS; s++) begin
 +      if (station_epoch != traffic_epoch || station_sent[s] < step_pause[step][s]) begin
@@ -280,12 +282,14 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      if (step_pause[step][s] != step_pause[step - 1][s]) begin
 +        return 1'b1;
 +      end
-     end
++    end
 +    return 1'b0;
-   endfunction
- 
++  endfunction
++
    function automatic void expect_dumps(bit on);
-@@ -1138,6 +1260,9 @@
+     dump_expect_on = on;
+     dump_epoch++;
+@@ -1142,6 +1266,9 @@
        integration_start[i] = -1;
        clip_seen[i]         = 6'd0;
        clip_bins[i]         = 0;
@@ -295,7 +299,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      for (int s = 0; s < STATIONS; s++) begin
        for (int b = 0; b < BINS; b++) begin
-@@ -1259,14 +1384,44 @@
+@@ -1281,14 +1408,44 @@
      expect_register(ADDRESS_ACTIVATIONS, 8'(activations - 1), $sformatf("step %0d activations after a refused apply", step));
    endtask
  
@@ -346,7 +350,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
      apply_step(0);
      expect_dumps(1'b1);
-@@ -1282,20 +1437,89 @@
+@@ -1304,20 +1461,89 @@
      end
  
      for (int k = 1; k < step_total; k++) begin
@@ -367,7 +371,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +        $display("step %0d committed in traffic, stations at %0d %0d %0d %0d %0d %0d beats", k,
 +                 station_sent[0], station_sent[1], station_sent[2], station_sent[3], station_sent[4], station_sent[5]);
 +        if (stations_at_limit()) begin
-+          report_error($sformatf("step %0d: the stations had stopped at the boundary of bank %0d before the set was committed",
++          report_error($sformatf("step %0d: the stations had stopped short of the boundary of bank %0d before the set was committed",
 +                                 k, step_target[k]));
 +        end
 +      end else begin
@@ -396,7 +400,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
        set_limits(k + 1);
      end
 +  endtask
- 
++
 +  // Tags against ACTIVATIONS as the ring read it once each step was active
 +  function automatic void check_ring_tags();
 +    $write("configuration tags by integration:");
@@ -424,7 +428,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      finish_run();
 +    end
 +    watchdog_cycle = core_cycle + 4 * case_cycles() + 40000 * step_total + 20000;
-+
+ 
 +    run_steps();
      wait_dumps(dump_total, "the case's dumps");
 -    finish_traffic();
@@ -443,8 +447,8 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    check_ring_tags();
    endtask
  
-   task automatic check_interval(bit must_meet);
-@@ -1544,6 +1768,75 @@
+   // Every throughput case prints its interval and bound under its own
+@@ -1579,6 +1805,75 @@
      core_reset_case("reset_a", "reset_b", BEATS_PER_DUMP + 40, 1'b0);
    endtask
  
@@ -517,10 +521,10 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    check_ring_tags();
 +  endtask
 +
-   // Flags against the steps of the case. A station's flag may change only
-   // at the target bank of a step, which is integration T, and it changes
-   // there exactly when the step changes that station's gain. Stations whose
-@@ -1687,7 +1980,6 @@
+   // =========================================================================
+   // Lane sharing runs
+   // =========================================================================
+@@ -1797,7 +2092,6 @@
      int         outcome [20];
      int         index;
      int         write_index;
@@ -528,7 +532,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      logic [7:0] command;
      logic [7:0] data;
      logic [7:0] status;
-@@ -1754,22 +2046,7 @@
+@@ -1864,22 +2158,7 @@
        stage_step(0);
        ring_settle();
        ring_read(ADDRESS_ACTIVATIONS, activations_before);
@@ -552,7 +556,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
        read_status(status);
        if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_APPLIED] !== 1'b0 || status[STATUS_ACTIVE] !== 1'b1) begin
-@@ -1808,8 +2085,9 @@
+@@ -1918,8 +2197,9 @@
      end
      $display("");
  
@@ -563,7 +567,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      rewind_traffic();
      set_limits(1);
      traffic_state = TRAFFIC_RUN;
-@@ -1849,6 +2127,7 @@
+@@ -1959,6 +2239,7 @@
  
      wait_dumps(dump_total, "the dumps of short across a ring reset");
      finish_traffic();
@@ -571,7 +575,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
      // No re-send after a ring reset
      pulse_core_reset(reset_length_ns(), 1'b1);
-@@ -2000,6 +2279,7 @@
+@@ -2110,6 +2391,7 @@
        report_error($sformatf("STATUS with a set pending is %h", status));
      end
      expect_register(ADDRESS_TARGET, 8'd1, "target bank after one set");
@@ -579,7 +583,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      ring_apply(status, refused);
      wait_status(8'h1 << STATUS_BUSY, 8'h00, "the refused apply transfer to end", status);
      if (status[STATUS_REFUSED] !== 1'b1 || status[STATUS_PENDING] !== 1'b1) begin
-@@ -2134,7 +2414,95 @@
+@@ -2244,7 +2526,120 @@
    // Test sequence
    // =========================================================================
  
@@ -589,8 +593,31 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    string stream_name = "";
 +
 +    case (name)
-+      "workload", "all_1x", "widest_last", "extremes", "tag_steps", "tag_wrap": begin
++      "workload", "all_1x", "widest_last", "all_2x", "all_4x", "widest_first", "extremes",
++      "share_steps", "tag_steps", "tag_wrap": begin
 +        stream_name = name;
++      end
++      "lag_1x": begin
++        // Station 0 stops for several hundred cycles after ten sets while
++        // the others run 30 sets ahead. It then holds the oldest set and
++        // wins every release, and its 16-point blocks must still take one
++        // lane at a time.
++        phase_total   = 2;
++        phase_sets[0] = '{10, 10, 10, 10, 10, 10};
++        phase_sets[1] = '{10, 40, 40, 40, 40, 40};
++        stream_name   = name;
++      end
++      "collide": begin
++        // Station 3 (4x) runs 64 sets ahead, until four of its blocks wait
++        // for the next round of their group. The others stop between sets
++        // 58 and 63 until the first integration has been dumped, after
++        // which two blocks of station 3 start on two lanes 2 cycles apart.
++        phase_total      = 3;
++        phase_sets[0]    = '{2, 2, 2, 2, 2, 2};
++        phase_sets[1]    = '{2, 2, 2, 68, 2, 2};
++        phase_sets[2]    = '{58, 60, 63, 68, 60, 61};
++        phase_hold_beats = BEATS_PER_DUMP;
++        stream_name      = name;
 +      end
 +      "gaps": begin
 +        traffic_gaps      = 1'b1;
@@ -618,15 +645,15 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      "ring_reset":  test_ring_reset();
 +      "ring":        test_ring();
 +      "tag_reset":   pending_reset_case("tag_reset_a", "tag_reset_b");
++      "share_core_reset": test_share_core_reset();
++      "share_ring_reset": test_share_ring_reset();
 +      default: report_error($sformatf("unknown test %s", name));
 +    endcase
 +
 +    if (stream_name != "") begin
 +      stream_case(stream_name);
-+      if (name == "workload") begin
-+        check_interval(1'b0);
-+      end else if (name == "all_1x" || name == "widest_last") begin
-+        check_interval(1'b1);
++      if (case_flags[0]) begin
++        check_interval();
 +      end else if (name == "tones") begin
 +        check_tone_peaks();
 +      end
@@ -667,6 +694,8 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    traffic_random    = 1'b0;
 +    wide_code_alias   = 1'b0;
 +    phase_total       = 0;
++    phase_hold_beats  = 0;
++    held_station      = -1;
 +  endtask
 +
    initial begin : test_sequence
@@ -675,7 +704,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      // Bench state
      clk_period_ns     = 1.0;
      void'($value$plusargs("period_ns=%f", clk_period_ns));
-@@ -2201,6 +2569,9 @@
+@@ -2313,6 +2708,9 @@
        integration_start[i] = -1;
        clip_seen[i]         = 6'd0;
        clip_bins[i]         = 0;
@@ -685,24 +714,59 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      for (int s = 0; s < STATIONS; s++) begin
        for (int b = 0; b < BINS; b++) begin
-@@ -2221,46 +2592,21 @@
+@@ -2339,69 +2737,21 @@
      ring_rst_n = 1'b1;
      ring_wait(12);
  
 -    case (test_name)
--      "workload": begin
--        stream_case("workload");
--        check_interval(1'b0);
--      end
--      "all_1x", "widest_last": begin
+-      "workload", "all_1x", "widest_last", "all_2x", "all_4x", "widest_first": begin
 -        stream_case(test_name);
--        check_interval(1'b1);
+-        check_interval();
 -      end
+-      "lag_1x": begin
+-        // Station 0 stops for several hundred cycles after ten sets while
+-        // the others run 30 sets ahead. It then holds the oldest set and
+-        // wins every release, and its 16-point blocks must still take one
+-        // lane at a time.
+-        phase_total   = 2;
+-        phase_sets[0] = '{10, 10, 10, 10, 10, 10};
+-        phase_sets[1] = '{10, 40, 40, 40, 40, 40};
+-        stream_case("lag_1x");
+-      end
+-      "collide": begin
+-        // Station 3 (4x) runs 64 sets ahead, until four of its blocks wait
+-        // for the next round of their group. The others stop between sets
+-        // 58 and 63 until the first integration has been dumped, after
+-        // which two blocks of station 3 start on two lanes 2 cycles apart.
+-        phase_total      = 3;
+-        phase_sets[0]    = '{2, 2, 2, 2, 2, 2};
+-        phase_sets[1]    = '{2, 2, 2, 68, 2, 2};
+-        phase_sets[2]    = '{58, 60, 63, 68, 60, 61};
+-        phase_hold_beats = BEATS_PER_DUMP;
+-        stream_case("collide");
+-      end
+-      "share_steps": begin
+-        stream_case("share_steps");
+-      end
+-      "share_core_reset": test_share_core_reset();
+-      "share_ring_reset": test_share_ring_reset();
 -      "gaps": begin
 -        traffic_gaps      = 1'b1;
 -        dump_ready_random = 1'b1;
 -        stream_case("gaps");
--      end
++    // A second test may follow in the same run, after both resets.
++    next_name = "";
++    void'($value$plusargs("next=%s", next_name));
++    for (int round = 0; round < 2; round++) begin
++      if (round == 1) begin
++        if (next_name == "") begin
++          break;
++        end
++        ring_settle();
++        restart();
++        test_name = next_name;
++        $display("test %s follows", test_name);
+       end
 -      "config_steps": begin
 -        wide_code_alias = 1'b1;
 -        stream_case("config_steps");
@@ -721,19 +785,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 -        phase_sets[2] = '{34, 34, 24, 34, 34, 34};
 -        stream_case("tones");
 -        check_tone_peaks();
-+    // A second test may follow in the same run, after both resets.
-+    next_name = "";
-+    void'($value$plusargs("next=%s", next_name));
-+    for (int round = 0; round < 2; round++) begin
-+      if (round == 1) begin
-+        if (next_name == "") begin
-+          break;
-+        end
-+        ring_settle();
-+        restart();
-+        test_name = next_name;
-+        $display("test %s follows", test_name);
-       end
+-      end
 -      "core_reset":  test_core_reset();
 -      "clip_flags":  test_clip_flags();
 -      "both_resets": test_both_resets();

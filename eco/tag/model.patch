@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-25 19:28:33.896762053 +0000
-+++ b/model/gen_cases.py	2026-12-25 19:28:33.900699135 +0000
+--- a/model/gen_cases.py	2026-12-26 00:57:59.136825651 +0000
++++ b/model/gen_cases.py	2026-12-26 00:57:59.138953997 +0000
 @@ -94,7 +94,7 @@
  # ---------------------------------------------------------------------------
  
@@ -151,11 +151,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      first_integration = {n: LOUD / QUIET for n in range(model.SETS_PER_BANK)}
      signals = [tone_signal(LOUD), tone_signal(QUIET), tone_signal(QUIET), tone_signal(LOUD),
                 tone_signal(QUIET, first_integration), tone_signal(QUIET)]
-@@ -400,9 +410,102 @@
-                 steps, signals, 2, 113)
+@@ -401,13 +411,105 @@
  
  
-+# ---------------------------------------------------------------------------
+ # ---------------------------------------------------------------------------
 +# Configuration tag cases
 +# ---------------------------------------------------------------------------
 +
@@ -247,15 +246,85 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                steps, noise_and_tones(), 2, 117)
 +
 +
++# ---------------------------------------------------------------------------
+ # Lane sharing cases
+ # ---------------------------------------------------------------------------
+ 
+ def case_all_2x():
+     widths = [1] * 6
+     incs = [0x0020, 0x0000, 0xFFE0, 0x0140, 0x0808, 0xF000]
+-    steps = [model.Step(0, centered_records(widths, incs))]
++    steps = [first_step(centered_records(widths, incs))]
+     return Case("all_2x",
+                 "A throughput run with every station at 2x, so the set interval bound is 64 "
+                 "cycles at three lanes and 96 at two, with noise plus two shared tones.",
+@@ -417,7 +519,7 @@
+ def case_all_4x():
+     widths = [2] * 6
+     incs = [0x0000, 0x0300, 0xFD00, 0x0011, 0x4000, 0xFFF0]
+-    steps = [model.Step(0, centered_records(widths, incs))]
++    steps = [first_step(centered_records(widths, incs))]
+     return Case("all_4x",
+                 "A throughput run with every station at 4x, so the set interval bound is 128 "
+                 "cycles at three lanes and 192 at two, with noise plus two shared tones.",
+@@ -427,7 +529,7 @@
+ def case_widest_first():
+     widths = [2, 0, 0, 0, 0, 0]
+     incs = [0x0500, 0x0010, 0x0000, 0xFF10, 0x0220, 0x0033]
+-    steps = [model.Step(0, centered_records(widths, incs))]
++    steps = [first_step(centered_records(widths, incs))]
+     return Case("widest_first",
+                 "A throughput run with widths 4x, 1x, 1x, 1x, 1x and 1x, so that at three lanes "
+                 "the 64-point blocks of station 0 take two lanes at once to meet the bound of 48 "
+@@ -438,7 +540,7 @@
+ def case_lag_1x():
+     widths = [0] * 6
+     incs = [0x0100, 0x0000, 0x0030, 0xFFD0, 0x0777, 0x0010]
+-    steps = [model.Step(0, centered_records(widths, incs))]
++    steps = [first_step(centered_records(widths, incs))]
+     return Case("lag_1x",
+                 "Every station at 1x, for a run in which the testbench holds station 0 for "
+                 "several hundred cycles while the others run 30 sets ahead, so that station 0 "
+@@ -451,7 +553,7 @@
+     incs = [0x0010, 0x0000, 0x0100, 0x0040, 0xFF80, 0x0303]
+     records = centered_records(widths, incs)
+     records[3] = (2, 40, 26, 0x0040)
+-    steps = [model.Step(0, records)]
++    steps = [first_step(records)]
+     return Case("collide",
+                 "Kept bytes of two 64-point blocks of station 3 (4x, k0 40) on two lanes that "
+                 "reach the transpose in the same cycle. At k0 40, 8 of the 16 kept bytes of the "
+@@ -485,7 +587,7 @@
+ 
+ 
+ def case_share_reset_a():
+-    steps = [model.Step(0, centered_records(SHARE_WIDTHS, SHARE_INCS))]
++    steps = [first_step(centered_records(SHARE_WIDTHS, SHARE_INCS))]
+     return Case("share_reset_a",
+                 "Traffic before a core reset that comes while two lanes share station 5, with "
+                 "widths 1x, 1x, 1x, 1x, 1x and 4x and three integrations of noise plus tones. "
+@@ -496,7 +598,7 @@
+ 
+ 
+ def case_share_reset_b():
+-    steps = [model.Step(0, centered_records(SHARE_WIDTHS, SHARE_INCS))]
++    steps = [first_step(centered_records(SHARE_WIDTHS, SHARE_INCS))]
+     return Case("share_reset_b",
+                 "Fresh streams after the core reset of share_reset_a, with the same records and "
+                 "two integrations compared exactly. The ring reset run uses the same streams "
+@@ -506,8 +608,9 @@
+ 
  CASES = [case_workload, case_all_1x, case_widest_last, case_gaps, case_reset_a,
           case_reset_b, case_config_steps, case_tones, case_extremes, case_short,
--         case_clip_steps, case_clip_reset_a, case_clip_reset_b]
+-         case_clip_steps, case_clip_reset_a, case_clip_reset_b, case_all_2x,
+-         case_all_4x, case_widest_first, case_lag_1x, case_collide, case_share_steps,
 +         case_clip_steps, case_clip_reset_a, case_clip_reset_b, case_tag_steps,
-+         case_tag_wrap, case_tag_reset_a, case_tag_reset_b]
++         case_tag_wrap, case_tag_reset_a, case_tag_reset_b, case_all_2x, case_all_4x,
++         case_widest_first, case_lag_1x, case_collide, case_share_steps,
+          case_share_reset_a, case_share_reset_b]
  
  
- # ---------------------------------------------------------------------------
-@@ -421,6 +524,7 @@
+@@ -527,6 +630,7 @@
          words.append(step.target)
          words.extend(step.pauses)
          words.extend(model.pack_record(r) for r in step.records)
@@ -264,8 +333,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
 diff -ruN a/model/xeng_model.py b/model/xeng_model.py
---- a/model/xeng_model.py	2026-12-25 19:28:33.887638247 +0000
-+++ b/model/xeng_model.py	2026-12-25 19:28:33.892426574 +0000
+--- a/model/xeng_model.py	2026-12-26 00:57:59.147343798 +0000
++++ b/model/xeng_model.py	2026-12-26 00:57:59.149955438 +0000
 @@ -10,6 +10,7 @@
  BINS          = 16
  SETS_PER_BANK = 32
@@ -416,8 +485,8 @@ diff -ruN a/model/xeng_model.py b/model/xeng_model.py
  
  
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 19:28:33.905260387 +0000
-+++ b/tests/cases/README.rst	2026-12-25 19:28:33.909422842 +0000
+--- a/tests/cases/README.rst	2026-12-26 00:57:59.156964334 +0000
++++ b/tests/cases/README.rst	2026-12-26 00:57:59.158832933 +0000
 @@ -44,11 +44,17 @@
  streams and the configuration steps, never on LANES or on the timing of
  either port.
@@ -464,7 +533,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  Every pause is at or past set 32T of the step before, so the earlier step
  is sure to become active once the lanes have released the blocks already
-@@ -74,6 +82,33 @@
+@@ -74,6 +82,34 @@
  low) before it applies the next step, because an apply is refused while a
  set is pending. Traffic resumes once the core holds the new set.
  
@@ -474,9 +543,10 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +Bit    Name        Meaning
 +=====  ==========  ===========================================================
 +0      traffic     The stations keep sending past their pause points up to
-+                   the last block before set 32T, and the set is applied
-+                   once every station has sent its pause point, so it is
-+                   committed while the stations run.
++                   set 32T - 2, and the set is applied once every station
++                   has sent its pause point, so it is committed while the
++                   stations run. They send set 32T - 1 after the refused
++                   apply, so the set is still pending then.
 +1      at once     The set becomes active as soon as it is committed, because
 +                   every station has stopped exactly at set 32T (or no
 +                   traffic has been sent) and the step before is active. No
@@ -498,7 +568,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  4 Case summary
  ==============
  
-@@ -112,6 +147,11 @@
+@@ -112,6 +148,11 @@
  ``clip_steps``    2x 1x 4x 1x 2x 1x      4             clip flags across two gain steps
  ``clip_reset_a``  1x 4x 2x 1x 1x 2x      3             clip flags before a core reset
  ``clip_reset_b``  1x 4x 2x 1x 1x 2x      2             clip flags after that reset
@@ -507,14 +577,13 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +``tag_reset_a``   1x 1x 2x 1x 1x 1x      1             tags before a core reset with a set
 +                                                       pending
 +``tag_reset_b``   1x 1x 2x 1x 1x 1x      2             tags after that reset
- ================  =====================  ============  ======================================
- 
- Unless ``info.txt`` says otherwise, each station carries Gaussian noise plus
-@@ -135,3 +175,17 @@
- Station 1 of ``clip_reset_a`` saturates in every set, and station 1 of
+ ``all_2x``        2x at every station    6             throughput at 64 cycles with three lanes
+ ``all_4x``        4x at every station    6             throughput at 128 cycles with three lanes
+ ``widest_first``  4x 1x 1x 1x 1x 1x      6             throughput with the widest station first
+@@ -145,6 +186,20 @@
  ``clip_reset_b`` in none, while station 4 does the reverse in the first
  integration after the reset.
-+
+ 
 +The tag cases carry the noise and tones of the other cases, with records
 +that change at every step so that a set used in the wrong bank changes the
 +products as well as the tag. In ``tag_steps`` two sets are applied before
@@ -528,9 +597,13 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +set pending for bank 2 when the core is reset, and ``tag_reset_b`` holds
 +the records of that set, which the ring re-sends and which is then the only
 +set made active since the reset.
++
+ The sharing cases serve the three-lane build, in which a 64-point block may
+ take a second lane while the block before it on its station still streams.
+ In ``lag_1x`` the testbench holds station 0 for several hundred cycles while
 diff -ruN a/tests/unit/model/test_block.py b/tests/unit/model/test_block.py
---- a/tests/unit/model/test_block.py	2026-12-25 19:28:33.913570158 +0000
-+++ b/tests/unit/model/test_block.py	2026-12-25 19:28:33.917764353 +0000
+--- a/tests/unit/model/test_block.py	2026-12-26 00:57:59.166843745 +0000
++++ b/tests/unit/model/test_block.py	2026-12-26 00:57:59.169103827 +0000
 @@ -72,7 +72,7 @@
  
          # station values at bin 8: (4,0) (0,4) (-4,0) (4,0) (0,-4) (0,0)
@@ -623,19 +696,19 @@ diff -ruN a/tests/unit/model/test_block.py b/tests/unit/model/test_block.py
  
      def test_auto_products_peak_at_the_named_bins(self):
 diff -ruN a/tests/unit/model/test_cases.py b/tests/unit/model/test_cases.py
---- a/tests/unit/model/test_cases.py	2026-12-25 19:28:33.921774553 +0000
-+++ b/tests/unit/model/test_cases.py	2026-12-25 19:28:33.925928892 +0000
+--- a/tests/unit/model/test_cases.py	2026-12-26 00:57:59.177321746 +0000
++++ b/tests/unit/model/test_cases.py	2026-12-26 00:57:59.179790078 +0000
 @@ -21,7 +21,8 @@
  MINIMUM_INTEGRATIONS = {
      "workload": 8, "all_1x": 6, "widest_last": 6, "gaps": 3, "reset_a": 3,
      "reset_b": 3, "config_steps": 7, "tones": 2, "extremes": 3, "short": 2,
--    "clip_steps": 4, "clip_reset_a": 3, "clip_reset_b": 2,
+-    "clip_steps": 4, "clip_reset_a": 3, "clip_reset_b": 2, "all_2x": 6, "all_4x": 6,
 +    "clip_steps": 4, "clip_reset_a": 3, "clip_reset_b": 2, "tag_steps": 4,
-+    "tag_wrap": 2, "tag_reset_a": 1, "tag_reset_b": 2,
++    "tag_wrap": 2, "tag_reset_a": 1, "tag_reset_b": 2, "all_2x": 6, "all_4x": 6,
+     "widest_first": 6, "lag_1x": 3, "collide": 3, "share_steps": 4, "share_reset_a": 3,
+     "share_reset_b": 2,
  }
- 
- FIRST_WIDTHS = {
-@@ -34,8 +35,14 @@
+@@ -36,6 +37,10 @@
      "clip_steps": [1, 0, 2, 0, 1, 0],
      "clip_reset_a": [0, 2, 1, 0, 0, 1],
      "clip_reset_b": [0, 2, 1, 0, 0, 1],
@@ -643,6 +716,11 @@ diff -ruN a/tests/unit/model/test_cases.py b/tests/unit/model/test_cases.py
 +    "tag_wrap": [0] * 6,
 +    "tag_reset_a": [0, 0, 1, 0, 0, 0],
 +    "tag_reset_b": [0, 0, 1, 0, 0, 0],
+     "all_2x": [1] * 6,
+     "all_4x": [2] * 6,
+     "widest_first": [2, 0, 0, 0, 0, 0],
+@@ -46,6 +51,8 @@
+     "share_reset_b": [0, 0, 0, 0, 0, 2],
  }
  
 +STEP_WORDS = 14
@@ -650,7 +728,7 @@ diff -ruN a/tests/unit/model/test_cases.py b/tests/unit/model/test_cases.py
  FILES = ["st%d.hex" % s for s in range(6)] + ["config.hex", "dump.hex", "meta.hex", "info.txt"]
  
  
-@@ -58,10 +65,10 @@
+@@ -68,10 +75,10 @@
      meta = read_hex(os.path.join(folder, "meta.hex"), 8)
      steps = []
      for k in range(config[0]):
@@ -664,7 +742,7 @@ diff -ruN a/tests/unit/model/test_cases.py b/tests/unit/model/test_cases.py
          raise AssertionError("%s: config.hex has %d words" % (name, len(config)))
      return streams, steps, dump, meta
  
-@@ -111,32 +118,62 @@
+@@ -121,8 +128,10 @@
              self.assertEqual(meta[2], sum(model.block_length(r.width) for r in steps[0].records), name)
              self.assertEqual(meta[4:10], [len(s) for s in streams], name)
              for station in range(6):
@@ -677,17 +755,19 @@ diff -ruN a/tests/unit/model/test_cases.py b/tests/unit/model/test_cases.py
              if name in FIRST_WIDTHS:
                  self.assertEqual([r.width for r in steps[0].records], FIRST_WIDTHS[name], name)
  
-     def test_flags(self):
+@@ -130,25 +139,53 @@
          flags = {name: read_case(name)[3][3] for name in MINIMUM_INTEGRATIONS}
-         self.assertEqual({n for n, f in flags.items() if f & 1}, {"workload", "all_1x", "widest_last"})
--        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a", "clip_reset_a"})
-+        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a", "clip_reset_a", "tag_reset_a"})
+         self.assertEqual({n for n, f in flags.items() if f & 1},
+                          {"workload", "all_1x", "widest_last", "all_2x", "all_4x", "widest_first"})
+-        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a", "clip_reset_a", "share_reset_a"})
++        self.assertEqual({n for n, f in flags.items() if f & 2},
++                         {"reset_a", "clip_reset_a", "tag_reset_a", "share_reset_a"})
          self.assertEqual(read_case("workload")[3][2], 176)
  
      def test_reset_halves_share_their_records(self):
--        for first_name, second_name in (("reset_a", "reset_b"), ("clip_reset_a", "clip_reset_b")):
-+        for first_name, second_name in (("reset_a", "reset_b"), ("clip_reset_a", "clip_reset_b"),
-+                                        ("tag_reset_a", "tag_reset_b")):
+         for first_name, second_name in (("reset_a", "reset_b"), ("clip_reset_a", "clip_reset_b"),
+-                                        ("share_reset_a", "share_reset_b")):
++                                        ("tag_reset_a", "tag_reset_b"), ("share_reset_a", "share_reset_b")):
              first = read_case(first_name)
              second = read_case(second_name)
              self.assertEqual(first[1][-1].records, second[1][0].records)

@@ -21,7 +21,9 @@ REGENERATED = os.path.join(REPOSITORY, "build", "model", "regenerated")
 MINIMUM_INTEGRATIONS = {
     "workload": 8, "all_1x": 6, "widest_last": 6, "gaps": 3, "reset_a": 3,
     "reset_b": 3, "config_steps": 7, "tones": 2, "extremes": 3, "short": 2,
-    "clip_steps": 4, "clip_reset_a": 3, "clip_reset_b": 2,
+    "clip_steps": 4, "clip_reset_a": 3, "clip_reset_b": 2, "all_2x": 6, "all_4x": 6,
+    "widest_first": 6, "lag_1x": 3, "collide": 3, "share_steps": 4, "share_reset_a": 3,
+    "share_reset_b": 2,
 }
 
 FIRST_WIDTHS = {
@@ -34,6 +36,14 @@ FIRST_WIDTHS = {
     "clip_steps": [1, 0, 2, 0, 1, 0],
     "clip_reset_a": [0, 2, 1, 0, 0, 1],
     "clip_reset_b": [0, 2, 1, 0, 0, 1],
+    "all_2x": [1] * 6,
+    "all_4x": [2] * 6,
+    "widest_first": [2, 0, 0, 0, 0, 0],
+    "lag_1x": [0] * 6,
+    "collide": [0, 0, 0, 2, 0, 0],
+    "share_steps": [0, 0, 0, 0, 0, 2],
+    "share_reset_a": [0, 0, 0, 0, 0, 2],
+    "share_reset_b": [0, 0, 0, 0, 0, 2],
 }
 
 FILES = ["st%d.hex" % s for s in range(6)] + ["config.hex", "dump.hex", "meta.hex", "info.txt"]
@@ -118,12 +128,14 @@ class CaseFolderTest(unittest.TestCase):
 
     def test_flags(self):
         flags = {name: read_case(name)[3][3] for name in MINIMUM_INTEGRATIONS}
-        self.assertEqual({n for n, f in flags.items() if f & 1}, {"workload", "all_1x", "widest_last"})
-        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a", "clip_reset_a"})
+        self.assertEqual({n for n, f in flags.items() if f & 1},
+                         {"workload", "all_1x", "widest_last", "all_2x", "all_4x", "widest_first"})
+        self.assertEqual({n for n, f in flags.items() if f & 2}, {"reset_a", "clip_reset_a", "share_reset_a"})
         self.assertEqual(read_case("workload")[3][2], 176)
 
     def test_reset_halves_share_their_records(self):
-        for first_name, second_name in (("reset_a", "reset_b"), ("clip_reset_a", "clip_reset_b")):
+        for first_name, second_name in (("reset_a", "reset_b"), ("clip_reset_a", "clip_reset_b"),
+                                        ("share_reset_a", "share_reset_b")):
             first = read_case(first_name)
             second = read_case(second_name)
             self.assertEqual(first[1][-1].records, second[1][0].records)
@@ -192,6 +204,21 @@ class CaseFolderTest(unittest.TestCase):
         for field in ("k0", "gain", "inc"):
             values = {getattr(s.records[0], field) for s in steps}
             self.assertGreater(len(values), 1, field)
+
+    def test_share_cases(self):
+        _, steps, _, _ = read_case("collide")
+        self.assertEqual(steps[0].records[3].k0, 40)
+        self.assertEqual(steps[0].records[3].width, 2)
+
+        _, steps, _, _ = read_case("share_steps")
+        self.assertEqual(len(steps), 2)
+        self.assertEqual(steps[1].target, 2)
+        sets_sent = [sets_at(steps, s, steps[1].pauses[s]) for s in range(6)]
+        self.assertEqual(min(sets_sent[:5]) - sets_sent[5], 6)
+        widths = [[r.width for r in step.records] for step in steps]
+        self.assertEqual(widths[0][5], 2)
+        self.assertNotEqual(widths[1][5], 2)
+        self.assertEqual(widths[1][2], 2)
 
     def test_extremes_reach_the_limits(self):
         streams, steps, _, _ = read_case("extremes")

@@ -1,0 +1,50 @@
+// ===========================================================================
+// share_binds.sv : sharing checks bound into the three-lane design
+// ===========================================================================
+
+bind xeng xeng_share_checks #(
+  .LANES (LANES)
+) u_share_checks (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .ring_rst_n    (ring_rst_n),
+  .release_valid (release_valid),
+  .release_lane  (release_lane),
+  .release_desc  (release_desc[12:0]),
+  .lane_holds    (lane_holds),
+  .bin_valid     (bin_valid),
+  .bin_station   (bin_station),
+  .bin_set       (bin_set),
+  .bin_number    (bin_number),
+  .bin_byte      (bin_byte),
+  .write_valid   ({g_transpose[5].u_transpose.write_valid,
+                   g_transpose[4].u_transpose.write_valid,
+                   g_transpose[3].u_transpose.write_valid,
+                   g_transpose[2].u_transpose.write_valid,
+                   g_transpose[1].u_transpose.write_valid,
+                   g_transpose[0].u_transpose.write_valid}),
+  .write_address ({g_transpose[5].u_transpose.write_address,
+                   g_transpose[4].u_transpose.write_address,
+                   g_transpose[3].u_transpose.write_address,
+                   g_transpose[2].u_transpose.write_address,
+                   g_transpose[1].u_transpose.write_address,
+                   g_transpose[0].u_transpose.write_address}),
+  .write_mask    ({g_transpose[5].u_transpose.write_mask,
+                   g_transpose[4].u_transpose.write_mask,
+                   g_transpose[3].u_transpose.write_mask,
+                   g_transpose[2].u_transpose.write_mask,
+                   g_transpose[1].u_transpose.write_mask,
+                   g_transpose[0].u_transpose.write_mask}),
+  .write_byte    ({g_transpose[5].u_transpose.write_byte,
+                   g_transpose[4].u_transpose.write_byte,
+                   g_transpose[3].u_transpose.write_byte,
+                   g_transpose[2].u_transpose.write_byte,
+                   g_transpose[1].u_transpose.write_byte,
+                   g_transpose[0].u_transpose.write_byte}),
+  .queue_count   ({g_transpose[5].u_transpose.g_queue.queue_count,
+                   g_transpose[4].u_transpose.g_queue.queue_count,
+                   g_transpose[3].u_transpose.g_queue.queue_count,
+                   g_transpose[2].u_transpose.g_queue.queue_count,
+                   g_transpose[1].u_transpose.g_queue.queue_count,
+                   g_transpose[0].u_transpose.g_queue.queue_count})
+);
