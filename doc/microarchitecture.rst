@@ -580,3 +580,62 @@ setup at SS, sign-off                     +80.7 ps       +51.0 ps
 hold at FF, sign-off                      +6.5 ps        +7.8 ps
 clock slew at TT, worst clock pin         39.8 ps        38.8 ps
 ========================================  =============  ==============
+
+9 Lane sharing at three lanes
+=============================
+
+The logic below exists only where ``LANES`` is above 2, inside generate
+blocks, so the two-lane grades elaborate and synthesize as released
+(netlist 394d2d64 at 1.0 GHz and e8c24d86 at 1.25 GHz, unchanged).
+
+9.1 Scheduler
+-------------
+
+The first stage of the release computes the lanes that each station may
+take. In ``g_single`` (two lanes or fewer) a station that some lane holds
+may only follow on a holding lane once that lane is free. In ``g_share``
+the same rule applies, except that a station whose layout is 64 points
+long and which at most one lane holds may take any free lane.
+``one_holder`` tests that the holding lanes form at most one bit
+(h & (h - 1) = 0). The second stage, the one-cycle mask of the station
+and lane last released, and the choice of the lowest usable lane are
+unchanged, which is what keeps a third lane off a shared station
+(specification section 12.1).
+
+9.2 Transpose write queue
+-------------------------
+
+In ``g_queue`` each transpose takes the bytes of its station from the
+lanes in lane order as a first and a second byte. The set of the second is
+compared with the first modulo 256, the earlier block's byte goes to the
+write stage and the later block's byte is pushed into an eight-entry queue
+of 18-bit entries ({set[5:0], bin, byte}). The queue is written through a
+clock gate enabled by the push and read through its read pointer, and it
+pops in any cycle with no byte from the lanes. A push and a pop never fall
+in the same cycle, since a push needs a direct byte. The write stage, the
+byte-lane decode, the group counters and the register file are those of
+two lanes. ``g_direct`` keeps the two-lane select, which ORs the one byte
+that a station can receive.
+
+9.3 Assertions
+--------------
+
+The RTL holds four assertions at three lanes: ``queue_no_overflow`` (no
+push into a full queue) and ``at_most_two_lanes`` in each transpose, and
+``at_most_two_lanes_hold`` and ``one_last_read`` (no two last reads of one
+station in a cycle, so that the scheduler's count of last reads loses
+none) for each station in the corner turn. At two lanes the corner turn
+and the transposes keep their one-lane-per-station assertions.
+
+The table below gives the cells of the units that the sharing changes,
+from the first synthesis of each build (cells by unit, build/syn and
+build/l3/syn). The transpose at three lanes also takes a third lane's
+input, so not all of its growth is the queue.
+
+=======================  ===========  ===========  ===========  ===========
+Unit                     Cells,       Registers,   Cells,       Registers,
+                         two lanes    two lanes    three lanes  three lanes
+=======================  ===========  ===========  ===========  ===========
+transpose (each, mean)   534          153          1,243        307
+scheduler                1,464        342          1,481        349
+=======================  ===========  ===========  ===========  ===========
