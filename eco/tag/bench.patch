@@ -19,8 +19,8 @@ diff -ruN a/design.json b/design.json
      ]
    },
 diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
---- a/tb/xeng_tb.sv	2026-12-26 00:57:59.218370787 +0000
-+++ b/tb/xeng_tb.sv	2026-12-26 00:57:59.220780169 +0000
+--- a/tb/xeng_tb.sv	2026-12-26 01:19:34.802590346 +0000
++++ b/tb/xeng_tb.sv	2026-12-26 02:14:35.835412454 +0000
 @@ -25,10 +25,10 @@
  
    localparam int BEAT_DEPTH     = 32768;
@@ -299,7 +299,18 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      for (int s = 0; s < STATIONS; s++) begin
        for (int b = 0; b < BINS; b++) begin
-@@ -1281,14 +1408,44 @@
+@@ -1221,6 +1348,10 @@
+   int held_station;
+   int held_station_beats;
+ 
++  // A reset of a dump-timed run may also wait this many cycles after its
++  // dump beat.
++  int reset_delay;
++
+   task automatic wait_held_station();
+     while (station_epoch != traffic_epoch || station_sent[held_station] < held_station_beats) begin
+       @(posedge clk);
+@@ -1281,14 +1412,44 @@
      expect_register(ADDRESS_ACTIVATIONS, 8'(activations - 1), $sformatf("step %0d activations after a refused apply", step));
    endtask
  
@@ -350,7 +361,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
      apply_step(0);
      expect_dumps(1'b1);
-@@ -1304,20 +1461,89 @@
+@@ -1304,20 +1465,89 @@
      end
  
      for (int k = 1; k < step_total; k++) begin
@@ -448,7 +459,21 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    endtask
  
    // Every throughput case prints its interval and bound under its own
-@@ -1579,6 +1805,75 @@
+@@ -1440,7 +1670,12 @@
+     if (held_station >= 0) begin
+       wait_held_station();
+     end else begin
+-      wait_dumps(reset_beat, $sformatf("the second integration of %s", first));
++      // The count is read between edges, where every simulator has already
++      // updated it, so that a delayed reset lands in the same cycle in each.
++      while (dump_epoch_seen != dump_epoch || dump_index < reset_beat) begin
++        core_align();
++      end
++      core_wait(reset_delay);
+     end
+     running = 1'b0;
+     for (int s = 0; s < STATIONS; s++) begin
+@@ -1579,6 +1814,75 @@
      core_reset_case("reset_a", "reset_b", BEATS_PER_DUMP + 40, 1'b0);
    endtask
  
@@ -524,7 +549,28 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    // =========================================================================
    // Lane sharing runs
    // =========================================================================
-@@ -1797,7 +2092,6 @@
+@@ -1601,6 +1905,20 @@
+     core_reset_case("share_reset_a", "share_reset_b", 0, 1'b0);
+   endtask
+ 
++  // Core reset while a kept byte of the 4x station waits in its transpose
++  // write queue. The bench cannot see the queue, so the reset is timed from
++  // a dump beat of the unheld run, whose schedule repeats every 48 cycles.
++  // Each delay was found with the sharing checks bound in, which report the
++  // queues that the reset reaches.
++  localparam int QUEUE_RESET_BEAT = 40;
++  localparam int QUEUE_RESET_DELAY [STATIONS] = '{34, 4, 36, 34, 36, 4};
++
++  task automatic test_queue_reset(int station);
++    string name = $sformatf("queue_reset_%0d", station);
++    reset_delay = QUEUE_RESET_DELAY[station];
++    core_reset_case(name, name, QUEUE_RESET_BEAT, 1'b0);
++  endtask
++
+   // Ring reset while two lanes share station 5, with a ring write in the
+   // first ring cycle after it. The core keeps its set, so the dump stays
+   // exact.
+@@ -1797,7 +2115,6 @@
      int         outcome [20];
      int         index;
      int         write_index;
@@ -532,7 +578,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      logic [7:0] command;
      logic [7:0] data;
      logic [7:0] status;
-@@ -1864,22 +2158,7 @@
+@@ -1864,22 +2181,7 @@
        stage_step(0);
        ring_settle();
        ring_read(ADDRESS_ACTIVATIONS, activations_before);
@@ -556,7 +602,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
        read_status(status);
        if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_APPLIED] !== 1'b0 || status[STATUS_ACTIVE] !== 1'b1) begin
-@@ -1918,8 +2197,9 @@
+@@ -1918,8 +2220,9 @@
      end
      $display("");
  
@@ -567,7 +613,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      rewind_traffic();
      set_limits(1);
      traffic_state = TRAFFIC_RUN;
-@@ -1959,6 +2239,7 @@
+@@ -1959,6 +2262,7 @@
  
      wait_dumps(dump_total, "the dumps of short across a ring reset");
      finish_traffic();
@@ -575,7 +621,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
      // No re-send after a ring reset
      pulse_core_reset(reset_length_ns(), 1'b1);
-@@ -2110,6 +2391,7 @@
+@@ -2110,6 +2414,7 @@
        report_error($sformatf("STATUS with a set pending is %h", status));
      end
      expect_register(ADDRESS_TARGET, 8'd1, "target bank after one set");
@@ -583,7 +629,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      ring_apply(status, refused);
      wait_status(8'h1 << STATUS_BUSY, 8'h00, "the refused apply transfer to end", status);
      if (status[STATUS_REFUSED] !== 1'b1 || status[STATUS_PENDING] !== 1'b1) begin
-@@ -2244,7 +2526,120 @@
+@@ -2244,7 +2549,128 @@
    // Test sequence
    // =========================================================================
  
@@ -594,7 +640,8 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +
 +    case (name)
 +      "workload", "all_1x", "widest_last", "all_2x", "all_4x", "widest_first", "extremes",
-+      "share_steps", "tag_steps", "tag_wrap": begin
++      "share_steps", "tag_steps", "tag_wrap", "wide_1", "wide_2", "wide_3", "wide_4",
++      "drain_steps": begin
 +        stream_name = name;
 +      end
 +      "lag_1x": begin
@@ -647,6 +694,12 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      "tag_reset":   pending_reset_case("tag_reset_a", "tag_reset_b");
 +      "share_core_reset": test_share_core_reset();
 +      "share_ring_reset": test_share_ring_reset();
++      "queue_reset_0":    test_queue_reset(0);
++      "queue_reset_1":    test_queue_reset(1);
++      "queue_reset_2":    test_queue_reset(2);
++      "queue_reset_3":    test_queue_reset(3);
++      "queue_reset_4":    test_queue_reset(4);
++      "queue_reset_5":    test_queue_reset(5);
 +      default: report_error($sformatf("unknown test %s", name));
 +    endcase
 +
@@ -696,15 +749,24 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    phase_total       = 0;
 +    phase_hold_beats  = 0;
 +    held_station      = -1;
++    reset_delay       = 0;
 +  endtask
 +
    initial begin : test_sequence
-+    string next_name;
++    string next_names;
 +
      // Bench state
      clk_period_ns     = 1.0;
      void'($value$plusargs("period_ns=%f", clk_period_ns));
-@@ -2313,6 +2708,9 @@
+@@ -2290,6 +2716,7 @@
+     phase_total       = 0;
+     phase_hold_beats  = 0;
+     held_station      = -1;
++    reset_delay       = 0;
+     burst_check_on    = 1'b0;
+     ring_in_frame     = 1'b0;
+     ring_in_data      = 8'h00;
+@@ -2313,6 +2740,9 @@
        integration_start[i] = -1;
        clip_seen[i]         = 6'd0;
        clip_bins[i]         = 0;
@@ -714,7 +776,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      for (int s = 0; s < STATIONS; s++) begin
        for (int b = 0; b < BINS; b++) begin
-@@ -2339,69 +2737,21 @@
+@@ -2339,69 +2769,26 @@
      ring_rst_n = 1'b1;
      ring_wait(12);
  
@@ -754,19 +816,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 -        traffic_gaps      = 1'b1;
 -        dump_ready_random = 1'b1;
 -        stream_case("gaps");
-+    // A second test may follow in the same run, after both resets.
-+    next_name = "";
-+    void'($value$plusargs("next=%s", next_name));
-+    for (int round = 0; round < 2; round++) begin
-+      if (round == 1) begin
-+        if (next_name == "") begin
-+          break;
-+        end
-+        ring_settle();
-+        restart();
-+        test_name = next_name;
-+        $display("test %s follows", test_name);
-       end
+-      end
 -      "config_steps": begin
 -        wide_code_alias = 1'b1;
 -        stream_case("config_steps");
@@ -785,7 +835,19 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 -        phase_sets[2] = '{34, 34, 24, 34, 34, 34};
 -        stream_case("tones");
 -        check_tone_peaks();
--      end
++    // Further tests may follow in the same run, each after both resets
++    // (+next=NAME,NAME).
++    next_names = "";
++    void'($value$plusargs("next=%s", next_names));
++    run_test(test_name);
++    while (next_names != "") begin
++      int comma;
++      comma = next_names.len();
++      for (int i = next_names.len() - 1; i >= 0; i--) begin
++        if (next_names[i] == ",") begin
++          comma = i;
++        end
+       end
 -      "core_reset":  test_core_reset();
 -      "clip_flags":  test_clip_flags();
 -      "both_resets": test_both_resets();
@@ -793,6 +855,11 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 -      "ring":        test_ring();
 -      default: report_error($sformatf("unknown test %s", test_name));
 -    endcase
++      test_name  = next_names.substr(0, comma - 1);
++      next_names = (comma < next_names.len()) ? next_names.substr(comma + 1, next_names.len() - 1) : "";
++      ring_settle();
++      restart();
++      $display("test %s follows", test_name);
 +      run_test(test_name);
 +    end
  

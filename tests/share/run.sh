@@ -77,22 +77,38 @@ wait
 # Cases that must show what they were written for, as the checks print it
 coverage() {
   local log=$1
-  local arguments=$2
-  case " $arguments " in
-    *=collide\ *)
+  local names
+  names=" $(echo "$2" | sed 's/+test=//; s/+next=//; s/,/ /g') "
+  case $names in
+    *\ collide\ *)
       grep -q "stream offset of their blocks (cycles:bytes):.* 2:[1-9]" "$log" \
         || echo "collide: no kept bytes met between streams 2 cycles apart" ;;
   esac
-  case " $arguments " in
-    *=share_core_reset\ *)
+  case $names in
+    *\ share_core_reset\ *)
       grep -q "core reset with two lanes holding: station" "$log" \
         || echo "share_core_reset: no station was on two lanes at the core reset" ;;
   esac
-  case " $arguments " in
-    *=share_ring_reset\ *)
+  case $names in
+    *\ share_ring_reset\ *)
       grep -q "ring reset with two lanes holding: station" "$log" \
         || echo "share_ring_reset: no station was on two lanes at the ring reset" ;;
   esac
+  for station in 0 1 2 3 4 5; do
+    case $names in
+      *\ queue_reset_$station\ *)
+        grep -q "core reset reached the write queues holding:.* station $station (" "$log" \
+          || echo "queue_reset_$station: the core reset reached no byte in the write queue of station $station" ;;
+    esac
+  done
+}
+
+# Shared releases and meetings of each station, summed over the runs
+station_total() {
+  local label=$1
+  shift
+  sed -n "s/^share: $label by station: //p" "$@" \
+    | awk '{ for (n = 1; n <= 6; n++) total[n] += $n } END { for (n = 1; n <= 6; n++) printf "%d ", total[n] + 0 }'
 }
 
 passed=0
@@ -105,10 +121,10 @@ for ((n = 1; n <= index; n++)); do
   read -r status seconds < "$log.status"
   missing=$(coverage "$log" "$arguments")
   if [ "$status" -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" && [ -z "$missing" ]; then
-    printf "PASS  %-42s %6.1f s\n" "$arguments" "$seconds"
+    printf "PASS  %-64s %6.1f s\n" "$arguments" "$seconds"
     passed=$((passed + 1))
   else
-    printf "FAIL  %-42s %6.1f s  (see %s)\n" "$arguments" "$seconds" "$log"
+    printf "FAIL  %-64s %6.1f s  (see %s)\n" "$arguments" "$seconds" "$log"
     grep -h -m 8 -E "ERROR|FATAL|BENCH FAIL|_share|_once|_overflow" "$log" | cut -c 1-200 | sed 's/^/  /'
     [ -n "$missing" ] && echo "$missing" | sed 's/^/  /'
     failed=$((failed + 1))
@@ -121,5 +137,22 @@ for ((n = 1; n <= index; n++)); do
 done
 
 echo "largest write-queue occupancy $occupancy entries, longest wait $waited cycles"
+
+# Every station must share and queue a byte somewhere in the full set of
+# runs.
+logs=$(for ((n = 1; n <= index; n++)); do echo "$output/run_$n.log"; done)
+shares=$(station_total "shared releases" $logs)
+meetings=$(station_total "cycles with two bytes for one transpose" $logs)
+echo "shared releases by station: $shares"
+echo "cycles with two bytes for one transpose by station: $meetings"
+if [ -z "${RUNS:-}" ]; then
+  for count in $shares $meetings; do
+    if [ "$count" -eq 0 ]; then
+      echo "FAIL  a station never shared a lane or never queued a byte"
+      failed=$((failed + 1))
+      break
+    fi
+  done
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,6 +8,7 @@ bind xeng xeng_share_checks #(
   .clk           (clk),
   .rst_n         (rst_n),
   .ring_rst_n    (ring_rst_n),
+  .core_reset    (core_reset),
   .release_valid (release_valid),
   .release_lane  (release_lane),
   .release_desc  (release_desc[12:0]),

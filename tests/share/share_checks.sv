@@ -8,6 +8,7 @@ module xeng_share_checks #(
   input logic               clk,
   input logic               rst_n,
   input logic               ring_rst_n,
+  input logic               core_reset,
 
   input logic               release_valid,
   input logic [LANES-1:0]   release_lane,
@@ -67,6 +68,8 @@ module xeng_share_checks #(
   longint     meeting_start   [STATIONS];
   int         meeting_count   [STATIONS];
   int         shared_releases;
+  int         station_shares   [STATIONS];
+  int         station_meetings [STATIONS];
   int         offset_count    [OFFSETS];
 
   function automatic int lane_index(logic [LANES-1:0] onehot);
@@ -144,6 +147,10 @@ module xeng_share_checks #(
     meetings        = 0;
     meetings_most   = 0;
     shared_releases = 0;
+    for (int n = 0; n < STATIONS; n++) begin
+      station_shares[n]   = 0;
+      station_meetings[n] = 0;
+    end
     for (int offset = 0; offset < OFFSETS; offset++) begin
       offset_count[offset] = 0;
     end
@@ -156,16 +163,30 @@ module xeng_share_checks #(
 
   logic rst_n_seen;
   logic ring_rst_n_seen;
+  logic core_reset_seen;
 
+  // The queues are seen in the first cycle in which the synchronized reset
+  // acts on them, since an entry held then is one that the reset must drop.
   always @(posedge clk) begin
+    string held;
     if (rst_n_seen === 1'b1 && rst_n === 1'b0) begin
       $display("share: core reset with two lanes holding:%s", sharing_text());
+    end
+    if (core_reset_seen === 1'b0 && core_reset === 1'b1) begin
+      held = "";
+      for (int n = 0; n < STATIONS; n++) begin
+        if (queue_count[4 * n +: 4] != 4'd0) begin
+          held = {held, $sformatf(" station %0d (%0d entries)", n, queue_count[4 * n +: 4])};
+        end
+      end
+      $display("share: core reset reached the write queues holding:%s", (held == "") ? " none" : held);
     end
     if (ring_rst_n_seen === 1'b1 && ring_rst_n === 1'b0) begin
       $display("share: ring reset with two lanes holding:%s", sharing_text());
     end
     rst_n_seen      <= rst_n;
     ring_rst_n_seen <= ring_rst_n;
+    core_reset_seen <= core_reset;
   end
 
   // =========================================================================
@@ -247,6 +268,7 @@ module xeng_share_checks #(
         end
 
         shared_releases += (others == 1);
+        station_shares[station] += (others == 1);
         released_width[lane][station] = width;
       end
 
@@ -373,6 +395,7 @@ module xeng_share_checks #(
         // blocks.
         if (arrivals[n] >= 2) begin
           meetings++;
+          station_meetings[n]++;
           if (cycle - meeting_start[n] >= 64) begin
             meeting_start[n] = cycle;
             meeting_count[n] = 0;
@@ -405,6 +428,12 @@ module xeng_share_checks #(
     $display("share: %0d bytes written, %0d shared releases, %0d cycles with two bytes for one transpose, at most %0d for one pair of blocks",
              bytes_written, shared_releases, meetings, meetings_most);
     $display("share: bytes that met another, by the stream offset of their blocks (cycles:bytes):%s", (offsets == "") ? " none" : offsets);
+    $display("share: shared releases by station: %0d %0d %0d %0d %0d %0d",
+             station_shares[0], station_shares[1], station_shares[2],
+             station_shares[3], station_shares[4], station_shares[5]);
+    $display("share: cycles with two bytes for one transpose by station: %0d %0d %0d %0d %0d %0d",
+             station_meetings[0], station_meetings[1], station_meetings[2],
+             station_meetings[3], station_meetings[4], station_meetings[5]);
     $display("FIGURE share_queue_occupancy_max %0d", occupancy_most);
     $display("FIGURE share_wait_max_cycles %0d", wait_most);
     if (failures > 0) begin
