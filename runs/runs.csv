@@ -111,3 +111,4 @@ tag_03,bench of the patched copy (16 of 16 items; four ordering assertions each 
 signoff_29,whole sign-off of four configurations: release 1.5 of both grades and their release 1.6 changes (clean checkout of 880a5b9; recorded; final DEFs dca654e9 fe15f75c 05898320 fef1c912),51.0,0.0,6.5,0,0,11551,signoff_29_record.rst
 signoff_30,whole sign-off of four configurations with the release bars: release 1.5 of both grades and their release 1.6 changes (clean checkout of 30d38b6; final DEFs dca654e9 fe15f75c 05898320 fef1c912),51.0,0.0,6.5,0,0,11551,signoff_30_release.rst
 share_01,bench at three lanes on the patched copy (16 of 16 items; intervals at their bounds on six mixes; queue at most 2 entries and wait at most 3 cycles; seven broken copies caught),,,,,,,share_01_bench.rst
+share_02,mutants of xeng-l3 (27 of 30, 12 of 20, control below its bar; survivors argued) and of its sharing units (25 of 30 then 28 of 30 with better tests, 19 of 20),,,,,,,share_02_mutants.rst
