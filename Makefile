@@ -13,11 +13,12 @@ include flow/checks.mk
 include flow/grade_1g25.mk
 include flow/handoff.mk
 include flow/eco_metal.mk
+include flow/l3.mk
 
 PLACED_DEF     := $(PNR_DIR)/3_5_detail_place.def
 UNIT_TESTS     := model lane ct tx ring
 
-.PHONY: help ci ci-signoff ci-early unit cases signoff
+.PHONY: help ci ci-signoff ci-early l3-ci-bench unit cases signoff
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -30,19 +31,26 @@ help:
 	@echo "make eco-final the metal-only change of eco/tag on a copy of the routed 1.0 GHz layout"
 	@echo "make eco-final-1g25  the same change on a copy of the 1.25 GHz grade's layout"
 	@echo "make eco-checks, eco-checks-1g25  the project checks on the changed layouts"
-	@echo "make signoff   sign-off and project checks of both grades and both changes (outside CI)"
+	@echo "make l3-final  the three-lane derivative's layout in build/l3; make l3-checks its project checks"
+	@echo "make signoff   sign-off and project checks of both grades, both changes and the derivative (outside CI)"
 
 # ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff unit place layout_check check-spares eqcheck-placed ci-early grade-ci eco-ci
+ci: ci-signoff unit place layout_check check-spares eqcheck-placed ci-early grade-ci eco-ci l3-ci-bench l3-ci
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# The derivative's bench at three lanes, and its runs with the sharing
+# checks bound in
+l3-ci-bench: l3-source
+	signoff run $(L3_CONFIG) --only lock,design,bench --out build/signoff/ci_l3
+	tests/share/run.sh
 
 unit:
 	@for unit in $(UNIT_TESTS); do \
@@ -63,11 +71,11 @@ cases:
 
 SIGNOFF_ARGS ?= -j 8
 
-# The 1.0 GHz and 1.25 GHz grades of release 1.5 and the change of each
-# are judged in turn, each by the command and by the project checks. Every
-# part runs even when one before it fails, so that every miss is seen. A
-# change whose build fails is not judged, so that no older layout of it
-# can pass in its place.
+# The 1.0 GHz and 1.25 GHz grades of release 1.5, the change of each and
+# the three-lane derivative are judged in turn, each by the command and by
+# the project checks. Every part runs even when one before it fails, so
+# that every miss is seen. A change or derivative whose build fails is not
+# judged, so that no older layout of it can pass in its place.
 signoff: final grade-final grade-source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -85,5 +93,11 @@ signoff: final grade-final grade-source
 	  $(MAKE) eco-checks-1g25 || status=1; \
 	else \
 	  echo "FAIL $(ECO_GRADE_CONFIG): the change of the 1.25 GHz layout was not built"; status=1; \
+	fi; \
+	if $(MAKE) l3-source l3-final; then \
+	  signoff run $(L3_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) l3-checks || status=1; \
+	else \
+	  echo "FAIL $(L3_CONFIG): the derivative's layout was not built"; status=1; \
 	fi; \
 	exit $$status

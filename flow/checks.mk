@@ -138,8 +138,8 @@ power_sources: $(FINAL_DEF)
 
 check-sources:
 	@mkdir -p $(CHECK_DIR)/sources
-	@{ python3 scripts/power_sources.py $(CHECK_DEF) $(CHECK_DIR)/sources/sources.toml && \
-	  if cmp -s $(CHECK_DIR)/sources/sources.toml $(POWER_SOURCES); then \
+	@{ python3 scripts/power_sources.py $(CHECK_DEF) $(CHECK_DIR)/sources/$(notdir $(POWER_SOURCES)) && \
+	  if cmp -s $(CHECK_DIR)/sources/$(notdir $(POWER_SOURCES)) $(POWER_SOURCES); then \
 	    echo "PASS sources: $(POWER_SOURCES) matches the M7 straps of $(CHECK_DEF)"; \
 	  else \
 	    echo "FAIL sources: $(POWER_SOURCES) differs from the M7 straps of $(CHECK_DEF) (make power_sources)"; \

@@ -143,6 +143,46 @@ while {[llength $worklist]} {
   set worklist $next
 }
 
+# A register of the scan kit drives only its inverted output, so an
+# inverter or buffer on it may feed two units and would stay free, away
+# from its register. Where the settings ask for it, a cell that registers
+# of one unit alone drive, and that feeds that unit among others, joins
+# that unit. On the three-lane layout the 672 inverters behind the
+# cross-multiply accumulators were otherwise legalized into the strips at
+# the east edge, and the routes there overflowed.
+if {[info exists region_join_driven] && $region_join_driven} {
+  set joined 0
+  foreach inst $cells {
+    set bits $mask($inst)
+    if {$seed($inst) || $bits == 0 || ($bits & ($bits - 1)) == 0} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        if {[info exists seed($source)] && $seed($source) && [[$source getMaster] isSequential]} {
+          lappend drivers $mask($source)
+        } else {
+          lappend drivers -1
+        }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    if {[llength $drivers] == 1 && [lindex $drivers 0] > 0 && ($bits & [lindex $drivers 0])} {
+      set mask($inst) [lindex $drivers 0]
+      incr joined
+    }
+  }
+  puts "shared cells joined to the unit of their registers: $joined"
+}
+
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
@@ -151,6 +191,7 @@ while {[llength $worklist]} {
 # unit. Shared cells stay free and count a share towards each unit.
 set lines [list [format "%-12s %7s %10s %10s %8s" region cells area_um2 free_um2 density]]
 set faults {}
+set region_boxes {}
 
 for {set unit 0} {$unit < [llength $unit_names]} {incr unit} {
   set members($unit) {}
@@ -186,6 +227,17 @@ for {set unit 0} {$unit < [llength $unit_names]} {incr unit} {
     } else {
       lappend absolute [fraction_box $box]
     }
+  }
+
+  # No two boxes may overlap, because a cell there could join either region
+  # and the free area would be counted twice.
+  foreach box $absolute {
+    foreach earlier $region_boxes {
+      if {[overlap $box [lindex $earlier 1]] > 0} {
+        lappend faults "$name overlaps [lindex $earlier 0]"
+      }
+    }
+    lappend region_boxes [list $name $box]
   }
 
   set free_area 0.0

@@ -458,6 +458,15 @@ foreach region [$block getRegions] {
 # they led the tree builder to leaf buffers up to 146 um from their
 # registers (run record spares_01); legalized with the logic, they move by
 # a site or a row and the trees come out as without spares.
+#
+# The scan-enable buffers of the stitch stage stand among their sinks but
+# in no group, so this legalizing moves those inside a region out of it. A
+# layout whose settings ask for it has them join the regions first, since
+# on the three-lane layout they were moved up to 80 um, into the gaps where
+# the routes were already short of tracks.
+if {[info exists spare_adopt_free_cells] && $spare_adopt_free_cells} {
+  adopt_free_cells
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match ${spare_prefix}* [$inst getName]]} {
