@@ -159,3 +159,14 @@ from   = ["u_ring_node.g_station[*].gain", "u_ring_node.g_station[*].increment_h
           "u_ring_node.g_station[*].width"]
 to     = ["u_config.pending_set"]
 reason = "the staged set is held still while the request or acknowledge is high, and the core loads it only on its synchronized request"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at the derivative's RTL freeze from 52% starting utilization at
+# 1.6:1 of its first synthesis: core 198.018 x 123.930 um, die 200.178 x
+# 126.090 um (specification section 12.7).
+[[goal]]
+figure = "die_area_um2"
+max    = 25241
