@@ -1971,3 +1971,68 @@ estimate). The rest of the logic follows the set rate, which rises by
 the 19.4 mW of release 1.6 this gives 18.2 + 1.5 x 5.2 + 2.0 = 28.0 mW. The
 write queues, which load only when two bytes meet, and the longer clock and
 signal wires of the larger core add about 1.5 mW. The budget is 30.0 mW.
+
+12.7 Outline and floorplan
+--------------------------
+
+The outline follows the rule of section 6.1 from the derivative's first
+synthesis with the sharing logic (run l3_01): 9,660 um2 of standard cells
+and 3,090 um2 of macros at 52% starting utilization and 1.6:1 give a core
+of 24,520 um2. On whole rows, and one site narrower than whole sites give
+so that the transpose row ends at the east edge once its register files
+stand between the tracks, the outline is as the table below gives. It was
+fixed at the derivative's RTL freeze and stands as a goal of its
+configuration.
+
+=================  =========================
+Figure             Value
+=================  =========================
+core               198.018 x 123.930 um
+die                200.178 x 126.090 um
+die area           25,240 um2
+start utilization  0.52
+=================  =========================
+
+The data-flow loop of section 6 is kept. The corner-turn pair stands at
+0.52 of the core width with its lower edge at 0.10, east of the plan's
+0.49, because lane 0's box west of the pair needed the room. Lane 0 takes
+that box, and lanes 1 and 2 the band above it from the west edge to the
+transpose row, each with its own FFT slicing box of 69 columns. The corner
+turn's channel gets a box at each end, since three readers filled the
+channel alone to 0.81. The transposes stand as three mirrored pairs along
+the north edge at the east, their feet reaching down to 0.52 of the core
+height to hold the write queues. The control region lies across the east
+side between the dump region and the cross-multiply array. The inverters
+behind registers of one unit join that unit's region.
+
+The table below gives the densities of the regions at the regions stage
+(run l3_03), all under the limit of 0.65.
+
+==================  ===========  ==========  ===========
+Region              Cells        Area um2    Density
+==================  ===========  ==========  ===========
+ring                798          163.3       0.532
+stations            2,636        603.6       0.505
+corner turn         3,404        607.2       0.586
+control             2,588        475.1       0.403
+lanes               38,655       6,434.8     0.599
+transposes (pair)   2,477-2,516  398-401     0.399-0.402
+cross-multiply      5,037        925.8       0.536
+dump                1,373        395.4       0.358
+==================  ===========  ==========  ===========
+
+The south pins keep the crossbar order of section 6.5 over the longer
+edge, at the same fractions of it. The grid takes the M7 straps and the
+SRAM straps of the 1.25 GHz grade (section 10.5). The spare lattice is
+9 x 5 modules with 13 further sites, 58 modules and 1,176 cells, which
+keeps every cell within the 25 um reach. The seven core chains hold 2,206
+or 2,207 flops each and the ring chain 293.
+
+12.8 RTL freeze
+---------------
+
+The derivative's RTL was frozen after its first full pass (run l3_03). It
+is the RTL of commit 7227106 (the sharing logic, unchanged since) with the
+RTL and assertion patches of the configuration-tag change, built with
+``XENG_LANES`` = 3. A later change of it needs a reason from a report, a
+review or a failing test.
