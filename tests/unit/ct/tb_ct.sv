@@ -260,6 +260,9 @@ module tb_ct #(
   logic        in_block        [LANES];
   int          block_station   [LANES];
   int          block_left      [LANES];
+  int          block_set       [LANES];
+  int          block_length    [LANES];
+  int          block_sample    [LANES];
   logic        desc_pending    [LANES];
   int          desc_station    [LANES];
 
@@ -435,6 +438,8 @@ module tb_ct #(
     int          group;
     logic        holder;
     logic        usable;
+    logic        shares;
+    int          holders;
     logic        eligible;
     int          station;
     int          released;
@@ -454,15 +459,18 @@ module tb_ct #(
     for (int m = 0; m < STATIONS; m++) begin
       set    = released_sets[m];
       group  = ((set / 32) % 2) * 4 + (set / 8) % 4;
-      holder = 1'b0;
-      usable = 1'b0;
+      holder  = 1'b0;
+      usable  = 1'b0;
+      holders = 0;
       for (int l = 0; l < LANES; l++) begin
         if (lane_holds[6*l + m]) begin
-          holder = 1'b1;
+          holder  = 1'b1;
+          holders = holders + 1;
         end
       end
+      shares = (LANES > 2) && (holders <= 1) && (length_of(record_of(m, set) & 32'h3) == 64);
       for (int l = 0; l < LANES; l++) begin
-        if (lane_free[l] && (!holder || lane_holds[6*l + m])) begin
+        if (lane_free[l] && (!holder || shares || lane_holds[6*l + m])) begin
           usable = 1'b1;
         end
       end
@@ -542,6 +550,7 @@ module tb_ct #(
     logic [15:0] sample;
     int          station;
     int          set;
+    int          sharing;
     logic [31:0] record;
 
     for (int l = 0; l < LANES; l++) begin
@@ -559,10 +568,19 @@ module tb_ct #(
         station = int'(desc[2:0]);
         set     = delivered_sets[station];
         record  = record_of(station, set);
+        // Above two lanes a 64-point block may share its station with one
+        // other 64-point block, never with more.
+        sharing = 0;
         for (int m = 0; m < LANES; m++) begin
           if (m != l && in_block[m] && block_station[m] == station) begin
-            report($sformatf("lanes %0d and %0d both receive station %0d", l, m, station));
+            sharing = sharing + 1;
+            if (LANES <= 2 || length_of(record[1:0]) != 64 || block_length[m] != 64) begin
+              report($sformatf("lanes %0d and %0d both receive station %0d", l, m, station));
+            end
           end
+        end
+        if (sharing > 1) begin
+          report($sformatf("lane %0d is the third lane on station %0d", l, station));
         end
         if (desc[10:3] != 8'(set)) begin
           report($sformatf("lane %0d station %0d set %0d, expected %0d", l, station, desc[10:3], set));
@@ -581,6 +599,10 @@ module tb_ct #(
         in_block[l]             = 1'b1;
         block_station[l]        = station;
         block_left[l]           = length_of(record[1:0]);
+        block_set[l]            = set;
+        block_length[l]         = length_of(record[1:0]);
+        block_sample[l]         = read_sample[station];
+        read_sample[station]    = read_sample[station] + length_of(record[1:0]);
         if (cycle >= measure_start && cycle < measure_start + measure_length) begin
           measure_blocks[l] = measure_blocks[l] + 1;
           if (last_first[l] >= measure_start && cycle - last_first[l] > longest_interval) begin
@@ -595,14 +617,14 @@ module tb_ct #(
           report($sformatf("lane %0d sample outside a block", l));
         end else begin
           station = block_station[l];
-          if (sample != sample_value(station, read_sample[station])) begin
-            report($sformatf("lane %0d station %0d sample %h, expected %h", l, station, sample, sample_value(station, read_sample[station])));
+          if (sample != sample_value(station, block_sample[l])) begin
+            report($sformatf("lane %0d station %0d sample %h, expected %h", l, station, sample, sample_value(station, block_sample[l])));
           end
-          read_sample[station] = read_sample[station] + 1;
-          block_left[l]        = block_left[l] - 1;
+          block_sample[l] = block_sample[l] + 1;
+          block_left[l]   = block_left[l] - 1;
           if (block_left[l] == 0) begin
             in_block[l] = 1'b0;
-            close_block(station, delivered_sets[station] - 1);
+            close_block(station, block_set[l]);
           end
         end
         if (cycle >= measure_start && cycle < measure_start + measure_length) begin
