@@ -190,6 +190,57 @@ proc adopt_free_cells {} {
   puts "free cells joined to the region that they stand in: $adopted"
 }
 
+# The tree builder and the repairs keep the cells that they add out of
+# every region whose group the cell is not in, and on the three-lane layout,
+# whose regions leave no gaps, they put such cells up to 120 um from their
+# loads. A layout whose settings set region_lift has its regions taken off
+# while cells are added and put back after, with the same boxes and
+# members. The new cells then join the regions that they stand in.
+proc lift_regions {} {
+  if {![info exists ::region_lift] || !$::region_lift} {
+    return {}
+  }
+  set lifted {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set groups {}
+    foreach group [$region getGroups] {
+      lappend groups [list [$group getName] [lmap inst [$group getInsts] {$inst getName}]]
+      odb::dbGroup_destroy $group
+    }
+    lappend lifted [list [$region getName] [$region getRegionType] $boxes $groups]
+    odb::dbRegion_destroy $region
+  }
+  return $lifted
+}
+
+proc restore_regions {lifted} {
+  set block [ord::get_db_block]
+  foreach entry $lifted {
+    lassign $entry name type boxes groups
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    # Members are kept by name, since a repair may remove a buffer among
+    # them.
+    foreach group_entry $groups {
+      lassign $group_entry group_name names
+      set group [odb::dbGroup_create $region $group_name]
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+  if {[llength $lifted]} {
+    puts "regions set again: [llength $lifted]"
+  }
+}
+
 # Tool-specific steps live outside the flow. PNR_HOOKS names a file of
 # procs called hook_NAME, and a stage runs the one of its name if present.
 proc run_hook {name} {

@@ -49,47 +49,9 @@ foreach {clock place} $cts_roots {
     -buffer_name ${clock}_root -net_name ${clock}_root
 }
 
-# The tree builder keeps its cells out of every region whose group they
-# are not in, and on the three-lane layout it then put all of them outside
-# the regions, up to 120 um from their registers. A layout whose settings
-# ask for it has its regions taken off while the trees are built and put
-# back after, with the same boxes and members. The tree's cells join the
-# regions that they stand in before the next legalizing.
-set lift_regions [expr {[info exists cts_lift_regions] && $cts_lift_regions}]
-set lifted {}
-if {$lift_regions} {
-  foreach region [$block getRegions] {
-    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    set groups {}
-    foreach group [$region getGroups] {
-      lappend groups [list [$group getName] [$group getInsts]]
-      odb::dbGroup_destroy $group
-    }
-    lappend lifted [list [$region getName] [$region getRegionType] $boxes $groups]
-    odb::dbRegion_destroy $region
-  }
-}
-
+set lifted [lift_regions]
 clock_tree_synthesis -buf_list $cts_buffers -apply_ndr none {*}$cts_tool_options
-
-foreach entry $lifted {
-  lassign $entry name type boxes groups
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
-  }
-  foreach entry $groups {
-    lassign $entry group_name insts
-    set group [odb::dbGroup_create $region $group_name]
-    foreach inst $insts {
-      $group addInst $inst
-    }
-  }
-}
-if {$lift_regions} {
-  puts "regions set again after the trees: [llength $lifted]"
-}
+restore_regions $lifted
 
 report_cts -out_file $build_dir/reports/4_1_cts.rpt
 
@@ -457,11 +419,13 @@ report_stage_timing 4_1_cts_tree
 # Timing repair
 # ----------------------------------------------------------------------------
 
+set lifted [lift_regions]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 if {$cts_repair_hold} {
   repair_timing -hold -hold_margin $cts_hold_margin
 }
+restore_regions $lifted
 
 global_connect
 adopt_free_cells

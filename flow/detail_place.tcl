@@ -11,12 +11,14 @@ run_hook detail_place
 
 # Every port that switches gets a buffer of its own, which also keeps the
 # port's wire short.
+set lifted [lift_regions]
 buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout are mended on the placed wires before the
 # cells are legalized. Setup and hold repair wait for the clock tree.
 estimate_parasitics -placement
 repair_design
+restore_regions $lifted
 global_connect
 adopt_free_cells
 

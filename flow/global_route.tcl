@@ -29,6 +29,7 @@ report_stage_timing 5_1_global_route_first
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+set lifted [lift_regions]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 if {[llength $route_hold_cells]} {
@@ -38,6 +39,7 @@ repair_timing -hold -hold_margin $cts_hold_margin
 if {[llength $route_hold_cells]} {
   set_dont_use $route_hold_cells
 }
+restore_regions $lifted
 global_connect
 adopt_free_cells
 detailed_placement
@@ -50,7 +52,9 @@ global_route -end_incremental \
 # A second round repairs setup on those routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set lifted [lift_regions]
 repair_timing -setup -setup_margin $cts_setup_margin
+restore_regions $lifted
 global_connect
 adopt_free_cells
 detailed_placement

@@ -105,6 +105,7 @@ set slice_xmac_box         {0.68 0.31 0.98 0.51}
 # The regions of this layout leave no gaps, so cells that are in no group
 # would be legalized far from where they were put. The scan-enable buffers
 # join the regions that they stand in before the spares are legalized, and
-# the regions are taken off while the clock trees are built.
+# the regions are taken off while the clock trees are built and while the
+# repairs add cells.
 set spare_adopt_free_cells 1
-set cts_lift_regions       1
+set region_lift            1

@@ -47,9 +47,11 @@ rule, and the cause inside the builder was not found.
 
 The tree stage now takes the regions off while the trees are built and
 puts them back with the same boxes and members, where the settings set
-``cts_lift_regions`` (flow/cts.tcl). The tree's cells join the region they
-stand in before the next legalizing, as the SRAM clock buffers already
-did. On the floorplan of section 3 the trees came out as follows::
+``region_lift`` (procedures lift_regions and restore_regions of
+flow/common.tcl, called from flow/cts.tcl). The tree's cells join the
+region they stand in before the next legalizing, as the SRAM clock
+buffers already did. On one floorplan of section 3 (198.126 um, column,
+joined) the trees came out as follows::
 
     [INFO CTS-0901]  Latency 291.1 - 299.7 ps, skew 8.5 ps, largest slew at a register 44.5 ps, wire 17999 um
     [INFO CTS-0901]  Latency 133.4 - 136.5 ps, skew 3.0 ps, largest slew at a register 18.7 ps, wire 548 um

@@ -111,4 +111,10 @@ tag_03,bench of the patched copy (16 of 16 items; four ordering assertions each 
 signoff_29,whole sign-off of four configurations: release 1.5 of both grades and their release 1.6 changes (clean checkout of 880a5b9; recorded; final DEFs dca654e9 fe15f75c 05898320 fef1c912),51.0,0.0,6.5,0,0,11551,signoff_29_record.rst
 signoff_30,whole sign-off of four configurations with the release bars: release 1.5 of both grades and their release 1.6 changes (clean checkout of 30d38b6; final DEFs dca654e9 fe15f75c 05898320 fef1c912),51.0,0.0,6.5,0,0,11551,signoff_30_release.rst
 share_01,bench at three lanes on the patched copy (16 of 16 items; intervals at their bounds on six mixes; queue at most 2 entries and wait at most 3 cycles; seven broken copies caught),,,,,,,share_01_bench.rst
-share_02,mutants of xeng-l3 (27 of 30, 12 of 20, control below its bar; survivors argued) and of its sharing units (25 of 30 then 28 of 30 with better tests, 19 of 20),,,,,,,share_02_mutants.rst
+share_02,mutants of xeng-l3 (27 of 30 and 12 of 20; control below its bar; survivors argued) and of its sharing units (25 of 30 then 28 of 30 with better tests; 19 of 20),,,,,,,share_02_mutants.rst
+l3_01,2_3_regions (xeng-l3: first synthesis at LANES = 3 of the lane-sharing RTL; 63378 cells; core 198.018 x 123.930 um at 0.520),,,,,,12750,l3_01_outline.rst
+l3_02a,4_1_cts (xeng-l3 with the regions in place for the tree: clk skew 178.3 ps; global routes overflowed),-1064.6,-283425.1,-62.4,0.15,,,l3_02_trees.rst
+l3_02b,6_2_final (xeng-l3 with the regions lifted for the tree; outline 198.072 um; not kept),63.5,0.0,9.2,0,0,,l3_02_trees.rst
+l3_02c,6_2_final (xeng-l3 at 198.018 um with the control region as a column; 3080 router violations),-13.0,-53.5,6.9,0,3080,,l3_02_trees.rst
+l3_03,6_2_final (xeng-l3 first full pass; final DEF 8c9b741e; sign-off setup +71.9 hold +6.8; electrical failed on slew and port buffers),50.1,0.0,9.1,0,0,14893,l3_03_first_pass.rst
+l3_04,6_2_final (xeng-l3 with the regions lifted for every repair; final DEF d89de51d; sign-off setup +91.7 hold +9.5; no electrical miss),86.4,0.0,10.0,0,0,14658,l3_04_repair_regions.rst
