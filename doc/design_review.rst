@@ -616,10 +616,10 @@ reach a group that the array has already read, the tag's ordering argument
        most two kept positions in four, and the queue holds at most 6 of
        its 8 entries (specification section 12.2; the search of
        ``model/queue_bound.py`` reaches 2).
-     - the bench case of a lagging 1x station at ``LANES`` = 3, the
-       checks that only 64-point blocks share and that no queue
-       overflows, and the RTL assertions ``queue_no_overflow`` and
-       ``at_most_two_lanes``
+     - the bench case lag_1x at ``LANES`` = 3, the checks that only
+       64-point blocks share and that no queue overflows, each seen to fire
+       on a broken copy, and the RTL assertions ``queue_no_overflow`` and
+       ``at_most_two_lanes`` (run share_01)
    * - L-2
      - Folding the tag patches into the sources and laying both two-lane
        grades out again would leave the head unable to rebuild the release
@@ -635,7 +635,8 @@ reach a group that the array has already read, the tag's ordering argument
        (394d2d64).
      - make's digest stops on the release 1.5 start layouts and the
        release 1.6 final layouts (dca654e9, fe15f75c, 05898320,
-       fef1c912), and ``make signoff`` judging five configurations
+       fef1c912), and ``make signoff`` judging five configurations (run
+       signoff_31)
    * - L-3
      - Three lanes need 6,427 um2 of cells, 9,888 um2 at 65%. At about
        195 x 122 um with the corner-turn pair centred at 0.45, the west box
@@ -648,8 +649,10 @@ reach a group that the array has already read, the tag's ordering argument
        0.49), lane 0 takes the west box beside the pair, lanes 1 and 2
        stand side by side in the north-west band, each with its own FFT
        slicing box, and lane 0's write path is timed at placement.
-     - the region density check at the regions step and the placed
-       timing of the derivative's first pass
+     - the region density check at the regions step (at most 0.599, run
+       l3_01) and the placed timing (lane 0's write path +384.4 ps at
+       placement, runs l3_03 and l3_04); the pair stands at 0.52, since
+       lane 0's box needed the room
    * - L-4
      - On the workload every lane is busy at either lane count, so the
        lanes go from about 12.2 to 18.2 mW, and the rest of the logic
@@ -661,4 +664,5 @@ reach a group that the array has already read, the tag's ordering argument
      - The logic power budget is derived from the rate, 30.0 mW
        (specification section 12.6), and the derivative's grid starts from
        the 1.25 GHz grade's strap pitches.
-     - the logic power goal and the IR figure of ``xeng-l3``
+     - the logic power goal and the IR figure of ``xeng-l3`` (26.77 mW
+       and 1.23%, run l3_04)

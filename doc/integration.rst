@@ -830,3 +830,30 @@ The table below gives what each side delivers for a metal-only change.
    * - Shift length
      - chip team
      - The shift cycle count of section 3.1 set to the new longest chain.
+
+10 Three-lane derivative
+========================
+
+The derivative ``xeng-l3`` (specification section 12) is a block of its
+own for chips whose stations sit mostly at 2x and 4x. Its ports, port
+names, clocks, modes, budgets and pin order are those of ``xeng``, so the
+chip's station crossbar and dump wiring stay as they are, but its slot is
+larger and its pins are spread over the longer south edge at the same
+fractions of it. The table below gives what differs for the chip.
+
+==========================  =======================  =========================
+Item                        ``xeng``                 ``xeng-l3``
+==========================  =======================  =========================
+die                         178.308 x 112.320 um     200.178 x 126.090 um
+die area                    20,028 um2               25,240 um2
+set interval, all 4x        192 cycles               128 cycles
+power with the SRAMs (SS)   68.1 mW                  about 76 mW (estimate)
+scan chains                 7 of about 1,610 flops   7 of 2,206 or 2,207
+                            and the ring's 293       flops and the ring's 293
+hand-off views              releases 1.5 and 1.6     not yet delivered
+==========================  =======================  =========================
+
+The derivative is not yet signed off, and its views, spare-cell list and
+feed points are delivered with its release. A chip that plans for it
+should reserve the slot above and take the supply feed points from the
+M7 straps of its layout, which follow the 1.25 GHz grade's pitches.
