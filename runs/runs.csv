@@ -118,3 +118,5 @@ l3_02b,6_2_final (xeng-l3 with the regions lifted for the tree; outline 198.072 
 l3_02c,6_2_final (xeng-l3 at 198.018 um with the control region as a column; 3080 router violations),-13.0,-53.5,6.9,0,3080,,l3_02_trees.rst
 l3_03,6_2_final (xeng-l3 first full pass; final DEF 8c9b741e; sign-off setup +71.9 hold +6.8; electrical failed on slew and port buffers),50.1,0.0,9.1,0,0,14893,l3_03_first_pass.rst
 l3_04,6_2_final (xeng-l3 with the regions lifted for every repair; final DEF d89de51d; sign-off setup +91.7 hold +9.5; no electrical miss),86.4,0.0,10.0,0,0,14658,l3_04_repair_regions.rst
+signoff_31,whole sign-off of the four released configurations with --record (clean checkout of fa7652e; final DEFs dca654e9 fe15f75c 05898320 fef1c912; stopped at the derivative's part),51.0,0.0,6.5,0,0,11551,signoff_31_record.rst
+signoff_32,recorded sign-off of xeng-l3 (clean checkout of 118ebfc; final DEF d89de51d; SIGNOFF OPEN on the control mutants),91.7,0.0,9.5,0,0,14658,signoff_32_l3.rst

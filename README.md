@@ -13,7 +13,9 @@ on ASAP7 at 1.0 GHz (`xeng`), and as a second speed grade at 1.25 GHz
 (`xeng-1g25`) in the same slot of the chip floorplan. From release 1.5 both
 layouts carry 45 modules of spare cells for later changes of metal alone,
 and release 1.6 uses them to put a six-bit configuration tag into the
-dump header of both grades.
+dump header of both grades. A three-lane derivative, `xeng-l3`, has its RTL
+frozen and its first full passes laid out in an outline of its own; it is
+not yet signed off.
 
 ![Routed xeng with its spare modules, release 1.5](doc/xeng_routed.png)
 
@@ -38,7 +40,12 @@ MD5 dca654e9 (1.0 GHz) and fe15f75c (1.25 GHz) in both runs. `make handoff`
 and `make handoff-1g25` on the record checkout built the views of both
 grades, the spare-cell lists included, and passed every check and the
 integration trial (runs/handoff_08.rst). Release 1.4.1 is built and judged
-by commit 0bbc779; doc/release.rst describes releases 1.0 to 1.5.
+by commit 0bbc779; doc/release.rst describes releases 1.0 to 1.5. The
+recorded run signoff_31 (`make signoff SIGNOFF_ARGS="-j 8 --record"` on a
+clean checkout of fa7652e, with the three-lane work in the sources) judged
+releases 1.5 and 1.6 again: SIGNOFF PASS for all four configurations, ten
+project checks passing on each, the same final DEFs and figures
+(runs/signoff_31_record.rst).
 
 The table gives each target of the specification and the hand-off checks
 against the measured figure of the 1.0 GHz layout (final DEF
@@ -180,6 +187,71 @@ this bench (`make eco-ci`); a clean-clone dry run of `.ci/run` on commit
 was added. The readiness trial that tried the stage is retired; its record
 stays (runs/eco_trial_01.rst).
 
+## Three-lane derivative xeng-l3 (release 2.0, first pass)
+
+![Routed xeng-l3 after its first passes](doc/xeng_l3_routed.png)
+
+`xeng-l3` is the block at LANES = 3 with the function of release 1.6, at
+1.0 GHz, in an outline of its own, for chips whose stations sit mostly at
+2x and 4x (all 4x: 128 cycles a set against 192 at two lanes). A 64-point
+block may take a second lane while its station's earlier 64-point block
+still streams on another, and each transpose holds an eight-entry write
+queue for the later block's bytes, proved to hold at most six
+(specification section 12, microarchitecture section 9, review rows L-1 to
+L-4). The sharing logic sits in generate blocks for LANES above 2, so both
+two-lane grades synthesize as released (netlists 394d2d64 and e8c24d86)
+and rebuild their release 1.5 and 1.6 layouts byte for byte.
+`make l3-final` builds the patched copy of the sources (the eco/tag
+patches) at three lanes into build/l3 with flow/settings_l3.tcl;
+`make l3-checks` runs the project's ten checks on it. The picture is the
+routed layout of run l3_04 (`make l3-picture`).
+
+The derivative's RTL is frozen at commit 7227106 (with the tag patches;
+specification section 12.8), and its outline is fixed: core 198.018 x
+123.930 um, die 200.178 x 126.090 um (25,240 um2). It is not signed off.
+The first full pass (runs/l3_03_first_pass.rst) missed the slew limit on
+1,347 pins and left 113 ports without a buffer, because the repairs kept
+their buffers out of the regions; with the regions lifted around every
+repair (runs/l3_04_repair_regions.rst) only the control mutants stay open
+(signoff/pending). Closure, hand-off views and release 2.0 are the next
+job. The table gives the figures of the layout of commit 118ebfc (final
+DEF d89de51d) from the recorded run signoff_32 on a clean checkout of that
+commit, which ended SIGNOFF OPEN (27 passed, the control mutants open;
+runs/signoff_32_l3.rst); figures at SRAM paths are estimates.
+
+| Target | Limit or goal | Measured | Source |
+|---|---|---|---|
+| Cells, LANES = 3 | about 60,000 (estimate; ceiling 120,000) | 63,378 synthesized (lanes 12,872 to 12,884, transposes 1,225 to 1,256 with their queues, corner turn 3,349) | l3_01 |
+| Outline | 52% at 1.6:1 from the synthesized area | core 198.018 x 123.930 um, die 25,240 um2 (goal 25,241); utilization 59.7% after layout | l3_01, signoff_32 size, goals |
+| Region densities | at most 0.65 | 0.358 to 0.599 (lanes) | l3_01 |
+| Setup at SS at placement (ideal clocks, before repair) | within about 5% of the period | -32.2 ps, station 0 into the corner-turn SRAM write data | l3_04 |
+| Lane 0's write path to the easternmost transpose (181 um) | timed | +384.4 ps data, +178.7 ps station select at placement | l3_04 |
+| Setup at SS with 5% OCV (goal 60 ps) | no violation | +91.7 ps | signoff_32 slack, goals |
+| Hold at FF (goal 5 ps) | no violation | +9.5 ps (+25.7 SS, +15.7 TT) | signoff_32 slack, goals |
+| Global-route overflow; DRC | none; stock classes | none; 0 router violations, DRC passes | l3_04, signoff_32 drc |
+| Static IR drop (block share 1.5%) | 9.45 mV | 7.73 mV (1.23%) | signoff_32 ir, goals |
+| Logic power on the workload at SS | at most 30.0 mW (section 12.6) | 26.77 mW (75.52 mW with the SRAMs) | signoff_32 power, goals |
+| SLVT share; hold buffers | at most 35%; reported | 1.4%; 984 | `make l3-checks` (l3_04) |
+| Slew, capacitance, fanout; port buffers | Liberty and SDC; every port | no violation; every port buffered | signoff_32 electrical |
+| Interval at LANES = 3 | at most the bound | all 1x 48/48, five 1x one 4x 48/48 with the 4x station in each of the six places, workload 58.667/58.667, all 2x 64/64, all 4x 128/128 | share_01, share_02, signoff_32 bench |
+| Write queue | at most 6 of 8 entries (proof) | 2 entries at most, wait 3 cycles at most | share_01 |
+| Sharing checks on broken copies | each fires | 7 of 7 copies caught | share_01 |
+| Bench on RTL and netlists; coverage | 16 items; 90% | 16 of 16, gatesim 24 of 24; 99.8% lines, 99.6% branches | signoff_32 |
+| Mutants, whole draw | 85% and 70% | 27 of 30, 12 of 20 (open, pending) | signoff_32, share_02 |
+| Mutants of the sharing units | 85% and 70% | 28 of 30, 19 of 20 | share_02 |
+| Project checks | ten | 10 of 10 | `make l3-checks` (signoff_32) |
+
+The bench at three lanes, its new cases and the sharing checks of
+tests/share were written from the specification apart from the sharing
+RTL (runs/share_01_bench.rst). Every control survivor of the whole draw
+changes a reset value of a datapath register, an idle clock enable or a
+handshake bit that is never sampled, and no port can see it
+(runs/share_02_mutants.rst); their resets cannot be taken out, since the
+same RTL builds the released grades. `make ci` runs the derivative's
+bench with the sharing checks bound in (`make l3-ci-bench`) and its flow
+through placement with the placed equivalence proof, the early sign-off
+run, the spare check and the floorplan check (`make l3-ci`).
+
 ## What is closed and what is open
 
 Closed: the specification with its review tables (DR-1 to DR-15, R2-1 to
@@ -193,10 +265,16 @@ feed points, the ten project checks, the hand-off views of both grades with
 the spare-cell list and their checks (`make handoff`, `make handoff-1g25`),
 and the release notes (doc/release.rst). Release 1.4.1 is built and judged
 by commit 0bbc779 against the testbench, model and vectors of its time; its
-final DEFs are 980f36a3, 1b44e58c and 0d551a44. Nothing is open in
-signoff/pending. Release 1.6 (the section above) is signed off (run
-signoff_30) and handed off (run handoff_09); release 1.5 is rebuilt and
-judged from the same commit.
+final DEFs are 980f36a3, 1b44e58c and 0d551a44. Release 1.6 is signed off
+(run signoff_30) and handed off (run handoff_09); release 1.5 is rebuilt
+and judged from the same commit, and the recorded run signoff_31 judged
+both releases again at the head of this work (section above).
+
+Open: the three-lane derivative `xeng-l3` (section above). Its RTL is
+frozen and its layout passes every goal, but the control draw of its
+mutants (12 of 20 against 70%) stands in signoff/pending, and its
+closure, hand-off views and release 2.0 are the next job. Nothing else is
+open in signoff/pending.
 
 Seen and left alone:
 
@@ -247,10 +325,22 @@ Seen and left alone:
   which is stricter than the block's bound from the pin.
 - The integration trial routes signals only, with wires a few micrometres
   long; supplies, antennas, LVS and the top's GDS are not tried.
-- Release 1.6: the mutant draw of the patched RTL leaves survivors 23 (a
+- Release 1.6: the mutant draw of the patched RTL left survivors 23 (a
   register file's read enable held at 1) and 27 (bit 10 of a rotator's
-  block increment held at 1), new to this draw and outside the tag logic,
-  with no better test yet (runs/signoff_29_record.rst).
+  block increment held at 1) outside the tag logic
+  (runs/signoff_29_record.rst). With the bench of the derivative's work
+  the sign-off command proves 27 equivalent (28 of 30 on the draw of
+  `xeng-eco2`), and 23 changes nothing that a port can see: the read
+  register loads only in the cycle after a read, from the word that the
+  read captured.
+- xeng-l3: the queue-reset cases are timed by a fixed delay after a dump
+  beat, and a queue holds a byte for one cycle, so a change of the RTL's
+  timing can move a reset off its byte; only tests/share/run.sh would
+  notice. The wait of a queued byte is bounded by search, not by proof.
+  About 490 slew buffers of the placement still stand in the gaps between
+  the regions, and the south-east corner is the floorplan's weakest point
+  for routing (runs l3_02 to l3_04). The corner-turn pair stands at 0.52
+  of the core, east of the plan's 0.49.
 - Release 1.6: the tag's six SE endpoints are the 1.25 GHz grade's worst
   paths, 3 ps above its 48 ps goal at sign-off (+51.0 ps). Chain 6 takes the
   six header flops ahead of their output flops and runs to 1,617 flops, six
@@ -293,9 +383,16 @@ Seen and left alone:
   ten project checks on them; `make eco-picture`: their pictures.
 - `make handoff`, `make handoff-1g25` hand off the release 1.6 masks;
   `HANDOFF_RELEASE=1.5` gives those of release 1.5.
+- `make l3-source`, `make l3-synth`, `make l3-place`, `make l3-final`,
+  `make l3-checks`, `make l3-picture`: the three-lane derivative's design
+  file, netlist and layout in build/l3, its ten project checks and its
+  picture; `make l3-ci` and `make l3-ci-bench` its checks on every landing;
+  tests/share/run.sh and tests/share/broken.sh its bench runs with the
+  sharing checks bound in and on broken copies of the RTL.
 - `make signoff`: the whole sign-off and the project checks of both grades
-  of release 1.5, `xeng` and `xeng-1g25`, and of both changes of release
-  1.6, `xeng-eco2` and `xeng-1g25-eco2` (outside CI).
+  of release 1.5, `xeng` and `xeng-1g25`, of both changes of release 1.6,
+  `xeng-eco2` and `xeng-1g25-eco2`, and of the derivative `xeng-l3`
+  (outside CI).
 
 The tools are the installed synthesis, place-and-route, simulation and
 equivalence tools, and the sign-off command `signoff`, which the project
@@ -312,11 +409,12 @@ merge the GDS.
 | model/ | bit-exact reference model and the vector generator |
 | tests/cases/ | generated vectors (by model/gen_cases.py) |
 | tests/unit/ | unit tests of the model and the RTL units |
+| tests/share/ | the sharing checks of the three-lane derivative, bound into its bench runs, and their broken copies |
 | constraints/ | SDC of the functional and shift modes, and those of the 1.25 GHz grade in constraints/1g25 |
 | flow/ | synthesis, layout and hand-off make fragments and stage scripts |
 | tools/ | everything that names the installed tools |
 | scripts/ | project checks |
-| signoff/ | sign-off configurations of the 1.0 GHz and 1.25 GHz grades and of their release 1.6 changes, the slot DEF of release 1.1, locked limits, feed points and pending items |
+| signoff/ | sign-off configurations of the 1.0 GHz and 1.25 GHz grades, of their release 1.6 changes and of the three-lane derivative (with a working configuration for its sharing units' mutants), the slot DEF of release 1.1, locked limits, feed points and pending items |
 | eco/tag/ | the release 1.6 change: RTL patch, patch lists of both grades and their generator, released digests |
 | tests/models/ | simulation model of the spare clock-gate cell, for the project checks |
 | doc/ | specification, microarchitecture, interface, integration notes, review, release note |
