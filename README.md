@@ -250,12 +250,16 @@ handshake bit that is never sampled, and no port can see it
 same RTL builds the released grades. `make ci` runs the derivative's
 bench with the sharing checks bound in (`make l3-ci-bench`) and its flow
 through placement with the placed equivalence proof, the early sign-off
-run, the spare check and the floorplan check (`make l3-ci`).
+run, the spare check and the floorplan check (`make l3-ci`). A
+clean-clone dry run of `.ci/run` on commit de934da passed in 26 min 45 s
+on an otherwise idle machine, of which the derivative's part took about
+9 minutes; that is above the 20 minutes that CI aims at.
 
 ## What is closed and what is open
 
 Closed: the specification with its review tables (DR-1 to DR-15, R2-1 to
-R2-6, R3-1 to R3-4, G-1 to G-12, S-1 to S-5), the bit-exact reference model,
+R2-6, R3-1 to R3-4, G-1 to G-12, S-1 to S-5, T-1 to T-4, L-1 to L-4), the
+bit-exact reference model,
 the RTL with the clip flags, the self-checking testbench and unit tests,
 constraints for both modes and both grades, synthesis with proven
 equivalence, the layout of both grades to GDS with the spare modules, the
@@ -268,7 +272,10 @@ by commit 0bbc779 against the testbench, model and vectors of its time; its
 final DEFs are 980f36a3, 1b44e58c and 0d551a44. Release 1.6 is signed off
 (run signoff_30) and handed off (run handoff_09); release 1.5 is rebuilt
 and judged from the same commit, and the recorded run signoff_31 judged
-both releases again at the head of this work (section above).
+both releases again at the head of this work (section above). For the
+three-lane derivative: its specification, the lane-sharing RTL with its
+write queues, the bench at three lanes with the sharing checks, its
+floorplan and layout flow to GDS, and its RTL freeze and outline.
 
 Open: the three-lane derivative `xeng-l3` (section above). Its RTL is
 frozen and its layout passes every goal, but the control draw of its
