@@ -192,10 +192,15 @@ address or resource, or states that their order is free.
      - Refused by the core: ``STATUS.refused`` is set, and the pending set is
        unchanged.
    * - An apply during an apply transfer
-     - Refused by the ring node (command bit 6).
+     - Refused by the ring node (command bit 6), which leaves STATUS
+       unchanged.
    * - A ring access while the core is in reset
      - Reads and writes of staged registers proceed. An apply holds its
-       request until the core leaves reset and then completes.
+       request until the core leaves reset and then completes. The held
+       apply takes the place of the re-send (block specification, section
+       3.3), so the set is taken once. A ring reset that cuts the held
+       transfer while the core is still in reset counts nothing in
+       DISCARDED, because the set never reached the core.
        ``STATUS.core_reset`` reads 1.
    * - A ring reset during an apply transfer
      - The core discards the set and counts it in DISCARDED, or it had

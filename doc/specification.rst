@@ -153,7 +153,8 @@ Address      Name         Access  Contents
 8N + 5       INC_HI_N     RW      [7:0] phase increment bits 15:8
 8N + 6, 7    reserved     R       reads 0
 0x30         STATUS       R       see table 3.2
-0x31         TARGET       R       [2:0] target bank of the pending set, modulo 8
+0x31         TARGET       R       [2:0] target bank of the pending set, modulo 8, valid while
+                                  ``STATUS.core_pending`` is set
 0x32         ACTIVATIONS  R       number of sets made active since the core reset, modulo 256
 0x33         DISCARDED    R       number of copies discarded since the ring reset, modulo 256
 other        reserved     R       reads 0
@@ -176,6 +177,10 @@ Bit    Name             Meaning
 7:6    zero
 =====  ===============  ===================================================================
 
+The ``core_active`` and ``core_pending`` bits, TARGET and ACTIVATIONS follow
+the core within eight ``ring_clk`` cycles. A STATUS read that shows
+``apply_busy`` low after an apply already shows the outcome of its transfer.
+
 The core packs the six records of a set into 192 bits, with station N in
 bits 32N+31 to 32N as ``{inc[15:0], gain[7:0], k0[5:0], width[1:0]}``.
 
@@ -194,11 +199,12 @@ Byte   Name      Contents
 0      hop       node select; a node acts on the frame when hop is zero, and every node
                   repeats hop minus one (modulo 256)
 1      command   [1:0] operation: 0 read, 1 write, 2 apply, 3 no operation; bits 5:2 are
-                  repeated as received; the acting node sets bit 7 (done) and sets bit 6
-                  when it refused the operation
+                  repeated as received; the acting node drives bit 7 (done) high and bit 6
+                  with its refusal, whatever it receives in them
 2      address   register address
-3      data      write data; the acting node replaces it by the read value for a read,
-                  by the new STATUS for an apply, and repeats it for a write
+3      data      write data; the acting node repeats it for a write and replaces it by
+                  the read value for a read and, for an apply, by STATUS as it stands at
+                  the data byte with apply_busy set
 =====  ========  ==========================================================================
 
 A node thus acts on a frame whose hop byte equals its position in the chain,
@@ -223,8 +229,8 @@ node after it. The internal reset ends two or three ``ring_clk`` cycles after
 releases ``ring_rst_n``, before it expects that node to act again.
 
 A write is refused (bit 6) while ``STATUS.apply_busy`` is set, and the staged
-register keeps its value. A write of a reserved or status address is done with
-no effect. Every completed write clears the applied flag.
+register keeps its value. A write of a reserved or status address changes no
+register but, like every completed write, clears the applied flag.
 
 3.3 Apply transfer
 ------------------
@@ -236,8 +242,9 @@ holds the staged set still, the core loads the set on its synchronized
 request and raises its acknowledge at once, the ring drops the request on its
 synchronized acknowledge, and the core drops the acknowledge when it sees the
 request low. ``apply_busy`` is set from the command until the ring sees the
-acknowledge low again. The applied flag is set when a transfer ends without a
-refusal.
+acknowledge low again. With the core out of reset, ``apply_busy`` clears
+within ten ``ring_clk`` cycles of the apply's data byte. The applied flag is
+set when a transfer ends without a refusal.
 
 The core refuses the set (and the ring sets ``STATUS.refused``) when it
 already holds a pending set. The core then leaves its pending set untouched
@@ -246,9 +253,12 @@ is high.
 
 The core commits the loaded set when it sees the request fall. It discards
 the set instead, and counts it in DISCARDED, when it saw the ring reset pin
-asserted at any time from the request's rise to its fall. A core reset during
-the transfer loses the set. The ring then sees the acknowledge low and ends
-the transfer, and it re-sends the set when it sees the core reset end.
+asserted at any time from the request's rise to its fall. A discarded set is
+counted when the ring reset that cut it ends, so a later ring reset clears the
+count. A refused set is not loaded and is never counted in DISCARDED. A core
+reset during the transfer loses the set. The ring then sees the acknowledge
+low and ends the transfer, and it re-sends the set when it sees the core reset
+end.
 
 The ring re-sends its staged set, as if it had received an apply command,
 when it sees the core reset end and the applied flag is set. A ring reset
@@ -291,8 +301,10 @@ becomes active, and writing resumes.
 A transfer on station N happens in a cycle where ``stN_valid`` and
 ``stN_ready`` are both high. A beat carries two samples, sample 0 first in
 time: I0 in bits 7:0, Q0 in 15:8, I1 in 23:16 and Q1 in 31:24, each two's
-complement. ``stN_ready`` is a flop, and each port has a two-entry skid
-buffer, so the source may see ready fall one cycle late without loss.
+complement. ``stN_ready`` is a flop, and the port's two-entry skid buffer
+holds the beats already inside the port when ready falls. A beat offered
+while ``stN_ready`` is low is not taken. A source may lower ``stN_valid`` or
+change ``stN_data`` before its beat is taken.
 ``stN_ready`` is low while the core is in reset and while no set is active.
 
 The port packs two beats into one 64-bit corner-turn word with the first
