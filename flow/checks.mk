@@ -43,7 +43,7 @@ if [ $$status -ne 0 ] || grep -q '^FAIL' $(1) || ! grep -q '^PASS' $(1); then \
 fi
 endef
 
-.PHONY: checks checks-final power_sources check-spares-bad-inputs $(CHECK_TARGETS)
+.PHONY: checks checks-final power_sources check-spares-bad-inputs check-hold-bad-input $(CHECK_TARGETS)
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -152,15 +152,33 @@ check-sources:
 
 # The channels are sized for 2,500 hold buffers (specification, sections
 # 6.3 and 7.4), and chains ordered on the built tree need few on scan-in
-# pins.
+# pins. The station input registers take fewer than the 606 of release
+# 1.4.1 (specification, section 8.3).
 HOLD_BUFFERS_MAX         := 2500
 HOLD_BUFFERS_SCAN_IN_MAX := 400
+HOLD_BUFFERS_STATION_MAX := 605
+HOLD_BUFFERS_ARGS        := --max-total $(HOLD_BUFFERS_MAX) --max-scan-in $(HOLD_BUFFERS_SCAN_IN_MAX) \
+                            --max-station-inputs $(HOLD_BUFFERS_STATION_MAX)
 
 check-hold:
 	@mkdir -p $(CHECK_DIR)/hold
-	@python3 -B scripts/hold_buffers.py $(CHECK_DEF) --max-total $(HOLD_BUFFERS_MAX) \
-	  --max-scan-in $(HOLD_BUFFERS_SCAN_IN_MAX) > $(CHECK_DIR)/hold/check.log 2>&1; \
+	@python3 -B scripts/hold_buffers.py $(CHECK_DEF) $(HOLD_BUFFERS_ARGS) > $(CHECK_DIR)/hold/check.log 2>&1; \
 	  $(call check_verdict,$(CHECK_DIR)/hold/check.log,hold_buffers)
+
+# A copy of the judged DEF with 606 more hold buffers on station input
+# registers must fail the check on that limit alone.
+check-hold-bad-input:
+	@mkdir -p $(CHECK_DIR)/hold_bad
+	@python3 -B scripts/hold_buffers_bad.py $(CHECK_DEF) $(CHECK_DIR)/hold_bad/station.def 606
+	@python3 -B scripts/hold_buffers.py $(CHECK_DIR)/hold_bad/station.def $(HOLD_BUFFERS_ARGS) \
+	  > $(CHECK_DIR)/hold_bad/check.log 2>&1; status=$$?; \
+	  grep -h -E '^(PASS|FAIL|FIGURE)' $(CHECK_DIR)/hold_bad/check.log; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(CHECK_DIR)/hold_bad/check.log)" -eq 1 ] && \
+	     grep -q '^FAIL hold_buffers: .* station input registers' $(CHECK_DIR)/hold_bad/check.log; then \
+	    echo "PASS hold_buffers bad input: the station input limit fails the broken copy"; \
+	  else \
+	    echo "FAIL hold_buffers bad input: exit status $$status, see $(CHECK_DIR)/hold_bad/check.log"; exit 1; \
+	  fi
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -22,6 +22,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 SRAM_MASTERS = ("fakeram_", "fakeregfile_")
 FLOP_MASTERS = ("SDF", "DFF")
 UNIT_NAME = re.compile(r"^((?:g_\w+\\?\[\d\\?\]\.)?u_\w+)")
+STATION_UNIT = "g_station[*].u_port"
 
 
 def read_def(path):
@@ -118,6 +119,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--max-total", type=int, required=True)
     parser.add_argument("--max-scan-in", type=int, required=True)
+    parser.add_argument("--max-station-inputs", type=int, required=True)
     args = parser.parse_args()
 
     masters, loads, drivers = read_def(args.def_file)
@@ -136,6 +138,18 @@ def main():
 
     print(f"FIGURE hold_buffers {len(holds)}")
     print(f"FIGURE hold_buffers_scan_in {classes['scan_in']}")
+
+    # A buffer whose chain also ends elsewhere counts by its share of ends.
+    # Without a station register in the DEF the count would read zero.
+    station_registers = 0
+    for inst, master in masters.items():
+        match = UNIT_NAME.match(inst)
+        if match and master.startswith(FLOP_MASTERS):
+            station_registers += re.sub(r"\\?\[\d\\?\]", "[*]", match.group(1)) == STATION_UNIT
+    if station_registers == 0:
+        sys.exit(f"{args.def_file}: no register of {STATION_UNIT}")
+    station_inputs = units[("data", STATION_UNIT)]
+    print(f"FIGURE hold_buffers_station_inputs {station_inputs:.1f}")
     failed = False
     if len(holds) > args.max_total:
         print(f"FAIL hold_buffers: {len(holds)} hold buffers, limit {args.max_total}")
@@ -143,9 +157,14 @@ def main():
     if classes["scan_in"] > args.max_scan_in:
         print(f"FAIL hold_buffers: {classes['scan_in']} end on scan-in pins, limit {args.max_scan_in}")
         failed = True
+    if station_inputs > args.max_station_inputs:
+        print(f"FAIL hold_buffers: {station_inputs:.1f} end on station input registers, "
+              f"limit {args.max_station_inputs}")
+        failed = True
     if not failed:
         print(f"PASS hold_buffers: {len(holds)} of at most {args.max_total}, "
-              f"{classes['scan_in']} on scan-in pins of at most {args.max_scan_in}")
+              f"{classes['scan_in']} on scan-in pins of at most {args.max_scan_in}, "
+              f"{station_inputs:.1f} on station input registers of at most {args.max_station_inputs}")
     return 1 if failed else 0
 
 
