@@ -80,3 +80,13 @@ load_ff = 4.0
 figure = "set_interval_ratio"
 value  = "bench_set_interval_cycles / bench_set_interval_bound_cycles"
 max    = 1.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at the derivative's RTL freeze from 52% starting utilization at 1.6:1:
+# core 198.018 x 123.930 um, die 200.178 x 126.090 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 25241

@@ -78,17 +78,6 @@ figure = "hold_slack_ns"
 min    = 0.005
 
 # ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# The outline fixed from the derivative's synthesized area at 52% and 1.6:1
-# (flow/settings_l3.tcl): core 198.018 x 123.930 um, die 200.178 x
-# 126.090 um.
-[[goal]]
-figure = "die_area_um2"
-max    = 25241
-
-# ----------------------------------------------------------------------------
 # Port budgets beyond the limits
 # ----------------------------------------------------------------------------
 
@@ -159,14 +148,3 @@ from   = ["u_ring_node.g_station[*].gain", "u_ring_node.g_station[*].increment_h
           "u_ring_node.g_station[*].width"]
 to     = ["u_config.pending_set"]
 reason = "the staged set is held still while the request or acknowledge is high, and the core loads it only on its synchronized request"
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# Fixed at the derivative's RTL freeze from 52% starting utilization at
-# 1.6:1 of its first synthesis: core 198.018 x 123.930 um, die 200.178 x
-# 126.090 um (specification section 12.7).
-[[goal]]
-figure = "die_area_um2"
-max    = 25241
