@@ -19,11 +19,14 @@ diff -ruN a/design.json b/design.json
      ]
    },
 diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
---- a/tb/xeng_tb.sv	2026-12-26 01:19:34.802590346 +0000
-+++ b/tb/xeng_tb.sv	2026-12-26 02:14:35.835412454 +0000
-@@ -25,10 +25,10 @@
+--- a/tb/xeng_tb.sv	2026-12-26 12:10:57.212536002 +0000
++++ b/tb/xeng_tb.sv	2026-12-26 12:28:58.075449735 +0000
+@@ -23,12 +23,12 @@
+   localparam int BEATS_PER_DUMP = BINS * BEATS_PER_BIN;
+   localparam int SETS_PER_BANK  = 32;
  
-   localparam int BEAT_DEPTH     = 32768;
+-  localparam int BEAT_DEPTH     = 32768;
++  localparam int BEAT_DEPTH     = 40960;
    localparam int DUMP_DEPTH     = 8192;
 -  localparam int CONFIG_DEPTH   = 1024;
 +  localparam int CONFIG_DEPTH   = 2048;
@@ -79,7 +82,18 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      for (int k = 0; k < step_total; k++) begin
        for (int s = 0; s < STATIONS; s++) begin
          if ((k == 0 && step_pause[k][s] != 0) || step_pause[k][s] > beat_total[s] ||
-@@ -487,6 +503,12 @@
+@@ -477,6 +493,10 @@
+   bit     dump_ready_random;
+   int     dump_ready_mode;
+   int     dump_ready_left;
++  int     stall_start;
++  int     stall_cycles;
++  int     stall_left;
++  int     stall_end;
+   bit     dump_expect_on;
+   int     dump_epoch;
+   int     dump_epoch_seen;
+@@ -487,6 +507,12 @@
    int     auto_power [STATIONS][BINS];
    logic [5:0] clip_seen [INTEGRATION_DEPTH];
    int     clip_bins [INTEGRATION_DEPTH];
@@ -92,7 +106,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
    // Auto pairs (s, s) in row-major upper-triangle order
    function automatic int auto_pair(int station);
-@@ -497,34 +519,50 @@
+@@ -497,39 +523,58 @@
      int          integration = index / BEATS_PER_DUMP;
      int          bin         = (index % BEATS_PER_DUMP) / BEATS_PER_BIN;
      int          position    = index % BEATS_PER_BIN;
@@ -150,7 +164,37 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
  
      if (index % BEATS_PER_DUMP == 0 && integration < INTEGRATION_DEPTH) begin
-@@ -996,11 +1034,44 @@
+       integration_start[integration] = core_cycle;
+     end
++    if (index % BEATS_PER_DUMP == 0 && integration == stall_start) begin
++      stall_left = stall_cycles;
++    end
+ 
+     for (int s = 0; s < STATIONS; s++) begin
+       int pair = auto_pair(s);
+@@ -616,7 +661,20 @@
+ 
+     // dump_ready: long stalls, single-cycle pulses, random and steady phases
+     next_ready = 1'b1;
+-    if (dump_ready_random) begin
++    if (stall_left > 0) begin
++      next_ready = 1'b0;
++      stall_left = stall_left - 1;
++      if (stall_left == 0) begin
++        stall_end = dump_index / BEATS_PER_DUMP;
++        $display("dump stall of %0d cycles from integration %0d ends in integration %0d",
++                 stall_cycles, stall_start, stall_end);
++        for (int s = 0; s < STATIONS; s++) begin
++          if (st_ready[s] !== 1'b0) begin
++            report_error($sformatf("st%0d_ready is still high at the end of the dump stall", s));
++          end
++        end
++      end
++    end else if (dump_ready_random) begin
+       if (dump_ready_left <= 0) begin
+         dump_ready_mode <= int'($urandom_range(3));
+         dump_ready_left <= int'($urandom_range(400, 20));
+@@ -996,11 +1054,44 @@
      end
    endfunction
  
@@ -195,7 +239,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
    function automatic logic [7:0] record_register(logic [31:0] record, int field);
      case (field)
-@@ -1068,13 +1139,17 @@
+@@ -1068,13 +1159,17 @@
      abort_run($sformatf("step %0d: the set is neither pending nor active", step));
    endtask
  
@@ -216,7 +260,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      ring_apply(status, refused);
      if (refused) begin
        report_error($sformatf("step %0d: apply refused, STATUS %h", step, status));
-@@ -1088,9 +1163,13 @@
+@@ -1088,9 +1183,13 @@
      if (step == 0) begin
        wait_status(8'h1 << STATUS_ACTIVE, 8'h1 << STATUS_ACTIVE, "the first set to become active", status);
        expect_register(ADDRESS_ACTIVATIONS, 8'(activations), "first activation");
@@ -230,7 +274,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    endtask
  
    // Activation count
-@@ -1129,12 +1208,57 @@
+@@ -1129,10 +1228,58 @@
      return length;
    endfunction
  
@@ -253,11 +297,14 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +  // Stations stop at the pause points of the step. When it is applied in
 +  // traffic they run on to the last set before its boundary and send that
 +  // set only after the refused apply, so that the set is still pending
-+  // then however fast the lanes drain the bank.
++  // then however fast the lanes drain the bank. With traffic_run_on they
++  // never stop, and no refused apply follows.
++  bit traffic_run_on;
++
    function automatic void set_limits(int step);
      for (int s = 0; s < STATIONS; s++) begin
 -      station_limit[s] = (step < step_total) ? step_pause[step][s] : beat_total[s];
-+      if (step >= step_total) begin
++      if (step >= step_total || (traffic_run_on && step_mode[step][MODE_TRAFFIC])) begin
 +        station_limit[s] = beat_total[s];
 +      end else if (step_mode[step][MODE_TRAFFIC]) begin
 +        station_limit[s] = boundary_beats(step, s);
@@ -265,15 +312,15 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      end else begin
 +        station_limit[s] = step_pause[step][s];
 +      end
-     end
-   endfunction
- 
++    end
++  endfunction
++
 +  function automatic bit stations_past_pauses(int step);
 +    for (int s = 0; s < STATIONS; s++) begin
 +      if (station_epoch != traffic_epoch || station_sent[s] < step_pause[step][s]) begin
 +        return 1'b0;
 +      end
-+    end
+     end
 +    return 1'b1;
 +  endfunction
 +
@@ -284,12 +331,10 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      end
 +    end
 +    return 1'b0;
-+  endfunction
-+
+   endfunction
+ 
    function automatic void expect_dumps(bit on);
-     dump_expect_on = on;
-     dump_epoch++;
-@@ -1142,6 +1266,9 @@
+@@ -1142,6 +1289,9 @@
        integration_start[i] = -1;
        clip_seen[i]         = 6'd0;
        clip_bins[i]         = 0;
@@ -299,7 +344,49 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      for (int s = 0; s < STATIONS; s++) begin
        for (int b = 0; b < BINS; b++) begin
-@@ -1221,6 +1348,10 @@
+@@ -1184,21 +1334,36 @@
+     end
+   endtask
+ 
+-  // Mean set interval over whole windows of LANES banks after two banks of
++  // Warm-up of two banks from the core reset or from the target of the last
++  // step, or of eight integrations after a dump stall
++  function automatic int interval_first();
++    if (stall_start >= 0) begin
++      return stall_end + 8;
++    end
++    return step_target[step_total - 1] + 2;
++  endfunction
++
++  // Mean set interval over whole windows of LANES banks from the end of the
+   // warm-up, taken from the first beat of each integration.
+   function automatic real measured_interval();
+-    int windows = (integration_total - 3) / LANES;
++    int first = interval_first();
++    int windows = (integration_total - 1 - first) / LANES;
+     int last;
++    if (stall_start >= 0 && stall_end < 0) begin
++      report_error($sformatf("case %s: the dump stall from integration %0d never ended", case_name, stall_start));
++      return 0.0;
++    end
+     if (windows < 1) begin
+       report_error($sformatf("case %s has too few integrations to measure the set interval", case_name));
+       return 0.0;
+     end
+-    last = 2 + windows * LANES;
+-    if (integration_start[2] < 0 || integration_start[last] < 0) begin
++    last = first + windows * LANES;
++    if (last >= INTEGRATION_DEPTH || integration_start[first] < 0 || integration_start[last] < 0) begin
+       report_error("set interval: integrations were not all seen");
+       return 0.0;
+     end
+-    return real'(integration_start[last] - integration_start[2]) / real'(windows * LANES * SETS_PER_BANK);
++    $display("set interval of %s measured over integrations %0d to %0d", case_name, first, last);
++    return real'(integration_start[last] - integration_start[first]) / real'(windows * LANES * SETS_PER_BANK);
+   endfunction
+ 
+   // =========================================================================
+@@ -1221,6 +1386,10 @@
    int held_station;
    int held_station_beats;
  
@@ -310,7 +397,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    task automatic wait_held_station();
      while (station_epoch != traffic_epoch || station_sent[held_station] < held_station_beats) begin
        @(posedge clk);
-@@ -1281,14 +1412,44 @@
+@@ -1281,14 +1450,44 @@
      expect_register(ADDRESS_ACTIVATIONS, 8'(activations - 1), $sformatf("step %0d activations after a refused apply", step));
    endtask
  
@@ -361,7 +448,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
      apply_step(0);
      expect_dumps(1'b1);
-@@ -1304,20 +1465,89 @@
+@@ -1304,27 +1503,96 @@
      end
  
      for (int k = 1; k < step_total; k++) begin
@@ -403,7 +490,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +      end
 +
 +      // A set pending at a core reset keeps the applied flag for the re-send.
-+      if (!step_mode[k][MODE_AT_ONCE] && !step_mode[k][MODE_RESET]) begin
++      if (!step_mode[k][MODE_AT_ONCE] && !step_mode[k][MODE_RESET] && !(traffic_run_on && step_mode[k][MODE_TRAFFIC])) begin
 +        refused_apply(k);
        end
 -      apply_step(k);
@@ -459,7 +546,15 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    endtask
  
    // Every throughput case prints its interval and bound under its own
-@@ -1440,7 +1670,12 @@
+   // name. The workload's pair is also the throughput goal of sign-off.
+   task automatic check_interval();
+     real interval = measured_interval();
+-    real bound    = interval_bound(step_length_sum(0));
++    real bound    = interval_bound(step_length_sum(step_total - 1));
+     $display("FIGURE interval_%s_cycles %0.3f", case_name, interval);
+     $display("FIGURE interval_%s_bound_cycles %0.3f", case_name, bound);
+     if (case_name == "workload") begin
+@@ -1440,7 +1708,12 @@
      if (held_station >= 0) begin
        wait_held_station();
      end else begin
@@ -473,7 +568,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      running = 1'b0;
      for (int s = 0; s < STATIONS; s++) begin
-@@ -1579,6 +1814,75 @@
+@@ -1579,6 +1852,75 @@
      core_reset_case("reset_a", "reset_b", BEATS_PER_DUMP + 40, 1'b0);
    endtask
  
@@ -549,7 +644,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    // =========================================================================
    // Lane sharing runs
    // =========================================================================
-@@ -1601,6 +1905,20 @@
+@@ -1601,6 +1943,20 @@
      core_reset_case("share_reset_a", "share_reset_b", 0, 1'b0);
    endtask
  
@@ -570,7 +665,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    // Ring reset while two lanes share station 5, with a ring write in the
    // first ring cycle after it. The core keeps its set, so the dump stays
    // exact.
-@@ -1797,7 +2115,6 @@
+@@ -1797,7 +2153,6 @@
      int         outcome [20];
      int         index;
      int         write_index;
@@ -578,7 +673,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      logic [7:0] command;
      logic [7:0] data;
      logic [7:0] status;
-@@ -1864,22 +2181,7 @@
+@@ -1864,22 +2219,7 @@
        stage_step(0);
        ring_settle();
        ring_read(ADDRESS_ACTIVATIONS, activations_before);
@@ -602,7 +697,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
        read_status(status);
        if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_APPLIED] !== 1'b0 || status[STATUS_ACTIVE] !== 1'b1) begin
-@@ -1918,8 +2220,9 @@
+@@ -1918,8 +2258,9 @@
      end
      $display("");
  
@@ -613,7 +708,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      rewind_traffic();
      set_limits(1);
      traffic_state = TRAFFIC_RUN;
-@@ -1959,6 +2262,7 @@
+@@ -1959,6 +2300,7 @@
  
      wait_dumps(dump_total, "the dumps of short across a ring reset");
      finish_traffic();
@@ -621,7 +716,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
  
      // No re-send after a ring reset
      pulse_core_reset(reset_length_ns(), 1'b1);
-@@ -2110,6 +2414,7 @@
+@@ -2110,6 +2452,7 @@
        report_error($sformatf("STATUS with a set pending is %h", status));
      end
      expect_register(ADDRESS_TARGET, 8'd1, "target bank after one set");
@@ -629,7 +724,24 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      ring_apply(status, refused);
      wait_status(8'h1 << STATUS_BUSY, 8'h00, "the refused apply transfer to end", status);
      if (status[STATUS_REFUSED] !== 1'b1 || status[STATUS_PENDING] !== 1'b1) begin
-@@ -2244,7 +2549,128 @@
+@@ -2219,6 +2562,16 @@
+   endtask
+ 
+   // =========================================================================
++  // Throughput after a dump stall
++  // =========================================================================
++
++  // dump_ready falls after the first beat of integration 6, once two
++  // windows of three banks have passed, and stays low long enough to stop
++  // every station. +stall_cycles=N sets another length.
++  localparam int STALL_START  = 6;
++  localparam int STALL_CYCLES = 6000;
++
++  // =========================================================================
+   // Tone peaks
+   // =========================================================================
+ 
+@@ -2244,7 +2597,144 @@
    // Test sequence
    // =========================================================================
  
@@ -665,6 +777,18 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +        phase_sets[2]    = '{58, 60, 63, 68, 60, 61};
 +        phase_hold_beats = BEATS_PER_DUMP;
 +        stream_name      = name;
++      end
++      "change_4x": begin
++        // The lanes are never starved around the width change, so the
++        // interval after it is that of a steady run.
++        traffic_run_on = 1'b1;
++        stream_name    = name;
++      end
++      "stall_4x": begin
++        stall_start  = STALL_START;
++        stall_cycles = STALL_CYCLES;
++        void'($value$plusargs("stall_cycles=%d", stall_cycles));
++        stream_name  = name;
 +      end
 +      "gaps": begin
 +        traffic_gaps      = 1'b1;
@@ -750,6 +874,10 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
 +    phase_hold_beats  = 0;
 +    held_station      = -1;
 +    reset_delay       = 0;
++    traffic_run_on    = 1'b0;
++    stall_start       = -1;
++    stall_left        = 0;
++    stall_end         = -1;
 +  endtask
 +
    initial begin : test_sequence
@@ -758,15 +886,19 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      // Bench state
      clk_period_ns     = 1.0;
      void'($value$plusargs("period_ns=%f", clk_period_ns));
-@@ -2290,6 +2716,7 @@
+@@ -2290,6 +2780,11 @@
      phase_total       = 0;
      phase_hold_beats  = 0;
      held_station      = -1;
 +    reset_delay       = 0;
++    traffic_run_on    = 1'b0;
++    stall_start       = -1;
++    stall_left        = 0;
++    stall_end         = -1;
      burst_check_on    = 1'b0;
      ring_in_frame     = 1'b0;
      ring_in_data      = 8'h00;
-@@ -2313,6 +2740,9 @@
+@@ -2313,6 +2808,9 @@
        integration_start[i] = -1;
        clip_seen[i]         = 6'd0;
        clip_bins[i]         = 0;
@@ -776,7 +908,7 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
      end
      for (int s = 0; s < STATIONS; s++) begin
        for (int b = 0; b < BINS; b++) begin
-@@ -2339,69 +2769,26 @@
+@@ -2339,69 +2837,26 @@
      ring_rst_n = 1'b1;
      ring_wait(12);
  
