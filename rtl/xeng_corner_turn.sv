@@ -95,10 +95,44 @@ module xeng_corner_turn #(
   logic [7:0]       bank_write_address [2];
   logic [63:0]      bank_write_data    [2];
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
+  // With three lanes every lane reads in its own even cycles of eight,
+  // lane l at 2l for the even SRAM and 2l + 4 for the odd one, and a block
+  // starts on the even SRAM. The odd cycles are then free for writes in
+  // both SRAMs, so that a station whose words alternate between them can
+  // write one in every second cycle however the lanes stand.
+  logic [LANES-1:0] read_slot [2];
+
+  if (LANES > 2) begin : g_read_slots
+    logic [2:0] read_phase;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_phase <= 3'd0;
+      end else begin
+        read_phase <= read_phase + 3'd1;
+      end
+    end
+
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
-        bank_read_request[b][l] = read_request[l] & (read_address[l][0] == b);
+        read_slot[0][l] = (read_phase == 3'(2 * l));
+        read_slot[1][l] = (read_phase == 3'(2 * l + 4));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    if (LANES > 2) begin : g_slotted
+      always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+          bank_read_request[b][l] = read_request[l] & (read_address[l][0] == b) & read_slot[b][l];
+        end
+      end
+    end else begin : g_direct
+      always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+          bank_read_request[b][l] = read_request[l] & (read_address[l][0] == b);
+        end
       end
     end
 
@@ -170,6 +204,11 @@ module xeng_corner_turn #(
   // -------------------------------------------------------------------------
 
   if (LANES > 2) begin : g_share_checks
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      one_read_a_cycle : assert property (@(posedge clk) disable iff (reset)
+        $onehot0(bank_read_request[b]));
+    end
+
     for (genvar n = 0; n < STATIONS; n++) begin : g_station
       logic [LANES-1:0] holding;
       logic [LANES-1:0] last_read;
