@@ -149,7 +149,10 @@ while {[llength $worklist]} {
 # of one unit alone drive, and that feeds that unit among others, joins
 # that unit. On the three-lane layout the 672 inverters behind the
 # cross-multiply accumulators were otherwise legalized into the strips at
-# the east edge, and the routes there overflowed.
+# the east edge, and the routes there overflowed. Synthesis merges most of
+# them with the core reset into NOR2 cells, so a broadcast net (more loads
+# than region_join_broadcast) does not count as a driver.
+set region_join_broadcast 32
 if {[info exists region_join_driven] && $region_join_driven} {
   set joined 0
   foreach inst $cells {
@@ -160,6 +163,9 @@ if {[info exists region_join_driven] && $region_join_driven} {
     set drivers {}
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] > $region_join_broadcast + 1} {
         continue
       }
       foreach driver [$net getITerms] {
