@@ -649,12 +649,12 @@ diff -ruN a/tb/xeng_tb.sv b/tb/xeng_tb.sv
    endtask
  
 +  // Core reset while a kept byte of the 4x station waits in its transpose
-+  // write queue. The bench cannot see the queue, so the reset is timed from
-+  // a dump beat of the unheld run, whose schedule repeats every 48 cycles.
++  // write queue, timed from a dump beat since the bench cannot see the queue.
 +  // Each delay was found with the sharing checks bound in, which report the
-+  // queues that the reset reaches.
++  // queues that the reset reaches. A delay holds only in its own run, since
++  // the cases before it in that run move the cycles of its traffic.
 +  localparam int QUEUE_RESET_BEAT = 40;
-+  localparam int QUEUE_RESET_DELAY [STATIONS] = '{34, 4, 36, 34, 36, 4};
++  localparam int QUEUE_RESET_DELAY [STATIONS] = '{42, 4, 2, 34, 2, 4};
 +
 +  task automatic test_queue_reset(int station);
 +    string name = $sformatf("queue_reset_%0d", station);
