@@ -666,3 +666,80 @@ reach a group that the array has already read, the tag's ordering argument
        the 1.25 GHz grade's strap pitches.
      - the logic power goal and the IR figure of ``xeng-l3`` (26.77 mW
        and 1.23%, run l3_04)
+
+6.1 Read slots
+--------------
+
+The read slots of specification section 12.1 change the corner turn of the
+derivative, and were reviewed the same way by one reviewer with no part in
+them, against the requirements, specification sections 4.2, 4.3, 5, 9.6
+and 12 and the corner-turn, reader, scheduler and transpose RTL, with
+small cycle models and bench runs of copies. Found sound were the lane
+streams with no gap (every word is granted two cycles before it is shown,
+proved by induction on the grant times), the write bandwidth (every odd
+cycle is free on both SRAMs, so round robin serves a waiting station within
+12 cycles), the ordering rules of section 12.3, the queue bound of section
+12.2, the resets, and the two-lane netlist (394d2d64). Eight stall lengths
+from 1,500 to 12,007 cycles with the 4x station in each of the six places,
+and eleven further mixes with and without a stall, all met their bounds.
+The table below gives the findings, L-5 being the fault that the slots
+mend.
+
+.. list-table:: Review findings on the read slots
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-5
+     - Five stations at 1x and one at 4x after a width change into the mix,
+       or after dump_ready is held low for 3,000 to 9,000 cycles. The three
+       lanes restart together and read each SRAM in three consecutive
+       cycles of every eight, and a read takes its SRAM before any write.
+       The 4x station's words alternate between the SRAMs, so it writes one
+       word in four cycles, one lane's read rate, never has a second block
+       complete when a lane comes free, and sharing never starts. The
+       interval stays at 48.7 to 52.3 cycles against 48.
+     - serious
+     - Read slots at three lanes (specification section 12.1): lane l
+       reads the even SRAM at count 2l and the odd one at 2l + 4, so the
+       reads never meet and every odd cycle is free for writes. The
+       two-lane logic is unchanged.
+     - the bench cases change_4x and stall_4x at ``LANES`` = 3, which gave
+       48.742 and 52.200 before the slots and 48.000 after, and the
+       assertion ``one_read_a_cycle`` (run l3_05)
+   * - L-6
+     - A lane that streams gets its next request three cycles after the
+       last read of its block, one cycle ahead of its next even slot. One
+       more stage in the release path (delaying ``lane_free`` by two
+       cycles in a copy) takes widest_last to 64, all_4x to 144 and the
+       workload to 74.7 cycles, while the RTL without slots keeps its
+       bounds.
+     - minor
+     - None needed in the RTL, which meets the margin. Specification
+       section 12.1 states the margin, so that a later cut of the
+       scheduler's stages is judged against it.
+     - the interval checks of every mix at ``LANES`` = 3 (run l3_05)
+   * - L-7
+     - The interface definition still said that two lanes' reads of one
+       SRAM meet and one follows, the microarchitecture's list of
+       assertions left out ``one_read_a_cycle``, and the queue figures of
+       specification section 12.2 came from runs before the slots.
+     - minor
+     - The contention row, the list and the figures follow the slots.
+     - documents of the head
+   * - L-8
+     - A lane's stream starts at count 2l + 3, so two lanes that share a
+       station are 2, 4 or 6 cycles apart modulo 8, never 0. For k0 of 24
+       and 56 (the centred 4x offset) no kept byte of one lane can meet
+       one of the other, so the queue-reset cases and the rule that every
+       station queues a byte cannot pass for a station with those
+       offsets.
+     - minor (test)
+     - The derivative's cases give their 4x stations offsets that meet,
+       and the queue-reset delays are found again with the sharing checks
+       bound in. The queue bound of section 12.2 holds for every offset.
+     - tests/share/run.sh (run l3_05)

@@ -171,7 +171,11 @@ address or resource, or states that their order is free.
        that SRAM in the order 0 to 5. The other waits.
    * - Two lanes' reads of one corner-turn SRAM in one cycle
      - One read is granted and the other follows in a later cycle. The order
-       is free: the prefetch keeps every lane's sample stream gap-free.
+       is free: the prefetch keeps every lane's sample stream gap-free. At
+       three lanes the requests never meet, because each lane reads only in
+       its own read slots (block specification, section 12.1), and a lane
+       can wait up to seven cycles for its first slot while the SRAM is
+       idle.
    * - A station writing a block slot that a lane still reads
      - Cannot happen. A slot is written only after the read of its last word
        was issued.

@@ -617,18 +617,31 @@ byte-lane decode, the group counters and the register file are those of
 two lanes. ``g_direct`` keeps the two-lane select, which ORs the one byte
 that a station can receive.
 
-9.3 Assertions
+9.3 Corner-turn read slots
+--------------------------
+
+In ``g_read_slots`` a 3-bit count, cleared by the core reset, advances
+every cycle, and ``read_slot`` decodes it into one cycle for each lane and
+SRAM (specification section 12.1). In ``g_slotted`` each SRAM's read
+request of lane l is ANDed with that lane's slot, so at most one lane asks
+for an SRAM in a cycle. The read arbiters then always grant the one
+request, and synthesis removes their last-grant registers. The reader
+keeps its request up while it waits, and its credit and prefetch are those
+of two lanes. ``g_direct`` keeps the two-lane request.
+
+9.4 Assertions
 --------------
 
-The RTL holds four assertions at three lanes: ``queue_no_overflow`` (no
+The RTL holds five assertions at three lanes: ``queue_no_overflow`` (no
 push into a full queue) and ``at_most_two_lanes`` in each transpose, and
 ``at_most_two_lanes_hold`` and ``one_last_read`` (no two last reads of one
 station in a cycle, so that the scheduler's count of last reads loses
-none) for each station in the corner turn. At two lanes the corner turn
-and the transposes keep their one-lane-per-station assertions.
+none) for each station and ``one_read_a_cycle`` for each SRAM in the
+corner turn. At two lanes the corner turn and the transposes keep their
+one-lane-per-station assertions.
 
-The table below gives the cells of the units that the sharing changes,
-from the first synthesis of each build (cells by unit, build/syn and
+The table below gives the cells of the units that the sharing and the
+read slots change, from the synthesis of each build (cells by unit, build/syn and
 build/l3/syn). The transpose at three lanes also takes a third lane's
 input, so not all of its growth is the queue.
 
@@ -636,6 +649,7 @@ input, so not all of its growth is the queue.
 Unit                     Cells,       Registers,   Cells,       Registers,
                          two lanes    two lanes    three lanes  three lanes
 =======================  ===========  ===========  ===========  ===========
-transpose (each, mean)   534          153          1,243        307
-scheduler                1,464        342          1,481        349
+transpose (each, mean)   534          153          1,239        307
+scheduler                1,464        342          1,493        349
+corner turn              2,512        592          3,348        889
 =======================  ===========  ===========  ===========  ===========

@@ -325,8 +325,9 @@ from address 0:
 
 Block slot j of station N holds its sets n with n mod 4 = j. A station may
 write a slot when the block that last used it has had the read of its last
-word issued. Reads have priority over writes on each SRAM. Among the
-stations whose next word goes to an SRAM with no read in that cycle, the
+word issued. Reads have priority over writes on each SRAM, and at
+``LANES`` = 3 a lane reads only in its own read slots (section 12.1). Among
+the stations whose next word goes to an SRAM with no read in that cycle, the
 write goes to the one that follows the last station granted on that SRAM in
 the order 0 to 5.
 
@@ -1845,6 +1846,40 @@ Phase continuity is kept, because a block takes its station's phase at
 release and the phase register advances by L times the increment in the
 same cycle (section 4.3).
 
+Sharing needs the station's next block to be complete when a lane comes
+free, so a 4x station must write one word in three cycles on average. Its
+words alternate between the two SRAMs, and its port delivers at most one
+word in two cycles. Reads that take an SRAM whenever a lane asks can fall
+into step, for example when every lane restarts at once after a long dump
+stall or a width change. All three lanes then read one SRAM in three
+consecutive cycles and the other SRAM four cycles later, the station can
+write only one word in four cycles, which is one lane's read rate, and no
+second block is ever complete in time.
+
+At ``LANES`` = 3 each lane therefore reads the corner turn only in read
+slots of its own. A count of eight cycles, cleared by the core reset, gives
+the slots in the table below. Every block starts at an even address and a
+lane reads one word in four cycles, so a lane that streams blocks back to
+back reads in each of its slots and never waits, and a lane that starts a
+block from idle waits at most seven cycles for its first slot. No two lanes
+read one SRAM in the same cycle, and in every odd cycle both SRAMs are free
+for writes, so a station whose words alternate between them can write one
+word in every second cycle.
+
+The release path brings a lane's next request three cycles after the last
+read of its block, one cycle ahead of the lane's next even slot. Streaming
+lanes come free at counts 1, 5 and 7, so the scheduler's one-cycle mask of
+the last release never delays a lane that streams. A further stage in that
+path would cost every block that follows on a busy lane eight cycles.
+
+======  ===================  ===================
+Lane    Even SRAM (count)    Odd SRAM (count)
+======  ===================  ===================
+0       0                    4
+1       2                    6
+2       4                    0
+======  ===================  ===================
+
 12.2 Transpose write queue
 --------------------------
 
@@ -1888,10 +1923,13 @@ A search over both streams (``model/queue_bound.py``) finds much less: with
 blocks back to back on both lanes, every k0 of the first block, every k0 of
 the later ones and every offset of the second lane, and with 20,000 random
 gap patterns, the occupancy reaches 2 and a byte waits at most 3 cycles.
-The wait is not bounded by proof for every gap pattern. Verification holds
-it to 16 cycles, the delay that the group rule allows for (section 12.3).
-On the twelve bench runs at three lanes the occupancy reached 2 and the
-wait 3 cycles (run share_01).
+The read slots (section 12.1) leave only offsets of 2, 4 and 6 cycles
+modulo 8 between two lanes, which the search does not narrow to. The wait
+is not bounded by proof for every gap pattern. Verification holds it to 16
+cycles, the delay that the group rule allows for (section 12.3). On the
+twelve bench runs at three lanes the occupancy reached 1 and the wait 1
+cycle (run l3_05). With a 4x offset of 24 or 56 the kept bytes of two
+lanes never meet at those offsets.
 
 12.3 Ordering rules with sharing
 --------------------------------
@@ -1939,8 +1977,11 @@ cycle with its clock gate held open by the reset.
 The interval is max(48, sum(L) / 3) (section 5), with the lanes busy
 sum(L) / (3 x interval), the array 48 / interval and the corner-turn ports
 sum(L) / (4 x interval) of the time. The table below gives the figures for
-``LANES`` = 3. The testbench fails any mix whose mean interval exceeds its
-bound, and each mix met its bound exactly (run share_01).
+``LANES`` = 3. The bound holds in steady state whatever came before, a
+width change or a long dump stall included. The testbench fails any mix
+whose mean interval exceeds its bound, and measures five 1x with one 4x
+after a width change into that mix and after a dump stall of 6,000
+cycles as well as from reset.
 
 ==============================  ======  ========  ==========  ==========  ===========
 Widths                          sum(L)  Interval  Lanes       Array       Corner-turn
@@ -2043,8 +2084,7 @@ or 2,207 flops each and the ring chain 293.
 12.8 RTL freeze
 ---------------
 
-The derivative's RTL was frozen after its first full pass (run l3_03). It
-is the RTL of commit 7227106 (the sharing logic, unchanged since) with the
-RTL and assertion patches of the configuration-tag change, built with
-``XENG_LANES`` = 3. A later change of it needs a reason from a report, a
-review or a failing test.
+The derivative's RTL is frozen. It is the RTL of commit ff454db (the
+sharing logic and the read slots) with the RTL and assertion patches of the
+configuration-tag change, built with ``XENG_LANES`` = 3. A later change of
+it needs a reason from a report, a review or a failing test.
