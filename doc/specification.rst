@@ -2056,23 +2056,25 @@ channel alone to 0.81. The transposes stand as three mirrored pairs along
 the north edge at the east, their feet reaching down to 0.52 of the core
 height to hold the write queues. The control region lies across the east
 side between the dump region and the cross-multiply array. The inverters
-behind registers of one unit join that unit's region.
+behind registers of one unit join that unit's region, those that synthesis
+merges with the core reset included, since a net of more than 32 loads
+does not count as a driver there.
 
 The table below gives the densities of the regions at the regions stage
-(run l3_03), all under the limit of 0.65.
+(run l3_05), all under the limit of 0.65.
 
-==================  ===========  ==========  ===========
-Region              Cells        Area um2    Density
-==================  ===========  ==========  ===========
-ring                798          163.3       0.532
-stations            2,636        603.6       0.505
-corner turn         3,404        607.2       0.586
-control             2,588        475.1       0.403
-lanes               38,655       6,434.8     0.599
-transposes (pair)   2,477-2,516  398-401     0.399-0.402
-cross-multiply      5,037        925.8       0.536
-dump                1,373        395.4       0.358
-==================  ===========  ==========  ===========
+==================  ===========  ============  ===========
+Region              Cells        Area um2      Density
+==================  ===========  ============  ===========
+ring                797          163.4         0.533
+stations            2,644        603.8         0.505
+corner turn         3,403        606.5         0.586
+control             2,611        476.9         0.405
+lanes               38,658       6,437.5       0.600
+transposes (pair)   2,477-2,494  397.6-400.0   0.399-0.401
+cross-multiply      5,666        956.5         0.554
+dump                1,367        368.2         0.334
+==================  ===========  ============  ===========
 
 The south pins keep the crossbar order of section 6.5 over the longer
 edge, at the same fractions of it. The grid takes the M7 straps and the
