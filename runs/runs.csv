@@ -120,3 +120,7 @@ l3_03,6_2_final (xeng-l3 first full pass; final DEF 8c9b741e; sign-off setup +71
 l3_04,6_2_final (xeng-l3 with the regions lifted for every repair; final DEF d89de51d; sign-off setup +91.7 hold +9.5; no electrical miss),86.4,0.0,10.0,0,0,14658,l3_04_repair_regions.rst
 signoff_31,whole sign-off of the four released configurations with --record (clean checkout of fa7652e; final DEFs dca654e9 fe15f75c 05898320 fef1c912; stopped at the derivative's part),51.0,0.0,6.5,0,0,11551,signoff_31_record.rst
 signoff_32,recorded sign-off of xeng-l3 (clean checkout of 118ebfc; final DEF d89de51d; SIGNOFF OPEN on the control mutants),91.7,0.0,9.5,0,0,14658,signoff_32_l3.rst
+l3_05a,6_2_final (xeng-l3 with the read slots and the join rule of l3_04; global routes 18 over capacity east of the dump region; 88 router violations; 983 hold buffers; sign-off not run),80.9,0.0,10.1,18,88,14673,l3_05_read_slots.rst
+l3_05,6_2_final (xeng-l3 with the read slots and reset-merged cells joined to their unit; final DEF abb088f9; 87 gcell edges over adjusted capacity with free tracks; 1389 hold buffers),72.3,0.0,9.8,0,0,14685,l3_05_read_slots.rst
+hold_01,project checks of the four released layouts with the station-input hold bound (394 and 463 of at most 605; bad input fails at 1000 and 1069),,,,,,,hold_01_station_bound.rst
+signoff_33,recorded sign-off of xeng-l3 with the read slots (clean checkout of 918e74c; final DEF abb088f9; SIGNOFF OPEN on the control mutants),78.9,0.0,9.2,0,0,14685,signoff_33_l3.rst

@@ -97,6 +97,10 @@ xeng-l3,bench_interval_all_2x_bound_cycles,64
 xeng-l3,bench_interval_all_2x_cycles,64
 xeng-l3,bench_interval_all_4x_bound_cycles,128
 xeng-l3,bench_interval_all_4x_cycles,128
+xeng-l3,bench_interval_change_4x_bound_cycles,48
+xeng-l3,bench_interval_change_4x_cycles,48
+xeng-l3,bench_interval_stall_4x_bound_cycles,48
+xeng-l3,bench_interval_stall_4x_cycles,48
 xeng-l3,bench_interval_wide_1_bound_cycles,48
 xeng-l3,bench_interval_wide_1_cycles,48
 xeng-l3,bench_interval_wide_2_bound_cycles,48
@@ -113,18 +117,18 @@ xeng-l3,bench_interval_workload_bound_cycles,58.667
 xeng-l3,bench_interval_workload_cycles,58.667
 xeng-l3,bench_set_interval_bound_cycles,58.667
 xeng-l3,bench_set_interval_cycles,58.667
-xeng-l3,cell_area_um2,11463.6
+xeng-l3,cell_area_um2,11490.8
 xeng-l3,core_area_um2,24540.4
 xeng-l3,die_area_um2,25240.4
 xeng-l3,excepted_endpoints,852
 xeng-l3,exceptions,16
-xeng-l3,hold_slack_ns,0.009512
-xeng-l3,logic_power_mw,26.768
+xeng-l3,hold_slack_ns,0.009239
+xeng-l3,logic_power_mw,26.8658
 xeng-l3,max_delays_ns,1
 xeng-l3,period_ns,1
-xeng-l3,power_mw,75.5207
+xeng-l3,power_mw,75.6223
 xeng-l3,set_interval_ratio,1
-xeng-l3,setup_slack_ns,0.091705
-xeng-l3,synth_cells,63370
-xeng-l3,timed_endpoints,65334
-xeng-l3,wire_length_um,530554
+xeng-l3,setup_slack_ns,0.078902
+xeng-l3,synth_cells,63360
+xeng-l3,timed_endpoints,65330
+xeng-l3,wire_length_um,500542

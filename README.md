@@ -14,8 +14,8 @@ on ASAP7 at 1.0 GHz (`xeng`), and as a second speed grade at 1.25 GHz
 layouts carry 45 modules of spare cells for later changes of metal alone,
 and release 1.6 uses them to put a six-bit configuration tag into the
 dump header of both grades. A three-lane derivative, `xeng-l3`, has its RTL
-frozen and its first full passes laid out in an outline of its own; it is
-not yet signed off.
+frozen and is laid out in an outline of its own; it is not yet signed
+off.
 
 ![Routed xeng with its spare modules, release 1.5](doc/xeng_routed.png)
 
@@ -189,76 +189,83 @@ stays (runs/eco_trial_01.rst).
 
 ## Three-lane derivative xeng-l3 (release 2.0, first pass)
 
-![Routed xeng-l3 after its first passes](doc/xeng_l3_routed.png)
+![Routed xeng-l3](doc/xeng_l3_routed.png)
 
 `xeng-l3` is the block at LANES = 3 with the function of release 1.6, at
 1.0 GHz, in an outline of its own, for chips whose stations sit mostly at
 2x and 4x (all 4x: 128 cycles a set against 192 at two lanes). A 64-point
 block may take a second lane while its station's earlier 64-point block
 still streams on another, and each transpose holds an eight-entry write
-queue for the later block's bytes, proved to hold at most six
-(specification section 12, microarchitecture section 9, review rows L-1 to
-L-4). The sharing logic sits in generate blocks for LANES above 2, so both
-two-lane grades synthesize as released (netlists 394d2d64 and e8c24d86)
-and rebuild their release 1.5 and 1.6 layouts byte for byte.
-`make l3-final` builds the patched copy of the sources (the eco/tag
+queue for the later block's bytes, proved to hold at most six. Each lane
+reads the corner turn only in read slots of its own, so that a 4x station
+can write its blocks as fast as the lanes take them after a dump stall or
+a width change as well as from reset (specification section 12,
+microarchitecture section 9, review rows L-1 to L-8). The logic sits in
+generate blocks for LANES above 2, so both two-lane grades synthesize as
+released (netlists 394d2d64 and e8c24d86, and 585e4d1d and 763413f4 of the
+release 1.6 copies) and rebuild their release 1.5 and 1.6 layouts byte for
+byte. `make l3-final` builds the patched copy of the sources (the eco/tag
 patches) at three lanes into build/l3 with flow/settings_l3.tcl;
 `make l3-checks` runs the project's ten checks on it. The picture is the
-routed layout of run l3_04 (`make l3-picture`).
+routed layout of run l3_05 (`make l3-picture`).
 
-The derivative's RTL is frozen at commit 7227106 (with the tag patches;
+The derivative's RTL is frozen at commit ff454db (with the tag patches;
 specification section 12.8), and its outline is fixed: core 198.018 x
-123.930 um, die 200.178 x 126.090 um (25,240 um2). It is not signed off.
-The first full pass (runs/l3_03_first_pass.rst) missed the slew limit on
-1,347 pins and left 113 ports without a buffer, because the repairs kept
-their buffers out of the regions; with the regions lifted around every
-repair (runs/l3_04_repair_regions.rst) only the control mutants stay open
-(signoff/pending). Closure, hand-off views and release 2.0 are the next
-job. The table gives the figures of the layout of commit 118ebfc (final
-DEF d89de51d) from the recorded run signoff_32 on a clean checkout of that
-commit, which ended SIGNOFF OPEN (27 passed, the control mutants open;
-runs/signoff_32_l3.rst); figures at SRAM paths are estimates.
+123.930 um, die 200.178 x 126.090 um (25,240 um2, a locked limit). It is
+not signed off: only the control mutants stay open (signoff/pending).
+Before the read slots, five stations at 1x and one at 4x ran at 48.742
+cycles a set after a width change and 52.200 after a dump stall, against
+48 (runs/l3_05_read_slots.rst). The layout of the slots is new, and the
+regions stage now also joins the accumulators' NOR2 cells to the
+cross-multiply unit, without which the strip east of the dump region
+overflowed. Closure, hand-off views and release 2.0 are the next job. The
+table gives the figures of the layout of commit 918e74c (final DEF
+abb088f9) from the recorded run signoff_33 on a clean checkout of that
+commit, which ended SIGNOFF OPEN (26 passed, the control mutants open) (runs/signoff_33_l3.rst); figures at SRAM
+paths are estimates.
 
 | Target | Limit or goal | Measured | Source |
 |---|---|---|---|
-| Cells, LANES = 3 | about 60,000 (estimate; ceiling 120,000) | 63,378 synthesized (lanes 12,872 to 12,884, transposes 1,225 to 1,256 with their queues, corner turn 3,349) | l3_01 |
-| Outline | 52% at 1.6:1 from the synthesized area | core 198.018 x 123.930 um, die 25,240 um2 (goal 25,241); utilization 59.7% after layout | l3_01, signoff_32 size, goals |
-| Region densities | at most 0.65 | 0.358 to 0.599 (lanes) | l3_01 |
-| Setup at SS at placement (ideal clocks, before repair) | within about 5% of the period | -32.2 ps, station 0 into the corner-turn SRAM write data | l3_04 |
-| Lane 0's write path to the easternmost transpose (181 um) | timed | +384.4 ps data, +178.7 ps station select at placement | l3_04 |
-| Setup at SS with 5% OCV (goal 60 ps) | no violation | +91.7 ps | signoff_32 slack, goals |
-| Hold at FF (goal 5 ps) | no violation | +9.5 ps (+25.7 SS, +15.7 TT) | signoff_32 slack, goals |
-| Global-route overflow; DRC | none; stock classes | none; 0 router violations, DRC passes | l3_04, signoff_32 drc |
-| Static IR drop (block share 1.5%) | 9.45 mV | 7.73 mV (1.23%) | signoff_32 ir, goals |
-| Logic power on the workload at SS | at most 30.0 mW (section 12.6) | 26.77 mW (75.52 mW with the SRAMs) | signoff_32 power, goals |
-| SLVT share; hold buffers | at most 35%; reported | 1.4%; 984 | `make l3-checks` (l3_04) |
-| Slew, capacitance, fanout; port buffers | Liberty and SDC; every port | no violation; every port buffered | signoff_32 electrical |
-| Interval at LANES = 3 | at most the bound | all 1x 48/48, five 1x one 4x 48/48 with the 4x station in each of the six places, workload 58.667/58.667, all 2x 64/64, all 4x 128/128 | share_01, share_02, signoff_32 bench |
-| Write queue | at most 6 of 8 entries (proof) | 2 entries at most, wait 3 cycles at most | share_01 |
-| Sharing checks on broken copies | each fires | 7 of 7 copies caught | share_01 |
-| Bench on RTL and netlists; coverage | 16 items; 90% | 16 of 16, gatesim 24 of 24; 99.8% lines, 99.6% branches | signoff_32 |
-| Mutants, whole draw | 85% and 70% | 27 of 30, 12 of 20 (open, pending) | signoff_32, share_02 |
-| Mutants of the sharing units | 85% and 70% | 28 of 30, 19 of 20 | share_02 |
-| Project checks | ten | 10 of 10 | `make l3-checks` (signoff_32) |
+| Cells, LANES = 3 | about 60,000 (estimate; ceiling 120,000) | 63,368 synthesized (lanes 12,867 to 12,875, transposes 1,224 to 1,244 with their queues, corner turn 3,348) | l3_05 |
+| Outline | 52% at 1.6:1 from the synthesized area | core 198.018 x 123.930 um, die 25,240 um2 (limit 25,241); utilization 59.8% after layout | l3_01, signoff_33 size, goals |
+| Region densities | at most 0.65 | 0.334 to 0.600 (lanes) | l3_05 |
+| Setup at SS at placement (ideal clocks, before repair) | within about 5% of the period | +5.1 ps | l3_05 |
+| Setup at SS with 5% OCV (goal 60 ps) | no violation | +78.9 ps | signoff_33 slack, goals |
+| Hold at FF (goal 5 ps) | no violation | +9.2 ps (+29.6 SS, +16.7 TT) | signoff_33 slack, goals |
+| Global-route overflow; DRC | none; stock classes | 87 gcell edges over their adjusted capacity, all with free tracks; 0 router violations, DRC passes | l3_05, signoff_33 drc |
+| Static IR drop (block share 1.5%) | 9.45 mV | 7.73 mV (1.23%) | signoff_33 ir, goals |
+| Logic power on the workload at SS | at most 30.0 mW (section 12.6) | 26.87 mW (75.62 mW with the SRAMs) | signoff_33 power, goals |
+| SLVT share | at most 35% | 1.1% | `make l3-checks` (signoff_33) |
+| Hold buffers | at most 2,500, 400 on scan-in pins; station inputs under 606 | 1,389, of them 384 on station input registers and 30 on scan-in pins | `make l3-checks` (signoff_33) |
+| Slew, capacitance, fanout; port buffers | Liberty and SDC; every port | no violation; every port buffered | signoff_33 electrical |
+| Interval at LANES = 3 from reset | at most the bound | all 1x 48/48, five 1x one 4x 48/48 with the 4x station in each of the six places, workload 58.667/58.667, all 2x 64/64, all 4x 128/128 | signoff_33 bench |
+| Interval after a width change or a dump stall | at most the bound | change_4x 48.000/48, stall_4x 48.000/48 (48.742 and 52.200 before the slots) | l3_05, signoff_33 bench |
+| Write queue | at most 6 of 8 entries (proof) | 1 entry at most, wait 1 cycle at most | l3_05 |
+| Sharing checks on broken copies | each fires | 7 of 7 copies caught | l3_05 |
+| Bench on RTL and netlists; coverage | 16 items; 90% | 16 of 16, gatesim 24 of 24; 99.8% lines, 99.6% branches | signoff_33 |
+| Mutants, whole draw | 85% and 70% | 27 of 30, 12 of 20 (open, pending) | signoff_33 |
+| Mutants of the sharing units (scheduler and transposes) | 85% and 70% | 28 of 30, 19 of 20 (survivors 10, 20 and 101, as before the slots) | l3_05 |
+| Project checks | ten | 10 of 10 | `make l3-checks` (signoff_33) |
 
-The bench at three lanes, its new cases and the sharing checks of
-tests/share were written from the specification apart from the sharing
-RTL (runs/share_01_bench.rst). Every control survivor of the whole draw
-changes a reset value of a datapath register, an idle clock enable or a
-handshake bit that is never sampled, and no port can see it
-(runs/share_02_mutants.rst); their resets cannot be taken out, since the
-same RTL builds the released grades. `make ci` runs the derivative's
-bench with the sharing checks bound in (`make l3-ci-bench`) and its flow
-through placement with the placed equivalence proof, the early sign-off
-run, the spare check and the floorplan check (`make l3-ci`). A
-clean-clone dry run of `.ci/run` on commit de934da passed in 26 min 45 s
-on an otherwise idle machine, of which the derivative's part took about
-9 minutes; that is above the 20 minutes that CI aims at.
+The bench at three lanes, its cases and the sharing checks of tests/share
+were written from the specification apart from the sharing RTL and the
+read slots (runs/share_01_bench.rst, runs/l3_05_read_slots.rst). Every
+control survivor of the whole draw changes a reset value of a datapath
+register, an idle clock enable or a handshake bit that is never sampled,
+and no port can see it (runs/share_02_mutants.rst); their resets cannot be
+taken out, since the same RTL builds the released grades. `make ci` runs
+the derivative's bench with the sharing checks bound in
+(`make l3-ci-bench`) and its flow through placement with the placed
+equivalence proof, the early sign-off run, the spare check and the
+floorplan check (`make l3-ci`). A clean-clone dry run of `.ci/run` on commit 918e74c
+passed in 36 min 23 s beside the recorded sign-off run signoff_33, against
+26 min 45 s for commit de934da on an otherwise idle machine; both are
+above the 20 minutes that CI aims at.
 
 ## What is closed and what is open
 
 Closed: the specification with its review tables (DR-1 to DR-15, R2-1 to
-R2-6, R3-1 to R3-4, G-1 to G-12, S-1 to S-5, T-1 to T-4, L-1 to L-4), the
+R2-6, R3-1 to R3-4, G-1 to G-12, S-1 to S-5, T-1 to T-4, L-1 to L-8), the
 bit-exact reference model,
 the RTL with the clip flags, the self-checking testbench and unit tests,
 constraints for both modes and both grades, synthesis with proven
@@ -272,16 +279,20 @@ by commit 0bbc779 against the testbench, model and vectors of its time; its
 final DEFs are 980f36a3, 1b44e58c and 0d551a44. Release 1.6 is signed off
 (run signoff_30) and handed off (run handoff_09); release 1.5 is rebuilt
 and judged from the same commit, and the recorded run signoff_31 judged
-both releases again at the head of this work (section above). For the
-three-lane derivative: its specification, the lane-sharing RTL with its
-write queues, the bench at three lanes with the sharing checks, its
-floorplan and layout flow to GDS, and its RTL freeze and outline.
+both releases again. At the head the four released layouts were rebuilt
+on this machine with their released final DEFs (dca654e9, fe15f75c,
+05898320, fef1c912), and their project checks passed 10 of 10 each with
+the hold check's station-input bound of specification section 8.3
+(394 and 463 against fewer than 606; runs/hold_01_station_bound.rst). For
+the three-lane derivative: its specification, the lane-sharing RTL with
+its write queues and read slots, the bench at three lanes with the sharing
+checks and the cases after a width change and a dump stall, its floorplan
+and layout flow to GDS, and its RTL freeze and outline.
 
 Open: the three-lane derivative `xeng-l3` (section above). Its RTL is
 frozen and its layout passes every goal, but the control draw of its
-mutants (12 of 20 against 70%) stands in signoff/pending, and its
-closure, hand-off views and release 2.0 are the next job. Nothing else is
-open in signoff/pending.
+mutants stands in signoff/pending, and its closure, hand-off views and
+release 2.0 are the next job. Nothing else is open in signoff/pending.
 
 Seen and left alone:
 
@@ -341,13 +352,30 @@ Seen and left alone:
   register loads only in the cycle after a read, from the word that the
   read captured.
 - xeng-l3: the queue-reset cases are timed by a fixed delay after a dump
-  beat, and a queue holds a byte for one cycle, so a change of the RTL's
-  timing can move a reset off its byte; only tests/share/run.sh would
-  notice. The wait of a queued byte is bounded by search, not by proof.
-  About 490 slew buffers of the placement still stand in the gaps between
-  the regions, and the south-east corner is the floorplan's weakest point
-  for routing (runs l3_02 to l3_04). The corner-turn pair stands at 0.52
-  of the core, east of the plan's 0.49.
+  beat, and each delay hits a byte in one cycle only (station 5's only at
+  4, with station 4's at 2), so a change of the RTL's timing can move a
+  reset off its byte; only tests/share/run.sh would notice. With the read
+  slots the bench's queues hold at most one byte for one cycle, so the
+  broken copy with the queue cut to two entries is caught by unknown
+  writes rather than by an overflow, and the wait of a queued byte is
+  bounded by search (which does not model the slots), not by proof. The
+  two-lane bench cases that the derivative also runs (widest_first,
+  widest_last, share_steps, share_reset_a and b) and stall_4x put their
+  4x station at k0 56 and queue no byte at three lanes.
+- xeng-l3: survivor 7 of the whole draw sticks a bit of a corner-turn
+  read arbiter's pointer mask. With the read slots at most one lane asks
+  for an SRAM in a cycle and the arbiter grants it whatever the pointer
+  holds, so the mutant changes nothing; the sign-off command does not prove
+  it (runs/signoff_33_l3.rst).
+- xeng-l3: the layout of run l3_05 takes 1,389 hold buffers against 984 in
+  run l3_04, about 460 of them on the SRAM read data into the corner-turn
+  readers; a trial layout before the regions change took 983, of which 596
+  on station inputs, near the bound of 606. The global routes end with 87
+  gcell edges over their adjusted capacity (all with free tracks), and the
+  south-east corner is the floorplan's weakest point for routing (runs
+  l3_02 to l3_05). About 490 slew buffers of the placement stood in the
+  gaps between the regions in run l3_04. The corner-turn pair stands at
+  0.52 of the core, east of the plan's 0.49.
 - Release 1.6: the tag's six SE endpoints are the 1.25 GHz grade's worst
   paths, 3 ps above its 48 ps goal at sign-off (+51.0 ps). Chain 6 takes the
   six header flops ahead of their output flops and runs to 1,617 flops, six
@@ -369,7 +397,9 @@ Seen and left alone:
 - `make checks-final`: the project's ten checks on the routed layout;
   `make check-spares` runs the spare check alone (on the placed layout
   unless told otherwise) and `make check-spares-bad-inputs` runs it on
-  broken copies.
+  broken copies; `make check-hold-bad-input CHECK_DEF=...` runs the
+  hold-buffer check on a copy of a DEF with 606 more hold buffers on
+  station input registers, which must fail.
 - `make handoff`: the hand-off views of the 1.0 GHz routed layout in
   build/handoff with their manifest and read-me, their checks against that
   layout, and the integration trial. `make handoff-trial` runs the trial alone, and
