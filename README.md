@@ -221,8 +221,8 @@ cross-multiply unit, without which the strip east of the dump region
 overflowed. Closure, hand-off views and release 2.0 are the next job. The
 table gives the figures of the layout of commit 918e74c (final DEF
 abb088f9) from the recorded run signoff_33 on a clean checkout of that
-commit, which ended SIGNOFF OPEN (26 passed, the control mutants open) (runs/signoff_33_l3.rst); figures at SRAM
-paths are estimates.
+commit, which ended SIGNOFF OPEN (26 passed, the control mutants open;
+runs/signoff_33_l3.rst); figures at SRAM paths are estimates.
 
 | Target | Limit or goal | Measured | Source |
 |---|---|---|---|
@@ -257,10 +257,13 @@ taken out, since the same RTL builds the released grades. `make ci` runs
 the derivative's bench with the sharing checks bound in
 (`make l3-ci-bench`) and its flow through placement with the placed
 equivalence proof, the early sign-off run, the spare check and the
-floorplan check (`make l3-ci`). A clean-clone dry run of `.ci/run` on commit 918e74c
-passed in 36 min 23 s beside the recorded sign-off run signoff_33, against
-26 min 45 s for commit de934da on an otherwise idle machine; both are
-above the 20 minutes that CI aims at.
+floorplan check (`make l3-ci`). A clean-clone dry run of `.ci/run` on commit 02c70db
+passed in 38 min 22 s on an otherwise idle machine, against 26 min 45 s
+for commit de934da. The bench items of the patched copy at two and three
+lanes take about nine minutes each, most of it the simulator's build;
+the larger beat store that stall_4x needs costs about one minute of each
+(7 min 21 s against 8 min 23 s for the two-lane patched bench, run side by
+side). That is well above the 20 minutes that CI aims at.
 
 ## What is closed and what is open
 
@@ -279,9 +282,9 @@ by commit 0bbc779 against the testbench, model and vectors of its time; its
 final DEFs are 980f36a3, 1b44e58c and 0d551a44. Release 1.6 is signed off
 (run signoff_30) and handed off (run handoff_09); release 1.5 is rebuilt
 and judged from the same commit, and the recorded run signoff_31 judged
-both releases again. At the head the four released layouts were rebuilt
-on this machine with their released final DEFs (dca654e9, fe15f75c,
-05898320, fef1c912), and their project checks passed 10 of 10 each with
+both releases again. At commit 02c70db the four released layouts were
+rebuilt on this machine with their released final DEFs (dca654e9,
+fe15f75c, 05898320, fef1c912), and their project checks passed 10 of 10 each with
 the hold check's station-input bound of specification section 8.3
 (394 and 463 against fewer than 606; runs/hold_01_station_bound.rst). For
 the three-lane derivative: its specification, the lane-sharing RTL with
